@@ -1,0 +1,685 @@
+Magnetite-RRE specification
+===========================
+
+Magnetite-RRE paces the RoCEv2 READ responses of a dual-port 800G NIC.
+It keeps a DCQCN reaction-point rate for each of 2,048 queue pairs
+(QPs), schedules each QP's next segment on a timing wheel for its port,
+and issues segment commands to the packet builder over two credit
+links. The ports, formats and registers are given in the interface
+document (*Magnetite-RRE interface*); this document says how the block
+does it, and is what the RTL, the reference model and the testbench are
+written from.
+
+The block is one flat sign-off level named ``rre``, in ASAP7, at
+1.15 GHz (870 ps), with about 82,000 placed cells and 28 SRAMs. A second
+revision at 1.20 GHz (833 ps) is made from the routed base by timing
+ECO, with the logic unchanged.
+
+Data flow
+---------
+
+A READ request takes a free descriptor, which the intake writes into the
+descriptor store, and an ENQ message appends the descriptor to its QP's
+request queue in the QP's context bank. If the QP was idle, the bank
+gives it a start time and inserts it into its port's calendar. When the
+calendar reaches that time's slot, a walker pops the QP by reading its
+link word, which names the head request. The segmenter reads that
+descriptor, cuts one segment at the path MTU, and sends the command
+once its link has a credit. It then sends SEND to the QP's bank, which
+advances the next-send time by the segment's length times the QP's
+interval per byte, counts the bytes, and inserts the QP again for its
+next segment.
+
+A CNP, a timer visit or a byte-count event changes the QP's rate in its
+bank, as the DCQCN paper describes (*Congestion Control for Large-Scale
+RDMA Deployments*, section 3, the reaction point algorithm). Every CNP
+is one event, so nothing assumes one CNP per marked packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Copies
+     - Memories
+     - Place
+   * - Request and CNP intake, free descriptor FIFO
+     - ``rre_intake``
+     - 1
+     - none
+     - west
+   * - Descriptor store and free lists
+     - ``rre_desc_store``
+     - 1
+     - 4 x 256x128, 4 x 256x34
+     - south-east
+   * - Crossbar
+     - ``rre_xbar``
+     - 1
+     - none
+     - middle band
+   * - Context bank with its update pipelines
+     - ``rre_bank``
+     - 8
+     - 256x128 context, 256x34 link
+     - centre, west to east
+   * - Calendar: wheel, occupancy, slot search, walkers
+     - ``rre_calendar``
+     - 2
+     - 2 x 256x32
+     - north-east
+   * - Segmenter and credit counter
+     - ``rre_segmenter``
+     - 2
+     - none
+     - east
+   * - AXI4-Lite bridge and registers
+     - ``rre_csr``
+     - 1
+     - none
+     - north
+   * - AXI clock gate and reset synchronizers
+     - ``rre_clocks``
+     - 1
+     - none
+     - north, near ``clk``
+
+SRAMs, clock gates and synchronizers sit behind wrappers
+(``rre_sram_256x128``, ``rre_sram_256x34``, ``rre_sram_256x32``,
+``rre_clock_gate``, ``rre_reset_sync``).
+
+Sizes
+~~~~~
+
+A QP index is 11 bits. With ``BANKS`` = 8, bits [2:0] pick the bank and
+bits [10:3] the row of 256. With ``BANKS`` = 4, bits [1:0] pick the bank
+and bits [10:2] the row of 512, and each bank has two macros of each
+kind with a 2:1 mux on their read data. A descriptor index is 10 bits
+(1,024 descriptors), and its two low bits pick the macro of the store.
+Times are 26-bit cycle counts, and the next-send time carries 4 more
+fraction bits. Each unit that needs the present time keeps its own
+26-bit counter ``now``, which counts every cycle and is cleared by the
+core reset, so all copies agree.
+
+Memories
+--------
+
+Every macro is single-ported, does one read or one write per cycle,
+and has no write mask, so any field update is a read-modify-write. Read
+data is valid only in the cycle after the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word
+   * - Descriptor body
+     - ``fakeram_256x128``
+     - 4
+     - address, remaining length, PSN, path MTU and a started flag
+   * - Descriptor link
+     - ``fakeram7_256x34``
+     - 4
+     - next pointer and its valid bit, for request queues and free lists
+   * - Context
+     - ``fakeram_256x128``
+     - 8
+     - rates, estimate, counters, interval and next-send time
+   * - Link
+     - ``fakeram7_256x34``
+     - 8
+     - calendar link, request head and tail, port and state
+   * - Wheel
+     - ``fakeram7_256x32``
+     - 4
+     - top and bottom QP of a slot and the slot's far flag; even slots in one macro, odd in the other
+
+That is 28 macros and 22,760 um\ :sup:`2`. The fakeram Liberty views
+are typical only, and sign-off derates them by 10%, so SRAM timing is an
+estimate and is marked so wherever it is quoted.
+
+Descriptor body word: [63:0] address, [95:64] remaining length, [119:96]
+PSN, [122:120] path MTU code (already mapped to 1 to 5), [123] started,
+[127:124] 0. Descriptor link word: [9:0] next, [10] next valid, [33:11]
+0. The context and link words are given in the interface document.
+
+Messages between units
+----------------------
+
+Units talk over valid/ready channels. A message moves in a cycle in
+which valid and ready are both high, ready never waits for valid, and a
+sender holds its message until it moves. Every unit drives its outgoing
+messages from flip-flops. The crossbar puts a two-entry buffer with a
+registered ready at the far end of every channel, so no path crosses
+the die in both directions within one cycle. Where several banks send
+to one unit, the crossbar has a buffer for each bank and picks among
+them round-robin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - From, to
+     - Fields, low bits first
+   * - ENQ
+     - intake to bank (link lane)
+     - qp 11, desc 10, port 1
+   * - CNP
+     - intake to bank (context lane)
+     - qp 11
+   * - LOP
+     - calendar *p* to bank (link lane), one channel for each bank, in order
+     - qp 11, kind 1 (0 POP, 1 LINK), below 11, below valid 1, done 1, next 10, next valid 1
+   * - POPRSP
+     - bank to the calendar that sent the POP
+     - qp 11, cal_link 11, state 2, head 10
+   * - SOP
+     - segmenter *p* to bank (context lane)
+     - qp 11, kind 1 (0 SEND, 1 RECHECK), len 13, last 1, next 10, next valid 1
+   * - INS
+     - bank to the calendar of the QP's port
+     - qp 11, time 26, done 1, next 10, next valid 1
+   * - DSC
+     - bank to descriptor store, in order
+     - kind 2 (0 WRITE_NEXT, 1 READ_NEXT, 2 FREE), desc 10, ptr 10, qp 11
+   * - NXT
+     - descriptor store to bank (link lane)
+     - qp 11, next 10, next valid 1
+   * - DUE
+     - calendar *p* to segmenter *p*
+     - qp 11, head 10, recheck 1
+   * - Descriptor write
+     - intake to store, always taken
+     - desc 10, body 128
+   * - Descriptor read, response, write-back
+     - segmenter *p* to store and back
+     - desc 10; body 128 with next 10 and next valid 1; desc 10 and body 128
+   * - FREE FIFO refill
+     - store to intake
+     - desc 10
+   * - Indirect access
+     - registers to every bank, broadcast
+     - write 1, link 1, qp 11, data 128; the bank answers with a done pulse and 128 bits
+
+LOP messages from one calendar reach a bank in the order sent and the
+bank's link lane takes them in that order, so a LINK is always applied
+before a later POP that walks over it. A calendar has one LOP channel
+for each bank, so it can send a LINK and a POP to two banks in one
+cycle; at one segment a cycle each calendar sends about one LOP a
+cycle. DSC messages from one bank reach
+the store in the order sent and the store serves them in that order.
+
+Context bank
+------------
+
+The bank is the only writer of its QPs' context and link words, so it
+serialises every event of a QP. It has two lanes, one for each RAM,
+each with its own arbiter and the same cadence: an operation reads its
+row in an even cycle and writes it back in the odd cycle three cycles
+later, so each lane starts one operation every two cycles. Three
+operations of one QP in a row, two cycles apart, each see the whole
+result of the one before, with no stall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - R
+     - the arbiter presents the row and the RAM reads
+   * - X1
+     - the RAM's output, or the result register when the previous
+       operation two cycles earlier had the same row, passes the forward
+       mux; partial products of length times interval and of the rate
+       cut are formed and registered in carry-save form
+   * - X2
+     - the adds finish, the new rate is chosen and the counters and
+       times are updated; the result register takes the new word, and
+       messages that the operation sends are registered
+   * - W
+     - the RAM writes the result register; the context lane computes
+       the interval from ``rc`` on the way in
+   
+The loop from the X1 forward mux through X2 to the result register is
+two cycles and is the bank's critical loop. X1 starts with the SRAM's
+clock-to-output (218 ps typical, 240 ps derated), which leaves about
+550 ps for the forward mux and the first compressor levels. The
+interval is a function of ``rc`` alone, so the lane computes it in W
+from the result register, both for the RAM write and for the forward
+path into X1, which starts at a flip-flop and has the full stage.
+
+Context lane
+~~~~~~~~~~~~
+
+Priority, highest first: indirect access, CNP, SEND and RECHECK from
+segmenter 0 and 1 (round-robin), ACT, TIMER. The timer visit waits
+until no other operation wants the lane, but never more than one
+``TIMER_PERIOD``; then it goes ahead of all but the indirect access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Source
+     - Effect (see `Rate update`_)
+   * - CNP
+     - intake
+     - rate cut
+   * - SEND
+     - segmenter, after a segment
+     - next-send time and byte count; increase on a byte-count event; sends INS
+   * - RECHECK
+     - segmenter, for a QP popped from a far slot
+     - sends INS with the stored next-send time
+   * - ACT
+     - the link lane, for an ENQ that found the QP idle
+     - sends INS at the later of ``nst`` and now
+   * - TIMER
+     - the bank's sweep
+     - alpha decay and timer increase, or clears ``cnp_seen``; pulls an idle time forward
+   * - indirect
+     - registers
+     - reads or writes the whole word
+
+INS carries the integer part of the time (``time = nst >> 4``). For
+SEND it carries ``done`` (the segment was its request's last), and the
+next pointer that the segmenter read with the descriptor.
+
+Link lane
+~~~~~~~~~
+
+Priority, highest first: indirect access, NXT, LOP from calendar 0 and
+1 (round-robin), ENQ. A QP's link word has one of four states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - idle (0)
+     - no request queued, on no list
+   * - listed (1)
+     - requests queued; on one wheel list, or popped and in flight
+   * - ghost (2)
+     - no request queued, but still on a wheel list, where its last segment put it
+   * - pending (3)
+     - on a list, with its head request finished and the next pointer being read
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Effect on the link word
+     - Messages
+   * - ENQ *d* to idle
+     - head = tail = *d*, port from ENQ, listed
+     - ACT to the context lane
+   * - ENQ *d* to ghost
+     - head = tail = *d*, listed
+     -
+   * - ENQ *d* to listed or pending
+     - tail = *d*
+     - DSC WRITE_NEXT (old tail, *d*)
+   * - POP of listed or pending
+     - none
+     - POPRSP with state, head and ``cal_link``
+   * - POP of ghost
+     - idle
+     - POPRSP with state ghost
+   * - LINK, done 0
+     - ``cal_link`` = below when below valid
+     -
+   * - LINK, done 1, head = tail
+     - ``cal_link`` as above; ghost
+     - DSC FREE (head)
+   * - LINK, done 1, head /= tail, next valid
+     - ``cal_link`` as above; head = next
+     - DSC FREE (old head)
+   * - LINK, done 1, head /= tail, next not valid
+     - ``cal_link`` as above; pending
+     - DSC READ_NEXT (head)
+   * - NXT
+     - head = next; listed
+     - DSC FREE (old head)
+   * - POP or LINK of an idle QP
+     - none (cannot happen; flagged by an assertion)
+     - POPRSP with state idle for a POP
+
+The last segment's DONE is thus folded into the LINK that puts the QP
+back on a list, and a QP is inserted again only after its SEND has
+finished. A pending QP that is popped before its NXT arrives is not
+served: the calendar puts it back on the late list. The descriptor is
+freed only after its next pointer is known, and the FREE follows, on
+the same in-order DSC channel, any WRITE_NEXT that appended to it, so a
+late append can never land on a reused descriptor. A freed descriptor
+is never read again by its old QP, because the QP's head has already
+moved past it.
+
+Rate update
+~~~~~~~~~~~
+
+All rates are 20-bit rate units (1/4,096 byte per cycle). ``floor`` is
+``max(RATE_MIN, 64)`` and ``clamp(x) = min(max(x, floor), RATE_MAX)``.
+``g`` is ``ALPHA_G`` (0 taken as 1) and ``F`` is ``STAGE_F``. Products
+are exact and every shift truncates.
+
+CNP::
+
+    rt' = rc
+    rc' = clamp(rc - ((rc * alpha) >> 13))
+    alpha' = alpha + ((4096 - alpha) >> g)
+    t_stage' = 0;  bc_stage' = 0;  byte_count' = 0;  cnp_seen' = 1
+
+TIMER, when ``cnp_seen`` is 1, clears it and changes nothing else but
+the time pull below. Otherwise::
+
+    alpha' = alpha - ((alpha + (1 << g) - 1) >> g)
+    t_stage' = min(t_stage + 1, 15)
+    increase(t_stage', bc_stage)
+
+SEND of ``len`` bytes::
+
+    nst' = later(nst, (now - BURST) << 4) + delta(len)        modulo 2^30
+    sum = byte_count + ((len + 255) >> 8)
+    if sum >= BYTE_LIMIT:
+        byte_count' = 0;  bc_stage' = min(bc_stage + 1, 15)
+        increase(t_stage, bc_stage')
+    else:
+        byte_count' = sum
+
+``increase(T, B)``::
+
+    if T > F and B > F:  rt' = rt + RATE_HAI * (min(T, B) - F)     hyper increase
+    elif T > F or B > F: rt' = rt + RATE_AI                        additive increase
+    else:                rt' = rt                                  fast recovery
+    rt' = min(rt', RATE_MAX)
+    rc' = clamp((rt' + rc) >> 1)
+
+The rate parameters are those of the paper (section 3.1): a CNP cuts
+the rate by alpha over two, alpha moves by g towards 1 on a CNP and
+towards 0 on each timer period without one, and F stages of fast
+recovery come before additive and then hyper increase. We use the timer
+sweep for both the alpha timer and the rate increase timer, which the
+paper sets to the same 55 us; at the reset ``TIMER_PERIOD`` each QP is
+visited every 63,488 cycles, 55.2 us at 1.15 GHz. The alpha decay rounds
+up so alpha can reach 0.
+
+Interval and time
+~~~~~~~~~~~~~~~~~
+
+The interval per byte is ``2^28 / max(rc, 64)`` cycles in 16 fraction
+bits, held as a 14-bit mantissa and a 5-bit exponent::
+
+    r = max(rc, 64);  e = index of r's top set bit (6 to 19)
+    m = r >> (e - 6)                           64 to 127
+    int_mant = round(2^19 / m)                 a 64-entry table, 4,096 to 8,192
+    int_exp = e
+    delta(len) = (len * int_mant) >> (e - 3)   next-send time units (1/16 cycle)
+
+``round`` is to nearest with halves up. Modular comparison on the
+30-bit time: ``later(a, b)`` is ``a`` when ``(a - b) mod 2^30 < 2^29``
+and ``b`` otherwise. ``now`` is the bank's counter in the operation's
+X1 cycle.
+
+The timer visit also pulls an idle QP's time forward so modular
+comparisons stay valid: if ``((now << 4) - nst) mod 2^30`` lies in
+[2^28, 2^29), then ``nst' = (now << 4) - 2^28``. A busy QP's time is at
+most 2^20 cycles ahead of now (4,096 bytes at the lowest rate), so the
+pull never touches it.
+
+ACT sends INS with ``later(nst, now << 4) >> 4`` and RECHECK with
+``nst >> 4``. Neither writes the context.
+
+Timer sweep
+~~~~~~~~~~~
+
+Each bank visits its rows in order, one every ``TIMER_PERIOD`` cycles,
+with a TIMER operation. A period of 0 stops the sweep.
+
+Init
+~~~~
+
+After the core reset the bank writes every row of both RAMs, one row a
+cycle (both RAMs at once): the context word of the interface's init
+values and a link word of 0. That takes 256 cycles with eight banks and
+512 with four. The bank takes no message until it has finished.
+
+Calendar
+--------
+
+Each port has a calendar with a 512-slot wheel of 2\ :sup:`k` cycles a
+slot, where k is the value of ``SLOT_SHIFT`` taken when the wheel was
+last empty. A slot's absolute number is ``time >> k``, and its wheel
+index is that number modulo 512. Each slot holds a list of QPs linked
+through the link words' ``cal_link``, kept as a stack: a new QP goes on
+top, and its ``cal_link`` points at the QP that was on top. The wheel
+word holds the top and bottom QP and a far flag, and 512 occupancy
+flip-flops say which slots hold a list.
+
+The service pointer ``sp`` is the absolute number of the oldest slot
+not yet selected. Slots before it have been handed to walkers, and the
+wheel covers the 511 slots from ``sp``.
+
+Insert
+~~~~~~
+
+An INS of QP q with time t goes, with ``s = t >> k`` compared modulo
+2\ :sup:`26 - k`:
+
+1. to the late list when s is before ``sp``;
+2. to slot s when s lies within ``sp`` to ``sp + 510``;
+3. to slot ``sp + 510`` with its far flag set when s lies further on.
+
+The late list is a stack like a slot's, with its top and bottom held
+in flip-flops, so back-to-back late inserts never touch the wheel
+macro. An insert into a wheel slot is a read-modify-write of its word
+(read, data, write). Inserts into one slot follow each other through
+that pipeline with forwarding: a later insert, or a selection, of a
+slot that an earlier insert is still writing takes the earlier one's
+new top from the pipeline, not from the macro. A selection and an
+insert of one slot are ordered the same way, so an insert that comes
+after its slot was selected goes to the late list instead.
+
+Every insert sends one LOP LINK to q's bank with ``below`` the old top
+(``below valid`` 0 when the list was empty) and the INS's done and next
+fields, except an insert into an empty list with done 0, which needs no
+LINK.
+
+Selection and walkers
+~~~~~~~~~~~~~~~~~~~~~
+
+A two-stage rotated find-first-set over the occupancy looks for the
+first occupied slot from ``sp`` up to the slot of ``now``. When one is
+found and a walker is free, the calendar reads its word, clears its
+occupancy and its far flag, hands its top and bottom to the walker, and
+moves ``sp`` past it. When none is found, ``sp`` moves to the slot
+after the one of ``now``. The late list is handed to a walker whole,
+and emptied, whenever it holds QPs and a walker is free; it and the
+wheel take turns when both are ready.
+
+Each calendar has four walkers. A walker sends LOP POP for its top QP,
+and on the POPRSP:
+
+- listed: passes (qp, head) to the segmenter as DUE, with recheck set
+  if the list came from a far slot;
+- pending: inserts the QP on the late list again (an INS with done 0
+  and the present time);
+- ghost: drops it (the bank has made it idle);
+- then, unless the QP was the list's bottom, goes on with ``cal_link``.
+
+A popped QP is on no list until its bank inserts it again, so a QP is
+on at most one list at a time.
+
+From a slot's selection to the segment command takes: selection (1),
+walker POP (1), crossbar to the bank (1), link read (1), forward mux
+and response (1), crossbar back (1), descriptor read (1), segment cut
+and credit check (1) and output register (1). That is nine cycles and
+leaves one for arbitration within the ten allowed.
+
+Segmenter
+---------
+
+The segmenter takes DUE messages in order. For recheck it sends SOP
+RECHECK and nothing else. Otherwise it reads the head descriptor's body
+and link words, cuts one segment as the interface describes, and holds
+the command until the link's outstanding count is below its limit. In
+the cycle the command leaves, it writes the advanced body back to the
+store (unless the segment was the last) and sends SOP SEND with the
+length, the last flag and the next pointer it read. A started flag in
+the body marks that the first segment has gone.
+
+The segmenter keeps the credit count of its link, as the interface
+describes, and counts commands for ``SEG_COUNT``.
+
+Intake and descriptor store
+---------------------------
+
+The intake accepts a request when a free descriptor is waiting in its
+FIFO (16 entries), and its ENQ channel can take a message. In the cycle
+it accepts, it writes the body word and a null link word through the
+descriptor write port and sends ENQ. The link word must be cleared
+here, because a descriptor can come back from a FREE with the next
+pointer of its previous request still in it. The store gives intake writes
+absolute priority on the macro they address, so the write lands within
+three cycles, well before any read of that descriptor, which must wait
+for ENQ, a wheel slot and a POP. CNP events go to their bank's CNP
+channel.
+
+The store keeps one free list in each of its four link macros, linked
+through the next pointers, with the heads in flip-flops. It refills the
+intake's FIFO from them, up to one descriptor a cycle, taking the
+lists in turn. FREE hands the descriptor straight to the intake's FIFO
+when that has room, and otherwise pushes it on its macro's list (one
+write), so in steady traffic the lists are not touched.
+WRITE_NEXT writes a link word, READ_NEXT reads one and answers with NXT.
+Per macro pair, a cycle serves one of: intake write (body and link),
+segmenter read (body and link) or write-back (body), DSC (link),
+free-list pop (link), in that order of priority, and the two segmenters
+in turn. An access that uses only one macro of the pair leaves the
+other free for the next in line. In steady single-segment traffic each
+link macro sees about three accesses in four cycles. After the core reset the store writes the four free
+lists (256 cycles), each list linking its descriptors in index order.
+
+Registers and the AXI4-Lite bridge
+----------------------------------
+
+The registers and all engine state are in the core domain, and the AXI
+domain holds only the bridge. The bridge takes one access at a time. It
+answers ``ID`` and ``STATUS`` itself and hands every other access to
+the core side with a four-phase request and acknowledge, which works
+whatever the phase of ``axil_clk``. The core side also shows a busy
+level while an access is under way. After an AXI reset the bridge holds
+its ready outputs low until busy is low, which drops the result of an
+indirect access that was under way. If the core is in reset or init the
+bridge ends the access with SLVERR without handing it over, and also
+ends with SLVERR an access that is waiting when the core reset takes
+hold.
+
+Each unit keeps a registered copy of the parameters it uses, so the
+register file's outputs never reach far logic in one cycle.
+
+Clocks and resets
+-----------------
+
+``clk`` is the core clock at 870 ps. ``axil_clk`` is ``clk`` through an
+ICG whose enable is a flip-flop that samples ``axil_phase`` (forced
+open by ``test_mode``). In the SDC ``axil_clk`` is a generated clock on
+the gate's output with edges 1, 2 and 5 of ``clk``. Both clocks share
+one tree, so AXI-to-core paths see one core period and little skew.
+
+Each reset goes through a two-flop synchronizer on its own clock that
+both asserts and releases on the clock. Every flip-flop of the domain is
+reset synchronously from that output, and the domain's ready and valid
+outputs are gated by the same flip-flops. A whole domain thus enters
+reset on one edge, and no neighbour sees a port change between edges.
+In ``test_mode`` the synchronizer is bypassed so the reset pin is
+controllable for scan. The synchronizer flip-flops are kept off the
+scan chains.
+
+A core reset alone clears the engine and, by the integration rule in
+the interface, the packet builder's side of both links. The init sweep
+follows. An AXI reset alone clears the bridge and leaves traffic and
+parameters untouched.
+
+Modes and scan
+--------------
+
+Sign-off times two modes. In ``func``, ``scan_en`` and ``test_mode``
+are 0. In ``shift`` both are 1 and ``clk`` runs at 10 ns; the AXI gate
+is forced open, so every flip-flop shifts on ``clk``. Sixteen chains of
+about 700 flip-flops are stitched by location after global placement.
+Each chain holds one clock domain and none ends on a synchronizer's
+first stage. ASAP7's scan flip-flop has only QN, so chains invert.
+Functional clock gates take ``scan_en`` on their test enable.
+``scan_out`` is tied low in the RTL until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a rectangle about 2:1, long axis west to east, sized at
+62% starting utilization from the macro area and the trial synthesis.
+With 22,760 um\ :sup:`2` of macros and about 11,000 um\ :sup:`2` of
+cells the core is about 330 by 165 um.
+
+::
+
+   north   [CSR][link RAMs 0..7, above their banks      ][desc link x4][wheel x4]
+           [   ][-------------- crossbar band (E-W) ------------------][calendars]
+   west    [intake][bank logic between the context RAMs ][desc store ][segmenters] east
+   south   [      ][ctx0|ctx1][ctx2|ctx3][ctx4|ctx5][ctx6|ctx7][d0|d1][d2|d3]     ]
+
+The 256x128 macros stand upright along the south edge in back-to-back
+pairs (R0 and MY), pins facing the channel where their bank's pipeline
+sits. Channels are at least 16 um wide, since rows under 14 um beside a
+macro get no taps. Link RAMs sit along the north edge above their
+banks, and the descriptor links and wheels at the north-east beside the
+calendars. Banks are ordered west to east by index, so the crossbar's
+longest wire (intake to bank 7, or bank 0 to the calendars) is about
+250 um, and it gets a register at each end. Macros keep a 2 um halo and
+stay off the east edge, where the 260 segment-link pins go. Requests and
+CNPs come in on the west edge, the AXI4-Lite port on the north edge and
+scan on the south edge.
+
+Power
+-----
+
+Rails on M1 and M2, straps on M5 and M6 between the macros, and a mesh
+on M8 and M9. M8 and M9 carry only power, and signals stay on M1 to M7.
+Each SRAM is crossed by M5 straps that reach its M4 pins. The IR check
+feeds each rail at the package's bumps, modelled as a 50 um grid for
+each rail with VDD and VSS offset by half a pitch, each bump as the
+points of its 16 um pad on the M9 straps. With 4 mW per 256x128 macro,
+2 mW per smaller macro and the logic at the workload's activity, the
+block draws about 4 W/mm\ :sup:`2`, so the 3% drop target per rail
+needs the M8 and M9 straps at about half coverage.
+
+Timing budgets
+--------------
+
+At the slow corner a flop-to-flop stage has 870 ps less 26 ps
+uncertainty, the flip-flop's clock-to-output (76 ps) and setup (24 ps),
+and the 5% derate: about 700 ps of logic and wire (670 ps at 833 ps). A
+stage that starts at an SRAM output has about 550 ps (520 ps). West
+inputs arrive 348 ps into the cycle and leave about 450 ps to their
+first flip-flop, and east outputs leave about 360 ps after their last.
+Every input lands in a flip-flop within 30 um of its pin.
+
+SLVT is used only where LVT misses, aiming at 20% of cells so that the
+1.20 GHz ECO keeps room under the 35% cap. From the first placement the
+833 ps view is timed too, and the distinct cells on its failing paths
+are counted and kept under 2% of instances with a worst slack above
+-40 ps, because the ECO may touch only 4% of instances.
+
+Verification
+------------
+
+The reference model (``model/``) computes the rate arithmetic, the
+interval table and segmentation bit for bit, and the testbench checks
+the design against it through the ports and the indirect access. The
+sustained workload prints ``FIGURE segments_per_cycle``: the commands
+on both links over the cycles of a window of at least 10,000 cycles
+after the first command, with single-segment READs on QPs over every
+bank and both ports, rates above the engine's capacity and prompt
+credit returns. It must reach 1.0.

@@ -1,0 +1,16 @@
+// Integrated clock gate; test_enable opens it during scan shift
+module rre_clock_gate (
+  input  wire clk,
+  input  wire enable,
+  input  wire test_enable,
+  output wire gclk
+);
+
+  ICGx2_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
+endmodule
