@@ -1,3 +1,8 @@
+// The crossbar carries every message between the intake, the banks, the
+// calendars and the descriptor store. Each channel ends in a two-entry buffer
+// with a registered ready beside its receiver, so no path crosses the die in
+// both directions within one cycle. Where several banks send to one receiver,
+// each bank has its own buffer there and a round-robin arbiter picks among them.
 module rre_xbar #(
   parameter BANKS = 8
 ) (
@@ -79,4 +84,221 @@ module rre_xbar #(
   output wire ind_done,
   output wire [127:0] ind_rdata
 );
+
+  localparam BANK_BITS = (BANKS == 8) ? 3 : 2;
+
+  // buffers at each bank
+  genvar b;
+  generate
+    for (b = 0; b < BANKS; b = b + 1) begin : g_bank
+      rre_xbar_buffer #(
+        .WIDTH (22)
+      ) u_enq (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (enq_in_valid[b]),
+        .in_ready   (enq_in_ready[b]),
+        .in_data    (enq_in_data),
+        .out_valid  (enq_out_valid[b]),
+        .out_ready  (enq_out_ready[b]),
+        .out_data   (enq_out_data[b*22 +: 22])
+      );
+
+      rre_xbar_buffer #(
+        .WIDTH (11)
+      ) u_cnq (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (cnq_in_valid[b]),
+        .in_ready   (cnq_in_ready[b]),
+        .in_data    (cnq_in_data),
+        .out_valid  (cnq_out_valid[b]),
+        .out_ready  (cnq_out_ready[b]),
+        .out_data   (cnq_out_data[b*11 +: 11])
+      );
+
+      rre_xbar_buffer #(
+        .WIDTH (36)
+      ) u_lop0 (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (lop0_in_valid[b]),
+        .in_ready   (lop0_in_ready[b]),
+        .in_data    (lop0_in_data[b*36 +: 36]),
+        .out_valid  (lop0_out_valid[b]),
+        .out_ready  (lop0_out_ready[b]),
+        .out_data   (lop0_out_data[b*36 +: 36])
+      );
+
+      rre_xbar_buffer #(
+        .WIDTH (36)
+      ) u_lop1 (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (lop1_in_valid[b]),
+        .in_ready   (lop1_in_ready[b]),
+        .in_data    (lop1_in_data[b*36 +: 36]),
+        .out_valid  (lop1_out_valid[b]),
+        .out_ready  (lop1_out_ready[b]),
+        .out_data   (lop1_out_data[b*36 +: 36])
+      );
+
+      rre_xbar_buffer #(
+        .WIDTH (37)
+      ) u_sop0 (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (sop0_in_valid[b]),
+        .in_ready   (sop0_in_ready[b]),
+        .in_data    (sop0_in_data),
+        .out_valid  (sop0_out_valid[b]),
+        .out_ready  (sop0_out_ready[b]),
+        .out_data   (sop0_out_data[b*37 +: 37])
+      );
+
+      rre_xbar_buffer #(
+        .WIDTH (37)
+      ) u_sop1 (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (sop1_in_valid[b]),
+        .in_ready   (sop1_in_ready[b]),
+        .in_data    (sop1_in_data),
+        .out_valid  (sop1_out_valid[b]),
+        .out_ready  (sop1_out_ready[b]),
+        .out_data   (sop1_out_data[b*37 +: 37])
+      );
+
+      rre_xbar_buffer #(
+        .WIDTH (22)
+      ) u_nxt (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (nxt_in_valid[b]),
+        .in_ready   (nxt_in_ready[b]),
+        .in_data    (nxt_in_data),
+        .out_valid  (nxt_out_valid[b]),
+        .out_ready  (nxt_out_ready[b]),
+        .out_data   (nxt_out_data[b*22 +: 22])
+      );
+    end
+  endgenerate
+
+  // inserts to the calendar the port names
+  wire [BANKS-1:0] ins0_ready;
+  wire [BANKS-1:0] ins1_ready;
+
+  rre_xbar_merge #(
+    .COUNT (BANKS),
+    .WIDTH (49)
+  ) u_ins0 (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .in_valid   (ins_in_valid & ~ins_in_port),
+    .in_ready   (ins0_ready),
+    .in_data    (ins_in_data),
+    .out_valid  (ins0_out_valid),
+    .out_ready  (ins0_out_ready),
+    .out_data   (ins0_out_data)
+  );
+
+  rre_xbar_merge #(
+    .COUNT (BANKS),
+    .WIDTH (49)
+  ) u_ins1 (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .in_valid   (ins_in_valid & ins_in_port),
+    .in_ready   (ins1_ready),
+    .in_data    (ins_in_data),
+    .out_valid  (ins1_out_valid),
+    .out_ready  (ins1_out_ready),
+    .out_data   (ins1_out_data)
+  );
+
+  assign ins_in_ready = (ins_in_port & ins1_ready) | (~ins_in_port & ins0_ready);
+
+  // pop responses to the calendar that popped
+  wire [BANKS-1:0] prsp0_ready;
+  wire [BANKS-1:0] prsp1_ready;
+
+  rre_xbar_merge #(
+    .COUNT (BANKS),
+    .WIDTH (34)
+  ) u_prsp0 (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .in_valid   (prsp_in_valid & ~prsp_in_port),
+    .in_ready   (prsp0_ready),
+    .in_data    (prsp_in_data),
+    .out_valid  (prsp0_out_valid),
+    .out_ready  (prsp0_out_ready),
+    .out_data   (prsp0_out_data)
+  );
+
+  rre_xbar_merge #(
+    .COUNT (BANKS),
+    .WIDTH (34)
+  ) u_prsp1 (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .in_valid   (prsp_in_valid & prsp_in_port),
+    .in_ready   (prsp1_ready),
+    .in_data    (prsp_in_data),
+    .out_valid  (prsp1_out_valid),
+    .out_ready  (prsp1_out_ready),
+    .out_data   (prsp1_out_data)
+  );
+
+  assign prsp_in_ready = (prsp_in_port & prsp1_ready) | (~prsp_in_port & prsp0_ready);
+
+  // descriptor requests to the store
+  rre_xbar_merge #(
+    .COUNT (BANKS),
+    .WIDTH (33)
+  ) u_dsc (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .in_valid   (dsc_in_valid),
+    .in_ready   (dsc_in_ready),
+    .in_data    (dsc_in_data),
+    .out_valid  (dsc_out_valid),
+    .out_ready  (dsc_out_ready),
+    .out_data   (dsc_out_data)
+  );
+
+  // indirect access
+  wire [BANKS-1:0] ind_select = {{(BANKS-1){1'b0}}, 1'b1} << ind_qp[BANK_BITS-1:0];
+  reg  [BANKS-1:0] ind_bank_valid_q;
+  reg              ind_done_q;
+  reg  [127:0]     ind_rdata_q;
+  reg  [127:0]     ind_returned;
+  integer i;
+
+  // read data of the bank that answered
+  always @(*) begin
+    ind_returned = 128'd0;
+    for (i = 0; i < BANKS; i = i + 1) begin
+      ind_returned = ind_returned | (ind_bank_rdata[i*128 +: 128] & {128{ind_bank_done[i]}});
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      ind_bank_valid_q <= {BANKS{1'b0}};
+      ind_done_q <= 1'b0;
+    end else begin
+      ind_bank_valid_q <= ind_select & {BANKS{ind_valid}};
+      ind_done_q <= |ind_bank_done;
+    end
+  end
+
+  always @(posedge clk) begin
+    ind_rdata_q <= ind_returned;
+  end
+
+  assign ind_bank_valid = ind_bank_valid_q;
+  assign ind_done = ind_done_q;
+  assign ind_rdata = ind_rdata_q;
+
 endmodule
