@@ -7,8 +7,8 @@ notifications on the west edge, the packet builder takes segment
 commands on the east edge, and software reaches the rate parameters and
 the per-QP contexts through an AXI4-Lite port on the north edge.
 This page gives everything that can be seen at those ports and
-registers. The design behind it is in the specification
-(``doc/spec.rst``).
+registers. The design behind it is in the *Magnetite-RRE
+specification*.
 
 Clocks and ports
 ----------------
@@ -154,9 +154,10 @@ A request is taken in every cycle in which ``req_valid`` and
      - ``length``
      - DMA length in bytes, 0 to 2\ :sup:`31`
 
-The port of a QP is taken from the request that finds the QP idle (no
-request queued). A request whose ``port`` differs from that of requests
-still queued for its QP goes out on the port of the queue.
+The port of a QP is taken from the request that finds the QP idle. A
+QP stays on that port while it has requests queued, and until the
+calendar has looked at it once after its queue emptied, so a request
+whose ``port`` differs goes out on the QP's port in that time.
 
 ``req_ready`` is low while the core is in reset or init, and while no
 descriptor is free. The store holds 1,024 descriptors, so up to 1,024
@@ -169,8 +170,8 @@ A CNP event is taken in every cycle in which ``cnp_valid`` and
 ``cnp_ready`` are both high. ``cnp_data[10:0]`` is the QP and
 ``cnp_data[15:11]`` is ignored. Every accepted event is one rate cut,
 however many marked packets it stands for. ``cnp_ready`` is low while
-the core is in reset or init, and while the event queue of the QP's
-bank is full.
+the core is in reset or init, and while the intake's CNP buffer is
+full.
 
 Segment command
 ---------------
@@ -234,10 +235,11 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
 
 - No segment of a QP leaves before the start of the slot that holds its
   next-send time.
-- Without contention on its link, a segment leaves within one slot and
-  ten cycles of that time.
-- A QP whose time is more than 510 slots ahead waits on the wheel and
-  is looked at again once per turn, so it is never sent early.
+- A QP that is alone in its slot, on a link without contention, sends
+  within one slot and ten cycles of that time. Each QP ahead of it in
+  the same slot adds up to six cycles.
+- A QP whose time is more than 510 slots ahead waits on a far list and
+  is looked at again every 256 slots, so it is never sent early.
 
 Segments of one QP leave in order, one request after another in the
 order of acceptance. Between QPs the order is free within these rules,
@@ -477,9 +479,10 @@ Resets
 
 Both resets are active low and may fall or rise at any time. Each is
 taken into its own clock domain by a two-flop synchronizer on both
-edges, so a reset takes hold at the second rising edge of its clock
-after the pin falls, and lets go at the second rising edge after the
-pin rises. ``clk`` must run while ``rst_n`` is low, and ``axil_clk``
+edges. Counting the first rising edge of its clock at which the pin is
+seen low as edge 1, the domain's flip-flops take their reset values at
+edge 3, and they run again from the third edge after the pin is seen
+high. ``clk`` must run while ``rst_n`` is low, and ``axil_clk``
 (so also ``axil_phase``) while ``axil_rst_n`` is low. A reset pulse
 must last three cycles of its clock. In test mode the synchronizers are
 bypassed and the pins act directly.
@@ -495,7 +498,7 @@ From the edge at which the core reset takes hold:
 When it lets go, the core runs an init sweep that writes every context
 and link word and builds the free list of descriptors. It takes 520
 cycles at most. ``STATUS`` shows it, and the ports stay closed until it
-ends. Requests that were accepted in the two cycles between the pin
+ends. Requests that were accepted in the cycles between the pin
 falling and the reset taking hold are dropped with the rest.
 
 An AXI4-Lite reset alone clears the bridge and nothing else: traffic,
@@ -506,4 +509,6 @@ bank has finished, and the result of that access is dropped. The first
 access after that is served normally.
 
 A core reset alone leaves the bridge running. An access that is waiting
-on the core when it takes hold ends with SLVERR.
+on the core when it takes hold ends with SLVERR. A register write that
+has been handed to the core when an AXI reset takes hold may or may not
+take effect; its response is dropped with the rest of the bridge.

@@ -230,13 +230,15 @@ result of the one before, with no stall.
    * - R
      - the arbiter presents the row and the RAM reads
    * - X1
-     - the RAM's output, or the result register when the previous
-       operation two cycles earlier had the same row, passes the forward
-       mux; partial products of length times interval and of the rate
-       cut are formed and registered in carry-save form
+     - the RAM's output, or the result register when the operation two
+       cycles earlier had the same row, passes the forward mux; the
+       partial products of the rate cut are formed in carry-save form,
+       the base time ``later(nst, ...)`` is chosen, and the interval is
+       registered; the link lane registers POPRSP here
    * - X2
-     - the adds finish, the new rate is chosen and the counters and
-       times are updated; the result register takes the new word, and
+     - the adds finish, the new rate is chosen, length times interval
+       is multiplied and added to the base time, and the counters are
+       updated; the result register takes the new word, and the other
        messages that the operation sends are registered
    * - W
      - the RAM writes the result register; the context lane computes
@@ -248,15 +250,25 @@ clock-to-output (218 ps typical, 240 ps derated), which leaves about
 550 ps for the forward mux and the first compressor levels. The
 interval is a function of ``rc`` alone, so the lane computes it in W
 from the result register, both for the RAM write and for the forward
-path into X1, which starts at a flip-flop and has the full stage.
+path into X1. That path starts at a flip-flop and ends at the X1
+register, so the multiply by the interval waits for X2, where a 13 by
+14 bit product, its shift and the 30-bit add fit the stage.
+
+A lane starts an operation only when every message that the operation
+may send has a free place in its output queue (ACT included), and a
+source whose operation cannot start does not hold up the other sources.
+Without that rule the loop from a calendar's insert, through a LINK,
+an ENQ that posts ACT and the context lane's INS, back to the calendar
+can fill every buffer on it and stop.
 
 Context lane
 ~~~~~~~~~~~~
 
-Priority, highest first: indirect access, CNP, SEND and RECHECK from
-segmenter 0 and 1 (round-robin), ACT, TIMER. The timer visit waits
-until no other operation wants the lane, but never more than one
-``TIMER_PERIOD``; then it goes ahead of all but the indirect access.
+Priority: the indirect access first, then CNP, SOP from segmenter 0,
+SOP from segmenter 1 and ACT in round-robin, so a flood of CNPs cannot
+stop the segments. The timer visit waits until no other operation wants
+the lane, but never more than one ``TIMER_PERIOD``; then it goes ahead
+of all but the indirect access.
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +431,12 @@ bits, held as a 14-bit mantissa and a 5-bit exponent::
     delta(len) = (len * int_mant) >> (e - 3)   next-send time units (1/16 cycle)
 
 ``round`` is to nearest with halves up. Modular comparison on the
-30-bit time: ``later(a, b)`` is ``a`` when ``(a - b) mod 2^30 < 2^29``
-and ``b`` otherwise. ``now`` is the bank's counter in the operation's
+30-bit time: ``later(a, b)`` is ``a`` when ``(a - b) mod 2^30 < 2^25``
+and ``b`` otherwise. A busy QP's time is never more than 2^24 units
+(2^20 cycles) ahead of now, so a time that seems further ahead is old
+and is taken as now. Without the narrow window an idle QP's time could
+age past half the modular range (the timer can be stopped) and be read
+as 29 ms in the future. ``now`` is the bank's counter in the operation's
 X1 cycle.
 
 The timer visit also pulls an idle QP's time forward so modular
@@ -451,7 +467,9 @@ Calendar
 
 Each port has a calendar with a 512-slot wheel of 2\ :sup:`k` cycles a
 slot, where k is the value of ``SLOT_SHIFT`` taken when the wheel was
-last empty. A slot's absolute number is ``time >> k``, and its wheel
+last empty: no slot occupied, no insert in the pipeline, the late and
+far lists empty and every walker free. In that cycle ``sp`` is set to
+the slot of now under the new k. A slot's absolute number is ``time >> k``, and its wheel
 index is that number modulo 512. Each slot holds a list of QPs linked
 through the link words' ``cal_link``, kept as a stack: a new QP goes on
 top, and its ``cal_link`` points at the QP that was on top. The wheel
@@ -470,11 +488,21 @@ An INS of QP q with time t goes, with ``s = t >> k`` compared modulo
 
 1. to the late list when s is before ``sp``;
 2. to slot s when s lies within ``sp`` to ``sp + 510``;
-3. to slot ``sp + 510`` with its far flag set when s lies further on.
+3. to the far list when s lies further on.
 
-The late list is a stack like a slot's, with its top and bottom held
-in flip-flops, so back-to-back late inserts never touch the wheel
-macro. An insert into a wheel slot is a read-modify-write of its word
+The choice is made in the insert's write stage, against ``sp`` as it is
+then, and ``sp`` does not move past a slot that an insert in the
+pipeline is about to write. Otherwise a search that finds the slot
+empty could move ``sp`` past it just before the insert lands, and the
+QP would wait a whole turn.
+
+The late list and the far list are stacks like a slot's, with their
+top and bottom held in flip-flops, so back-to-back late or far inserts
+never touch the wheel macro. The far list is handed to a walker whole,
+marked recheck, each time ``sp`` has moved on by 256 slots. A far QP is
+at least 511 slots ahead when it is put there, so it is looked at again
+while still ahead and is never sent early, and QPs in ordinary slots
+are never rechecked. An insert into a wheel slot is a read-modify-write of its word
 (read, data, write). Inserts into one slot follow each other through
 that pipeline with forwarding: a later insert, or a selection, of a
 slot that an earlier insert is still writing takes the earlier one's
@@ -503,9 +531,9 @@ Each calendar has four walkers. A walker sends LOP POP for its top QP,
 and on the POPRSP:
 
 - listed: passes (qp, head) to the segmenter as DUE, with recheck set
-  if the list came from a far slot;
-- pending: inserts the QP on the late list again (an INS with done 0
-  and the present time);
+  if the list is the far list;
+- pending: inserts the QP again (done 0), on the far list if it came
+  from there and on the late list otherwise;
 - ghost: drops it (the bank has made it idle);
 - then, unless the QP was the list's bottom, goes on with ``cal_link``.
 
@@ -513,10 +541,14 @@ A popped QP is on no list until its bank inserts it again, so a QP is
 on at most one list at a time.
 
 From a slot's selection to the segment command takes: selection (1),
-walker POP (1), crossbar to the bank (1), link read (1), forward mux
-and response (1), crossbar back (1), descriptor read (1), segment cut
-and credit check (1) and output register (1). That is nine cycles and
-leaves one for arbitration within the ten allowed.
+walker POP (1), crossbar to the bank (1), link read in an even cycle
+(1, or 2 when the POP lands on the odd cycle), forward mux and POPRSP
+(1), crossbar back (1), descriptor read (1), segment cut and credit
+check (1) and output register (1). That is nine or ten cycles, so the
+calendar passes a listed POPRSP to the segmenter as DUE in the cycle it
+arrives, without a register of its own. This holds for the first QP of
+a list; a walker pops its list one QP at a time, and each QP ahead in
+the same list adds a round trip of about six cycles.
 
 Segmenter
 ---------
@@ -590,10 +622,12 @@ the gate's output with edges 1, 2 and 5 of ``clk``. Both clocks share
 one tree, so AXI-to-core paths see one core period and little skew.
 
 Each reset goes through a two-flop synchronizer on its own clock that
-both asserts and releases on the clock. Every flip-flop of the domain is
-reset synchronously from that output, and the domain's ready and valid
-outputs are gated by the same flip-flops. A whole domain thus enters
-reset on one edge, and no neighbour sees a port change between edges.
+both asserts and releases on the clock. Every flip-flop of the domain
+that holds state is reset synchronously from that output, and the
+domain's ready and valid outputs are flip-flops reset with it. A whole
+domain thus enters reset on one edge, and no neighbour sees a port
+change between edges. The flip-flop that samples ``axil_phase`` has no
+reset, so the AXI clock keeps running through a core reset.
 In ``test_mode`` the synchronizer is bypassed so the reset pin is
 controllable for scan. The synchronizer flip-flops are kept off the
 scan chains.
@@ -675,7 +709,7 @@ are counted and kept under 2% of instances with a worst slack above
 Verification
 ------------
 
-The reference model (``model/``) computes the rate arithmetic, the
+The reference model computes the rate arithmetic, the
 interval table and segmentation bit for bit, and the testbench checks
 the design against it through the ports and the indirect access. The
 sustained workload prints ``FIGURE segments_per_cycle``: the commands

@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by reviewers who had no
+part in it and were given only the statement of work and the plan. They
+worked concrete cases through it and reported faults with a failing
+case each. The table keeps each finding, what the specification now
+says, and the testbench run (``+test=NAME``) or layout run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A request for QP 9 arrives while the last segment of QP 9's only
+       request is cut. The segmenter read a null next pointer before
+       the append wrote it, the QP goes idle and the new request is
+       never sent; if the free push lands first the descriptor is
+       handed out twice.
+     - serious
+     - Every request is an ENQ at its bank, which alone moves head and
+       tail. The last segment's completion is decided in the bank's
+       link lane, which compares head and tail; a stale null pointer
+       leads to a READ_NEXT on the same in-order channel as the append's
+       WRITE_NEXT. A descriptor is freed only after its next pointer is
+       known.
+     - ``append``
+   * - R2
+     - POP, SEND and LINK each took a two-cycle slot of one bank
+       arbiter, plus ENQ and DONE per request, so eight banks could not
+       give one segment a cycle.
+     - serious
+     - Two lanes per bank, one per RAM, each with its own arbiter. A
+       segment costs one context operation (SEND) and, at most, three
+       link operations (ENQ, POP, LINK with the completion folded in).
+     - ``workload`` (``segments_per_cycle``)
+   * - R3
+     - A QP alone at 800 Gb/s re-inserts 11.8 cycles later into an
+       8-cycle slot that is already due; the search has passed it, or a
+       walker stops at the old tail, and the QP waits a whole turn.
+     - serious
+     - A service pointer marks the oldest slot not yet selected; an
+       insert before it goes to the late list, which is served as soon
+       as a walker is free. Walkers hold detached lists, so nothing is
+       appended behind them.
+     - ``pacing``
+   * - R4
+     - Each request popped a free list 250 um away, about four cycles a
+       pop, so ``req_ready`` rose once in 2 to 4 cycles.
+     - serious
+     - The intake allocates from a FIFO of 16 free indices, refilled
+       straight by frees and from four linked lists when frees stop.
+     - ``intake``
+   * - L1
+     - With 8-cycle slots the wheel spans 4,096 cycles; a late QP and a
+       rate-cut QP map to one slot, and one of them is sent a turn
+       early or late.
+     - serious
+     - The wheel covers 511 slots from the service pointer; late
+       inserts go to the late list; later times go to the last slot
+       with a far flag, and its QPs are checked again against their
+       time before any segment.
+     - ``pacing``
+   * - L2
+     - A core reset with 16 commands outstanding: the init reloads 16
+       credits while the builder still holds old commands.
+     - serious
+     - The packet builder is reset with the core (integration rule);
+       credit returns are ignored until init ends and the outstanding
+       count starts at 0.
+     - ``core_reset``
+   * - L3
+     - An AXI reset with BVALID high leaves it high for 5 ns, and after
+       ``rst_n`` falls ``req_ready`` stays live for 2 to 3 cycles while
+       requests are lost.
+     - serious
+     - Every ready and valid output is a flip-flop reset with its
+       domain, so it drops on the edge at which the domain enters
+       reset. The synchronizer now also synchronizes assertion (case 5
+       below), so that edge is the third after the pin falls, and
+       requests accepted before it are dropped with all other state.
+     - ``core_reset``, ``axil_reset``
+   * - L4
+     - At four banks POP and SEND took both slots of a bank, so four
+       banks could never reach one segment a cycle.
+     - serious
+     - As R2. Eight banks are built unless the cell count forces four.
+     - ``workload``
+   * - L5
+     - An indirect read of QP 5 is in bank 5 when ``axil_rst_n`` pulses;
+       the next access reads QP 13 and gets QP 5's answer.
+     - serious
+     - After an AXI reset the bridge holds its ready outputs low until
+       the core side is idle, so that access's result is dropped.
+     - ``axil_reset``
+   * - B1
+     - X1 held the SRAM read, the forward mux, a multiply and a 26-bit
+       add: 574 to 670 ps against 550 ps.
+     - serious
+     - X1 holds only the forward mux and carry-save partial products;
+       X2 finishes the adds and the rate select; the interval is
+       computed in W from the result register.
+     - ``forward``; first placement (runs/)
+   * - B2
+     - The stage budget left out clock-to-output and setup.
+     - serious
+     - The specification states 700 ps per stage, 550 ps after an SRAM
+       read, 450 ps after west pins and 360 ps before east pins.
+     - placed timing at SS (runs/)
+   * - B3
+     - The locked cell limit allows 246,000 synthesized cells, while
+       about 110,000 fit this machine in one level.
+     - minor
+     - The machine's capacity is watched at the trial synthesis, which
+       sets the bank count.
+     - trial synthesis (runs/)
+   * - B4
+     - Absolute port budgets would fail an ECO SDC written to 333, 375
+       and 833 ps.
+     - minor
+     - The ECO gets its own locked limits.
+     - ECO sign-off
+   * - B5
+     - Counting failing endpoints at 833 ps could spend most of the
+       ECO's 4% before hold repair.
+     - minor
+     - The distinct cells on failing paths at 833 ps are counted, kept
+       under 2% of instances, with worst slack above -40 ps.
+     - the 833 ps view with every layout (runs/)
+   * - S1
+     - A slow QP (1 Gb/s, 4,096-byte segments) is due every 37,700
+       cycles and goes in the last slot; a pop reads only the link
+       word, so its time is never checked and it sends about every
+       4,088 cycles.
+     - serious
+     - A slot that takes a QP past the wheel gets a far flag. Every QP
+       popped from a far slot goes back to its bank as RECHECK, which
+       reads the next-send time and inserts it again; no segment is
+       cut for it.
+     - ``pacing``
+   * - S2
+     - Two slow QPs insert into the same distant slot in successive
+       cycles; both read the old tail and one is lost.
+     - serious
+     - Inserts into a wheel slot go through one read-modify-write
+       pipeline with forwarding of the new top, and selections of a
+       slot are ordered with them.
+     - ``slots``
+   * - S3
+     - A late QP is popped again before DONE has written its next
+       request head, and the segmenter reads a finished descriptor.
+     - serious
+     - The completion is folded into the LINK that puts the QP back
+       on a list, so the head moves before the QP can be popped. If the
+       next pointer is still being read the QP is pending, and a pop
+       puts it back on the late list.
+     - ``append``, ``slots``
+   * - S4
+     - POP overtakes the LINK it depends on and the walker follows a
+       stale pointer.
+     - serious
+     - Lists are stacks: a LINK writes the inserted QP's own link word,
+       and LINK and POP of one calendar travel to a bank on one
+       in-order channel, taken in order by the link lane.
+     - ``slots``
+   * - S5
+     - A reset that asserts asynchronously into synchronous-reset
+       flip-flops lets some capture reset and others not, so an AXI
+       reset can write a wrong QP's context.
+     - serious
+     - Both synchronizers assert and release on the clock, and every
+       flip-flop and port of a domain enters reset on one edge.
+     - ``core_reset``, ``axil_reset``
+   * - S6
+     - With single-segment READs, ENQ, POP, DONE, a head update and LINK
+       per segment need 9.5 cycles of a bank's link RAM against 8.
+     - serious
+     - DONE is folded into LINK, the next pointer is read ahead with
+       the descriptor, and POP is a plain read: ENQ, POP and LINK take
+       6 of 8 cycles. The sustained workload uses single-segment READs.
+     - ``workload``
+
+The fixes to S1, S3, S4 and S6 change the architecture of the plan (lists
+as stacks, the completion folded into LINK, the far flag and RECHECK),
+and the fix to S5 changes the reset scheme of L3.
