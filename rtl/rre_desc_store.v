@@ -1,3 +1,9 @@
+// The descriptor store holds four pairs of body and link macros, picked by the
+// low two bits of a descriptor, with a free list threaded through each link.
+// Each pair serves one access a cycle: the intake write, then a segmenter read
+// or write-back, then the head of the in-order DSC queue, then a free-list
+// pop. Segmenter accesses are granted in the cycle they are offered, so a read
+// answers with rsp_valid exactly two cycles after the cycle it was accepted.
 module rre_desc_store #(
   parameter BANKS = 8
 ) (
@@ -37,4 +43,395 @@ module rre_desc_store #(
   input  wire [BANKS-1:0] nxt_ready,
   output wire [21:0]      nxt_data
 );
+
+  localparam BANK_BITS = (BANKS == 8) ? 3 : 2;
+
+  localparam [BANKS-1:0] BANK_ONE = {{(BANKS - 1){1'b0}}, 1'b1};
+
+  localparam [1:0] WRITE_NEXT = 2'd0;
+  localparam [1:0] READ_NEXT  = 2'd1;
+  localparam [1:0] FREE       = 2'd2;
+
+  wire [511:0] body_rdata;
+  wire [43:0]  link_rdata;
+
+  // init sweep
+  reg       init_done_q;
+  reg [7:0] init_row;
+  wire      init_write;
+
+  assign init_write = ~init_done_q & ~core_reset;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      init_done_q <= 1'b0;
+      init_row    <= 8'd0;
+    end else if (~init_done_q) begin
+      init_row    <= init_row + 8'd1;
+      init_done_q <= (init_row == 8'd255);
+    end
+  end
+
+  // intake write, registered after its long wire
+  reg         intake_valid;
+  reg [9:0]   intake_desc;
+  reg [127:0] intake_body;
+  wire [3:0]  intake_hit;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      intake_valid <= 1'b0;
+    end else begin
+      intake_valid <= dw_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dw_valid) begin
+      intake_desc <= dw_desc;
+      intake_body <= dw_body;
+    end
+  end
+
+  assign intake_hit = {4{intake_valid}} & (4'b0001 << intake_desc[1:0]);
+
+  // segmenter claims on each pair
+  reg        turn;
+  wire [3:0] wb0_claim;
+  wire [3:0] rd0_claim;
+  wire [3:0] wb1_claim;
+  wire [3:0] rd1_claim;
+  wire [3:0] seg0_open;
+  wire [3:0] seg1_open;
+
+  assign wb0_claim = {4{wb0_valid}} & (4'b0001 << wb0_desc[1:0]);
+  assign rd0_claim = {4{rd0_valid}} & (4'b0001 << rd0_desc[1:0]);
+  assign wb1_claim = {4{wb1_valid}} & (4'b0001 << wb1_desc[1:0]);
+  assign rd1_claim = {4{rd1_valid}} & (4'b0001 << rd1_desc[1:0]);
+
+  // The segmenter whose turn it is goes first on a shared pair. A write-back
+  // goes ahead of a read of its own segmenter, because it is the older access.
+  assign seg0_open = {4{init_done_q}} & ~intake_hit & ~({4{turn}} & (wb1_claim | rd1_claim));
+  assign seg1_open = {4{init_done_q}} & ~intake_hit & ~({4{~turn}} & (wb0_claim | rd0_claim));
+
+  assign wb0_ready = seg0_open[wb0_desc[1:0]];
+  assign rd0_ready = seg0_open[rd0_desc[1:0]] & ~wb0_claim[rd0_desc[1:0]];
+  assign wb1_ready = seg1_open[wb1_desc[1:0]];
+  assign rd1_ready = seg1_open[rd1_desc[1:0]] & ~wb1_claim[rd1_desc[1:0]];
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= ~turn;
+    end
+  end
+
+  wire [3:0] wb0_hit;
+  wire [3:0] rd0_hit;
+  wire [3:0] wb1_hit;
+  wire [3:0] rd1_hit;
+
+  assign wb0_hit = {4{wb0_ready}} & wb0_claim;
+  assign rd0_hit = {4{rd0_ready}} & rd0_claim;
+  assign wb1_hit = {4{wb1_ready}} & wb1_claim;
+  assign rd1_hit = {4{rd1_ready}} & rd1_claim;
+
+  // A read claim keeps its link macro from the DSC queue and the free lists
+  // even when the read itself waits, so those paths skip the grant logic.
+  wire [3:0] link_taken;
+
+  assign link_taken = intake_hit | rd0_claim | rd1_claim;
+
+  // DSC queue, a head register and a spare behind it
+  reg        dsc_ready_q;
+  reg        dsc_head_valid;
+  reg [32:0] dsc_head;
+  reg        dsc_spare_valid;
+  reg [32:0] dsc_spare;
+  wire       dsc_take;
+  wire       dsc_go;
+  wire       dsc_head_open;
+  wire       dsc_spare_next;
+
+  assign dsc_take       = dsc_valid & dsc_ready_q;
+  assign dsc_head_open  = ~dsc_head_valid | dsc_go;
+  assign dsc_spare_next = ~dsc_head_open & (dsc_spare_valid | dsc_take);
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      dsc_head_valid  <= 1'b0;
+      dsc_spare_valid <= 1'b0;
+      dsc_ready_q     <= 1'b0;
+    end else begin
+      if (dsc_head_open) begin
+        dsc_head_valid <= dsc_spare_valid | dsc_take;
+      end
+      dsc_spare_valid <= dsc_spare_next;
+      dsc_ready_q     <= init_done_q & ~dsc_spare_next;
+    end
+  end
+
+  // the spare loads whenever it is empty, valid or not
+  always @(posedge clk) begin
+    if (dsc_head_open) begin
+      dsc_head <= dsc_spare_valid ? dsc_spare : dsc_data;
+    end
+    if (dsc_ready_q) begin
+      dsc_spare <= dsc_data;
+    end
+  end
+
+  wire [1:0]  dsc_kind;
+  wire [9:0]  dsc_desc;
+  wire [9:0]  dsc_ptr;
+  wire [10:0] dsc_qp;
+  wire [1:0]  dsc_pair;
+
+  assign dsc_kind = dsc_head[1:0];
+  assign dsc_desc = dsc_head[11:2];
+  assign dsc_ptr  = dsc_head[21:12];
+  assign dsc_qp   = dsc_head[32:22];
+  assign dsc_pair = dsc_desc[1:0];
+
+  // free lists
+  reg  [3:0]  list_valid;
+  reg  [31:0] list_rows;
+  reg  [3:0]  pop_pending;
+  reg  [1:0]  list_turn;
+  reg         free_valid_q;
+  reg  [9:0]  free_desc_q;
+  wire        free_room;
+
+  assign free_room = ~free_valid_q | free_ready;
+
+  // NXT output
+  reg              read_next_pending;
+  reg [1:0]        read_next_pair;
+  reg [10:0]       read_next_qp;
+  reg [BANKS-1:0]  nxt_valid_q;
+  reg [21:0]       nxt_data_q;
+  wire             nxt_moving;
+
+  assign nxt_moving = |(nxt_valid_q & nxt_ready);
+
+  // DSC head, a FREE going straight to the intake when its FIFO has room
+  wire        dsc_link_open;
+  wire        dsc_write_next;
+  wire        dsc_read_next;
+  wire        dsc_free_direct;
+  wire        dsc_free_push;
+  wire        dsc_drop;
+  wire [3:0]  dsc_hit;
+  wire [10:0] dsc_word;
+
+  assign dsc_link_open   = ~link_taken[dsc_pair];
+  assign dsc_write_next  = dsc_head_valid & (dsc_kind == WRITE_NEXT) & dsc_link_open;
+  assign dsc_read_next   = dsc_head_valid & (dsc_kind == READ_NEXT) & dsc_link_open
+                         & ~read_next_pending & ~(|nxt_valid_q);
+  assign dsc_free_direct = dsc_head_valid & (dsc_kind == FREE) & free_room;
+  assign dsc_free_push   = dsc_head_valid & (dsc_kind == FREE) & ~free_room & dsc_link_open
+                         & ~pop_pending[dsc_pair];
+  assign dsc_drop        = dsc_head_valid & (dsc_kind == 2'd3);
+  assign dsc_go          = dsc_write_next | dsc_read_next | dsc_free_direct | dsc_free_push | dsc_drop;
+
+  assign dsc_hit  = {4{dsc_write_next | dsc_read_next | dsc_free_push}} & (4'b0001 << dsc_pair);
+  assign dsc_word = (dsc_kind == FREE) ? {list_valid[dsc_pair], list_rows[dsc_pair * 8 +: 8], dsc_pair}
+                                       : {1'b1, dsc_ptr};
+
+  // free-list pop, lists taken in turn
+  wire [3:0] pop_candidate;
+  reg  [1:0] pop_list;
+  wire       pop_go;
+  integer    k;
+
+  // The pop stays off a pair that the DSC head names, and off the refill
+  // register while the head is a FREE, whether or not the head goes. The
+  // refill ready comes from the intake across the die, so it only gates the
+  // last step.
+  wire       dsc_head_free;
+  wire [3:0] dsc_claim;
+
+  assign dsc_head_free = dsc_head_valid & (dsc_kind == FREE);
+  assign dsc_claim     = {4{dsc_head_valid & ~dsc_kind[1]}} & (4'b0001 << dsc_pair);
+  assign pop_candidate = {4{init_done_q}} & list_valid & ~pop_pending & ~link_taken & ~dsc_claim;
+  assign pop_go        = (|pop_candidate) & free_room & ~dsc_head_free;
+
+  // first candidate from list_turn on
+  always @* begin
+    pop_list = list_turn;
+    for (k = 3; k >= 0; k = k - 1) begin
+      if (pop_candidate[list_turn + k[1:0]]) begin
+        pop_list = list_turn + k[1:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      pop_pending <= 4'd0;
+      list_turn   <= 2'd0;
+    end else begin
+      pop_pending <= {4{pop_go}} & (4'b0001 << pop_list);
+      if (pop_go) begin
+        list_turn <= pop_list + 2'd1;
+      end
+    end
+  end
+
+  // Every list starts at row 0 of its macro, and the init sweep links the rest.
+  genvar m;
+  generate
+    for (m = 0; m < 4; m = m + 1) begin : g_list
+      always @(posedge clk) begin
+        if (core_reset) begin
+          list_valid[m]          <= 1'b1;
+          list_rows[m * 8 +: 8]  <= 8'd0;
+        end else if (pop_pending[m]) begin
+          list_valid[m]          <= link_rdata[m * 11 + 10];
+          list_rows[m * 8 +: 8]  <= link_rdata[m * 11 + 2 +: 8];
+        end else if (dsc_free_push & (dsc_pair == m)) begin
+          list_valid[m]          <= 1'b1;
+          list_rows[m * 8 +: 8]  <= dsc_desc[9:2];
+        end
+      end
+    end
+  endgenerate
+
+  // refill of the intake FIFO
+  always @(posedge clk) begin
+    if (core_reset) begin
+      free_valid_q <= 1'b0;
+    end else begin
+      free_valid_q <= dsc_free_direct | pop_go | (free_valid_q & ~free_ready);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (free_room) begin
+      free_desc_q <= dsc_head_free ? dsc_desc : {list_rows[pop_list * 8 +: 8], pop_list};
+    end
+  end
+
+  // READ_NEXT answer
+  always @(posedge clk) begin
+    if (core_reset) begin
+      read_next_pending <= 1'b0;
+    end else begin
+      read_next_pending <= dsc_read_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (dsc_read_next) begin
+      read_next_pair <= dsc_pair;
+      read_next_qp   <= dsc_qp;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      nxt_valid_q <= {BANKS{1'b0}};
+    end else if (read_next_pending) begin
+      nxt_valid_q <= BANK_ONE << read_next_qp[BANK_BITS-1:0];
+    end else if (nxt_moving) begin
+      nxt_valid_q <= {BANKS{1'b0}};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (read_next_pending) begin
+      nxt_data_q <= {link_rdata[read_next_pair * 11 +: 11], read_next_qp};
+    end
+  end
+
+  // read responses
+  reg         rsp0_pending;
+  reg [1:0]   rsp0_pair;
+  reg         rsp0_valid_q;
+  reg [127:0] rsp0_body_q;
+  reg [10:0]  rsp0_link_q;
+  reg         rsp1_pending;
+  reg [1:0]   rsp1_pair;
+  reg         rsp1_valid_q;
+  reg [127:0] rsp1_body_q;
+  reg [10:0]  rsp1_link_q;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      rsp0_pending <= 1'b0;
+      rsp0_valid_q <= 1'b0;
+      rsp1_pending <= 1'b0;
+      rsp1_valid_q <= 1'b0;
+    end else begin
+      rsp0_pending <= rd0_valid & rd0_ready;
+      rsp0_valid_q <= rsp0_pending;
+      rsp1_pending <= rd1_valid & rd1_ready;
+      rsp1_valid_q <= rsp1_pending;
+    end
+  end
+
+  always @(posedge clk) begin
+    rsp0_pair <= rd0_desc[1:0];
+    rsp1_pair <= rd1_desc[1:0];
+    if (rsp0_pending) begin
+      rsp0_body_q <= body_rdata[rsp0_pair * 128 +: 128];
+      rsp0_link_q <= link_rdata[rsp0_pair * 11 +: 11];
+    end
+    if (rsp1_pending) begin
+      rsp1_body_q <= body_rdata[rsp1_pair * 128 +: 128];
+      rsp1_link_q <= link_rdata[rsp1_pair * 11 +: 11];
+    end
+  end
+
+  // macro pairs
+  genvar p;
+  generate
+    for (p = 0; p < 4; p = p + 1) begin : g_pair
+      rre_desc_store_pair #(
+        .PAIR (p)
+      ) u_pair (
+        .clk         (clk),
+        .init_write  (init_write),
+        .init_row    (init_row),
+        .intake_hit  (intake_hit[p]),
+        .intake_row  (intake_desc[9:2]),
+        .intake_body (intake_body),
+        .wb0_hit     (wb0_hit[p]),
+        .wb0_row     (wb0_desc[9:2]),
+        .wb0_body    (wb0_body),
+        .wb1_hit     (wb1_hit[p]),
+        .wb1_row     (wb1_desc[9:2]),
+        .wb1_body    (wb1_body),
+        .wb1_select  (wb1_claim[p] & (turn | ~wb0_claim[p])),
+        .rd0_hit     (rd0_hit[p]),
+        .rd0_row     (rd0_desc[9:2]),
+        .rd1_hit     (rd1_hit[p]),
+        .rd1_row     (rd1_desc[9:2]),
+        .dsc_hit     (dsc_hit[p]),
+        .dsc_select  (dsc_head_valid & (dsc_pair == p)),
+        .dsc_write   (~dsc_read_next),
+        .dsc_row     (dsc_desc[9:2]),
+        .dsc_word    (dsc_word),
+        .pop_hit     (pop_go & (pop_list == p)),
+        .pop_row     (list_rows[p * 8 +: 8]),
+        .body_rdata  (body_rdata[p * 128 +: 128]),
+        .link_rdata  (link_rdata[p * 11 +: 11])
+      );
+    end
+  endgenerate
+
+  assign init_done  = init_done_q;
+  assign free_valid = free_valid_q;
+  assign free_desc  = free_desc_q;
+  assign dsc_ready  = dsc_ready_q;
+  assign nxt_valid  = nxt_valid_q;
+  assign nxt_data   = nxt_data_q;
+  assign rsp0_valid = rsp0_valid_q;
+  assign rsp0_body  = rsp0_body_q;
+  assign rsp0_link  = rsp0_link_q;
+  assign rsp1_valid = rsp1_valid_q;
+  assign rsp1_body  = rsp1_body_q;
+  assign rsp1_link  = rsp1_link_q;
+
 endmodule
