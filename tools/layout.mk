@@ -1,0 +1,2 @@
+# Place and route with laypnr, which runs the stock flow's scripts
+export OPENROAD_EXE := $(shell command -v laypnr)
