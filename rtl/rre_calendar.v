@@ -1,3 +1,9 @@
+// The calendar of one port keeps a 512-slot timing wheel, a late list and four
+// walkers. An insert goes to the late list when its slot has come, and otherwise
+// to its wheel slot by a read-modify-write of the slot word with forwarding, and
+// it sends the LINK that chains the QP above the old top. A two-stage search
+// selects the due slots in order, and each walker pops one list through the
+// banks and passes the listed QPs to the segmenter as DUE.
 module rre_calendar #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -19,4 +25,745 @@ module rre_calendar #(
   input  wire                due_ready,
   output wire [21:0]         due_data
 );
+
+  localparam BANK_BITS  = (BANKS == 8) ? 3 : 2;
+  localparam DUE_DEPTH  = 6;
+  localparam PEND_DEPTH = 6;
+  localparam LINK_DEPTH = 4;
+
+  localparam [1:0] WALK_IDLE = 2'd0;
+  localparam [1:0] WALK_LOAD = 2'd1;
+  localparam [1:0] WALK_POP  = 2'd2;
+  localparam [1:0] WALK_WAIT = 2'd3;
+
+  localparam [1:0] STATE_LISTED  = 2'd1;
+  localparam [1:0] STATE_PENDING = 2'd3;
+
+  integer i;
+
+  // present time and slot width
+  reg [25:0] now;
+  reg        init_seen;
+  reg [2:0]  slot_shift_cfg;
+  reg [2:0]  slot_shift;
+  reg [1:0]  settle;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      now            <= 26'd0;
+      init_seen      <= 1'b0;
+      slot_shift_cfg <= 3'd3;
+    end else begin
+      now            <= now + 26'd1;
+      init_seen      <= init_done;
+      slot_shift_cfg <= cfg_slot_shift;
+    end
+  end
+
+  wire [25:0] slot_unit   = 26'd1 << slot_shift;
+  wire [25:0] slot_mask   = ~(slot_unit - 26'd1);
+  wire [25:0] window_span = {17'd0, 9'd511} << slot_shift;
+  wire        steady      = (settle == 2'd0);
+
+  // service pointer in cycles (slot start) and as a wheel index
+  reg [25:0] sp_time;
+  reg [8:0]  sp_slot;
+  reg [25:0] far_time;
+  reg [8:0]  far_slot;
+
+  // wheel state
+  reg [511:0] occupied;
+  reg         late_valid;
+  reg [10:0]  late_top;
+  reg [10:0]  late_bottom;
+  reg         late_turn;
+  reg [1:0]   far_guard;
+
+  // search result
+  wire        candidate_due;
+  wire        candidate_idle;
+  wire [8:0]  candidate_slot;
+  reg  [25:0] candidate_base_time;
+  reg  [8:0]  candidate_base_slot;
+  reg  [25:0] candidate_advance_time;
+  reg  [8:0]  candidate_advance_slot;
+
+  // wheel pipeline: access, data, write
+  reg         access_valid;
+  reg         access_wheel;
+  reg         access_far;
+  reg         access_done;
+  reg         access_next_valid;
+  reg  [9:0]  access_next;
+  reg  [10:0] access_qp;
+  reg  [8:0]  access_slot;
+
+  reg         data_valid;
+  reg         data_wheel;
+  reg         data_far;
+  reg         data_done;
+  reg         data_next_valid;
+  reg  [9:0]  data_next;
+  reg  [10:0] data_qp;
+  reg  [8:0]  data_slot;
+  reg         data_empty;
+  reg         data_capture;
+  reg         data_alive;
+  reg  [10:0] data_below;
+  reg  [22:0] data_capture_word;
+
+  reg         write_valid;
+  reg  [8:0]  write_slot;
+  reg  [22:0] write_word;
+
+  // selected slot waiting for its word
+  reg         pick_valid;
+  reg  [1:0]  pick_walker;
+  reg  [8:0]  pick_slot;
+  reg         pick_merge;
+  reg         pick_capture;
+  reg  [22:0] pick_capture_word;
+
+  wire [31:0] even_rdata;
+  wire [31:0] odd_rdata;
+
+  // queues
+  wire [1:0]              ins_queue_valid;
+  wire [97:0]             ins_queue_entries;
+  wire [PEND_DEPTH-1:0]   pend_queue_valid;
+  wire [PEND_DEPTH*11-1:0] pend_queue_entries;
+  wire [DUE_DEPTH-1:0]    due_queue_valid;
+  wire [DUE_DEPTH*22-1:0] due_queue_entries;
+  wire [LINK_DEPTH-1:0]   link_queue_valid;
+  wire [LINK_DEPTH*36-1:0] link_queue_entries;
+
+  // walkers
+  wire [3:0]  walker_idle;
+  wire [3:0]  walker_popping;
+  wire [3:0]  walker_waiting;
+  wire [43:0] walker_top;
+  wire [43:0] walker_bottom;
+  wire [3:0]  walker_far;
+
+  // LOP outputs
+  reg [BANKS-1:0]    lop_valid_q;
+  reg [BANKS*36-1:0] lop_data_q;
+
+  assign lop_valid = lop_valid_q;
+  assign lop_data  = lop_data_q;
+
+  // ------------------------------------------------------------------
+  // insert head: pending QPs first, then INS
+  wire        head_pending    = pend_queue_valid[0];
+  wire        head_valid      = pend_queue_valid[0] | ins_queue_valid[0];
+  wire [48:0] ins_head        = ins_queue_entries[48:0];
+  wire [10:0] head_qp         = head_pending ? pend_queue_entries[10:0] : ins_head[10:0];
+  wire [25:0] head_time       = ins_head[36:11];
+  wire        head_done       = ~head_pending & ins_head[37];
+  wire [9:0]  head_next       = head_pending ? 10'd0 : ins_head[47:38];
+  wire        head_next_valid = ~head_pending & ins_head[48];
+
+  // classify against the present slot and the end of the wheel
+  // A slot that has come takes no more inserts, even before the pointer passes
+  // it, so the search never skips a slot that was filled after it looked.
+  wire [25:0] head_time_al     = head_time & slot_mask;
+  wire [25:0] now_al           = now & slot_mask;
+  wire [25:0] head_lead        = now_al - head_time_al;
+  wire [25:0] head_beyond      = head_time_al - far_time;
+  wire        head_late        = head_pending | ~head_lead[25];
+  wire        head_far         = ~head_late & ~head_beyond[25];
+  wire [25:0] head_slot_number = head_time >> slot_shift;
+  wire [8:0]  head_slot        = head_far ? far_slot : head_slot_number[8:0];
+
+  // LINK queue room for every insert in flight
+  reg [2:0] link_count;
+
+  always @(*) begin
+    link_count = 3'd0;
+    for (i = 0; i < LINK_DEPTH; i = i + 1) begin
+      link_count = link_count + {2'd0, link_queue_valid[i]};
+    end
+  end
+
+  wire [2:0] link_promised = link_count + {2'd0, access_valid} + {2'd0, data_valid};
+  wire       link_room     = link_promised < LINK_DEPTH;
+
+  // An insert that may read its macro waits while the data stage will write the
+  // other slot of that macro, so the access stage never stalls.
+  wire head_clash = ~head_late & data_valid & data_wheel & data_alive &
+                    (data_slot[0] == head_slot[0]) & (data_slot != head_slot);
+
+  // An insert also waits while a due slot of the same macro is kept from its
+  // read by the insert pipeline, so a stream of inserts cannot starve selection.
+  wire pick_blocked;
+  wire head_yield = pick_blocked & ~head_late & (candidate_slot[0] == head_slot[0]) &
+                    (candidate_slot != head_slot);
+
+  wire shift_change;
+  wire head_go   = head_valid & link_room & ~head_clash & ~head_yield & steady & ~shift_change;
+  wire pend_take = head_go & head_pending;
+  wire ins_take  = head_go & ~head_pending;
+
+  // A far insert is placed relative to the present pointer, so the pointer holds
+  // while one waits at the head.
+  wire hold_pointer = head_valid & head_far;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= head_go;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_go) begin
+      access_wheel      <= ~head_late;
+      access_far        <= head_far;
+      access_done       <= head_done;
+      access_next_valid <= head_next_valid;
+      access_next       <= head_next;
+      access_qp         <= head_qp;
+      access_slot       <= head_slot;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // access stage
+  wire pick_go;
+  wire late_go;
+  wire access_insert   = access_valid & access_wheel;
+  wire access_late     = access_valid & ~access_wheel;
+  wire access_occupied = occupied[access_slot];
+  wire access_capture  = access_occupied & write_valid & (write_slot == access_slot);
+  wire access_read     = access_insert & access_occupied & ~access_capture;
+  wire access_merge    = access_insert & pick_go & (candidate_slot == access_slot);
+  wire late_kept       = late_valid & ~late_go;
+  wire access_empty    = access_wheel ? ~access_occupied : ~late_kept;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= access_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    data_wheel        <= access_wheel;
+    data_far          <= access_far;
+    data_done         <= access_done;
+    data_next_valid   <= access_next_valid;
+    data_next         <= access_next;
+    data_qp           <= access_qp;
+    data_slot         <= access_slot;
+    data_empty        <= access_empty;
+    data_capture      <= access_capture;
+    data_alive        <= ~access_merge;
+    data_below        <= late_top;
+    data_capture_word <= write_word;
+  end
+
+  // late list
+  always @(posedge clk) begin
+    if (core_reset) begin
+      late_valid <= 1'b0;
+    end else if (access_late) begin
+      late_valid <= 1'b1;
+    end else if (late_go) begin
+      late_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (access_late) begin
+      late_top <= access_qp;
+    end
+    if (access_late & ~late_kept) begin
+      late_bottom <= access_qp;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // data stage: old word, new word and LINK
+  wire [31:0] data_rdata   = data_slot[0] ? odd_rdata : even_rdata;
+  wire        data_forward = write_valid & (write_slot == data_slot);
+  wire [22:0] data_old     = data_forward ? write_word :
+                             data_capture ? data_capture_word : data_rdata[22:0];
+  wire [22:0] data_word    = data_empty ? {data_far, data_qp, data_qp} :
+                             {data_old[22] | data_far, data_old[21:11], data_qp};
+
+  wire        link_push    = data_valid & ~(data_empty & ~data_done);
+  wire [10:0] link_below   = data_empty ? 11'd0 : data_wheel ? data_old[10:0] : data_below;
+  wire [35:0] link_message = {data_next_valid, data_next, data_done, ~data_empty,
+                              link_below, 1'b1, data_qp};
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= data_valid & data_wheel & data_alive;
+    end
+  end
+
+  always @(posedge clk) begin
+    write_slot <= data_slot;
+    write_word <= data_word;
+  end
+
+  // ------------------------------------------------------------------
+  // slot selection and late list hand-over
+  wire [1:0] free_walker = walker_idle[0] ? 2'd0 :
+                           walker_idle[1] ? 2'd1 :
+                           walker_idle[2] ? 2'd2 : 2'd3;
+  wire       walker_free = |walker_idle;
+
+  wire pick_write_clash  = write_valid & (write_slot[0] == candidate_slot[0]) &
+                           (write_slot != candidate_slot);
+  wire pick_access_clash = access_read & (access_slot[0] == candidate_slot[0]) &
+                           (access_slot != candidate_slot);
+  wire pick_hit_write    = write_valid & (write_slot == candidate_slot);
+  wire pick_hit_access   = access_insert & (access_slot == candidate_slot);
+
+  wire pick_ready = candidate_due & steady & ~hold_pointer & walker_free &
+                    ~pick_write_clash & ~pick_access_clash;
+  wire late_ready = late_valid & steady & walker_free;
+
+  assign pick_blocked = candidate_due & walker_free & (pick_write_clash | pick_access_clash);
+
+  assign pick_go = pick_ready & (~late_ready | ~late_turn);
+  assign late_go = late_ready & (~pick_ready | late_turn);
+
+  wire pick_read = pick_go & ~pick_hit_write & ~pick_hit_access;
+
+  // Advancing past empty slots waits while a far insert may be missing from the
+  // search, because it can land in a slot that is already due.
+  wire far_guard_busy = (access_insert & access_far) | (far_guard != 2'd0);
+  wire advance_go     = candidate_idle & steady & ~hold_pointer & ~far_guard_busy;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      late_turn <= 1'b0;
+      far_guard <= 2'd0;
+    end else begin
+      if (pick_ready & late_ready) begin
+        late_turn <= ~late_turn;
+      end
+      if (access_insert & access_far) begin
+        far_guard <= 2'd2;
+      end else if (far_guard != 2'd0) begin
+        far_guard <= far_guard - 2'd1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      pick_valid <= 1'b0;
+    end else begin
+      pick_valid <= pick_go;
+    end
+  end
+
+  always @(posedge clk) begin
+    pick_walker       <= free_walker;
+    pick_slot         <= candidate_slot;
+    pick_merge        <= pick_hit_access;
+    pick_capture      <= pick_hit_write;
+    pick_capture_word <= write_word;
+  end
+
+  // word of the selected slot
+  wire [31:0] pick_rdata   = pick_slot[0] ? odd_rdata : even_rdata;
+  wire        pick_forward = write_valid & (write_slot == pick_slot);
+  wire [22:0] pick_word    = pick_merge ? data_word :
+                             pick_forward ? write_word :
+                             pick_capture ? pick_capture_word : pick_rdata[22:0];
+  wire [10:0] pick_top     = pick_word[10:0];
+
+  // occupancy, with predecoded slot numbers
+  wire [7:0] occupy_high   = (8'd1 << access_slot[8:6]) & {8{access_insert}};
+  wire [7:0] occupy_middle = 8'd1 << access_slot[5:3];
+  wire [7:0] occupy_low    = 8'd1 << access_slot[2:0];
+  wire [7:0] release_high   = (8'd1 << candidate_slot[8:6]) & {8{pick_go}};
+  wire [7:0] release_middle = 8'd1 << candidate_slot[5:3];
+  wire [7:0] release_low    = 8'd1 << candidate_slot[2:0];
+
+  wire [511:0] occupy_mask;
+  wire [511:0] release_mask;
+
+  genvar s;
+  generate
+    for (s = 0; s < 512; s = s + 1) begin : g_slot
+      assign occupy_mask[s]  = occupy_high[s/64] & occupy_middle[(s/8)%8] & occupy_low[s%8];
+      assign release_mask[s] = release_high[s/64] & release_middle[(s/8)%8] & release_low[s%8];
+    end
+  endgenerate
+
+  wire [511:0] occupied_kept = occupied & ~release_mask;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      occupied <= 512'd0;
+    end else begin
+      occupied <= occupied_kept | occupy_mask;
+    end
+  end
+
+  // service pointer
+  wire [8:0]  pick_distance   = candidate_slot - candidate_base_slot;
+  wire [9:0]  pick_step       = {1'b0, pick_distance} + 10'd1;
+  wire [25:0] pick_time       = candidate_base_time + ({16'd0, pick_step} << slot_shift);
+  wire [25:0] now_slot_number = now >> slot_shift;
+
+  reg [25:0] sp_time_next;
+  reg [8:0]  sp_slot_next;
+
+  always @(*) begin
+    if (~steady) begin
+      sp_time_next = now_al;
+      sp_slot_next = now_slot_number[8:0];
+    end else if (pick_go) begin
+      sp_time_next = pick_time;
+      sp_slot_next = candidate_slot + 9'd1;
+    end else if (advance_go) begin
+      sp_time_next = candidate_advance_time;
+      sp_slot_next = candidate_advance_slot;
+    end else begin
+      sp_time_next = sp_time;
+      sp_slot_next = sp_slot;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      sp_time  <= 26'd0;
+      sp_slot  <= 9'd0;
+      far_time <= 26'd4088;
+      far_slot <= 9'd510;
+    end else begin
+      sp_time  <= sp_time_next;
+      sp_slot  <= sp_slot_next;
+      far_time <= sp_time_next + window_span;
+      far_slot <= sp_slot_next - 9'd2;
+    end
+  end
+
+  // slot width taken only while the calendar is empty
+  wire all_walkers_idle = &walker_idle;
+  wire calendar_empty   = ~|occupied & ~late_valid & all_walkers_idle & ~access_valid &
+                          ~data_valid & ~write_valid & ~pick_valid;
+
+  assign shift_change = steady & calendar_empty & (slot_shift_cfg != slot_shift);
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      slot_shift <= 3'd3;
+      settle     <= 2'd0;
+    end else if (shift_change) begin
+      slot_shift <= slot_shift_cfg;
+      settle     <= 2'd3;
+    end else if (~steady) begin
+      settle     <= settle - 2'd1;
+    end
+  end
+
+  // due range of the search, two cycles behind the present
+  wire [25:0] due_time        = now - 26'd2;
+  wire [25:0] due_time_al     = due_time & slot_mask;
+  wire [25:0] due_lead        = due_time_al - sp_time;
+  wire [25:0] due_reach       = due_time_al - far_time;
+  wire [25:0] due_slot_number = due_time >> slot_shift;
+
+  rre_calendar_search u_search (
+    .clk         (clk),
+    .core_reset  (core_reset),
+    .occupied    (occupied),
+    .remaining   (occupied_kept),
+    .next_start  (sp_slot_next),
+    .start       (sp_slot),
+    .none_due    (due_lead[25]),
+    .all_due     (~due_reach[25]),
+    .last_due    (due_slot_number[8:0]),
+    .kill        (pick_go | ~steady | shift_change),
+    .found_due   (candidate_due),
+    .nothing_due (candidate_idle),
+    .found_slot  (candidate_slot)
+  );
+
+  always @(posedge clk) begin
+    candidate_base_time    <= sp_time;
+    candidate_base_slot    <= sp_slot;
+    candidate_advance_time <= due_time_al + slot_unit;
+    candidate_advance_slot <= due_slot_number[8:0] + 9'd1;
+  end
+
+  // ------------------------------------------------------------------
+  // wheel macros, even slots and odd slots
+  wire even_write  = write_valid & ~write_slot[0];
+  wire odd_write   = write_valid & write_slot[0];
+  wire even_access = access_read & ~access_slot[0];
+  wire odd_access  = access_read & access_slot[0];
+  wire even_pick   = pick_read & ~candidate_slot[0];
+  wire odd_pick    = pick_read & candidate_slot[0];
+
+  wire [7:0] even_addr = even_write ? write_slot[8:1] :
+                         even_access ? access_slot[8:1] : candidate_slot[8:1];
+  wire [7:0] odd_addr  = odd_write ? write_slot[8:1] :
+                         odd_access ? access_slot[8:1] : candidate_slot[8:1];
+
+  rre_sram_256x32 u_wheel_even (
+    .clk   (clk),
+    .ce    (even_write | even_access | even_pick),
+    .we    (even_write),
+    .addr  (even_addr),
+    .wdata ({9'd0, write_word}),
+    .rdata (even_rdata)
+  );
+
+  rre_sram_256x32 u_wheel_odd (
+    .clk   (clk),
+    .ce    (odd_write | odd_access | odd_pick),
+    .we    (odd_write),
+    .addr  (odd_addr),
+    .wdata ({9'd0, write_word}),
+    .rdata (odd_rdata)
+  );
+
+  // ------------------------------------------------------------------
+  // POPRSP
+  wire        prsp_take  = prsp_valid & prsp_ready;
+  wire [10:0] prsp_qp    = prsp_data[10:0];
+  wire [10:0] prsp_link  = prsp_data[21:11];
+  wire [1:0]  prsp_state = prsp_data[23:22];
+  wire [9:0]  prsp_head  = prsp_data[33:24];
+
+  assign prsp_ready = init_seen;
+
+  wire [3:0] response_match;
+  wire [3:0] response_bottom;
+
+  genvar w;
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_match
+      assign response_match[w]  = walker_waiting[w] & (walker_top[w*11 +: 11] == prsp_qp);
+      assign response_bottom[w] = walker_bottom[w*11 +: 11] == prsp_qp;
+    end
+  endgenerate
+
+  wire response_last     = |(response_match & response_bottom);
+  wire response_far      = |(response_match & walker_far);
+  wire response_continue = prsp_take & (|response_match) & ~response_last;
+
+  wire due_push  = prsp_take & (prsp_state == STATE_LISTED);
+  wire pend_push = prsp_take & (prsp_state == STATE_PENDING);
+
+  // ------------------------------------------------------------------
+  // POP issue: each POP in flight holds a place in the DUE and pending queues
+  reg [2:0] waiting_count;
+  reg [2:0] due_count;
+  reg [2:0] pend_count;
+
+  always @(*) begin
+    waiting_count = 3'd0;
+    due_count     = 3'd0;
+    pend_count    = 3'd0;
+    for (i = 0; i < 4; i = i + 1) begin
+      waiting_count = waiting_count + {2'd0, walker_waiting[i]};
+    end
+    for (i = 0; i < DUE_DEPTH; i = i + 1) begin
+      due_count = due_count + {2'd0, due_queue_valid[i]};
+    end
+    for (i = 0; i < PEND_DEPTH; i = i + 1) begin
+      pend_count = pend_count + {2'd0, pend_queue_valid[i]};
+    end
+  end
+
+  wire [3:0] due_promised  = {1'b0, waiting_count} + {1'b0, due_count};
+  wire [3:0] pend_promised = {1'b0, waiting_count} + {1'b0, pend_count};
+  wire       pop_credit    = (due_promised < DUE_DEPTH) & (pend_promised < PEND_DEPTH);
+
+  // A POP waits while a LINK to its bank is queued, so a LINK always reaches
+  // the bank before a POP of the same QP.
+  wire [35:0]          link_head      = link_queue_entries[35:0];
+  wire [BANK_BITS-1:0] link_head_bank = link_head[BANK_BITS-1:0];
+  wire [BANKS-1:0]     lop_free       = ~lop_valid_q | lop_ready;
+  wire                 link_go        = link_queue_valid[0] & lop_free[link_head_bank];
+
+  reg [BANKS-1:0] link_block;
+
+  always @(*) begin
+    link_block = {BANKS{1'b0}};
+    for (i = 0; i < LINK_DEPTH; i = i + 1) begin
+      link_block = link_block |
+                   ({BANKS{link_queue_valid[i]}} & ({{(BANKS-1){1'b0}}, 1'b1} << link_queue_entries[i*36 +: BANK_BITS]));
+    end
+    link_block = link_block |
+                 ({BANKS{link_push}} & ({{(BANKS-1){1'b0}}, 1'b1} << data_qp[BANK_BITS-1:0]));
+  end
+
+  wire [BANKS-1:0] pop_open = lop_free & ~link_block;
+
+  // fresh slot first, then waiting walkers, then the walker that just answered
+  wire       pop_fresh = pick_valid & pop_credit & pop_open[pick_top[BANK_BITS-1:0]];
+  wire [3:0] popping_open;
+
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_open
+      assign popping_open[w] = walker_popping[w] & pop_open[walker_top[w*11 +: BANK_BITS]];
+    end
+  endgenerate
+
+  wire       popping_any  = |popping_open;
+  wire [1:0] popping_next = popping_open[0] ? 2'd0 :
+                            popping_open[1] ? 2'd1 :
+                            popping_open[2] ? 2'd2 : 2'd3;
+  wire       pop_waiting  = pop_credit & ~pop_fresh & popping_any;
+  wire       pop_answered = pop_credit & ~pop_fresh & ~popping_any & response_continue &
+                            pop_open[prsp_link[BANK_BITS-1:0]];
+  wire       pop_go       = pop_fresh | pop_waiting | pop_answered;
+
+  reg [10:0] pop_qp;
+
+  always @(*) begin
+    if (pop_fresh) begin
+      pop_qp = pick_top;
+    end else if (pop_waiting) begin
+      pop_qp = walker_top[popping_next*11 +: 11];
+    end else begin
+      pop_qp = prsp_link;
+    end
+  end
+
+  wire [BANK_BITS-1:0] pop_bank = pop_qp[BANK_BITS-1:0];
+
+  // LOP registers, one for each bank
+  genvar b;
+  generate
+    for (b = 0; b < BANKS; b = b + 1) begin : g_lop
+      wire load_link = link_go & (link_head_bank == b);
+      wire load_pop  = pop_go & (pop_bank == b);
+
+      always @(posedge clk) begin
+        if (core_reset) begin
+          lop_valid_q[b] <= 1'b0;
+        end else if (load_link | load_pop) begin
+          lop_valid_q[b] <= 1'b1;
+        end else if (lop_ready[b]) begin
+          lop_valid_q[b] <= 1'b0;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (load_link) begin
+          lop_data_q[b*36 +: 36] <= link_head;
+        end else if (load_pop) begin
+          lop_data_q[b*36 +: 36] <= {25'd0, pop_qp};
+        end
+      end
+    end
+  endgenerate
+
+  // ------------------------------------------------------------------
+  // walkers
+  generate
+    for (w = 0; w < 4; w = w + 1) begin : g_walker
+      localparam [1:0] INDEX = w;
+      reg [1:0]  state;
+      reg [10:0] top;
+      reg [10:0] bottom;
+      reg        far;
+
+      wire take_pick = pick_go & (free_walker == INDEX);
+      wire take_late = late_go & (free_walker == INDEX);
+      wire load      = pick_valid & (pick_walker == INDEX);
+      wire respond   = prsp_take & response_match[w];
+      wire granted   = pop_waiting & (popping_next == INDEX);
+
+      always @(posedge clk) begin
+        if (core_reset) begin
+          state <= WALK_IDLE;
+        end else if (take_pick) begin
+          state <= WALK_LOAD;
+        end else if (take_late) begin
+          state <= WALK_POP;
+        end else if (load) begin
+          state <= pop_fresh ? WALK_WAIT : WALK_POP;
+        end else if (respond) begin
+          state <= response_last ? WALK_IDLE : (pop_answered ? WALK_WAIT : WALK_POP);
+        end else if (granted) begin
+          state <= WALK_WAIT;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (take_late) begin
+          top    <= late_top;
+          bottom <= late_bottom;
+          far    <= 1'b0;
+        end else if (load) begin
+          top    <= pick_top;
+          bottom <= pick_word[21:11];
+          far    <= pick_word[22];
+        end else if (respond) begin
+          top    <= prsp_link;
+        end
+      end
+
+      assign walker_idle[w]          = state == WALK_IDLE;
+      assign walker_popping[w]       = state == WALK_POP;
+      assign walker_waiting[w]       = state == WALK_WAIT;
+      assign walker_top[w*11 +: 11]    = top;
+      assign walker_bottom[w*11 +: 11] = bottom;
+      assign walker_far[w]           = far;
+    end
+  endgenerate
+
+  // ------------------------------------------------------------------
+  // queues
+  assign ins_ready = init_seen & ~ins_queue_valid[1];
+
+  rre_calendar_fifo #(.WIDTH(49), .DEPTH(2)) u_ins_queue (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .push       (ins_valid & ins_ready),
+    .push_data  (ins_data),
+    .pop        (ins_take),
+    .valid      (ins_queue_valid),
+    .entries    (ins_queue_entries)
+  );
+
+  rre_calendar_fifo #(.WIDTH(11), .DEPTH(PEND_DEPTH)) u_pend_queue (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .push       (pend_push),
+    .push_data  (prsp_qp),
+    .pop        (pend_take),
+    .valid      (pend_queue_valid),
+    .entries    (pend_queue_entries)
+  );
+
+  rre_calendar_fifo #(.WIDTH(36), .DEPTH(LINK_DEPTH)) u_link_queue (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .push       (link_push),
+    .push_data  (link_message),
+    .pop        (link_go),
+    .valid      (link_queue_valid),
+    .entries    (link_queue_entries)
+  );
+
+  rre_calendar_fifo #(.WIDTH(22), .DEPTH(DUE_DEPTH)) u_due_queue (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .push       (due_push),
+    .push_data  ({response_far, prsp_head, prsp_qp}),
+    .pop        (due_valid & due_ready),
+    .valid      (due_queue_valid),
+    .entries    (due_queue_entries)
+  );
+
+  assign due_valid = due_queue_valid[0];
+  assign due_data  = due_queue_entries[21:0];
+
 endmodule
