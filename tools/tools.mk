@@ -1,0 +1,23 @@
+# Tools of the rre flow and their command lines
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+# Synthesis: gatesyn with the project's script
+SYNTH ?= gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
+
+# Place and route: laypnr, which takes OpenROAD's command line and Tcl
+PNR ?= laypnr
+OPENROAD_EXE ?= $(shell command -v $(PNR))
+export OPENROAD_EXE
+
+# Simulation: Poppy, four-state
+SIM ?= poppy
+SIM_RUN = $(SIM) sim
+
+# Equivalence: eqcheck on a job file
+EQUIV ?= eqcheck
+EQUIV_RUN = $(EQUIV) --config
