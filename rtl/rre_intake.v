@@ -63,14 +63,15 @@ module rre_intake #(
   // request buffer, reserved bits dropped
   wire         req_push;
   wire [134:0] req_head;
-  wire [1:0]   req_count;
-  wire [1:0]   req_count_next;
+  wire [2:0]   req_count;
+  wire [2:0]   req_count_next;
 
   assign req_push = req_valid & req_ready_q;
 
+  // Four entries ride out a few cycles of a busy bank without dropping req_ready.
   rre_intake_fifo #(
     .WIDTH     (135),
-    .ADDR_BITS (1)
+    .ADDR_BITS (2)
   ) u_req_buffer (
     .clk        (clk),
     .core_reset (core_reset),
@@ -110,7 +111,7 @@ module rre_intake #(
 
   assign enq_moving = |(enq_valid_q & enq_ready);
   assign enq_open   = ~(|enq_valid_q) | enq_moving;
-  assign req_go     = (req_count != 2'd0) & enq_open;
+  assign req_go     = (req_count != 3'd0) & enq_open;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -204,7 +205,7 @@ module rre_intake #(
       cnp_ready_q  <= 1'b0;
       free_ready_q <= 1'b0;
     end else begin
-      req_ready_q  <= init_done & (req_count_next != 2'd2) & (free_count_next > {3'd0, req_count_next});
+      req_ready_q  <= init_done & (req_count_next != 3'd4) & (free_count_next > {2'd0, req_count_next});
       cnp_ready_q  <= init_done & (cnp_count_next != 2'd2);
       free_ready_q <= (free_count_next != 5'd16);
     end
