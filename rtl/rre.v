@@ -388,10 +388,10 @@ module rre #(
   wire [33:0]         prsp1_data;
   wire                due0_valid;
   wire                due0_ready;
-  wire [21:0]         due0_data;
+  wire [22:0]         due0_data;
   wire                due1_valid;
   wire                due1_ready;
-  wire [21:0]         due1_data;
+  wire [22:0]         due1_data;
 
   rre_calendar #(.BANKS(BANKS), .PORT(0)) u_calendar0 (
     .clk            (clk),

@@ -63,7 +63,8 @@ module rre_bank #(
 
   localparam BANK_BITS = 11 - ROW_BITS;
   localparam MACROS    = 1 << (ROW_BITS - 8);
-  localparam ACT_DEPTH = 4;
+  localparam POST_DEPTH = 4;
+  localparam POST_BITS  = ROW_BITS + 16;
 
   localparam [10:0] BANK_ID = BANK_INDEX;
 
@@ -76,30 +77,49 @@ module rre_bank #(
   localparam [1:0] READ_NEXT  = 2'd1;
   localparam [1:0] FREE       = 2'd2;
 
-  function [63:0] add3;
-    input [31:0] a;
-    input [31:0] b;
-    input [31:0] c;
-    reg   [31:0] majority;
+  // 8191 for the rounding of the cut, and 2 for its two inverted rows
+  localparam [34:0] CUT_ROUND = 35'd8193;
+
+  function [69:0] add3;
+    input [34:0] a;
+    input [34:0] b;
+    input [34:0] c;
+    reg   [34:0] majority;
     begin
       majority = (a & b) | (a & c) | (b & c);
-      add3 = {majority[30:0], 1'b0, a ^ b ^ c};
+      add3 = {majority[33:0], 1'b0, a ^ b ^ c};
     end
   endfunction
 
-  function [19:0] clamp_rate;
-    input [19:0] rate;
-    input [19:0] floor;
-    input [19:0] low;
-    input [19:0] high;
+  function [91:0] add3_long;
+    input [45:0] a;
+    input [45:0] b;
+    input [45:0] c;
+    reg   [45:0] majority;
     begin
-      if (rate < floor) begin
-        clamp_rate = low;
-      end else if (rate > high) begin
-        clamp_rate = high;
-      end else begin
-        clamp_rate = rate;
-      end
+      majority = (a & b) | (a & c) | (b & c);
+      add3_long = {majority[44:0], 1'b0, a ^ b ^ c};
+    end
+  endfunction
+
+  function [3:0] first_from;
+    input [3:0] want;
+    input [1:0] turn;
+    reg   [7:0] turned;
+    reg   [3:0] lowest;
+    reg   [7:0] back;
+    begin
+      turned = {want, want} >> turn;
+      lowest = turned[3:0] & (~turned[3:0] + 4'd1);
+      back = {lowest, lowest} << turn;
+      first_from = back[7:4];
+    end
+  endfunction
+
+  function [1:0] after;
+    input [3:0] grant;
+    begin
+      after = {grant[1] | grant[2], grant[0] | grant[2]};
     end
   endfunction
 
@@ -137,16 +157,16 @@ module rre_bank #(
     byte_limit <= cfg_byte_limit;
   end
 
-  // derived limits
+  // derived limits, one cycle after the copies
   reg [19:0] rate_floor;
   reg [19:0] rate_low;
-  reg [25:0] rate_max_neg;
   reg [3:0]  gain;
   reg [15:0] gain_mask;
   reg [25:0] burst_step;
   reg [15:0] timer_last;
-  reg [31:0] floor_twice_neg;
-  reg [31:0] max_twice_neg;
+  reg [23:0] hai_times_f;
+  reg [21:0] hai_triple;
+  reg [17:0] byte_limit_neg;
 
   wire [19:0] floor_next = (rate_min < 20'd64) ? 20'd64 : rate_min;
   wire [3:0]  gain_next = (alpha_g == 4'd0) ? 4'd1 : alpha_g;
@@ -154,13 +174,36 @@ module rre_bank #(
   always @(posedge clk) begin
     rate_floor <= floor_next;
     rate_low <= (floor_next > rate_max) ? rate_max : floor_next;
-    rate_max_neg <= ~{6'd0, rate_max};
     gain <= gain_next;
     gain_mask <= (16'd1 << gain_next) - 16'd1;
     burst_step <= 26'd1 - {10'd0, burst};
-    floor_twice_neg <= 32'd0 - {11'd0, floor_next, 1'b0};
-    max_twice_neg <= 32'd0 - {11'd0, rate_max, 1'b0} - 32'd2;
     timer_last <= timer_period - 16'd1;
+    hai_times_f <= rate_hai * stage_f;
+    hai_triple <= {2'd0, rate_hai} + {1'b0, rate_hai, 1'b0};
+    byte_limit_neg <= 18'd0 - {2'd0, byte_limit};
+  end
+
+  // Comparison constants, one more cycle on. Each rate comparison of X2 is
+  // the sign of a carry-save sum that holds one of these, so no compare
+  // waits for an add to resolve.
+  reg [26:0] hyper_offset;
+  reg [26:0] over_limit;
+  reg [26:0] mean_low_limit;
+  reg [26:0] mean_high_limit;
+  reg [22:0] capped_low_limit;
+  reg [22:0] capped_high_limit;
+  reg [34:0] cut_low_limit;
+  reg [34:0] cut_high_limit;
+
+  always @(posedge clk) begin
+    hyper_offset <= 27'd0 - {3'd0, hai_times_f};
+    over_limit <= 27'd0 - {7'd0, rate_max} - 27'd1;
+    mean_low_limit <= 27'd0 - {6'd0, rate_floor, 1'b0};
+    mean_high_limit <= 27'd0 - {6'd0, rate_max, 1'b0} - 27'd2;
+    capped_low_limit <= {3'd0, rate_max} - {2'd0, rate_floor, 1'b0};
+    capped_high_limit <= 23'd0 - {3'd0, rate_max} - 23'd2;
+    cut_low_limit <= CUT_ROUND - {2'd0, rate_floor, 13'd0};
+    cut_high_limit <= CUT_ROUND - {2'd0, rate_max, 13'd0} - 35'd8192;
   end
 
   // cycle counter
@@ -296,26 +339,33 @@ module rre_bank #(
     .room_two   (dsc_room_two)
   );
 
-  // ACT from the link lane to the context lane
-  wire                act_push;
-  wire [ROW_BITS:0]   act_entry;
-  wire                act_pop;
-  wire                act_valid;
-  wire [ROW_BITS:0]   act_head;
-  wire                act_room_one;
-  wire                act_room_two;
+  // Posts from the link lane to the context lane: ACT, and the SEND of a
+  // CLOSE. An entry is {send, ins, port, len, row}.
+  wire                 post_push;
+  wire [POST_BITS-1:0] post_entry;
+  wire                 post_pop;
+  wire                 post_valid;
+  wire [POST_BITS-1:0] post_head;
+  wire                 post_room_one;
+  wire                 post_room_two;
 
-  rre_bank_queue #(.WIDTH(ROW_BITS + 1), .DEPTH(ACT_DEPTH)) u_act_queue (
+  rre_bank_queue #(.WIDTH(POST_BITS), .DEPTH(POST_DEPTH)) u_post_queue (
     .clk        (clk),
     .core_reset (core_reset),
-    .push       (act_push),
-    .push_data  (act_entry),
-    .pop        (act_pop),
-    .out_valid  (act_valid),
-    .out_data   (act_head),
-    .room_one   (act_room_one),
-    .room_two   (act_room_two)
+    .push       (post_push),
+    .push_data  (post_entry),
+    .pop        (post_pop),
+    .out_valid  (post_valid),
+    .out_data   (post_head),
+    .room_one   (post_room_one),
+    .room_two   (post_room_two)
   );
+
+  wire                post_send = post_head[POST_BITS-1];
+  wire                post_ins = post_head[POST_BITS-2];
+  wire                post_port = post_head[POST_BITS-3];
+  wire [12:0]         post_len = post_head[ROW_BITS+12:ROW_BITS];
+  wire [ROW_BITS-1:0] post_row = post_head[ROW_BITS-1:0];
 
   // indirect access
 
@@ -336,6 +386,10 @@ module rre_bank #(
 
   wire [ROW_BITS-1:0] ind_row = ind_qp[10:BANK_BITS];
 
+  // SOP forms: kind 1 with last set is CLOSE, for the link lane
+  wire sop0_close = sop0_data[11] & sop0_data[25];
+  wire sop1_close = sop1_data[11] & sop1_data[25];
+
   // context lane: arbitration (odd cycles)
 
   reg ctx_op_ind;
@@ -344,34 +398,31 @@ module rre_bank #(
   reg ctx_op_recheck;
   reg ctx_op_act;
   reg ctx_op_timer;
+  reg ctx_ins;
 
   wire ctx_busy = ctx_op_ind | ctx_op_cnp | ctx_op_send | ctx_op_recheck | ctx_op_act | ctx_op_timer;
   wire ctx_decide = odd & init_finished;
 
-  // the operation in X1 may still push an INS
-  wire ctx_ins_ahead = ctx_op_send | ctx_op_recheck | ctx_op_act;
-  wire ins_room = ctx_ins_ahead ? ins_room_two : ins_room_one;
+  // the operation in X1 pushes its INS at the end of the next cycle
+  wire ins_room = ctx_ins ? ins_room_two : ins_room_one;
 
   wire want_ind = ind_free & ~ind_link;
   wire want_urgent = timer_owed[1];
-  wire want_cnp = cnp_valid;
-  wire want_sop0 = sop0_valid & ins_room;
-  wire want_sop1 = sop1_valid & ins_room;
-  wire want_act = act_valid & ins_room;
   wire want_timer = (timer_owed != 2'd0);
 
-  reg sop_turn;
+  // round-robin order: CNP, SOP 0, SOP 1, posts
+  wire [3:0] ctx_want = {
+    post_valid & (~post_ins | ins_room),
+    sop1_valid & ~sop1_close & ins_room,
+    sop0_valid & ~sop0_close & ins_room,
+    cnp_valid
+  };
 
-  wire ahead_cnp = want_ind | want_urgent;
-  wire ahead_sop = ahead_cnp | want_cnp;
-  wire ahead_act = ahead_sop | want_sop0 | want_sop1;
-
-  wire pick_urgent = ~want_ind & want_urgent;
-  wire pick_cnp = ~ahead_cnp & want_cnp;
-  wire pick_sop0 = ~ahead_sop & want_sop0 & (~want_sop1 | ~sop_turn);
-  wire pick_sop1 = ~ahead_sop & want_sop1 & (~want_sop0 | sop_turn);
-  wire pick_act = ~ahead_act & want_act;
-  wire pick_timer = pick_urgent | (~ahead_act & ~want_act & want_timer);
+  reg  [1:0] ctx_turn;
+  wire [3:0] ctx_first = first_from(ctx_want, ctx_turn);
+  wire       ctx_shared = ~want_ind & ~want_urgent;
+  wire [3:0] ctx_pick = {4{ctx_shared}} & ctx_first;
+  wire       pick_timer = ~want_ind & (want_urgent | (~(|ctx_want) & want_timer));
 
   assign ctx_pick_ind = ctx_decide & want_ind;
   assign timer_take = ctx_decide & pick_timer;
@@ -380,7 +431,7 @@ module rre_bank #(
   reg grant_cnp;
   reg grant_sop0;
   reg grant_sop1;
-  reg grant_act;
+  reg grant_post;
   reg grant_timer;
 
   always @(posedge clk) begin
@@ -389,28 +440,24 @@ module rre_bank #(
       grant_cnp <= 1'b0;
       grant_sop0 <= 1'b0;
       grant_sop1 <= 1'b0;
-      grant_act <= 1'b0;
+      grant_post <= 1'b0;
       grant_timer <= 1'b0;
-      sop_turn <= 1'b0;
+      ctx_turn <= 2'd0;
     end else begin
       grant_ind <= ctx_decide & want_ind;
-      grant_cnp <= ctx_decide & pick_cnp;
-      grant_sop0 <= ctx_decide & pick_sop0;
-      grant_sop1 <= ctx_decide & pick_sop1;
-      grant_act <= ctx_decide & pick_act;
+      grant_cnp <= ctx_decide & ctx_pick[0];
+      grant_sop0 <= ctx_decide & ctx_pick[1];
+      grant_sop1 <= ctx_decide & ctx_pick[2];
+      grant_post <= ctx_decide & ctx_pick[3];
       grant_timer <= ctx_decide & pick_timer;
-      if (ctx_decide & pick_sop0) begin
-        sop_turn <= 1'b1;
-      end else if (ctx_decide & pick_sop1) begin
-        sop_turn <= 1'b0;
+      if (ctx_decide && (|ctx_pick)) begin
+        ctx_turn <= after(ctx_pick);
       end
     end
   end
 
   assign cnp_ready = grant_cnp;
-  assign sop0_ready = grant_sop0;
-  assign sop1_ready = grant_sop1;
-  assign act_pop = grant_act;
+  assign post_pop = grant_post;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -422,21 +469,39 @@ module rre_bank #(
 
   // context lane: R (even cycles)
 
-  wire ctx_read = grant_ind | grant_cnp | grant_sop0 | grant_sop1 | grant_act | grant_timer;
+  wire ctx_read = grant_ind | grant_cnp | grant_sop0 | grant_sop1 | grant_post | grant_timer;
 
   wire [36:0] sop_data = grant_sop1 ? sop1_data : sop0_data;
-  wire [12:0] sop_len = sop_data[24:12];
-  wire [13:0] sop_len_up = {1'b0, sop_len} + 14'd255;
+  wire [12:0] read_len = grant_post ? post_len : sop_data[24:12];
+  wire [13:0] read_len_up = {1'b0, read_len} + 14'd255;
+  wire        read_send = grant_post ? post_send : ((grant_sop0 | grant_sop1) & ~sop_data[11]);
+  wire        read_recheck = (grant_sop0 | grant_sop1) & sop_data[11];
+  wire        read_act = grant_post & ~post_send;
+  wire        read_ins = grant_post ? post_ins : (grant_sop0 | grant_sop1);
+
+  // radix-4 Booth digits of the length, {negative, one, two} each
+  wire [14:0] len_bits = {1'b0, read_len, 1'b0};
+  reg  [20:0] read_digits;
+
+  integer digit;
+  always @(*) begin
+    for (digit = 0; digit < 7; digit = digit + 1) begin
+      read_digits[3*digit+2] = len_bits[2*digit+2] & ~(len_bits[2*digit+1] & len_bits[2*digit]);
+      read_digits[3*digit+1] = len_bits[2*digit+1] ^ len_bits[2*digit];
+      read_digits[3*digit] = (len_bits[2*digit+2] & ~len_bits[2*digit+1] & ~len_bits[2*digit]) |
+                             (~len_bits[2*digit+2] & len_bits[2*digit+1] & len_bits[2*digit]);
+    end
+  end
 
   wire [ROW_BITS-1:0] ctx_read_row =
     ({ROW_BITS{grant_ind}} & ind_row) |
     ({ROW_BITS{grant_cnp}} & cnp_data[10:BANK_BITS]) |
     ({ROW_BITS{grant_sop0 | grant_sop1}} & sop_data[10:BANK_BITS]) |
-    ({ROW_BITS{grant_act}} & act_head[ROW_BITS-1:0]) |
+    ({ROW_BITS{grant_post}} & post_row) |
     ({ROW_BITS{grant_timer}} & timer_row);
 
   reg [ROW_BITS-1:0] ctx_row;
-  reg [12:0]         ctx_len;
+  reg [20:0]         ctx_digits;
   reg [5:0]          ctx_units;
   reg                ctx_last;
   reg [9:0]          ctx_next;
@@ -453,25 +518,28 @@ module rre_bank #(
       ctx_op_recheck <= 1'b0;
       ctx_op_act <= 1'b0;
       ctx_op_timer <= 1'b0;
+      ctx_ins <= 1'b0;
     end else if (!odd) begin
       ctx_op_ind <= grant_ind;
       ctx_op_cnp <= grant_cnp;
-      ctx_op_send <= (grant_sop0 | grant_sop1) & ~sop_data[11];
-      ctx_op_recheck <= (grant_sop0 | grant_sop1) & sop_data[11];
-      ctx_op_act <= grant_act;
+      ctx_op_send <= read_send;
+      ctx_op_recheck <= read_recheck;
+      ctx_op_act <= read_act;
       ctx_op_timer <= grant_timer;
+      ctx_ins <= read_ins;
     end
   end
 
+  // a posted SEND carries no segment fields, so its INS has done 0
   always @(posedge clk) begin
     if (!odd && ctx_read) begin
       ctx_row <= ctx_read_row;
-      ctx_len <= sop_len;
-      ctx_units <= sop_len_up[13:8];
-      ctx_last <= sop_data[25];
-      ctx_next <= sop_data[35:26];
-      ctx_next_valid <= sop_data[36];
-      ctx_port <= grant_act ? act_head[ROW_BITS] : grant_sop1;
+      ctx_digits <= read_digits;
+      ctx_units <= read_len_up[13:8];
+      ctx_last <= ~grant_post & sop_data[25];
+      ctx_next <= grant_post ? 10'd0 : sop_data[35:26];
+      ctx_next_valid <= ~grant_post & sop_data[36];
+      ctx_port <= grant_post ? post_port : grant_sop1;
       ctx_ind_write <= ind_write;
     end
   end
@@ -491,12 +559,14 @@ module rre_bank #(
   reg                res_cnp_seen;
   reg [29:0]         res_nst;
 
-  // W computes the interval from rc, for the RAM and the forward path
+  // W computes the interval from rc, for the RAM and the forward path; the
+  // init sweep writes the interval of RATE_MAX
+  wire [19:0] interval_rate = init_finished ? res_rc : rate_max;
   wire [13:0] res_int_mant;
   wire [4:0]  res_int_exp;
 
   rre_bank_interval u_interval (
-    .rc       (res_rc),
+    .rc       (interval_rate),
     .mantissa (res_int_mant),
     .exponent (res_int_exp)
   );
@@ -519,50 +589,46 @@ module rre_bank #(
   wire [9:0]            ctx_row_wide = {{(10-ROW_BITS){1'b0}}, ctx_row};
   wire [127:0]          ctx_ram_word = ctx_rdata[ctx_row_wide[9:8]*128 +: 128];
 
-  // forward mux
-  reg          ctx_forward;
-  wire [127:0] ctx_word = ctx_forward ? ctx_w_word : ctx_ram_word;
+  // Forward mux. Its select is held in four copies, one for each group of
+  // fields, to keep the fan-out off the SRAM paths.
+  reg  [3:0]   ctx_forward;
+  wire [127:0] ctx_word;
+
+  assign ctx_word[51:0] = ctx_forward[0] ? ctx_w_word[51:0] : ctx_ram_word[51:0];
+  assign ctx_word[76:52] = ctx_forward[1] ? ctx_w_word[76:52] : ctx_ram_word[76:52];
+  assign ctx_word[95:77] = ctx_forward[2] ? ctx_w_word[95:77] : ctx_ram_word[95:77];
+  assign ctx_word[127:96] = ctx_forward[3] ? ctx_w_word[127:96] : ctx_ram_word[127:96];
 
   wire [19:0] x_rc = ctx_word[19:0];
   wire [11:0] x_alpha = ctx_word[51:40];
   wire [3:0]  x_t_stage = ctx_word[55:52];
   wire [3:0]  x_bc_stage = ctx_word[59:56];
   wire [15:0] x_byte_count = ctx_word[75:60];
+  wire        x_cnp_seen = ctx_word[76];
   wire [13:0] x_int_mant = ctx_word[90:77];
+  wire [4:0]  x_int_exp = ctx_word[95:91];
   wire [29:0] x_nst = ctx_word[125:96];
 
-  // rc * alpha and len * int_mant in carry-save form
-  wire [13*32-1:0] cut_terms;
-  wire [13*32-1:0] pace_terms;
+  // rc * alpha, reduced to two carry-save rows
+  wire [12*32-1:0] cut_terms;
 
   genvar bit_index;
   generate
-    for (bit_index = 0; bit_index < 13; bit_index = bit_index + 1) begin : g_terms
-      if (bit_index < 12) begin : g_cut
-        assign cut_terms[bit_index*32 +: 32] = {32{x_alpha[bit_index]}} & ({12'd0, x_rc} << bit_index);
-      end else begin : g_cut_pad
-        assign cut_terms[bit_index*32 +: 32] = 32'd0;
-      end
-      assign pace_terms[bit_index*32 +: 32] = {32{ctx_len[bit_index]}} & ({18'd0, x_int_mant} << bit_index);
+    for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1) begin : g_cut
+      assign cut_terms[bit_index*32 +: 32] = {32{x_alpha[bit_index]}} & ({12'd0, x_rc} << bit_index);
     end
   endgenerate
 
-  wire [3*32-1:0] cut_partial;
-  wire [3*32-1:0] pace_partial;
+  wire [2*32-1:0] cut_partial;
 
   rre_bank_compress u_cut_compress (
     .terms   (cut_terms),
     .partial (cut_partial)
   );
 
-  rre_bank_compress u_pace_compress (
-    .terms   (pace_terms),
-    .partial (pace_partial)
-  );
-
-  // The pace product leaves X1 as three vectors, because its forward path
-  // starts with the interval lookup; X2 takes the last level.
-  wire [63:0] cut_cs = add3(cut_partial[31:0], cut_partial[63:32], cut_partial[95:64]);
+  // interval per byte as a plain number with 16 fraction bits of a time unit
+  wire [3:0]  interval_shift = 4'd3 - x_int_exp[3:0];
+  wire [26:0] interval = {13'd0, x_int_mant} << interval_shift;
 
   // stage counts and the increase that they select
   wire [3:0] t_stage_up = (x_t_stage == 4'd15) ? 4'd15 : x_t_stage + 4'd1;
@@ -573,7 +639,10 @@ module rre_bank #(
   wire       b_past = stage_b > stage_f;
   wire [3:0] stage_min = (stage_t < stage_b) ? stage_t : stage_b;
 
+  // byte counter and its limit
   wire [16:0] byte_sum = {1'b0, x_byte_count} + {11'd0, ctx_units};
+  wire [17:0] byte_over = {2'd0, x_byte_count} + {12'd0, ctx_units} + byte_limit_neg;
+  wire        byte_event = ~byte_over[17];
 
   // alpha terms before their shift by g
   wire [12:0] alpha_gap = 13'd4096 - {1'b0, x_alpha};
@@ -585,38 +654,47 @@ module rre_bank #(
   wire [29:0] time_behind = {now, 4'd0} - x_nst;
 
   reg [127:0] ctx_m_word;
-  reg [31:0]  ctx_m_cut_sum;
-  reg [31:0]  ctx_m_cut_carry;
-  reg [80:0]  ctx_m_pace_partial;
+  reg [63:0]  ctx_m_cut;
+  reg [26:0]  ctx_m_interval;
   reg [3:0]   ctx_m_t_stage;
   reg [3:0]   ctx_m_bc_stage;
   reg         ctx_m_hyper;
   reg         ctx_m_additive;
-  reg [3:0]   ctx_m_step;
-  reg [16:0]  ctx_m_byte_sum;
+  reg [3:0]   ctx_m_stage_min;
+  reg [15:0]  ctx_m_byte_sum;
+  reg         ctx_m_byte_event;
   reg [12:0]  ctx_m_alpha_gap;
   reg [15:0]  ctx_m_alpha_round;
   reg         ctx_m_later;
   reg         ctx_m_pull;
   reg [25:0]  ctx_m_base;
+  reg         ctx_m_raise;
+  reg         ctx_m_cut_rate;
+  reg         ctx_m_keep_rate;
+
+  // the rate result of X2 is picked by flags from here
+  wire x_raise = (ctx_op_timer & ~x_cnp_seen) | (ctx_op_send & byte_event);
 
   always @(posedge clk) begin
     if (odd && ctx_busy) begin
       ctx_m_word <= ctx_word;
-      ctx_m_cut_sum <= cut_cs[31:0];
-      ctx_m_cut_carry <= cut_cs[63:32];
-      ctx_m_pace_partial <= {pace_partial[90:64], pace_partial[58:32], pace_partial[26:0]};
+      ctx_m_cut <= cut_partial;
+      ctx_m_interval <= interval;
       ctx_m_t_stage <= stage_t;
       ctx_m_bc_stage <= stage_b;
       ctx_m_hyper <= t_past & b_past;
       ctx_m_additive <= t_past ^ b_past;
-      ctx_m_step <= stage_min - stage_f;
-      ctx_m_byte_sum <= byte_sum;
+      ctx_m_stage_min <= (t_past & b_past) ? stage_min : 4'd0;
+      ctx_m_byte_sum <= byte_sum[15:0];
+      ctx_m_byte_event <= byte_event;
       ctx_m_alpha_gap <= alpha_gap;
       ctx_m_alpha_round <= alpha_round;
-      ctx_m_later <= ~time_ahead[29];
+      ctx_m_later <= (time_ahead[29:25] == 5'd0);
       ctx_m_pull <= (time_behind[29:28] == 2'b01);
       ctx_m_base <= time_base;
+      ctx_m_raise <= x_raise;
+      ctx_m_cut_rate <= ctx_op_cnp;
+      ctx_m_keep_rate <= ~ctx_op_cnp & ~ctx_op_ind & ~x_raise;
     end
   end
 
@@ -629,48 +707,120 @@ module rre_bank #(
   wire [3:0]  m_bc_stage = ctx_m_word[59:56];
   wire [15:0] m_byte_count = ctx_m_word[75:60];
   wire        m_cnp_seen = ctx_m_word[76];
-  wire [4:0]  m_int_exp = ctx_m_word[95:91];
   wire [29:0] m_nst = ctx_m_word[125:96];
 
-  // rate cut
-  wire [31:0] cut_product = ctx_m_cut_sum + ctx_m_cut_carry;
-  wire [19:0] cut_rate = m_rc - {1'b0, cut_product[31:13]};
-  wire [19:0] cut_rc = clamp_rate(cut_rate, rate_floor, rate_low, rate_max);
+  // Rate cut. The cut rate is (rc * 8192 + 8191 - product) >> 13, which is
+  // rc less the truncated product, so the two product rows go in inverted
+  // with the subtraction and the comparisons in one carry-save sum.
+  wire [34:0] cut_from = {2'd0, m_rc, 13'd0};
+  wire [34:0] cut_row0 = {3'b111, ~ctx_m_cut[31:0]};
+  wire [34:0] cut_row1 = {3'b111, ~ctx_m_cut[63:32]};
 
-  // Increase. The target add, its comparison with RATE_MAX and the mean with
-  // rc are three sums of one carry-save tree, so the mean never waits for
-  // the target to be resolved.
-  wire [31:0] hai_wide = {12'd0, rate_hai};
-  wire [31:0] inc0 = ctx_m_hyper ? ({32{ctx_m_step[0]}} & hai_wide) : ({32{ctx_m_additive}} & {12'd0, rate_ai});
-  wire [31:0] inc1 = {32{ctx_m_hyper & ctx_m_step[1]}} & (hai_wide << 1);
-  wire [31:0] inc2 = {32{ctx_m_hyper & ctx_m_step[2]}} & (hai_wide << 2);
-  wire [31:0] inc3 = {32{ctx_m_hyper & ctx_m_step[3]}} & (hai_wide << 3);
+  wire [69:0] cut_a = add3(cut_from, cut_row0, cut_row1);
 
-  wire [63:0] raise_a = add3({12'd0, m_rt}, inc0, inc1);
-  wire [63:0] raise_b = add3(raise_a[31:0], raise_a[63:32], inc2);
-  wire [63:0] raise_c = add3(raise_b[31:0], raise_b[63:32], inc3);
-  wire [63:0] over_cs = add3(raise_c[31:0], raise_c[63:32], {6'd0, rate_max_neg});
-  wire [63:0] mean_cs = add3(raise_c[31:0], raise_c[63:32], {12'd0, m_rc});
+  wire [69:0] cut_value_d = add3(cut_a[34:0], cut_a[69:35], CUT_ROUND);
+  wire [69:0] cut_low_d = add3(cut_a[34:0], cut_a[69:35], cut_low_limit);
+  wire [69:0] cut_high_d = add3(cut_a[34:0], cut_a[69:35], cut_high_limit);
 
-  wire [31:0] raised = raise_c[31:0] + raise_c[63:32];
-  wire [31:0] over_sum = over_cs[31:0] + over_cs[63:32];
-  wire [31:0] mean_sum = mean_cs[31:0] + mean_cs[63:32];
+  wire [34:0] cut_value_sum = cut_value_d[34:0] + cut_value_d[69:35];
+  wire [34:0] cut_low_sum = cut_low_d[34:0] + cut_low_d[69:35];
+  wire [34:0] cut_high_sum = cut_high_d[34:0] + cut_high_d[69:35];
+
+  wire [19:0] cut_value = cut_value_sum[32:13];
+  wire        cut_low = cut_low_sum[34];
+  wire        cut_high = ~cut_high_sum[34];
+
+  // Increase. RATE_HAI * (min(T, B) - F) is RATE_HAI * min(T, B) in two
+  // radix-4 rows plus the constant -RATE_HAI * F. X1 leaves min(T, B) at 0
+  // unless the increase is hyper.
+  wire [26:0] hai_once = {7'd0, rate_hai};
+  wire [26:0] hai_twice = {6'd0, rate_hai, 1'b0};
+  wire [26:0] hai_thrice = {5'd0, hai_triple};
+  reg  [26:0] step_low;
+  reg  [26:0] step_high;
+
+  always @(*) begin
+    case (ctx_m_stage_min[1:0])
+      2'd0: step_low = 27'd0;
+      2'd1: step_low = hai_once;
+      2'd2: step_low = hai_twice;
+      default: step_low = hai_thrice;
+    endcase
+    case (ctx_m_stage_min[3:2])
+      2'd0: step_high = 27'd0;
+      2'd1: step_high = hai_once << 2;
+      2'd2: step_high = hai_twice << 2;
+      default: step_high = hai_thrice << 2;
+    endcase
+  end
+
+  wire [34:0] raise_offset = {8'd0, ({27{ctx_m_hyper}} & hyper_offset) | ({27{ctx_m_additive}} & {7'd0, rate_ai})};
+  wire [34:0] mean_rc_row = {15'd0, m_rc};
+
+  // The target, the mean with rc and their comparisons are six-row sums
+  // at most, three levels each: the rows from the stage count, the offset
+  // with rc, and each constant.
+  wire [69:0] raise_a = add3({15'd0, m_rt}, {8'd0, step_low}, {8'd0, step_high});
+  wire [69:0] mean_a = add3(raise_offset, mean_rc_row, 35'd0);
+  wire [69:0] mean_low_a = add3(raise_offset, mean_rc_row, {8'd0, mean_low_limit});
+  wire [69:0] mean_high_a = add3(raise_offset, mean_rc_row, {8'd0, mean_high_limit});
+  wire [69:0] over_a = add3(raise_offset, {8'd0, over_limit}, 35'd0);
+
+  wire [69:0] raise_b = add3(raise_a[34:0], raise_a[69:35], raise_offset);
+  wire [69:0] mean_b = add3(raise_a[34:0], raise_a[69:35], mean_a[34:0]);
+  wire [69:0] mean_low_b = add3(raise_a[34:0], raise_a[69:35], mean_low_a[34:0]);
+  wire [69:0] mean_high_b = add3(raise_a[34:0], raise_a[69:35], mean_high_a[34:0]);
+  wire [69:0] over_b = add3(raise_a[34:0], raise_a[69:35], over_a[34:0]);
+
+  wire [69:0] mean_c = add3(mean_b[34:0], mean_b[69:35], mean_a[69:35]);
+  wire [69:0] mean_low_c = add3(mean_low_b[34:0], mean_low_b[69:35], mean_low_a[69:35]);
+  wire [69:0] mean_high_c = add3(mean_high_b[34:0], mean_high_b[69:35], mean_high_a[69:35]);
+  wire [69:0] over_c = add3(over_b[34:0], over_b[69:35], over_a[69:35]);
+
+  wire [26:0] raised = raise_b[26:0] + raise_b[61:35];
+  wire [26:0] over_sum = over_c[26:0] + over_c[61:35];
+  wire [26:0] mean_sum = mean_c[26:0] + mean_c[61:35];
+  wire [26:0] mean_low_sum = mean_low_c[26:0] + mean_low_c[61:35];
+  wire [26:0] mean_high_sum = mean_high_c[26:0] + mean_high_c[61:35];
+
+  wire over = ~over_sum[26];
+  wire mean_low = mean_low_sum[26];
+  wire mean_high = ~mean_high_sum[26];
+
+  // the mean when the target is capped at RATE_MAX
   wire [20:0] capped_sum = {1'b0, rate_max} + {1'b0, m_rc};
-  wire        over = over_sum[26];
+  wire [22:0] capped_low_sum = {3'd0, m_rc} + capped_low_limit;
+  wire [22:0] capped_high_sum = {3'd0, m_rc} + capped_high_limit;
+  wire        capped_low = capped_low_sum[22];
+  wire        capped_high = ~capped_high_sum[22];
 
-  // The mean is held against 2 * floor and 2 * RATE_MAX + 2 in carry-save
-  // form, beside its own add, rather than after it.
-  wire [63:0] mean_low_cs = add3(mean_cs[31:0], mean_cs[63:32], floor_twice_neg);
-  wire [63:0] mean_high_cs = add3(mean_cs[31:0], mean_cs[63:32], max_twice_neg);
-  wire [31:0] mean_low_sum = mean_low_cs[31:0] + mean_low_cs[63:32];
-  wire [31:0] mean_high_sum = mean_high_cs[31:0] + mean_high_cs[63:32];
-  wire        mean_low = mean_low_sum[31];
-  wire        mean_high = ~mean_high_sum[31];
+  // New rates. Each candidate is an AND-OR of one-hot picks, so a late sign
+  // passes two gates to the register and never a chain of muxes. The flags
+  // from X1 pick the operation.
+  wire raise_pick_low = over ? capped_low : mean_low;
+  wire raise_pick_max = ~raise_pick_low & (over ? capped_high : mean_high);
+  wire raise_pick_mean = ~over & ~mean_low & ~mean_high;
+  wire raise_pick_capped = over & ~capped_low & ~capped_high;
+  wire cut_pick_max = ~cut_low & cut_high;
+  wire cut_pick_value = ~cut_low & ~cut_high;
 
-  wire [19:0] capped_rc = clamp_rate(capped_sum[20:1], rate_floor, rate_low, rate_max);
-  wire [19:0] mean_rc = mean_low ? rate_low : (mean_high ? rate_max : mean_sum[20:1]);
-  wire [19:0] raised_rt = over ? rate_max : raised[19:0];
-  wire [19:0] raised_rc = over ? capped_rc : mean_rc;
+  wire [19:0] raise_rc = ({20{raise_pick_low}} & rate_low) |
+                         ({20{raise_pick_max}} & rate_max) |
+                         ({20{raise_pick_mean}} & mean_sum[20:1]) |
+                         ({20{raise_pick_capped}} & capped_sum[20:1]);
+  wire [19:0] cut_rc = ({20{cut_low}} & rate_low) |
+                       ({20{cut_pick_max}} & rate_max) |
+                       ({20{cut_pick_value}} & cut_value);
+
+  wire [19:0] new_rc = ({20{ctx_m_raise}} & raise_rc) |
+                       ({20{ctx_m_cut_rate}} & cut_rc) |
+                       ({20{ctx_m_keep_rate}} & m_rc) |
+                       ({20{ctx_op_ind}} & ind_wdata[19:0]);
+  wire [19:0] new_rt = ({20{ctx_m_raise & over}} & rate_max) |
+                       ({20{ctx_m_raise & ~over}} & raised[19:0]) |
+                       ({20{ctx_m_cut_rate}} & m_rc) |
+                       ({20{ctx_m_keep_rate}} & m_rt) |
+                       ({20{ctx_op_ind}} & ind_wdata[39:20]);
 
   // alpha
   wire [12:0] alpha_rise = ctx_m_alpha_gap >> gain;
@@ -678,44 +828,48 @@ module rre_bank #(
   wire [15:0] alpha_fall = ctx_m_alpha_round >> gain;
   wire [11:0] alpha_down = m_alpha - alpha_fall[11:0];
 
-  // next-send time
-  // The product is shifted in carry-save form. The carry that the shift
-  // cuts off is bit s of the full sum against bit s of its two parts.
-  wire [63:0] pace_cs = add3({5'd0, ctx_m_pace_partial[26:0]}, {5'd0, ctx_m_pace_partial[53:27]}, {5'd0, ctx_m_pace_partial[80:54]});
-  wire [26:0] pace_sum = pace_cs[26:0];
-  wire [26:0] pace_carry = pace_cs[58:32];
-  wire [4:0]  pace_shift = m_int_exp - 5'd3;
-  wire [26:0] pace_product = pace_sum + pace_carry;
-  wire [26:0] pace_cut_bits = pace_product ^ pace_sum ^ pace_carry;
-  wire        pace_round = pace_cut_bits[pace_shift];
-  wire [29:0] pace_from = ctx_m_later ? m_nst : {ctx_m_base, 4'd0};
-  wire [63:0] pace_add = add3({2'd0, pace_from}, {5'd0, pace_sum >> pace_shift}, {5'd0, pace_carry >> pace_shift});
-  wire [29:0] pace_nst = pace_add[29:0] + pace_add[61:32] + {29'd0, pace_round};
-  wire [29:0] pulled_nst = {ctx_m_base[25:24] - 2'd1, ctx_m_base[23:0], 4'd0};
+  // Next-send time: base + ((len * interval) >> 16) in one carry-save tree
+  // of the seven Booth rows, a fix row and the base. Each digit is
+  // {negative, one, two}. A negative row is its magnitude inverted with a
+  // one added at its low end, and every row has its sign bit flipped
+  // against the constant of the fix row instead of a sign extension.
+  wire [29:0] pace_base = ctx_m_later ? m_nst : {ctx_m_base, 4'd0};
+  wire [45:0] pace_rows [0:6];
+  wire [6:0]  pace_negative;
 
-  wire byte_event = (ctx_m_byte_sum >= {1'b0, byte_limit});
+  genvar digit_index;
+  generate
+    for (digit_index = 0; digit_index < 7; digit_index = digit_index + 1) begin : g_pace_row
+      wire        negate = ctx_digits[3*digit_index+2];
+      wire        one = ctx_digits[3*digit_index+1];
+      wire        two = ctx_digits[3*digit_index];
+      wire [28:0] magnitude = ({29{one}} & {2'b00, ctx_m_interval}) | ({29{two}} & {1'b0, ctx_m_interval, 1'b0});
+      wire [28:0] signed_row = magnitude ^ {29{negate}};
 
-  wire use_raise = (ctx_op_timer & ~m_cnp_seen) | (ctx_op_send & byte_event);
-
-  reg [19:0] early_rc;
-  reg [19:0] early_rt;
-
-  // rates without an increase, so the increase sums meet one mux
-  always @(*) begin
-    if (ctx_op_ind) begin
-      early_rc = ind_wdata[19:0];
-      early_rt = ind_wdata[39:20];
-    end else if (ctx_op_cnp) begin
-      early_rc = cut_rc;
-      early_rt = m_rc;
-    end else begin
-      early_rc = m_rc;
-      early_rt = m_rt;
+      assign pace_rows[digit_index] = {17'd0, ~signed_row[28], signed_row[27:0]} << (2 * digit_index);
+      assign pace_negative[digit_index] = negate;
     end
-  end
+  endgenerate
 
-  wire [19:0] new_rc = use_raise ? raised_rc : early_rc;
-  wire [19:0] new_rt = use_raise ? raised_rt : early_rt;
+  // minus the sum of 2^(28 + 2k) over the seven rows, and the negative ones
+  localparam [45:0] SIGN_FIX = 46'h3eaab0000000;
+
+  wire [45:0] pace_fix = SIGN_FIX | {33'd0, pace_negative[6], 1'b0, pace_negative[5], 1'b0, pace_negative[4], 1'b0,
+                                     pace_negative[3], 1'b0, pace_negative[2], 1'b0, pace_negative[1], 1'b0,
+                                     pace_negative[0]};
+
+  // 9 to 6 to 4 to 3 to 2
+  wire [91:0] pace_a = add3_long(pace_rows[0], pace_rows[1], pace_rows[2]);
+  wire [91:0] pace_b = add3_long(pace_rows[3], pace_rows[4], pace_rows[5]);
+  wire [91:0] pace_c = add3_long(pace_rows[6], pace_fix, {pace_base, 16'd0});
+  wire [91:0] pace_d = add3_long(pace_a[45:0], pace_a[91:46], pace_b[45:0]);
+  wire [91:0] pace_e = add3_long(pace_b[91:46], pace_c[45:0], pace_c[91:46]);
+  wire [91:0] pace_f = add3_long(pace_d[45:0], pace_d[91:46], pace_e[45:0]);
+  wire [91:0] pace_g = add3_long(pace_f[45:0], pace_f[91:46], pace_e[91:46]);
+  wire [45:0] pace_total = pace_g[45:0] + pace_g[91:46];
+  wire [29:0] pace_nst = pace_total[45:16];
+
+  wire [29:0] pulled_nst = {ctx_m_base[25:24] - 2'd1, ctx_m_base[23:0], 4'd0};
 
   reg [11:0] new_alpha;
   reg [3:0]  new_t_stage;
@@ -763,11 +917,11 @@ module rre_bank #(
 
     if (ctx_op_send) begin
       new_nst = pace_nst;
-      if (byte_event) begin
+      if (ctx_m_byte_event) begin
         new_byte_count = 16'd0;
         new_bc_stage = ctx_m_bc_stage;
       end else begin
-        new_byte_count = ctx_m_byte_sum[15:0];
+        new_byte_count = ctx_m_byte_sum;
       end
     end
   end
@@ -777,31 +931,22 @@ module rre_bank #(
   // the operation read now follows, two cycles behind, the one in X2
   always @(posedge clk) begin
     if (!odd) begin
-      ctx_forward <= ctx_writes & (ctx_row == ctx_read_row);
+      ctx_forward <= {4{ctx_writes & (ctx_row == ctx_read_row)}};
     end
   end
 
-  // result register; it holds the init word until the sweep ends
+  // Result register. It loads in every cycle, without enable or reset, to
+  // keep a mux off the end of X2. Only the value loaded at the end of an
+  // X2 cycle is ever used, in the next cycle, and only after a write.
   always @(posedge clk) begin
-    if (core_reset || !init_finished) begin
-      res_rc <= rate_max;
-      res_rt <= rate_max;
-      res_alpha <= 12'd4095;
-      res_t_stage <= 4'd0;
-      res_bc_stage <= 4'd0;
-      res_byte_count <= 16'd0;
-      res_cnp_seen <= 1'b0;
-      res_nst <= 30'd0;
-    end else if (!odd && ctx_writes) begin
-      res_rc <= new_rc;
-      res_rt <= new_rt;
-      res_alpha <= new_alpha;
-      res_t_stage <= new_t_stage;
-      res_bc_stage <= new_bc_stage;
-      res_byte_count <= new_byte_count;
-      res_cnp_seen <= new_cnp_seen;
-      res_nst <= new_nst;
-    end
+    res_rc <= new_rc;
+    res_rt <= new_rt;
+    res_alpha <= new_alpha;
+    res_t_stage <= new_t_stage;
+    res_bc_stage <= new_bc_stage;
+    res_byte_count <= new_byte_count;
+    res_cnp_seen <= new_cnp_seen;
+    res_nst <= new_nst;
   end
 
   always @(posedge clk) begin
@@ -821,7 +966,7 @@ module rre_bank #(
   // INS for SEND, RECHECK and ACT
   wire [25:0] ins_time = ctx_op_send ? pace_nst[29:4] : ((ctx_op_act & ~ctx_m_later) ? ctx_m_base : m_nst[29:4]);
 
-  assign ins_push = ~odd & ctx_ins_ahead;
+  assign ins_push = ~odd & ctx_ins;
   assign ins_entry = {
     ctx_port,
     ctx_op_send & ctx_next_valid,
@@ -837,6 +982,10 @@ module rre_bank #(
   wire ctx_ce = init_write | ctx_read | ctx_write;
   wire ctx_we = init_write | ctx_write;
 
+  // the init word: rates at RATE_MAX, alpha at 4095, the rest 0
+  wire [127:0] ctx_init_word = {32'd0, res_int_exp, res_int_mant, 17'd0, 8'd0, 12'd4095, rate_max, rate_max};
+  wire [127:0] ctx_wdata = init_finished ? ctx_w_word : ctx_init_word;
+
   wire [ROW_BITS-1:0] ctx_addr_row = init_write ? init_row : (odd ? ctx_w_row : ctx_read_row);
   wire [9:0]          ctx_addr_wide = {{(10-ROW_BITS){1'b0}}, ctx_addr_row};
 
@@ -850,7 +999,7 @@ module rre_bank #(
         .ce    (ctx_ce & (ctx_addr_wide[9:8] == PLACE)),
         .we    (ctx_we),
         .addr  (ctx_addr_wide[7:0]),
-        .wdata (ctx_w_word),
+        .wdata (ctx_wdata),
         .rdata (ctx_rdata[macro*128 +: 128])
       );
     end
@@ -862,36 +1011,41 @@ module rre_bank #(
   reg link_op_nxt;
   reg link_op_pop;
   reg link_op_link;
+  reg link_op_close;
   reg link_op_enq;
   reg link_done;
 
-  wire link_busy = link_op_ind | link_op_nxt | link_op_pop | link_op_link | link_op_enq;
+  wire link_busy = link_op_ind | link_op_nxt | link_op_pop | link_op_link | link_op_close | link_op_enq;
   wire link_decide = odd & init_finished;
 
   // messages that the operation in X1 pushes at the end of this cycle
-  wire link_dsc_ahead = link_op_enq | link_op_nxt | (link_op_link & link_done);
+  wire link_dsc_ahead = link_op_enq | link_op_nxt | link_op_close | (link_op_link & link_done);
   wire dsc_room = link_dsc_ahead ? dsc_room_two : dsc_room_one;
   wire prsp_room = link_op_pop ? prsp_room_two : prsp_room_one;
-  wire act_room = link_op_enq ? act_room_two : act_room_one;
+  wire post_room = (link_op_enq | link_op_close) ? post_room_two : post_room_one;
 
   wire lop0_room = lop0_data[11] ? (~lop0_data[24] | dsc_room) : prsp_room;
   wire lop1_room = lop1_data[11] ? (~lop1_data[24] | dsc_room) : prsp_room;
+  wire close_room = dsc_room & post_room;
 
   wire want_link_ind = ind_free & ind_link;
   wire want_nxt = nxt_valid & dsc_room;
-  wire want_lop0 = lop0_valid & lop0_room;
-  wire want_lop1 = lop1_valid & lop1_room;
-  wire want_enq = enq_valid & dsc_room & act_room;
+  wire want_enq = enq_valid & dsc_room & post_room;
 
-  reg lop_turn;
+  // round-robin order: LOP 0, LOP 1, CLOSE 0, CLOSE 1
+  wire [3:0] link_want = {
+    sop1_valid & sop1_close & close_room,
+    sop0_valid & sop0_close & close_room,
+    lop1_valid & lop1_room,
+    lop0_valid & lop0_room
+  };
 
-  wire ahead_lop = want_link_ind | want_nxt;
-  wire ahead_enq = ahead_lop | want_lop0 | want_lop1;
-
-  wire pick_nxt = ~want_link_ind & want_nxt;
-  wire pick_lop0 = ~ahead_lop & want_lop0 & (~want_lop1 | ~lop_turn);
-  wire pick_lop1 = ~ahead_lop & want_lop1 & (~want_lop0 | lop_turn);
-  wire pick_enq = ~ahead_enq & want_enq;
+  reg  [1:0] link_turn;
+  wire [3:0] link_first = first_from(link_want, link_turn);
+  wire       link_shared = ~want_link_ind & ~want_nxt;
+  wire [3:0] link_pick = {4{link_shared}} & link_first;
+  wire       pick_nxt = ~want_link_ind & want_nxt;
+  wire       pick_enq = link_shared & ~(|link_want) & want_enq;
 
   assign link_pick_ind = link_decide & want_link_ind;
 
@@ -899,6 +1053,8 @@ module rre_bank #(
   reg grant_nxt;
   reg grant_lop0;
   reg grant_lop1;
+  reg grant_close0;
+  reg grant_close1;
   reg grant_enq;
 
   always @(posedge clk) begin
@@ -907,18 +1063,20 @@ module rre_bank #(
       grant_nxt <= 1'b0;
       grant_lop0 <= 1'b0;
       grant_lop1 <= 1'b0;
+      grant_close0 <= 1'b0;
+      grant_close1 <= 1'b0;
       grant_enq <= 1'b0;
-      lop_turn <= 1'b0;
+      link_turn <= 2'd0;
     end else begin
       grant_link_ind <= link_decide & want_link_ind;
       grant_nxt <= link_decide & pick_nxt;
-      grant_lop0 <= link_decide & pick_lop0;
-      grant_lop1 <= link_decide & pick_lop1;
+      grant_lop0 <= link_decide & link_pick[0];
+      grant_lop1 <= link_decide & link_pick[1];
+      grant_close0 <= link_decide & link_pick[2];
+      grant_close1 <= link_decide & link_pick[3];
       grant_enq <= link_decide & pick_enq;
-      if (link_decide & pick_lop0) begin
-        lop_turn <= 1'b1;
-      end else if (link_decide & pick_lop1) begin
-        lop_turn <= 1'b0;
+      if (link_decide && (|link_pick)) begin
+        link_turn <= after(link_pick);
       end
     end
   end
@@ -927,17 +1085,21 @@ module rre_bank #(
   assign lop0_ready = grant_lop0;
   assign lop1_ready = grant_lop1;
   assign enq_ready = grant_enq;
+  assign sop0_ready = grant_sop0 | grant_close0;
+  assign sop1_ready = grant_sop1 | grant_close1;
 
   // link lane: R (even cycles)
 
-  wire link_read = grant_link_ind | grant_nxt | grant_lop0 | grant_lop1 | grant_enq;
+  wire link_read = grant_link_ind | grant_nxt | grant_lop0 | grant_lop1 | grant_close0 | grant_close1 | grant_enq;
 
   wire [35:0] lop_data = grant_lop1 ? lop1_data : lop0_data;
+  wire [36:0] close_data = grant_close1 ? sop1_data : sop0_data;
 
   wire [ROW_BITS-1:0] link_read_row =
     ({ROW_BITS{grant_link_ind}} & ind_row) |
     ({ROW_BITS{grant_nxt}} & nxt_data[10:BANK_BITS]) |
     ({ROW_BITS{grant_lop0 | grant_lop1}} & lop_data[10:BANK_BITS]) |
+    ({ROW_BITS{grant_close0 | grant_close1}} & close_data[10:BANK_BITS]) |
     ({ROW_BITS{grant_enq}} & enq_data[10:BANK_BITS]);
 
   reg [ROW_BITS-1:0] link_row;
@@ -948,6 +1110,7 @@ module rre_bank #(
   reg                link_below_valid;
   reg [9:0]          link_next;
   reg                link_next_valid;
+  reg [12:0]         link_len;
   reg                link_ind_write;
 
   always @(posedge clk) begin
@@ -956,15 +1119,20 @@ module rre_bank #(
       link_op_nxt <= 1'b0;
       link_op_pop <= 1'b0;
       link_op_link <= 1'b0;
+      link_op_close <= 1'b0;
       link_op_enq <= 1'b0;
     end else if (!odd) begin
       link_op_ind <= grant_link_ind;
       link_op_nxt <= grant_nxt;
       link_op_pop <= (grant_lop0 | grant_lop1) & ~lop_data[11];
       link_op_link <= (grant_lop0 | grant_lop1) & lop_data[11];
+      link_op_close <= grant_close0 | grant_close1;
       link_op_enq <= grant_enq;
     end
   end
+
+  wire       read_close = grant_close0 | grant_close1;
+  wire [9:0] read_next = grant_nxt ? nxt_data[20:11] : (read_close ? close_data[35:26] : lop_data[34:25]);
 
   always @(posedge clk) begin
     if (!odd && link_read) begin
@@ -975,8 +1143,9 @@ module rre_bank #(
       link_below <= lop_data[22:12];
       link_below_valid <= lop_data[23];
       link_done <= lop_data[24];
-      link_next <= grant_nxt ? nxt_data[20:11] : lop_data[34:25];
-      link_next_valid <= lop_data[35];
+      link_next <= read_next;
+      link_next_valid <= read_close ? close_data[36] : lop_data[35];
+      link_len <= close_data[24:12];
       link_ind_write <= ind_write;
     end
   end
@@ -1020,8 +1189,11 @@ module rre_bank #(
   reg        link_writes;
   reg        link_dsc;
   reg [1:0]  link_dsc_kind;
-  reg        link_act;
+  reg        link_post;
+  reg        link_post_ins;
 
+  // State 2 is only left by a LINK with done 1 that finds head = tail, which
+  // CLOSE rules out; it is handled as before so the QP still leaves its list.
   always @(*) begin
     new_cal_link = l_cal_link;
     new_head = l_head;
@@ -1031,7 +1203,8 @@ module rre_bank #(
     link_writes = 1'b0;
     link_dsc = 1'b0;
     link_dsc_kind = FREE;
-    link_act = 1'b0;
+    link_post = 1'b0;
+    link_post_ins = 1'b1;
 
     if (link_op_enq) begin
       link_writes = 1'b1;
@@ -1040,7 +1213,7 @@ module rre_bank #(
         new_head = link_desc;
         new_port = link_port;
         new_state = LISTED;
-        link_act = 1'b1;
+        link_post = 1'b1;
       end else if (l_ghost) begin
         new_head = link_desc;
         new_state = LISTED;
@@ -1070,6 +1243,21 @@ module rre_bank #(
           new_state = PENDING;
           link_dsc_kind = READ_NEXT;
         end
+      end
+    end
+
+    if (link_op_close && !l_idle) begin
+      link_writes = 1'b1;
+      link_dsc = 1'b1;
+      link_post = 1'b1;
+      if (l_single) begin
+        new_state = IDLE;
+        link_post_ins = 1'b0;
+      end else if (link_next_valid) begin
+        new_head = link_next;
+      end else begin
+        new_state = PENDING;
+        link_dsc_kind = READ_NEXT;
       end
     end
 
@@ -1111,9 +1299,12 @@ module rre_bank #(
     end
   end
 
-  // POPRSP, DSC and ACT
+  // POPRSP answers 1 for a listed QP with more than one request, 2 for a
+  // listed QP with one, 3 for pending, and 0 for an idle QP or state 2
+  wire [1:0] prsp_state = (l_state == LISTED) ? (l_single ? 2'd2 : 2'd1) : (l_ghost ? IDLE : l_state);
+
   assign prsp_push = odd & link_op_pop;
-  assign prsp_entry = {link_channel, l_head, l_state, l_cal_link, link_qp};
+  assign prsp_entry = {link_channel, l_head, prsp_state, l_cal_link, link_qp};
 
   assign dsc_push = odd & link_dsc;
   assign dsc_entry = {
@@ -1123,8 +1314,15 @@ module rre_bank #(
     link_dsc_kind
   };
 
-  assign act_push = odd & link_act;
-  assign act_entry = {link_port, link_row};
+  // a posted SEND takes the QP's port from the link word
+  assign post_push = odd & link_post;
+  assign post_entry = {
+    link_op_close,
+    link_post_ins,
+    link_op_close ? l_port : link_port,
+    link_op_close ? link_len : 13'd0,
+    link_row
+  };
 
   // link RAM (W in odd cycles)
 

@@ -1,4 +1,4 @@
-// Small message queue of the context bank, head always in entry 0
+// Small message queue of the context bank, a ring of DEPTH entries
 module rre_bank_queue #(
   parameter WIDTH = 8,
   parameter DEPTH = 2
@@ -14,57 +14,45 @@ module rre_bank_queue #(
   output wire             room_two
 );
 
-  // full is a thermometer code: entry k holds a message when full[k] is set
-  reg [DEPTH-1:0]       full;
-  reg [DEPTH*WIDTH-1:0] store;
+  // DEPTH is 2 or 4
+  localparam POINTER = (DEPTH > 2) ? 2 : 1;
 
-  wire [DEPTH:0] full_ext = {1'b0, full};
-  wire [DEPTH:0] kept = pop ? (full_ext >> 1) : full_ext;
-  wire [DEPTH:0] filled_below = {kept[DEPTH-1:0], 1'b1};
+  // Entries never move, so a push writes its data straight into one entry
+  // and the pushing logic sees no mux behind the enable.
+  reg [WIDTH-1:0]   store [0:DEPTH-1];
+  reg [POINTER-1:0] write_at;
+  reg [POINTER-1:0] read_at;
+  reg [POINTER:0]   count;
 
-  // occupancy
+  wire [POINTER:0] kept = count - {{POINTER{1'b0}}, pop};
+
   always @(posedge clk) begin
     if (core_reset) begin
-      full <= {DEPTH{1'b0}};
-    end else if (push) begin
-      full <= {kept[DEPTH-2:0], 1'b1};
+      write_at <= {POINTER{1'b0}};
+      read_at <= {POINTER{1'b0}};
+      count <= {(POINTER+1){1'b0}};
     end else begin
-      full <= kept[DEPTH-1:0];
+      if (push) begin
+        write_at <= write_at + 1'b1;
+      end
+      if (pop) begin
+        read_at <= read_at + 1'b1;
+      end
+      count <= kept + {{POINTER{1'b0}}, push};
     end
   end
 
-  // entries shift towards the head on a pop
-  genvar k;
-  generate
-    for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
-      wire slot_free = ~kept[k];
-      wire take_push = push & slot_free & filled_below[k];
-      wire take_next;
-      wire [WIDTH-1:0] next_data;
-
-      if (k < DEPTH - 1) begin : g_shift
-        assign take_next = pop & full[k+1];
-        assign next_data = store[(k+1)*WIDTH +: WIDTH];
-      end else begin : g_end
-        assign take_next = 1'b0;
-        assign next_data = push_data;
-      end
-
-      always @(posedge clk) begin
-        if (take_next) begin
-          store[k*WIDTH +: WIDTH] <= next_data;
-        end else if (take_push) begin
-          store[k*WIDTH +: WIDTH] <= push_data;
-        end
-      end
+  always @(posedge clk) begin
+    if (push) begin
+      store[write_at] <= push_data;
     end
-  endgenerate
+  end
 
-  assign out_valid = full[0];
-  assign out_data = store[WIDTH-1:0];
+  assign out_valid = (count != {(POINTER+1){1'b0}});
+  assign out_data = store[read_at];
 
   // space left once this cycle's pop has gone
-  assign room_one = ~kept[DEPTH-1];
-  assign room_two = ~kept[DEPTH-2];
+  assign room_one = (kept < DEPTH);
+  assign room_two = (kept < DEPTH - 1);
 
 endmodule

@@ -1,9 +1,10 @@
-// The calendar of one port keeps a 512-slot timing wheel, a late list and four
-// walkers. An insert goes to the late list when its slot has come, and otherwise
-// to its wheel slot by a read-modify-write of the slot word with forwarding, and
-// it sends the LINK that chains the QP above the old top. A two-stage search
-// selects the due slots in order, and each walker pops one list through the
-// banks and passes the listed QPs to the segmenter as DUE.
+// The calendar of one port keeps a 512-slot timing wheel, a late list, a far
+// list and eight walkers. An insert goes to the late list when its slot has
+// come, to the far list when its slot lies past the wheel, and otherwise into
+// its slot by a read-modify-write of the slot word with forwarding, and it sends
+// the LINK that chains the QP above the old top. Free walkers take the due
+// slots, the late list and, every 256 slots, the far list, pop them through the
+// banks and pass the listed QPs straight to the segmenter as DUE.
 module rre_calendar #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -23,26 +24,36 @@ module rre_calendar #(
   output wire [BANKS*36-1:0] lop_data,
   output wire                due_valid,
   input  wire                due_ready,
-  output wire [21:0]         due_data
+  output wire [22:0]         due_data
 );
 
-  localparam BANK_BITS  = (BANKS == 8) ? 3 : 2;
-  localparam DUE_DEPTH  = 6;
-  localparam PEND_DEPTH = 6;
-  localparam LINK_DEPTH = 4;
+  localparam BANK_BITS   = (BANKS == 8) ? 3 : 2;
+  localparam WALKERS     = 8;
+  localparam WALKER_BITS = 3;
+  localparam LINK_DEPTH  = 4;
+
+  // Every POP in flight owns a place in the DUE and pending queues, so a
+  // POPRSP is never refused. A POP may leave while at most the spare places
+  // are taken.
+  localparam DUE_SPARE  = 2;
+  localparam PEND_SPARE = 1;
+  localparam DUE_DEPTH  = WALKERS + DUE_SPARE;
+  localparam PEND_DEPTH = WALKERS + PEND_SPARE;
 
   localparam [1:0] WALK_IDLE = 2'd0;
   localparam [1:0] WALK_LOAD = 2'd1;
   localparam [1:0] WALK_POP  = 2'd2;
   localparam [1:0] WALK_WAIT = 2'd3;
 
-  localparam [1:0] STATE_LISTED  = 2'd1;
+  localparam [1:0] STATE_IDLE    = 2'd0;
+  localparam [1:0] STATE_SINGLE  = 2'd2;
   localparam [1:0] STATE_PENDING = 2'd3;
 
   integer i;
 
   // present time and slot width
   reg [25:0] now;
+  reg [25:0] now_ahead;
   reg        init_seen;
   reg [2:0]  slot_shift_cfg;
   reg [2:0]  slot_shift;
@@ -51,10 +62,12 @@ module rre_calendar #(
   always @(posedge clk) begin
     if (core_reset) begin
       now            <= 26'd0;
+      now_ahead      <= 26'd1;
       init_seen      <= 1'b0;
       slot_shift_cfg <= 3'd3;
     end else begin
       now            <= now + 26'd1;
+      now_ahead      <= now_ahead + 26'd1;
       init_seen      <= init_done;
       slot_shift_cfg <= cfg_slot_shift;
     end
@@ -63,13 +76,13 @@ module rre_calendar #(
   wire [25:0] slot_unit   = 26'd1 << slot_shift;
   wire [25:0] slot_mask   = ~(slot_unit - 26'd1);
   wire [25:0] window_span = {17'd0, 9'd511} << slot_shift;
+  wire [25:0] far_span    = {17'd0, 9'd256} << slot_shift;
   wire        steady      = (settle == 2'd0);
 
   // service pointer in cycles (slot start) and as a wheel index
   reg [25:0] sp_time;
   reg [8:0]  sp_slot;
   reg [25:0] far_time;
-  reg [8:0]  far_slot;
 
   // wheel state
   reg [511:0] occupied;
@@ -77,7 +90,11 @@ module rre_calendar #(
   reg [10:0]  late_top;
   reg [10:0]  late_bottom;
   reg         late_turn;
-  reg [1:0]   far_guard;
+  reg         far_valid;
+  reg [10:0]  far_top;
+  reg [10:0]  far_bottom;
+  reg [25:0]  far_mark;
+  reg         far_ripe;
 
   // search result
   wire        candidate_due;
@@ -100,7 +117,6 @@ module rre_calendar #(
 
   reg         data_valid;
   reg         data_wheel;
-  reg         data_far;
   reg         data_done;
   reg         data_next_valid;
   reg  [9:0]  data_next;
@@ -110,40 +126,40 @@ module rre_calendar #(
   reg         data_capture;
   reg         data_alive;
   reg  [10:0] data_below;
-  reg  [22:0] data_capture_word;
+  reg  [21:0] data_capture_word;
 
   reg         write_valid;
   reg  [8:0]  write_slot;
-  reg  [22:0] write_word;
+  reg  [21:0] write_word;
 
   // selected slot waiting for its word
-  reg         pick_valid;
-  reg  [1:0]  pick_walker;
-  reg  [8:0]  pick_slot;
-  reg         pick_merge;
-  reg         pick_capture;
-  reg  [22:0] pick_capture_word;
+  reg                   pick_valid;
+  reg [WALKER_BITS-1:0] pick_walker;
+  reg [8:0]             pick_slot;
+  reg                   pick_merge;
+  reg                   pick_capture;
+  reg [21:0]            pick_capture_word;
 
   wire [31:0] even_rdata;
   wire [31:0] odd_rdata;
 
   // queues
-  wire [1:0]              ins_queue_valid;
-  wire [97:0]             ins_queue_entries;
-  wire [PEND_DEPTH-1:0]   pend_queue_valid;
-  wire [PEND_DEPTH*11-1:0] pend_queue_entries;
-  wire [DUE_DEPTH-1:0]    due_queue_valid;
-  wire [DUE_DEPTH*22-1:0] due_queue_entries;
-  wire [LINK_DEPTH-1:0]   link_queue_valid;
-  wire [LINK_DEPTH*36-1:0] link_queue_entries;
+  wire [1:0]                ins_queue_valid;
+  wire [97:0]               ins_queue_entries;
+  wire [PEND_DEPTH-1:0]     pend_queue_valid;
+  wire [PEND_DEPTH*12-1:0]  pend_queue_entries;
+  wire [DUE_DEPTH-1:0]      due_queue_valid;
+  wire [DUE_DEPTH*23-1:0]   due_queue_entries;
+  wire [LINK_DEPTH-1:0]     link_queue_valid;
+  wire [LINK_DEPTH*36-1:0]  link_queue_entries;
 
   // walkers
-  wire [3:0]  walker_idle;
-  wire [3:0]  walker_popping;
-  wire [3:0]  walker_waiting;
-  wire [43:0] walker_top;
-  wire [43:0] walker_bottom;
-  wire [3:0]  walker_far;
+  wire [WALKERS-1:0]    walker_idle;
+  wire [WALKERS-1:0]    walker_popping;
+  wire [WALKERS-1:0]    walker_waiting;
+  wire [WALKERS*11-1:0] walker_top;
+  wire [WALKERS*11-1:0] walker_bottom;
+  wire [WALKERS-1:0]    walker_far;
 
   // LOP outputs
   reg [BANKS-1:0]    lop_valid_q;
@@ -158,22 +174,25 @@ module rre_calendar #(
   wire        head_valid      = pend_queue_valid[0] | ins_queue_valid[0];
   wire [48:0] ins_head        = ins_queue_entries[48:0];
   wire [10:0] head_qp         = head_pending ? pend_queue_entries[10:0] : ins_head[10:0];
+  wire        head_pend_far   = pend_queue_entries[11];
   wire [25:0] head_time       = ins_head[36:11];
   wire        head_done       = ~head_pending & ins_head[37];
   wire [9:0]  head_next       = head_pending ? 10'd0 : ins_head[47:38];
   wire        head_next_valid = ~head_pending & ins_head[48];
 
-  // classify against the present slot and the end of the wheel
-  // A slot that has come takes no more inserts, even before the pointer passes
-  // it, so the search never skips a slot that was filled after it looked.
+  // classify against the slot of the next cycle and the end of the wheel
+  // A slot that begins by the next cycle takes no more inserts, because the
+  // search may look at it before the insert reaches the occupancy.
   wire [25:0] head_time_al     = head_time & slot_mask;
   wire [25:0] now_al           = now & slot_mask;
-  wire [25:0] head_lead        = now_al - head_time_al;
+  wire [25:0] ahead_al         = now_ahead & slot_mask;
+  wire [25:0] head_lead        = ahead_al - head_time_al;
   wire [25:0] head_beyond      = head_time_al - far_time;
-  wire        head_late        = head_pending | ~head_lead[25];
-  wire        head_far         = ~head_late & ~head_beyond[25];
+  wire        head_late        = head_pending ? ~head_pend_far : ~head_lead[25];
+  wire        head_far         = head_pending ? head_pend_far : (head_lead[25] & ~head_beyond[25]);
+  wire        head_wheel       = ~head_late & ~head_far;
   wire [25:0] head_slot_number = head_time >> slot_shift;
-  wire [8:0]  head_slot        = head_far ? far_slot : head_slot_number[8:0];
+  wire [8:0]  head_slot        = head_slot_number[8:0];
 
   // LINK queue room for every insert in flight
   reg [2:0] link_count;
@@ -190,23 +209,19 @@ module rre_calendar #(
 
   // An insert that may read its macro waits while the data stage will write the
   // other slot of that macro, so the access stage never stalls.
-  wire head_clash = ~head_late & data_valid & data_wheel & data_alive &
+  wire head_clash = head_wheel & data_valid & data_wheel & data_alive &
                     (data_slot[0] == head_slot[0]) & (data_slot != head_slot);
 
   // An insert also waits while a due slot of the same macro is kept from its
   // read by the insert pipeline, so a stream of inserts cannot starve selection.
   wire pick_blocked;
-  wire head_yield = pick_blocked & ~head_late & (candidate_slot[0] == head_slot[0]) &
+  wire head_yield = pick_blocked & head_wheel & (candidate_slot[0] == head_slot[0]) &
                     (candidate_slot != head_slot);
 
   wire shift_change;
   wire head_go   = head_valid & link_room & ~head_clash & ~head_yield & steady & ~shift_change;
   wire pend_take = head_go & head_pending;
   wire ins_take  = head_go & ~head_pending;
-
-  // A far insert is placed relative to the present pointer, so the pointer holds
-  // while one waits at the head.
-  wire hold_pointer = head_valid & head_far;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -218,7 +233,7 @@ module rre_calendar #(
 
   always @(posedge clk) begin
     if (head_go) begin
-      access_wheel      <= ~head_late;
+      access_wheel      <= head_wheel;
       access_far        <= head_far;
       access_done       <= head_done;
       access_next_valid <= head_next_valid;
@@ -232,14 +247,18 @@ module rre_calendar #(
   // access stage
   wire pick_go;
   wire late_go;
+  wire far_go;
   wire access_insert   = access_valid & access_wheel;
-  wire access_late     = access_valid & ~access_wheel;
+  wire access_late     = access_valid & ~access_wheel & ~access_far;
+  wire access_far_list = access_valid & access_far;
   wire access_occupied = occupied[access_slot];
   wire access_capture  = access_occupied & write_valid & (write_slot == access_slot);
   wire access_read     = access_insert & access_occupied & ~access_capture;
   wire access_merge    = access_insert & pick_go & (candidate_slot == access_slot);
   wire late_kept       = late_valid & ~late_go;
-  wire access_empty    = access_wheel ? ~access_occupied : ~late_kept;
+  wire far_kept        = far_valid & ~far_go;
+  wire access_empty    = access_wheel ? ~access_occupied :
+                         access_far ? ~far_kept : ~late_kept;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -251,7 +270,6 @@ module rre_calendar #(
 
   always @(posedge clk) begin
     data_wheel        <= access_wheel;
-    data_far          <= access_far;
     data_done         <= access_done;
     data_next_valid   <= access_next_valid;
     data_next         <= access_next;
@@ -260,7 +278,7 @@ module rre_calendar #(
     data_empty        <= access_empty;
     data_capture      <= access_capture;
     data_alive        <= ~access_merge;
-    data_below        <= late_top;
+    data_below        <= access_far ? far_top : late_top;
     data_capture_word <= write_word;
   end
 
@@ -284,14 +302,50 @@ module rre_calendar #(
     end
   end
 
+  // far list
+  always @(posedge clk) begin
+    if (core_reset) begin
+      far_valid <= 1'b0;
+    end else if (access_far_list) begin
+      far_valid <= 1'b1;
+    end else if (far_go) begin
+      far_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (access_far_list) begin
+      far_top <= access_qp;
+    end
+    if (access_far_list & ~far_kept) begin
+      far_bottom <= access_qp;
+    end
+  end
+
+  // The far list is due once the pointer has moved 256 slots past its last
+  // hand-over. An empty list counts as handed over.
+  wire [25:0] far_age  = sp_time - far_mark;
+  wire [25:0] far_rest = far_age - far_span;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      far_mark <= 26'd0;
+      far_ripe <= 1'b0;
+    end else if (far_go | ~far_valid | ~steady) begin
+      far_mark <= sp_time;
+      far_ripe <= 1'b0;
+    end else begin
+      far_ripe <= ~far_rest[25];
+    end
+  end
+
   // ------------------------------------------------------------------
   // data stage: old word, new word and LINK
   wire [31:0] data_rdata   = data_slot[0] ? odd_rdata : even_rdata;
   wire        data_forward = write_valid & (write_slot == data_slot);
-  wire [22:0] data_old     = data_forward ? write_word :
-                             data_capture ? data_capture_word : data_rdata[22:0];
-  wire [22:0] data_word    = data_empty ? {data_far, data_qp, data_qp} :
-                             {data_old[22] | data_far, data_old[21:11], data_qp};
+  wire [21:0] data_old     = data_forward ? write_word :
+                             data_capture ? data_capture_word : data_rdata[21:0];
+  wire [21:0] data_word    = data_empty ? {data_qp, data_qp} : {data_old[21:11], data_qp};
 
   wire        link_push    = data_valid & ~(data_empty & ~data_done);
   wire [10:0] link_below   = data_empty ? 11'd0 : data_wheel ? data_old[10:0] : data_below;
@@ -312,11 +366,19 @@ module rre_calendar #(
   end
 
   // ------------------------------------------------------------------
-  // slot selection and late list hand-over
-  wire [1:0] free_walker = walker_idle[0] ? 2'd0 :
-                           walker_idle[1] ? 2'd1 :
-                           walker_idle[2] ? 2'd2 : 2'd3;
-  wire       walker_free = |walker_idle;
+  // hand-over of slots and lists to a free walker
+  reg [WALKER_BITS-1:0] free_walker;
+
+  always @(*) begin
+    free_walker = {WALKER_BITS{1'b0}};
+    for (i = WALKERS - 1; i >= 0; i = i - 1) begin
+      if (walker_idle[i]) begin
+        free_walker = i[WALKER_BITS-1:0];
+      end
+    end
+  end
+
+  wire walker_free = |walker_idle;
 
   wire pick_write_clash  = write_valid & (write_slot[0] == candidate_slot[0]) &
                            (write_slot != candidate_slot);
@@ -325,35 +387,25 @@ module rre_calendar #(
   wire pick_hit_write    = write_valid & (write_slot == candidate_slot);
   wire pick_hit_access   = access_insert & (access_slot == candidate_slot);
 
-  wire pick_ready = candidate_due & steady & ~hold_pointer & walker_free &
-                    ~pick_write_clash & ~pick_access_clash;
+  wire pick_ready = candidate_due & steady & walker_free & ~pick_write_clash & ~pick_access_clash;
   wire late_ready = late_valid & steady & walker_free;
+  wire far_ready  = far_valid & far_ripe & steady & walker_free;
 
   assign pick_blocked = candidate_due & walker_free & (pick_write_clash | pick_access_clash);
 
-  assign pick_go = pick_ready & (~late_ready | ~late_turn);
-  assign late_go = late_ready & (~pick_ready | late_turn);
+  // far list first, then the wheel and the late list in turn
+  assign far_go  = far_ready;
+  assign pick_go = pick_ready & ~far_ready & (~late_ready | ~late_turn);
+  assign late_go = late_ready & ~far_ready & (~pick_ready | late_turn);
 
-  wire pick_read = pick_go & ~pick_hit_write & ~pick_hit_access;
-
-  // Advancing past empty slots waits while a far insert may be missing from the
-  // search, because it can land in a slot that is already due.
-  wire far_guard_busy = (access_insert & access_far) | (far_guard != 2'd0);
-  wire advance_go     = candidate_idle & steady & ~hold_pointer & ~far_guard_busy;
+  wire pick_read  = pick_go & ~pick_hit_write & ~pick_hit_access;
+  wire advance_go = candidate_idle & steady;
 
   always @(posedge clk) begin
     if (core_reset) begin
       late_turn <= 1'b0;
-      far_guard <= 2'd0;
-    end else begin
-      if (pick_ready & late_ready) begin
-        late_turn <= ~late_turn;
-      end
-      if (access_insert & access_far) begin
-        far_guard <= 2'd2;
-      end else if (far_guard != 2'd0) begin
-        far_guard <= far_guard - 2'd1;
-      end
+    end else if (pick_ready & late_ready & ~far_ready) begin
+      late_turn <= ~late_turn;
     end
   end
 
@@ -376,15 +428,16 @@ module rre_calendar #(
   // word of the selected slot
   wire [31:0] pick_rdata   = pick_slot[0] ? odd_rdata : even_rdata;
   wire        pick_forward = write_valid & (write_slot == pick_slot);
-  wire [22:0] pick_word    = pick_merge ? data_word :
+  wire [21:0] pick_word    = pick_merge ? data_word :
                              pick_forward ? write_word :
-                             pick_capture ? pick_capture_word : pick_rdata[22:0];
+                             pick_capture ? pick_capture_word : pick_rdata[21:0];
   wire [10:0] pick_top     = pick_word[10:0];
+  wire [10:0] pick_bottom  = pick_word[21:11];
 
   // occupancy, with predecoded slot numbers
-  wire [7:0] occupy_high   = (8'd1 << access_slot[8:6]) & {8{access_insert}};
-  wire [7:0] occupy_middle = 8'd1 << access_slot[5:3];
-  wire [7:0] occupy_low    = 8'd1 << access_slot[2:0];
+  wire [7:0] occupy_high    = (8'd1 << access_slot[8:6]) & {8{access_insert}};
+  wire [7:0] occupy_middle  = 8'd1 << access_slot[5:3];
+  wire [7:0] occupy_low     = 8'd1 << access_slot[2:0];
   wire [7:0] release_high   = (8'd1 << candidate_slot[8:6]) & {8{pick_go}};
   wire [7:0] release_middle = 8'd1 << candidate_slot[5:3];
   wire [7:0] release_low    = 8'd1 << candidate_slot[2:0];
@@ -440,19 +493,18 @@ module rre_calendar #(
       sp_time  <= 26'd0;
       sp_slot  <= 9'd0;
       far_time <= 26'd4088;
-      far_slot <= 9'd510;
     end else begin
       sp_time  <= sp_time_next;
       sp_slot  <= sp_slot_next;
       far_time <= sp_time_next + window_span;
-      far_slot <= sp_slot_next - 9'd2;
     end
   end
 
   // slot width taken only while the calendar is empty
   wire all_walkers_idle = &walker_idle;
-  wire calendar_empty   = ~|occupied & ~late_valid & all_walkers_idle & ~access_valid &
-                          ~data_valid & ~write_valid & ~pick_valid;
+  wire calendar_empty   = ~|occupied & ~late_valid & ~far_valid & all_walkers_idle &
+                          ~access_valid & ~data_valid & ~write_valid & ~pick_valid &
+                          ~pend_queue_valid[0];
 
   assign shift_change = steady & calendar_empty & (slot_shift_cfg != slot_shift);
 
@@ -468,23 +520,21 @@ module rre_calendar #(
     end
   end
 
-  // due range of the search, two cycles behind the present
-  wire [25:0] due_time        = now - 26'd2;
-  wire [25:0] due_time_al     = due_time & slot_mask;
-  wire [25:0] due_lead        = due_time_al - sp_time;
-  wire [25:0] due_reach       = due_time_al - far_time;
-  wire [25:0] due_slot_number = due_time >> slot_shift;
+  // The search runs up to the slot of now. Its first stage also sees the
+  // insert in the access stage, so an insert is never missed.
+  wire [25:0] due_lead        = now_al - sp_time;
+  wire [25:0] due_reach       = now_al - far_time;
 
   rre_calendar_search u_search (
     .clk         (clk),
     .core_reset  (core_reset),
     .occupied    (occupied),
-    .remaining   (occupied_kept),
+    .remaining   (occupied_kept | occupy_mask),
     .next_start  (sp_slot_next),
     .start       (sp_slot),
     .none_due    (due_lead[25]),
     .all_due     (~due_reach[25]),
-    .last_due    (due_slot_number[8:0]),
+    .last_due    (now_slot_number[8:0]),
     .kill        (pick_go | ~steady | shift_change),
     .found_due   (candidate_due),
     .nothing_due (candidate_idle),
@@ -494,8 +544,8 @@ module rre_calendar #(
   always @(posedge clk) begin
     candidate_base_time    <= sp_time;
     candidate_base_slot    <= sp_slot;
-    candidate_advance_time <= due_time_al + slot_unit;
-    candidate_advance_slot <= due_slot_number[8:0] + 9'd1;
+    candidate_advance_time <= now_al + slot_unit;
+    candidate_advance_slot <= now_slot_number[8:0] + 9'd1;
   end
 
   // ------------------------------------------------------------------
@@ -517,7 +567,7 @@ module rre_calendar #(
     .ce    (even_write | even_access | even_pick),
     .we    (even_write),
     .addr  (even_addr),
-    .wdata ({9'd0, write_word}),
+    .wdata ({10'd0, write_word}),
     .rdata (even_rdata)
   );
 
@@ -526,7 +576,7 @@ module rre_calendar #(
     .ce    (odd_write | odd_access | odd_pick),
     .we    (odd_write),
     .addr  (odd_addr),
-    .wdata ({9'd0, write_word}),
+    .wdata ({10'd0, write_word}),
     .rdata (odd_rdata)
   );
 
@@ -540,12 +590,12 @@ module rre_calendar #(
 
   assign prsp_ready = init_seen;
 
-  wire [3:0] response_match;
-  wire [3:0] response_bottom;
+  wire [WALKERS-1:0] response_match;
+  wire [WALKERS-1:0] response_bottom;
 
   genvar w;
   generate
-    for (w = 0; w < 4; w = w + 1) begin : g_match
+    for (w = 0; w < WALKERS; w = w + 1) begin : g_match
       assign response_match[w]  = walker_waiting[w] & (walker_top[w*11 +: 11] == prsp_qp);
       assign response_bottom[w] = walker_bottom[w*11 +: 11] == prsp_qp;
     end
@@ -555,41 +605,30 @@ module rre_calendar #(
   wire response_far      = |(response_match & walker_far);
   wire response_continue = prsp_take & (|response_match) & ~response_last;
 
-  wire due_push  = prsp_take & (prsp_state == STATE_LISTED);
-  wire pend_push = prsp_take & (prsp_state == STATE_PENDING);
+  // listed QPs become DUE, pending ones go back on their list, idle ones are dropped
+  wire response_listed = (prsp_state != STATE_IDLE) & (prsp_state != STATE_PENDING);
+  wire due_arrive      = prsp_take & response_listed;
+  wire pend_push       = prsp_take & (prsp_state == STATE_PENDING);
+
+  // DUE goes out in the cycle of its POPRSP when no older DUE waits
+  wire [22:0] due_arrival = {prsp_state == STATE_SINGLE, response_far, prsp_head, prsp_qp};
+  wire        due_queued  = due_queue_valid[0];
+  wire        due_push    = due_arrive & (due_queued | ~due_ready);
+
+  assign due_valid = due_queued | due_arrive;
+  assign due_data  = due_queued ? due_queue_entries[22:0] : due_arrival;
 
   // ------------------------------------------------------------------
-  // POP issue: each POP in flight holds a place in the DUE and pending queues
-  reg [2:0] waiting_count;
-  reg [2:0] due_count;
-  reg [2:0] pend_count;
+  // POP issue
+  wire pop_credit = ~due_queue_valid[DUE_SPARE] & ~pend_queue_valid[PEND_SPARE];
 
-  always @(*) begin
-    waiting_count = 3'd0;
-    due_count     = 3'd0;
-    pend_count    = 3'd0;
-    for (i = 0; i < 4; i = i + 1) begin
-      waiting_count = waiting_count + {2'd0, walker_waiting[i]};
-    end
-    for (i = 0; i < DUE_DEPTH; i = i + 1) begin
-      due_count = due_count + {2'd0, due_queue_valid[i]};
-    end
-    for (i = 0; i < PEND_DEPTH; i = i + 1) begin
-      pend_count = pend_count + {2'd0, pend_queue_valid[i]};
-    end
-  end
-
-  wire [3:0] due_promised  = {1'b0, waiting_count} + {1'b0, due_count};
-  wire [3:0] pend_promised = {1'b0, waiting_count} + {1'b0, pend_count};
-  wire       pop_credit    = (due_promised < DUE_DEPTH) & (pend_promised < PEND_DEPTH);
-
-  // A POP waits while a LINK to its bank is queued, so a LINK always reaches
-  // the bank before a POP of the same QP.
   wire [35:0]          link_head      = link_queue_entries[35:0];
   wire [BANK_BITS-1:0] link_head_bank = link_head[BANK_BITS-1:0];
   wire [BANKS-1:0]     lop_free       = ~lop_valid_q | lop_ready;
   wire                 link_go        = link_queue_valid[0] & lop_free[link_head_bank];
 
+  // A fresh slot's top comes late from the macro, so its POP waits while any
+  // LINK to its bank is queued. Other POPs wait only for a LINK of their own QP.
   reg [BANKS-1:0] link_block;
 
   always @(*) begin
@@ -602,52 +641,101 @@ module rre_calendar #(
                  ({BANKS{link_push}} & ({{(BANKS-1){1'b0}}, 1'b1} << data_qp[BANK_BITS-1:0]));
   end
 
-  wire [BANKS-1:0] pop_open = lop_free & ~link_block;
+  wire [WALKERS-1:0] walker_hazard;
+  wire [LINK_DEPTH:0] answer_hits;
 
-  // fresh slot first, then waiting walkers, then the walker that just answered
-  wire       pop_fresh = pick_valid & pop_credit & pop_open[pick_top[BANK_BITS-1:0]];
-  wire [3:0] popping_open;
-
+  genvar e;
   generate
-    for (w = 0; w < 4; w = w + 1) begin : g_open
-      assign popping_open[w] = walker_popping[w] & pop_open[walker_top[w*11 +: BANK_BITS]];
+    for (w = 0; w < WALKERS; w = w + 1) begin : g_hazard
+      wire [LINK_DEPTH:0] hits;
+      for (e = 0; e < LINK_DEPTH; e = e + 1) begin : g_entry
+        assign hits[e] = link_queue_valid[e] & (link_queue_entries[e*36 +: 11] == walker_top[w*11 +: 11]);
+      end
+      assign hits[LINK_DEPTH] = link_push & (data_qp == walker_top[w*11 +: 11]);
+      assign walker_hazard[w] = |hits;
+    end
+    for (e = 0; e < LINK_DEPTH; e = e + 1) begin : g_answer_hit
+      assign answer_hits[e] = link_queue_valid[e] & (link_queue_entries[e*36 +: 11] == prsp_link);
     end
   endgenerate
 
-  wire       popping_any  = |popping_open;
-  wire [1:0] popping_next = popping_open[0] ? 2'd0 :
-                            popping_open[1] ? 2'd1 :
-                            popping_open[2] ? 2'd2 : 2'd3;
-  wire       pop_waiting  = pop_credit & ~pop_fresh & popping_any;
-  wire       pop_answered = pop_credit & ~pop_fresh & ~popping_any & response_continue &
-                            pop_open[prsp_link[BANK_BITS-1:0]];
-  wire       pop_go       = pop_fresh | pop_waiting | pop_answered;
+  assign answer_hits[LINK_DEPTH] = link_push & (data_qp == prsp_link);
 
-  reg [10:0] pop_qp;
+  // A bank's LOP register takes the LINK at the queue head first, then one
+  // waiting walker, then the answered walker's next QP, then a fresh slot.
+  wire [BANKS-1:0] link_load;
+  wire [BANKS-1:0] bank_open;
+  wire [BANKS-1:0] bank_walker;
+  wire [BANKS*WALKERS-1:0] bank_grant;
+  wire [BANKS*11-1:0] bank_walker_qp;
+
+  wire [WALKERS-1:0] walker_request = walker_popping & ~walker_hazard & {WALKERS{pop_credit}};
+
+  genvar b;
+  generate
+    for (b = 0; b < BANKS; b = b + 1) begin : g_bank_pick
+      wire [WALKERS-1:0] asks;
+      wire [WALKERS-1:0] first;
+      reg  [10:0]        qp;
+
+      for (w = 0; w < WALKERS; w = w + 1) begin : g_ask
+        assign asks[w] = walker_request[w] & (walker_top[w*11 +: BANK_BITS] == b);
+      end
+
+      assign link_load[b]   = link_go & (link_head_bank == b);
+      assign bank_open[b]   = lop_free[b] & ~link_load[b];
+      assign first          = asks & (~asks + {{(WALKERS-1){1'b0}}, 1'b1});
+      assign bank_walker[b] = bank_open[b] & (|asks);
+      assign bank_grant[b*WALKERS +: WALKERS] = first & {WALKERS{bank_open[b]}};
+
+      always @(*) begin
+        qp = 11'd0;
+        for (i = 0; i < WALKERS; i = i + 1) begin
+          qp = qp | (walker_top[i*11 +: 11] & {11{first[i]}});
+        end
+      end
+
+      assign bank_walker_qp[b*11 +: 11] = qp;
+    end
+  endgenerate
+
+  reg [WALKERS-1:0] walker_grant;
 
   always @(*) begin
-    if (pop_fresh) begin
-      pop_qp = pick_top;
-    end else if (pop_waiting) begin
-      pop_qp = walker_top[popping_next*11 +: 11];
-    end else begin
-      pop_qp = prsp_link;
+    walker_grant = {WALKERS{1'b0}};
+    for (i = 0; i < BANKS; i = i + 1) begin
+      walker_grant = walker_grant | bank_grant[i*WALKERS +: WALKERS];
     end
   end
 
-  wire [BANK_BITS-1:0] pop_bank = pop_qp[BANK_BITS-1:0];
+  wire [BANKS-1:0] bank_left = bank_open & ~bank_walker;
+
+  // answered walker goes on with cal_link
+  wire [BANK_BITS-1:0] answer_bank = prsp_link[BANK_BITS-1:0];
+  wire                 answer_go   = response_continue & pop_credit & ~(|answer_hits) &
+                                     bank_left[answer_bank];
+
+  // A fresh slot gives way to the answered walker on the same bank, judged on
+  // the request alone so the two late paths stay apart.
+  wire [BANK_BITS-1:0] pick_bank  = pick_top[BANK_BITS-1:0];
+  wire                 fresh_go   = pick_valid & pop_credit & ~link_block[pick_bank] &
+                                    bank_left[pick_bank] &
+                                    ~(response_continue & (answer_bank == pick_bank));
 
   // LOP registers, one for each bank
-  genvar b;
   generate
     for (b = 0; b < BANKS; b = b + 1) begin : g_lop
-      wire load_link = link_go & (link_head_bank == b);
-      wire load_pop  = pop_go & (pop_bank == b);
+      wire load_answer = answer_go & (answer_bank == b);
+      wire load_fresh  = fresh_go & (pick_bank == b);
+      wire load_pop    = bank_walker[b] | load_answer | load_fresh;
+
+      wire [10:0] pop_qp = bank_walker[b] ? bank_walker_qp[b*11 +: 11] :
+                           load_answer ? prsp_link : pick_top;
 
       always @(posedge clk) begin
         if (core_reset) begin
           lop_valid_q[b] <= 1'b0;
-        end else if (load_link | load_pop) begin
+        end else if (link_load[b] | load_pop) begin
           lop_valid_q[b] <= 1'b1;
         end else if (lop_ready[b]) begin
           lop_valid_q[b] <= 1'b0;
@@ -655,7 +743,7 @@ module rre_calendar #(
       end
 
       always @(posedge clk) begin
-        if (load_link) begin
+        if (link_load[b]) begin
           lop_data_q[b*36 +: 36] <= link_head;
         end else if (load_pop) begin
           lop_data_q[b*36 +: 36] <= {25'd0, pop_qp};
@@ -667,31 +755,32 @@ module rre_calendar #(
   // ------------------------------------------------------------------
   // walkers
   generate
-    for (w = 0; w < 4; w = w + 1) begin : g_walker
-      localparam [1:0] INDEX = w;
+    for (w = 0; w < WALKERS; w = w + 1) begin : g_walker
+      localparam [WALKER_BITS-1:0] INDEX = w;
       reg [1:0]  state;
       reg [10:0] top;
       reg [10:0] bottom;
       reg        far;
 
-      wire take_pick = pick_go & (free_walker == INDEX);
-      wire take_late = late_go & (free_walker == INDEX);
+      wire chosen    = (free_walker == INDEX);
+      wire take_pick = pick_go & chosen;
+      wire take_late = late_go & chosen;
+      wire take_far  = far_go & chosen;
       wire load      = pick_valid & (pick_walker == INDEX);
       wire respond   = prsp_take & response_match[w];
-      wire granted   = pop_waiting & (popping_next == INDEX);
 
       always @(posedge clk) begin
         if (core_reset) begin
           state <= WALK_IDLE;
         end else if (take_pick) begin
           state <= WALK_LOAD;
-        end else if (take_late) begin
+        end else if (take_late | take_far) begin
           state <= WALK_POP;
         end else if (load) begin
-          state <= pop_fresh ? WALK_WAIT : WALK_POP;
+          state <= fresh_go ? WALK_WAIT : WALK_POP;
         end else if (respond) begin
-          state <= response_last ? WALK_IDLE : (pop_answered ? WALK_WAIT : WALK_POP);
-        end else if (granted) begin
+          state <= response_last ? WALK_IDLE : (answer_go ? WALK_WAIT : WALK_POP);
+        end else if (walker_grant[w]) begin
           state <= WALK_WAIT;
         end
       end
@@ -701,21 +790,25 @@ module rre_calendar #(
           top    <= late_top;
           bottom <= late_bottom;
           far    <= 1'b0;
+        end else if (take_far) begin
+          top    <= far_top;
+          bottom <= far_bottom;
+          far    <= 1'b1;
         end else if (load) begin
           top    <= pick_top;
-          bottom <= pick_word[21:11];
-          far    <= pick_word[22];
+          bottom <= pick_bottom;
+          far    <= 1'b0;
         end else if (respond) begin
           top    <= prsp_link;
         end
       end
 
-      assign walker_idle[w]          = state == WALK_IDLE;
-      assign walker_popping[w]       = state == WALK_POP;
-      assign walker_waiting[w]       = state == WALK_WAIT;
+      assign walker_idle[w]            = state == WALK_IDLE;
+      assign walker_popping[w]         = state == WALK_POP;
+      assign walker_waiting[w]         = state == WALK_WAIT;
       assign walker_top[w*11 +: 11]    = top;
       assign walker_bottom[w*11 +: 11] = bottom;
-      assign walker_far[w]           = far;
+      assign walker_far[w]             = far;
     end
   endgenerate
 
@@ -733,11 +826,11 @@ module rre_calendar #(
     .entries    (ins_queue_entries)
   );
 
-  rre_calendar_fifo #(.WIDTH(11), .DEPTH(PEND_DEPTH)) u_pend_queue (
+  rre_calendar_fifo #(.WIDTH(12), .DEPTH(PEND_DEPTH)) u_pend_queue (
     .clk        (clk),
     .core_reset (core_reset),
     .push       (pend_push),
-    .push_data  (prsp_qp),
+    .push_data  ({response_far, prsp_qp}),
     .pop        (pend_take),
     .valid      (pend_queue_valid),
     .entries    (pend_queue_entries)
@@ -753,17 +846,14 @@ module rre_calendar #(
     .entries    (link_queue_entries)
   );
 
-  rre_calendar_fifo #(.WIDTH(22), .DEPTH(DUE_DEPTH)) u_due_queue (
+  rre_calendar_fifo #(.WIDTH(23), .DEPTH(DUE_DEPTH)) u_due_queue (
     .clk        (clk),
     .core_reset (core_reset),
     .push       (due_push),
-    .push_data  ({response_far, prsp_head, prsp_qp}),
-    .pop        (due_valid & due_ready),
+    .push_data  (due_arrival),
+    .pop        (due_queued & due_ready),
     .valid      (due_queue_valid),
     .entries    (due_queue_entries)
   );
-
-  assign due_valid = due_queue_valid[0];
-  assign due_data  = due_queue_entries[21:0];
 
 endmodule

@@ -2,7 +2,8 @@
 // descriptor, and the answer is cut at the path MTU into one segment command,
 // which leaves as soon as the link's outstanding count is below its limit.
 // With the command go the advanced body back to the store (unless the segment
-// was the last) and a SEND to the QP's bank. A recheck DUE only sends RECHECK.
+// was the last) and a SEND to the QP's bank, or a CLOSE when the segment ends
+// the only request the QP had queued. A recheck DUE only sends RECHECK.
 module rre_segmenter #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -13,7 +14,7 @@ module rre_segmenter #(
   input  wire [7:0]       cfg_credit,
   input  wire             due_valid,
   output wire             due_ready,
-  input  wire [21:0]      due_data,
+  input  wire [22:0]      due_data,
   output wire             rd_valid,
   input  wire             rd_ready,
   output wire [9:0]       rd_desc,
@@ -42,9 +43,10 @@ module rre_segmenter #(
   wire [10:0] due_qp      = due_data[10:0];
   wire [9:0]  due_head    = due_data[20:11];
   wire        due_recheck = due_data[21];
+  wire        due_single  = due_data[22];
 
   // DUE queue, in order of acceptance
-  reg [21:0]         entry_queue [0:DEPTH-1];
+  reg [22:0]         entry_queue [0:DEPTH-1];
   reg [PTR_BITS-1:0] entry_wr_ptr;
   reg [PTR_BITS-1:0] entry_rd_ptr;
   reg [PTR_BITS:0]   entry_count;
@@ -83,10 +85,11 @@ module rre_segmenter #(
   wire rd_free  = ~rd_valid_q | rd_ready;
 
   // head of the queue
-  wire [21:0] head_entry   = entry_queue[entry_rd_ptr];
+  wire [22:0] head_entry   = entry_queue[entry_rd_ptr];
   wire [10:0] head_qp      = head_entry[10:0];
   wire [9:0]  head_desc    = head_entry[20:11];
   wire        head_recheck = head_entry[21];
+  wire        head_single  = head_entry[22];
   wire        head_valid   = (entry_count != 0);
 
   // An answer that comes while none is queued belongs to the oldest read.
@@ -132,7 +135,7 @@ module rre_segmenter #(
   // DUE queue
   always @(posedge clk) begin
     if (due_take) begin
-      entry_queue[entry_wr_ptr] <= {due_recheck, due_head, due_qp};
+      entry_queue[entry_wr_ptr] <= {due_single, due_recheck, due_head, due_qp};
     end
   end
 
@@ -240,7 +243,7 @@ module rre_segmenter #(
     end
   end
 
-  // SEND or RECHECK to the bank
+  // SEND, CLOSE or RECHECK to the bank
   always @(posedge clk) begin
     if (core_reset) begin
       sop_valid_q <= {BANKS{1'b0}};
@@ -253,7 +256,7 @@ module rre_segmenter #(
     if (recheck) begin
       sop_data_q <= {11'd0, 1'b0, 13'd0, 1'b1, head_qp};
     end else if (send) begin
-      sop_data_q <= {cut_link, cut_last, cut_len, 1'b0, head_qp};
+      sop_data_q <= {cut_link, cut_last, cut_len, head_single & cut_last, head_qp};
     end
   end
 
