@@ -1,7 +1,11 @@
 // The crossbar carries every message between the intake, the banks, the
-// calendars and the descriptor store. Each channel ends in a two-entry buffer
-// with a registered ready beside its receiver, so no path crosses the die in
-// both directions within one cycle. Where several banks send to one receiver,
+// calendars and the descriptor store. Each channel ends in a buffer with a
+// registered ready beside its receiver, so no path crosses the die in both
+// directions within one cycle. A channel into a bank lane carries at most one
+// message every two cycles and has a single entry. ENQ and CNP keep two, so
+// bursts of requests or CNPs to one bank pass at the lane's full rate, and so
+// do the buffers at the calendars and the store, where a single entry cost
+// the workload 5% of its throughput. Where several banks send to one receiver,
 // each bank has its own buffer there and a round-robin arbiter picks among them.
 module rre_xbar #(
   parameter BANKS = 8
@@ -118,7 +122,8 @@ module rre_xbar #(
       );
 
       rre_xbar_buffer #(
-        .WIDTH (36)
+        .WIDTH (36),
+        .DEPTH (1)
       ) u_lop0 (
         .clk        (clk),
         .core_reset (core_reset),
@@ -131,7 +136,8 @@ module rre_xbar #(
       );
 
       rre_xbar_buffer #(
-        .WIDTH (36)
+        .WIDTH (36),
+        .DEPTH (1)
       ) u_lop1 (
         .clk        (clk),
         .core_reset (core_reset),
@@ -144,7 +150,8 @@ module rre_xbar #(
       );
 
       rre_xbar_buffer #(
-        .WIDTH (37)
+        .WIDTH (37),
+        .DEPTH (1)
       ) u_sop0 (
         .clk        (clk),
         .core_reset (core_reset),
@@ -157,7 +164,8 @@ module rre_xbar #(
       );
 
       rre_xbar_buffer #(
-        .WIDTH (37)
+        .WIDTH (37),
+        .DEPTH (1)
       ) u_sop1 (
         .clk        (clk),
         .core_reset (core_reset),
@@ -170,7 +178,8 @@ module rre_xbar #(
       );
 
       rre_xbar_buffer #(
-        .WIDTH (22)
+        .WIDTH (22),
+        .DEPTH (1)
       ) u_nxt (
         .clk        (clk),
         .core_reset (core_reset),

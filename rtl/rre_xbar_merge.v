@@ -24,7 +24,8 @@ module rre_xbar_merge #(
   generate
     for (b = 0; b < COUNT; b = b + 1) begin : g_sender
       rre_xbar_buffer #(
-        .WIDTH (WIDTH)
+        .WIDTH (WIDTH),
+        .DEPTH (2)
       ) u_buffer (
         .clk        (clk),
         .core_reset (core_reset),
