@@ -106,3 +106,14 @@ signoff-fast:
 # Constraints and taps on the placed design, or on the netlist before there is one
 early: $(if $(wildcard $(PLACED_DEF)),,$(SYNTH_DIR)/rre.v)
 	signoff run signoff/rre.toml --early $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_DIR)/rre.v) --out build/signoff-early
+
+# Continuous integration: sign-off of the sources and bench, the flow at full
+# size as far as it goes today (placement), the early sign-off of the placed
+# design and the floorplan check. Each step fails the run on its own.
+.PHONY: ci
+ci:
+	$(MAKE) signoff-fast
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early

@@ -188,4 +188,112 @@ it.
 
 The fixes to S1, S3, S4 and S6 change the architecture of the plan (lists
 as stacks, the completion folded into LINK, the far flag and RECHECK),
-and the fix to S5 changes the reset scheme of L3.
+and the fix to S5 changes the reset scheme of L3. The specification
+with these changes was reviewed once more, by a reviewer who had no part
+in it and was given only the statement of work and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A search finds slot 100 empty and moves the service pointer past
+       it in the cycle before an insert into slot 100 lands; the QP
+       waits a whole turn.
+     - serious
+     - An insert whose slot has come (at or before the slot of now)
+       goes to the late list, so a slot the search has passed is never
+       filled again.
+     - ``slots``, ``pacing``
+   * - V2
+     - Counted the specification's way, selection to command took 11 or
+       12 cycles, not 9.
+     - serious
+     - POPRSP leaves the bank at the end of X1, and a listed POPRSP goes
+       to the segmenter as DUE in the cycle it arrives. The interface
+       counts two more cycles for the slot search.
+     - ``latency``
+   * - V3
+     - With one request per QP at a time, each request cost five link
+       operations (ENQ, LINK, POP, the completing LINK and the ghost's
+       POP), 125% of a bank's link lane at one segment a cycle, and the
+       four walkers gave at most 0.8 POPs a cycle per port.
+     - serious
+     - Ghosts are gone: a request that was alone when popped is closed
+       by CLOSE in the link lane, which makes the QP idle without
+       putting it back on a list. Each calendar has eight walkers.
+     - ``workload``
+   * - V4
+     - QPs lower in one slot's stack leave later than slot plus ten
+       cycles, because a walker pops its list one QP at a time.
+     - serious
+     - The interface states the bound for a QP alone in its slot and
+       adds up to six cycles for each QP ahead of it.
+     - ``pacing``
+   * - V5
+     - A far flag on the last slot also sends the slot's near QPs
+       through RECHECK, eight cycles late, and costs walkers a POP per
+       far QP per turn.
+     - serious
+     - Far QPs go to a far list of their own, handed to a walker with
+       recheck every 256 slots; near QPs are never rechecked.
+     - ``pacing``
+   * - V6
+     - With the timer stopped, an idle QP's time ages past half the
+       modular range and is read as 29 ms ahead.
+     - serious
+     - ``later()`` takes a time as ahead only within 2^25 units (2^21
+       cycles); anything further is old and taken as now.
+     - ``rate``, ``pacing``
+   * - V7
+     - A change of ``SLOT_SHIFT`` while an insert is in flight writes a
+       slot under the wrong width.
+     - serious
+     - The calendar takes a new k only when its wheel, lists, insert
+       pipeline and walkers are all empty, and moves the service
+       pointer to the slot of now under it.
+     - calendar unit test; not yet a bench run
+   * - V8
+     - A flood of CNPs to one bank stops SEND and ACT, and the buffers
+       on the loop from a calendar through LINK, ENQ, ACT and INS back
+       to the calendar fill and stop.
+     - serious
+     - SOP and ACT share the context lane round-robin with CNP, and an
+       operation starts only with room for every message it may send,
+       without holding up other sources.
+     - bank unit test; not yet a bench run
+   * - V9
+     - If the flip-flop that samples ``axil_phase`` were reset by the
+       core reset, the AXI clock would stop or run at full rate.
+     - serious
+     - That flip-flop has no reset.
+     - ``axil_reset``, ``core_reset``
+   * - V10
+     - The interval computed in W feeds the pace product in X1, a path
+       longer than the SRAM read's.
+     - serious
+     - The interval is only registered in X1 and multiplied in X2.
+     - placed timing (runs/)
+   * - V11
+     - ``cnp_ready`` cannot both come from a flip-flop and depend on the
+       presented QP's bank.
+     - minor
+     - ``cnp_ready`` says the intake's CNP buffer has room.
+     - ``csr``, ``core_reset``
+   * - V12
+     - A pending QP from a far slot went back on the late list and lost
+       its recheck.
+     - minor
+     - It goes back on the far list.
+     - calendar unit test
+   * - V13
+     - The outcome of a plain register write cut off by an AXI reset was
+       not stated.
+     - minor
+     - The interface says it may or may not take effect.
+     - none needed

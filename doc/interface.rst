@@ -236,8 +236,9 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
 - No segment of a QP leaves before the start of the slot that holds its
   next-send time.
 - A QP that is alone in its slot, on a link without contention, sends
-  within one slot and ten cycles of that time. Each QP ahead of it in
-  the same slot adds up to six cycles.
+  within one slot and twelve cycles of that time: two cycles for the
+  slot search and ten from the slot's selection to the command. Each QP
+  ahead of it in the same slot adds up to six cycles.
 - A QP whose time is more than 510 slots ahead waits on a far list and
   is looked at again every 256 slots, so it is never sent early.
 
@@ -470,7 +471,7 @@ Link word
      - link of the QP
    * - [33:32]
      - ``state``
-     - 0 idle, 1 listed, 2 ghost, 3 pending (see the specification)
+     - 0 idle, 1 listed, 3 pending (see the specification); 2 is not used
 
 After init every link word is 0.
 

@@ -151,11 +151,15 @@ Messages between units
 Units talk over valid/ready channels. A message moves in a cycle in
 which valid and ready are both high, ready never waits for valid, and a
 sender holds its message until it moves. Every unit drives its outgoing
-messages from flip-flops. The crossbar puts a two-entry buffer with a
-registered ready at the far end of every channel, so no path crosses
-the die in both directions within one cycle. Where several banks send
-to one unit, the crossbar has a buffer for each bank and picks among
-them round-robin.
+messages from flip-flops. The crossbar puts a buffer with a registered
+ready at the far end of every channel, so no path crosses the die in
+both directions within one cycle. Where several banks send to one unit,
+the crossbar has a buffer for each bank and picks among them
+round-robin. A bank lane starts one operation every two cycles, so a
+channel into a bank lane never needs more than one message every two
+cycles, and its buffer has a single entry. ENQ and CNP have two, so
+that a burst of requests or CNPs to one bank passes at the lane's full
+rate, and so do the buffers at the calendars and the store.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +181,7 @@ them round-robin.
      - qp 11, cal_link 11, state 2, head 10
    * - SOP
      - segmenter *p* to bank (context lane)
-     - qp 11, kind 1 (0 SEND, 1 RECHECK), len 13, last 1, next 10, next valid 1
+     - qp 11, kind 1 (0 SEND; 1 RECHECK, or CLOSE with last set), len 13, last 1, next 10, next valid 1
    * - INS
      - bank to the calendar of the QP's port
      - qp 11, time 26, done 1, next 10, next valid 1
@@ -189,7 +193,7 @@ them round-robin.
      - qp 11, next 10, next valid 1
    * - DUE
      - calendar *p* to segmenter *p*
-     - qp 11, head 10, recheck 1
+     - qp 11, head 10, recheck 1, single 1
    * - Descriptor write
      - intake to store, always taken
      - desc 10, body 128
@@ -280,10 +284,10 @@ of all but the indirect access.
      - intake
      - rate cut
    * - SEND
-     - segmenter, after a segment
-     - next-send time and byte count; increase on a byte-count event; sends INS
+     - segmenter, after a segment; or the link lane, after a CLOSE
+     - next-send time and byte count; increase on a byte-count event; sends INS, except after a CLOSE that left the QP idle
    * - RECHECK
-     - segmenter, for a QP popped from a far slot
+     - segmenter, for a QP popped from the far list
      - sends INS with the stored next-send time
    * - ACT
      - the link lane, for an ENQ that found the QP idle
@@ -302,8 +306,12 @@ next pointer that the segmenter read with the descriptor.
 Link lane
 ~~~~~~~~~
 
-Priority, highest first: indirect access, NXT, LOP from calendar 0 and
-1 (round-robin), ENQ. A QP's link word has one of four states:
+Priority, highest first: indirect access, NXT, then LOP from calendar 0
+and 1 and CLOSE from segmenter 0 and 1 in round-robin, then ENQ. CLOSE is
+the SOP of kind 1 with last set. The segmenter sends it in place of SEND
+for the last segment of a request that was alone in its queue when the
+QP was popped, so the QP leaves the engine without another POP and LINK.
+A QP's link word has one of three states:
 
 .. list-table::
    :header-rows: 1
@@ -314,10 +322,13 @@ Priority, highest first: indirect access, NXT, LOP from calendar 0 and
      - no request queued, on no list
    * - listed (1)
      - requests queued; on one wheel list, or popped and in flight
-   * - ghost (2)
-     - no request queued, but still on a wheel list, where its last segment put it
    * - pending (3)
      - on a list, with its head request finished and the next pointer being read
+
+POPRSP carries its own state code. It is 1 for a listed QP with more
+than one request queued (head and tail differ), 2 for a listed QP with
+exactly one (head = tail), 3 for a pending QP and 0 for an idle one,
+which cannot happen.
 
 .. list-table::
    :header-rows: 1
@@ -328,40 +339,53 @@ Priority, highest first: indirect access, NXT, LOP from calendar 0 and
    * - ENQ *d* to idle
      - head = tail = *d*, port from ENQ, listed
      - ACT to the context lane
-   * - ENQ *d* to ghost
-     - head = tail = *d*, listed
-     -
    * - ENQ *d* to listed or pending
      - tail = *d*
      - DSC WRITE_NEXT (old tail, *d*)
    * - POP of listed or pending
      - none
      - POPRSP with state, head and ``cal_link``
-   * - POP of ghost
-     - idle
-     - POPRSP with state ghost
    * - LINK, done 0
      - ``cal_link`` = below when below valid
      -
-   * - LINK, done 1, head = tail
-     - ``cal_link`` as above; ghost
-     - DSC FREE (head)
    * - LINK, done 1, head /= tail, next valid
      - ``cal_link`` as above; head = next
      - DSC FREE (old head)
    * - LINK, done 1, head /= tail, next not valid
      - ``cal_link`` as above; pending
      - DSC READ_NEXT (head)
+   * - CLOSE, head = tail
+     - idle
+     - DSC FREE (head); SEND without INS to the context lane
+   * - CLOSE, head /= tail, next valid
+     - head = next
+     - DSC FREE (old head); SEND to the context lane, its INS with done 0
+   * - CLOSE, head /= tail, next not valid
+     - pending
+     - DSC READ_NEXT (head); SEND to the context lane, its INS with done 0
    * - NXT
      - head = next; listed
      - DSC FREE (old head)
-   * - POP or LINK of an idle QP
+   * - POP, LINK or CLOSE of an idle QP
      - none (cannot happen; flagged by an assertion)
      - POPRSP with state idle for a POP
 
+The SEND that CLOSE posts goes through the same queue as ACT, with the
+length from CLOSE and the port from the link word, and updates the
+context as a SEND from a segmenter does. It follows any ACT posted
+before it, so a QP that goes idle and gets a new request at once has its
+time advanced before it starts again. The room rule covers this queue
+for both ENQ and CLOSE.
+
+A LINK with done 1 can no longer find head = tail, since such a request
+ends with CLOSE. If it does (after an indirect write, say), the bank
+marks the word with state 2 and frees the head as it did before. A POP
+then makes the QP idle and answers with state 0, which the calendar
+drops, and an ENQ makes it listed again without ACT.
+
 The last segment's DONE is thus folded into the LINK that puts the QP
-back on a list, and a QP is inserted again only after its SEND has
-finished. A pending QP that is popped before its NXT arrives is not
+back on a list, or into CLOSE when it was the QP's only request, and a
+QP is inserted again only after its SEND has finished. A pending QP that is popped before its NXT arrives is not
 served: the calendar puts it back on the late list. The descriptor is
 freed only after its next pointer is known, and the FREE follows, on
 the same in-order DSC channel, any WRITE_NEXT that appended to it, so a
@@ -473,7 +497,7 @@ the slot of now under the new k. A slot's absolute number is ``time >> k``, and 
 index is that number modulo 512. Each slot holds a list of QPs linked
 through the link words' ``cal_link``, kept as a stack: a new QP goes on
 top, and its ``cal_link`` points at the QP that was on top. The wheel
-word holds the top and bottom QP and a far flag, and 512 occupancy
+word holds the top and bottom QP of the slot, and 512 occupancy
 flip-flops say which slots hold a list.
 
 The service pointer ``sp`` is the absolute number of the oldest slot
@@ -486,20 +510,24 @@ Insert
 An INS of QP q with time t goes, with ``s = t >> k`` compared modulo
 2\ :sup:`26 - k`:
 
-1. to the late list when s is before ``sp``;
-2. to slot s when s lies within ``sp`` to ``sp + 510``;
-3. to the far list when s lies further on.
+1. to the late list when s is at or before the slot of the next cycle
+   (the slot of ``now + 1``);
+2. to slot s when s lies after that and no further than ``sp + 510``;
+3. to the far list when s lies past ``sp + 510``.
 
-The choice is made in the insert's write stage, against ``sp`` as it is
-then, and ``sp`` does not move past a slot that an insert in the
-pipeline is about to write. Otherwise a search that finds the slot
-empty could move ``sp`` past it just before the insert lands, and the
-QP would wait a whole turn.
+The choice is made as the insert enters the pipeline. The search looks
+at slots up to the slot of ``now``, and its first stage sees an insert
+one cycle after that choice, while the insert is in its access stage.
+So no slot the search has looked at is filled again. Otherwise the
+search could find a slot empty and move ``sp`` past it just before the
+insert lands, and the QP would wait a whole turn. The cost is that a QP
+whose slot begins in the next cycle is served from the late list.
 
 The late list and the far list are stacks like a slot's, with their
 top and bottom held in flip-flops, so back-to-back late or far inserts
 never touch the wheel macro. The far list is handed to a walker whole,
-marked recheck, each time ``sp`` has moved on by 256 slots. A far QP is
+marked recheck, each time ``sp`` has moved on by 256 slots since the
+last hand-over. An empty far list counts as handed over. A far QP is
 at least 511 slots ahead when it is put there, so it is looked at again
 while still ahead and is never sent early, and QPs in ordinary slots
 are never rechecked. An insert into a wheel slot is a read-modify-write of its word
@@ -521,34 +549,49 @@ Selection and walkers
 A two-stage rotated find-first-set over the occupancy looks for the
 first occupied slot from ``sp`` up to the slot of ``now``. When one is
 found and a walker is free, the calendar reads its word, clears its
-occupancy and its far flag, hands its top and bottom to the walker, and
-moves ``sp`` past it. When none is found, ``sp`` moves to the slot
-after the one of ``now``. The late list is handed to a walker whole,
-and emptied, whenever it holds QPs and a walker is free; it and the
-wheel take turns when both are ready.
+occupancy, hands its top and bottom to the walker, and moves ``sp``
+past it. When none is found, ``sp`` moves to the slot after the one of
+``now``. The late list is handed to a walker whole, and emptied,
+whenever it holds QPs and a walker is free. The wheel and the late list
+take turns when both are ready, and a far list that is due goes before
+both. One list is handed over in a cycle.
 
-Each calendar has four walkers. A walker sends LOP POP for its top QP,
-and on the POPRSP:
+Each calendar has eight walkers, because a POP takes six to eight
+cycles to come back and the calendar must pass on more than half a DUE
+a cycle. A walker sends LOP POP for its top QP, and on the POPRSP:
 
-- listed: passes (qp, head) to the segmenter as DUE, with recheck set
-  if the list is the far list;
-- pending: inserts the QP again (done 0), on the far list if it came
-  from there and on the late list otherwise;
-- ghost: drops it (the bank has made it idle);
+- listed (state 1 or 2): passes (qp, head) to the segmenter as DUE,
+  with single set for state 2 and recheck set if the list is the far
+  list;
+- pending (state 3): inserts the QP again (done 0), on the far list if
+  it came from there and on the late list otherwise;
+- idle (state 0): drops it, since this cannot happen;
 - then, unless the QP was the list's bottom, goes on with ``cal_link``.
+
+A walker that gets its POPRSP sends the next POP in the same cycle
+when that bank's LOP register is free. Each bank has its own LOP
+register, so POPs to different banks leave in the same cycle. A LINK
+takes the register first, then a waiting walker, then the walker that
+has just been answered, then a freshly selected slot. A POP waits while
+a LINK of its own QP is still queued, so the LINK always reaches the
+bank first. A fresh slot's top comes from the macro late in the cycle,
+so its POP waits while any LINK to that bank is queued. Every POP in
+flight holds a place in the DUE queue (ten entries) and in the pending
+queue (nine), so a POPRSP is never refused.
 
 A popped QP is on no list until its bank inserts it again, so a QP is
 on at most one list at a time.
 
-From a slot's selection to the segment command takes: selection (1),
-walker POP (1), crossbar to the bank (1), link read in an even cycle
-(1, or 2 when the POP lands on the odd cycle), forward mux and POPRSP
-(1), crossbar back (1), descriptor read (1), segment cut and credit
-check (1) and output register (1). That is nine or ten cycles, so the
-calendar passes a listed POPRSP to the segmenter as DUE in the cycle it
-arrives, without a register of its own. This holds for the first QP of
-a list; a walker pops its list one QP at a time, and each QP ahead in
-the same list adds a round trip of about six cycles.
+The search selects a slot in the cycle after the slot begins. From the
+selection to the segment command takes: selection (1), walker POP (1),
+crossbar to the bank (1), link read in an even cycle (1, or 2 when the
+POP lands on the odd cycle), forward mux and POPRSP (1), crossbar back
+(1), descriptor read (1), segment cut and credit check (1) and output
+register (1). That is nine or ten cycles, so the calendar passes a
+listed POPRSP to the segmenter as DUE in the cycle it arrives when no
+older DUE waits, without a register of its own. This holds for the
+first QP of a list. A walker pops its list one QP at a time, and each
+QP ahead in the same list adds a round trip of six to eight cycles.
 
 Segmenter
 ---------
@@ -559,8 +602,12 @@ and link words, cuts one segment as the interface describes, and holds
 the command until the link's outstanding count is below its limit. In
 the cycle the command leaves, it writes the advanced body back to the
 store (unless the segment was the last) and sends SOP SEND with the
-length, the last flag and the next pointer it read. A started flag in
-the body marks that the first segment has gone.
+length, the last flag and the next pointer it read. For the last
+segment of a request whose DUE had single set, it sends CLOSE instead
+of SEND, with the same fields, because the QP had no other request
+queued when it was popped and the bank can end it without putting it
+back on a list. A started flag in the body marks that the first segment
+has gone.
 
 The segmenter keeps the credit count of its link, as the interface
 describes, and counts commands for ``SEG_COUNT``.
