@@ -8,11 +8,13 @@ file mkdir $out_dir
 set_thread_count 4
 
 # Slow-corner libraries
-# LVT comes first and sets the units (ps and fF). RVT and SLVT follow for the sizer,
-# and the fakeram views come last.
+# LVT comes first and sets the units (ps and fF), SLVT follows for the sizer,
+# and the fakeram views come last. RVT is left out: with it the sizer traded
+# speed for leakage on half the cells and the first placement missed by 253 ps,
+# against 160 ps with LVT and SLVT alone.
 set lib_dir $platform/lib/NLDM
 set libs {}
-foreach vt {LVT RVT SLVT} {
+foreach vt {LVT SLVT} {
     lappend libs $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
     lappend libs $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
     lappend libs $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
@@ -39,7 +41,7 @@ set_port_buffer BUFx2_ASAP7_75t_L
 
 # Layout estimate
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
-foreach tag {L R SL} {
+foreach tag {L SL} {
     read_lef -library $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 foreach ram $rams {
