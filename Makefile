@@ -101,7 +101,7 @@ lint: $(RAM_MODELS)
 
 # Sign-off
 signoff-fast:
-	signoff run signoff/rre.toml --only lock,design,bench --out build/signoff-fast
+	signoff run signoff/rre.toml --only lock,design,bench,mutants --out build/signoff-fast
 
 # Constraints and taps on the placed design, or on the netlist before there is one
 early: $(if $(wildcard $(PLACED_DEF)),,$(SYNTH_DIR)/rre.v)
