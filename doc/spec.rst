@@ -187,7 +187,10 @@ rate, and so do the buffers at the calendars and the store.
      - qp 11, time 26, done 1, next 10, next valid 1
    * - DSC
      - bank to descriptor store, in order
-     - kind 2 (0 WRITE_NEXT, 1 READ_NEXT, 2 FREE), desc 10, ptr 10, qp 11
+     - kind 2 (0 WRITE_NEXT, 1 READ_NEXT), desc 10, ptr 10, qp 11
+   * - REL
+     - bank to descriptor store
+     - desc 10
    * - NXT
      - descriptor store to bank (link lane)
      - qp 11, next 10, next valid 1
@@ -200,7 +203,7 @@ rate, and so do the buffers at the calendars and the store.
    * - Descriptor read, response, write-back
      - segmenter *p* to store and back
      - desc 10; body 128 with next 10 and next valid 1; desc 10 and body 128
-   * - FREE FIFO refill
+   * - Free FIFO refill
      - store to intake
      - desc 10
    * - Indirect access
@@ -214,6 +217,12 @@ for each bank, so it can send a LINK and a POP to two banks in one
 cycle; at one segment a cycle each calendar sends about one LOP a
 cycle. DSC messages from one bank reach
 the store in the order sent and the store serves them in that order.
+
+A finished descriptor goes back to the store on REL, not on DSC. At one
+segment a cycle the store sees one finished descriptor a cycle, and
+each ENQ to a busy QP adds a WRITE_NEXT, so a single channel could not
+carry both. REL needs no order against DSC, because a descriptor is
+released only after its next pointer is known (see `Link lane`_).
 
 Context bank
 ------------
@@ -307,7 +316,12 @@ Link lane
 ~~~~~~~~~
 
 Priority, highest first: indirect access, NXT, then LOP from calendar 0
-and 1 and CLOSE from segmenter 0 and 1 in round-robin, then ENQ. CLOSE is
+and 1 and CLOSE from segmenter 0 and 1 in round-robin. ENQ and that
+round-robin group take turns when both want the lane, so requests keep
+flowing while the calendars are busy. A segment costs the lane three
+operations (ENQ, POP, and LINK or CLOSE), so at one segment a cycle the
+eight lanes are three quarters busy, and ENQ left to idle cycles alone
+held the intake to about 0.7 requests a cycle. CLOSE is
 the SOP of kind 1 with last set. The segmenter sends it in place of SEND
 for the last segment of a request that was alone in its queue when the
 QP was popped, so the QP leaves the engine without another POP and LINK.
@@ -350,22 +364,22 @@ which cannot happen.
      -
    * - LINK, done 1, head /= tail, next valid
      - ``cal_link`` as above; head = next
-     - DSC FREE (old head)
+     - REL (old head)
    * - LINK, done 1, head /= tail, next not valid
      - ``cal_link`` as above; pending
      - DSC READ_NEXT (head)
    * - CLOSE, head = tail
      - idle
-     - DSC FREE (head); SEND without INS to the context lane
+     - REL (head); SEND without INS to the context lane
    * - CLOSE, head /= tail, next valid
      - head = next
-     - DSC FREE (old head); SEND to the context lane, its INS with done 0
+     - REL (old head); SEND to the context lane, its INS with done 0
    * - CLOSE, head /= tail, next not valid
      - pending
      - DSC READ_NEXT (head); SEND to the context lane, its INS with done 0
    * - NXT
      - head = next; listed
-     - DSC FREE (old head)
+     - REL (old head)
    * - POP, LINK or CLOSE of an idle QP
      - none (cannot happen; flagged by an assertion)
      - POPRSP with state idle for a POP
@@ -387,9 +401,11 @@ The last segment's DONE is thus folded into the LINK that puts the QP
 back on a list, or into CLOSE when it was the QP's only request, and a
 QP is inserted again only after its SEND has finished. A pending QP that is popped before its NXT arrives is not
 served: the calendar puts it back on the late list. The descriptor is
-freed only after its next pointer is known, and the FREE follows, on
-the same in-order DSC channel, any WRITE_NEXT that appended to it, so a
-late append can never land on a reused descriptor. A freed descriptor
+released only after its next pointer is known: the segmenter read it
+valid, so the WRITE_NEXT that appended to it has landed, or NXT brought
+it back behind that WRITE_NEXT, or head = tail showed that nothing was
+appended. So a late append can never land on a reused descriptor, and
+REL needs no order against DSC. A freed descriptor
 is never read again by its old QP, because the QP's head has already
 moved past it.
 
@@ -577,7 +593,10 @@ a LINK of its own QP is still queued, so the LINK always reaches the
 bank first. A fresh slot's top comes from the macro late in the cycle,
 so its POP waits while any LINK to that bank is queued. Every POP in
 flight holds a place in the DUE queue (ten entries) and in the pending
-queue (nine), so a POPRSP is never refused.
+queue (nine), so a POPRSP is never refused. A POP leaves only while at
+most one DUE and no pending QP is queued. An answered walker pops again
+in the cycle its answer is queued, so the worst case is the queued DUE,
+that answer and eight POPs in flight: ten.
 
 A popped QP is on no list until its bank inserts it again, so a QP is
 on at most one list at a time.
@@ -619,7 +638,7 @@ The intake accepts a request when a free descriptor is waiting in its
 FIFO (16 entries), and its ENQ channel can take a message. In the cycle
 it accepts, it writes the body word and a null link word through the
 descriptor write port and sends ENQ. The link word must be cleared
-here, because a descriptor can come back from a FREE with the next
+here, because a descriptor can come back from REL with the next
 pointer of its previous request still in it. The store gives intake writes
 absolute priority on the macro they address, so the write lands within
 three cycles, well before any read of that descriptor, which must wait
@@ -629,13 +648,15 @@ channel.
 The store keeps one free list in each of its four link macros, linked
 through the next pointers, with the heads in flip-flops. It refills the
 intake's FIFO from them, up to one descriptor a cycle, taking the
-lists in turn. FREE hands the descriptor straight to the intake's FIFO
+lists in turn. REL hands the descriptor straight to the intake's FIFO
 when that has room, and otherwise pushes it on its macro's list (one
-write), so in steady traffic the lists are not touched.
+write), so in steady traffic the lists are not touched. A REL waits
+while the refill register is taken and its list's macro is busy, and a
+free-list pop waits for a waiting REL.
 WRITE_NEXT writes a link word, READ_NEXT reads one and answers with NXT.
 Per macro pair, a cycle serves one of: intake write (body and link),
 segmenter read (body and link) or write-back (body), DSC (link),
-free-list pop (link), in that order of priority, and the two segmenters
+REL push or free-list pop (link), in that order of priority, and the two segmenters
 in turn. An access that uses only one macro of the pair leaves the
 other free for the next in line. In steady single-segment traffic each
 link macro sees about three accesses in four cycles. After the core reset the store writes the four free

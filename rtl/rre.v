@@ -225,6 +225,9 @@ module rre #(
   wire [BANKS-1:0] nxt_in_valid;
   wire [BANKS-1:0] nxt_in_ready;
   wire [21:0]      nxt_in_data;
+  wire             rel_out_valid;
+  wire             rel_out_ready;
+  wire [9:0]       rel_out_data;
 
   rre_desc_store #(.BANKS(BANKS)) u_desc_store (
     .clk        (clk),
@@ -261,7 +264,10 @@ module rre #(
     .dsc_data   (dsc_out_data),
     .nxt_valid  (nxt_in_valid),
     .nxt_ready  (nxt_in_ready),
-    .nxt_data   (nxt_in_data)
+    .nxt_data   (nxt_in_data),
+    .rel_valid  (rel_out_valid),
+    .rel_ready  (rel_out_ready),
+    .rel_desc   (rel_out_data)
   );
 
   // bank side of the crossbar
@@ -297,6 +303,9 @@ module rre #(
   wire [BANKS-1:0]     bank_dsc_valid;
   wire [BANKS-1:0]     bank_dsc_ready;
   wire [BANKS*33-1:0]  bank_dsc_data;
+  wire [BANKS-1:0]     bank_rel_valid;
+  wire [BANKS-1:0]     bank_rel_ready;
+  wire [BANKS*10-1:0]  bank_rel_data;
 
   genvar b;
   generate
@@ -356,7 +365,10 @@ module rre #(
         .prsp_data        (bank_prsp_data[b*34 +: 34]),
         .dsc_valid        (bank_dsc_valid[b]),
         .dsc_ready        (bank_dsc_ready[b]),
-        .dsc_data         (bank_dsc_data[b*33 +: 33])
+        .dsc_data         (bank_dsc_data[b*33 +: 33]),
+        .rel_valid        (bank_rel_valid[b]),
+        .rel_ready        (bank_rel_ready[b]),
+        .rel_desc         (bank_rel_data[b*10 +: 10])
       );
     end
   endgenerate
@@ -556,6 +568,12 @@ module rre #(
     .dsc_out_valid   (dsc_out_valid),
     .dsc_out_ready   (dsc_out_ready),
     .dsc_out_data    (dsc_out_data),
+    .rel_in_valid    (bank_rel_valid),
+    .rel_in_ready    (bank_rel_ready),
+    .rel_in_data     (bank_rel_data),
+    .rel_out_valid   (rel_out_valid),
+    .rel_out_ready   (rel_out_ready),
+    .rel_out_data    (rel_out_data),
     .ind_valid       (ind_valid),
     .ind_qp          (ind_qp),
     .ind_bank_valid  (ind_bank_valid),

@@ -58,7 +58,10 @@ module rre_bank #(
   output wire [33:0]  prsp_data,
   output wire         dsc_valid,
   input  wire         dsc_ready,
-  output wire [32:0]  dsc_data
+  output wire [32:0]  dsc_data,
+  output wire         rel_valid,
+  input  wire         rel_ready,
+  output wire [9:0]   rel_desc
 );
 
   localparam BANK_BITS = 11 - ROW_BITS;
@@ -75,7 +78,6 @@ module rre_bank #(
 
   localparam [1:0] WRITE_NEXT = 2'd0;
   localparam [1:0] READ_NEXT  = 2'd1;
-  localparam [1:0] FREE       = 2'd2;
 
   // 8191 for the rounding of the cut, and 2 for its two inverted rows
   localparam [34:0] CUT_ROUND = 35'd8193;
@@ -337,6 +339,24 @@ module rre_bank #(
     .out_data   (dsc_data),
     .room_one   (dsc_room_one),
     .room_two   (dsc_room_two)
+  );
+
+  // finished descriptors, back to the store
+  wire       rel_push;
+  wire [9:0] rel_entry;
+  wire       rel_room_one;
+  wire       rel_room_two;
+
+  rre_bank_queue #(.WIDTH(10), .DEPTH(2)) u_rel_queue (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .push       (rel_push),
+    .push_data  (rel_entry),
+    .pop        (rel_valid & rel_ready),
+    .out_valid  (rel_valid),
+    .out_data   (rel_desc),
+    .room_one   (rel_room_one),
+    .room_two   (rel_room_two)
   );
 
   // Posts from the link lane to the context lane: ACT, and the SEND of a
@@ -1019,17 +1039,21 @@ module rre_bank #(
   wire link_decide = odd & init_finished;
 
   // messages that the operation in X1 pushes at the end of this cycle
-  wire link_dsc_ahead = link_op_enq | link_op_nxt | link_op_close | (link_op_link & link_done);
+  wire link_done_ahead = link_op_close | (link_op_link & link_done);
+  wire link_dsc_ahead = link_op_enq | link_done_ahead;
+  wire link_rel_ahead = link_op_nxt | link_done_ahead;
   wire dsc_room = link_dsc_ahead ? dsc_room_two : dsc_room_one;
+  wire rel_room = link_rel_ahead ? rel_room_two : rel_room_one;
+  wire done_room = dsc_room & rel_room;
   wire prsp_room = link_op_pop ? prsp_room_two : prsp_room_one;
   wire post_room = (link_op_enq | link_op_close) ? post_room_two : post_room_one;
 
-  wire lop0_room = lop0_data[11] ? (~lop0_data[24] | dsc_room) : prsp_room;
-  wire lop1_room = lop1_data[11] ? (~lop1_data[24] | dsc_room) : prsp_room;
-  wire close_room = dsc_room & post_room;
+  wire lop0_room = lop0_data[11] ? (~lop0_data[24] | done_room) : prsp_room;
+  wire lop1_room = lop1_data[11] ? (~lop1_data[24] | done_room) : prsp_room;
+  wire close_room = done_room & post_room;
 
   wire want_link_ind = ind_free & ind_link;
-  wire want_nxt = nxt_valid & dsc_room;
+  wire want_nxt = nxt_valid & rel_room;
   wire want_enq = enq_valid & dsc_room & post_room;
 
   // round-robin order: LOP 0, LOP 1, CLOSE 0, CLOSE 1
@@ -1040,12 +1064,16 @@ module rre_bank #(
     lop0_valid & lop0_room
   };
 
+  // ENQ and the round-robin group take turns when both want the lane
   reg  [1:0] link_turn;
+  reg        enq_turn;
   wire [3:0] link_first = first_from(link_want, link_turn);
   wire       link_shared = ~want_link_ind & ~want_nxt;
-  wire [3:0] link_pick = {4{link_shared}} & link_first;
+  wire       enq_first = want_enq & (enq_turn | ~(|link_want));
+  wire [3:0] link_pick = {4{link_shared & ~enq_first}} & link_first;
   wire       pick_nxt = ~want_link_ind & want_nxt;
-  wire       pick_enq = link_shared & ~(|link_want) & want_enq;
+  wire       pick_enq = link_shared & enq_first;
+  wire       enq_contest = link_shared & want_enq & (|link_want);
 
   assign link_pick_ind = link_decide & want_link_ind;
 
@@ -1067,6 +1095,7 @@ module rre_bank #(
       grant_close1 <= 1'b0;
       grant_enq <= 1'b0;
       link_turn <= 2'd0;
+      enq_turn <= 1'b0;
     end else begin
       grant_link_ind <= link_decide & want_link_ind;
       grant_nxt <= link_decide & pick_nxt;
@@ -1077,6 +1106,9 @@ module rre_bank #(
       grant_enq <= link_decide & pick_enq;
       if (link_decide && (|link_pick)) begin
         link_turn <= after(link_pick);
+      end
+      if (link_decide && enq_contest) begin
+        enq_turn <= ~enq_turn;
       end
     end
   end
@@ -1188,7 +1220,7 @@ module rre_bank #(
   reg [1:0]  new_state;
   reg        link_writes;
   reg        link_dsc;
-  reg [1:0]  link_dsc_kind;
+  reg        link_rel;
   reg        link_post;
   reg        link_post_ins;
 
@@ -1202,7 +1234,7 @@ module rre_bank #(
     new_state = l_state;
     link_writes = 1'b0;
     link_dsc = 1'b0;
-    link_dsc_kind = FREE;
+    link_rel = 1'b0;
     link_post = 1'b0;
     link_post_ins = 1'b1;
 
@@ -1219,7 +1251,6 @@ module rre_bank #(
         new_state = LISTED;
       end else begin
         link_dsc = 1'b1;
-        link_dsc_kind = WRITE_NEXT;
       end
     end
 
@@ -1234,30 +1265,32 @@ module rre_bank #(
         new_cal_link = link_below;
       end
       if (link_done) begin
-        link_dsc = 1'b1;
         if (l_single) begin
           new_state = GHOST;
+          link_rel = 1'b1;
         end else if (link_next_valid) begin
           new_head = link_next;
+          link_rel = 1'b1;
         end else begin
           new_state = PENDING;
-          link_dsc_kind = READ_NEXT;
+          link_dsc = 1'b1;
         end
       end
     end
 
     if (link_op_close && !l_idle) begin
       link_writes = 1'b1;
-      link_dsc = 1'b1;
       link_post = 1'b1;
       if (l_single) begin
         new_state = IDLE;
         link_post_ins = 1'b0;
+        link_rel = 1'b1;
       end else if (link_next_valid) begin
         new_head = link_next;
+        link_rel = 1'b1;
       end else begin
         new_state = PENDING;
-        link_dsc_kind = READ_NEXT;
+        link_dsc = 1'b1;
       end
     end
 
@@ -1265,7 +1298,7 @@ module rre_bank #(
       link_writes = 1'b1;
       new_head = link_next;
       new_state = LISTED;
-      link_dsc = 1'b1;
+      link_rel = 1'b1;
     end
 
     if (link_op_ind) begin
@@ -1311,8 +1344,12 @@ module rre_bank #(
     link_qp,
     link_op_enq ? link_desc : 10'd0,
     link_op_enq ? l_tail : l_head,
-    link_dsc_kind
+    link_op_enq ? WRITE_NEXT : READ_NEXT
   };
+
+  // the head that a LINK, CLOSE or NXT has finished
+  assign rel_push = odd & link_rel;
+  assign rel_entry = l_head;
 
   // a posted SEND takes the QP's port from the link word
   assign post_push = odd & link_post;

@@ -33,8 +33,9 @@ module rre_calendar #(
   localparam LINK_DEPTH  = 4;
 
   // Every POP in flight owns a place in the DUE and pending queues, so a
-  // POPRSP is never refused. A POP may leave while at most the spare places
-  // are taken.
+  // POPRSP is never refused. A POP may leave while fewer than the spare
+  // places are taken, since an answered walker pops again in the cycle its
+  // answer is queued.
   localparam DUE_SPARE  = 2;
   localparam PEND_SPARE = 1;
   localparam DUE_DEPTH  = WALKERS + DUE_SPARE;
@@ -620,7 +621,7 @@ module rre_calendar #(
 
   // ------------------------------------------------------------------
   // POP issue
-  wire pop_credit = ~due_queue_valid[DUE_SPARE] & ~pend_queue_valid[PEND_SPARE];
+  wire pop_credit = ~due_queue_valid[DUE_SPARE-1] & ~pend_queue_valid[PEND_SPARE-1];
 
   wire [35:0]          link_head      = link_queue_entries[35:0];
   wire [BANK_BITS-1:0] link_head_bank = link_head[BANK_BITS-1:0];

@@ -1,9 +1,10 @@
 // The descriptor store holds four pairs of body and link macros, picked by the
 // low two bits of a descriptor, with a free list threaded through each link.
 // Each pair serves one access a cycle: the intake write, then a segmenter read
-// or write-back, then the head of the in-order DSC queue, then a free-list
-// pop. Segmenter accesses are granted in the cycle they are offered, so a read
-// answers with rsp_valid exactly two cycles after the cycle it was accepted.
+// or write-back, then the head of the in-order DSC queue, then a released
+// descriptor or a free-list pop. Segmenter accesses are granted in the cycle
+// they are offered, so a read answers with rsp_valid exactly two cycles after
+// the cycle it was accepted.
 module rre_desc_store #(
   parameter BANKS = 8
 ) (
@@ -41,16 +42,16 @@ module rre_desc_store #(
   input  wire [32:0]      dsc_data,
   output wire [BANKS-1:0] nxt_valid,
   input  wire [BANKS-1:0] nxt_ready,
-  output wire [21:0]      nxt_data
+  output wire [21:0]      nxt_data,
+  input  wire             rel_valid,
+  output wire             rel_ready,
+  input  wire [9:0]       rel_desc
 );
 
   localparam BANK_BITS = (BANKS == 8) ? 3 : 2;
 
   localparam [BANKS-1:0] BANK_ONE = {{(BANKS - 1){1'b0}}, 1'b1};
 
-  localparam [1:0] WRITE_NEXT = 2'd0;
-  localparam [1:0] READ_NEXT  = 2'd1;
-  localparam [1:0] FREE       = 2'd2;
 
   wire [511:0] body_rdata;
   wire [43:0]  link_rdata;
@@ -215,29 +216,31 @@ module rre_desc_store #(
 
   assign nxt_moving = |(nxt_valid_q & nxt_ready);
 
-  // DSC head, a FREE going straight to the intake when its FIFO has room
+  // DSC head: kind 0 writes a next pointer, kind 1 reads one
   wire        dsc_link_open;
   wire        dsc_write_next;
   wire        dsc_read_next;
-  wire        dsc_free_direct;
-  wire        dsc_free_push;
-  wire        dsc_drop;
   wire [3:0]  dsc_hit;
-  wire [10:0] dsc_word;
 
-  assign dsc_link_open   = ~link_taken[dsc_pair];
-  assign dsc_write_next  = dsc_head_valid & (dsc_kind == WRITE_NEXT) & dsc_link_open;
-  assign dsc_read_next   = dsc_head_valid & (dsc_kind == READ_NEXT) & dsc_link_open
-                         & ~read_next_pending & ~(|nxt_valid_q);
-  assign dsc_free_direct = dsc_head_valid & (dsc_kind == FREE) & free_room;
-  assign dsc_free_push   = dsc_head_valid & (dsc_kind == FREE) & ~free_room & dsc_link_open
-                         & ~pop_pending[dsc_pair];
-  assign dsc_drop        = dsc_head_valid & (dsc_kind == 2'd3);
-  assign dsc_go          = dsc_write_next | dsc_read_next | dsc_free_direct | dsc_free_push | dsc_drop;
+  assign dsc_link_open  = ~link_taken[dsc_pair];
+  assign dsc_write_next = dsc_head_valid & ~dsc_kind[0] & dsc_link_open;
+  assign dsc_read_next  = dsc_head_valid & dsc_kind[0] & dsc_link_open
+                        & ~read_next_pending & ~(|nxt_valid_q);
+  assign dsc_go         = dsc_write_next | dsc_read_next;
+  assign dsc_hit        = {4{dsc_go}} & (4'b0001 << dsc_pair);
 
-  assign dsc_hit  = {4{dsc_write_next | dsc_read_next | dsc_free_push}} & (4'b0001 << dsc_pair);
-  assign dsc_word = (dsc_kind == FREE) ? {list_valid[dsc_pair], list_rows[dsc_pair * 8 +: 8], dsc_pair}
-                                       : {1'b1, dsc_ptr};
+  // A finished descriptor goes straight to the intake's FIFO when that has
+  // room, and otherwise onto its macro's free list (one link write).
+  wire [1:0] rel_pair;
+  wire       rel_list;
+  wire       rel_direct;
+  wire       rel_push;
+
+  assign rel_pair   = rel_desc[1:0];
+  assign rel_list   = ~free_room & ~link_taken[rel_pair] & ~pop_pending[rel_pair] & ~dsc_hit[rel_pair];
+  assign rel_ready  = init_done_q & (free_room | rel_list);
+  assign rel_direct = rel_valid & rel_ready & free_room;
+  assign rel_push   = rel_valid & rel_ready & ~free_room;
 
   // free-list pop, lists taken in turn
   wire [3:0] pop_candidate;
@@ -245,17 +248,15 @@ module rre_desc_store #(
   wire       pop_go;
   integer    k;
 
-  // The pop stays off a pair that the DSC head names, and off the refill
-  // register while the head is a FREE, whether or not the head goes. The
+  // The pop stays off a pair that the DSC head names, whether or not the
+  // head goes, and gives the refill register to a finished descriptor. The
   // refill ready comes from the intake across the die, so it only gates the
   // last step.
-  wire       dsc_head_free;
   wire [3:0] dsc_claim;
 
-  assign dsc_head_free = dsc_head_valid & (dsc_kind == FREE);
-  assign dsc_claim     = {4{dsc_head_valid & ~dsc_kind[1]}} & (4'b0001 << dsc_pair);
+  assign dsc_claim     = {4{dsc_head_valid}} & (4'b0001 << dsc_pair);
   assign pop_candidate = {4{init_done_q}} & list_valid & ~pop_pending & ~link_taken & ~dsc_claim;
-  assign pop_go        = (|pop_candidate) & free_room & ~dsc_head_free;
+  assign pop_go        = (|pop_candidate) & free_room & ~rel_valid;
 
   // first candidate from list_turn on
   always @* begin
@@ -290,9 +291,9 @@ module rre_desc_store #(
         end else if (pop_pending[m]) begin
           list_valid[m]          <= link_rdata[m * 11 + 10];
           list_rows[m * 8 +: 8]  <= link_rdata[m * 11 + 2 +: 8];
-        end else if (dsc_free_push & (dsc_pair == m)) begin
+        end else if (rel_push & (rel_pair == m)) begin
           list_valid[m]          <= 1'b1;
-          list_rows[m * 8 +: 8]  <= dsc_desc[9:2];
+          list_rows[m * 8 +: 8]  <= rel_desc[9:2];
         end
       end
     end
@@ -303,13 +304,13 @@ module rre_desc_store #(
     if (core_reset) begin
       free_valid_q <= 1'b0;
     end else begin
-      free_valid_q <= dsc_free_direct | pop_go | (free_valid_q & ~free_ready);
+      free_valid_q <= rel_direct | pop_go | (free_valid_q & ~free_ready);
     end
   end
 
   always @(posedge clk) begin
     if (free_room) begin
-      free_desc_q <= dsc_head_free ? dsc_desc : {list_rows[pop_list * 8 +: 8], pop_list};
+      free_desc_q <= rel_valid ? rel_desc : {list_rows[pop_list * 8 +: 8], pop_list};
     end
   end
 
@@ -388,6 +389,10 @@ module rre_desc_store #(
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_pair
+      localparam [1:0] PAIR = p;
+
+      wire rel_here = rel_push & (rel_pair == PAIR);
+
       rre_desc_store_pair #(
         .PAIR (p)
       ) u_pair (
@@ -408,11 +413,11 @@ module rre_desc_store #(
         .rd0_row     (rd0_desc[9:2]),
         .rd1_hit     (rd1_hit[p]),
         .rd1_row     (rd1_desc[9:2]),
-        .dsc_hit     (dsc_hit[p]),
-        .dsc_select  (dsc_head_valid & (dsc_pair == p)),
-        .dsc_write   (~dsc_read_next),
-        .dsc_row     (dsc_desc[9:2]),
-        .dsc_word    (dsc_word),
+        .dsc_hit     (dsc_hit[p] | rel_here),
+        .dsc_select  ((dsc_head_valid & (dsc_pair == PAIR)) | rel_here),
+        .dsc_write   (~dsc_read_next | rel_here),
+        .dsc_row     (rel_here ? rel_desc[9:2] : dsc_desc[9:2]),
+        .dsc_word    (rel_here ? {list_valid[p], list_rows[p * 8 +: 8], PAIR} : {1'b1, dsc_ptr}),
         .pop_hit     (pop_go & (pop_list == p)),
         .pop_row     (list_rows[p * 8 +: 8]),
         .body_rdata  (body_rdata[p * 128 +: 128]),

@@ -80,6 +80,12 @@ module rre_xbar #(
   output wire dsc_out_valid,
   input  wire dsc_out_ready,
   output wire [32:0] dsc_out_data,
+  input  wire [BANKS-1:0] rel_in_valid,
+  output wire [BANKS-1:0] rel_in_ready,
+  input  wire [BANKS*10-1:0] rel_in_data,
+  output wire rel_out_valid,
+  input  wire rel_out_ready,
+  output wire [9:0] rel_out_data,
   input  wire ind_valid,
   input  wire [10:0] ind_qp,
   output wire [BANKS-1:0] ind_bank_valid,
@@ -274,6 +280,21 @@ module rre_xbar #(
     .out_valid  (dsc_out_valid),
     .out_ready  (dsc_out_ready),
     .out_data   (dsc_out_data)
+  );
+
+  // finished descriptors to the store
+  rre_xbar_merge #(
+    .COUNT (BANKS),
+    .WIDTH (10)
+  ) u_rel (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .in_valid   (rel_in_valid),
+    .in_ready   (rel_in_ready),
+    .in_data    (rel_in_data),
+    .out_valid  (rel_out_valid),
+    .out_ready  (rel_out_ready),
+    .out_data   (rel_out_data)
   );
 
   // indirect access
