@@ -233,7 +233,7 @@ in it and was given only the statement of work and the specification.
        cycles, because a walker pops its list one QP at a time.
      - serious
      - The interface states the bound for a QP alone in its slot and
-       adds up to six cycles for each QP ahead of it.
+       adds up to eight cycles for each QP ahead of it.
      - ``pacing``
    * - V5
      - A far flag on the last slot also sends the slot's near QPs
@@ -297,3 +297,48 @@ in it and was given only the statement of work and the specification.
      - minor
      - The interface says it may or may not take effect.
      - none needed
+
+Finished descriptors later moved from the in-order DSC channel to a
+channel of their own (REL), and ENQ began to take turns in the link
+lane, after a probe of the workload found both limiting. That change
+was reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V14
+     - A list is popped, and in the next cycle a REL pushes onto the same
+       list while its new head is still on the macro's output, so a
+       descriptor is handed out twice or a list is lost.
+     - serious
+     - The store already kept the cycle after a pop busy for that list,
+       for pushes and pops; the specification now says so.
+     - ``intake``, ``workload``
+   * - V15
+     - A request that finds its QP idle goes on a non-empty late list and
+       needs a LINK, so a segment costs three or four link operations,
+       not three.
+     - minor
+     - The specification gives the budget as three to four operations.
+       The workload keeps QPs backlogged; one request per QP is not yet
+       a bench workload.
+     - open
+   * - V16
+     - A request that meets the last segment of its QP's last request can
+       go out on either port, depending on which wins the link lane.
+     - minor
+     - The interface says so.
+     - none needed
+   * - V17
+     - State 2 of the link word can appear after an indirect write,
+       although the interface called it unused.
+     - minor
+     - The interface describes it, and the next request makes the QP
+       listed with no WRITE_NEXT.
+     - ``csr``

@@ -155,9 +155,10 @@ A request is taken in every cycle in which ``req_valid`` and
      - DMA length in bytes, 0 to 2\ :sup:`31`
 
 The port of a QP is taken from the request that finds the QP idle. A
-QP stays on that port while it has requests queued, and until the
-calendar has looked at it once after its queue emptied, so a request
-whose ``port`` differs goes out on the QP's port in that time.
+QP stays on that port while it has requests queued, so a request whose
+``port`` differs goes out on the QP's port. A request that arrives while
+the last segment of the QP's last queued request is being sent may go
+out on either port.
 
 ``req_ready`` is low while the core is in reset or init, and while no
 descriptor is free. The store holds 1,024 descriptors, so up to 1,024
@@ -238,7 +239,7 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
 - A QP that is alone in its slot, on a link without contention, sends
   within one slot and twelve cycles of that time: two cycles for the
   slot search and ten from the slot's selection to the command. Each QP
-  ahead of it in the same slot adds up to six cycles.
+  ahead of it in the same slot adds up to eight cycles.
 - A QP whose time is more than 510 slots ahead waits on a far list and
   is looked at again every 256 slots, so it is never sent early.
 
@@ -471,7 +472,7 @@ Link word
      - link of the QP
    * - [33:32]
      - ``state``
-     - 0 idle, 1 listed, 3 pending (see the specification); 2 is not used
+     - 0 idle, 1 listed, 3 pending (see the specification); 2 only after an indirect write left a listed QP with its queue finished, and the next request makes it listed again
 
 After init every link word is 0.
 
