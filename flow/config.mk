@@ -31,6 +31,11 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
+# Synthesis sized the netlist against placement estimates. The floorplan
+# stage's repair times it with wire load models instead and resizes some
+# 2,700 cells, so it gets a margin that every path meets.
+export FLOORPLAN_SETUP_MARGIN = -870
+
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
@@ -47,3 +52,35 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY          = 0.68
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timed placement would resize the netlist while the cells are still
+# clumped, and it left half of it on smaller or slower cells. It only weights
+# nets here, and synthesis's buffers are held through it.
+export GPL_KEEP_OVERFLOW = 0
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_release.tcl
+
+# Clock tree
+# One tree from clk, with axil_clk behind its gate, of BUFx12 cells on M5.
+# The skew bound keeps the builder from spending skew on data paths. Timing
+# is repaired in the hook, once the constraints are read with the tree.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL    = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL   = $(FLOW_DIR)/cts_repair.tcl
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# The platform's global routing adjustment of 0.25 on M2 to M7 routes this
+# core at 68% without overflow. ASAP7's LEF has no antenna rules, so the
+# antenna repair after global and detailed routing finds nothing here.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_constant_nets.tcl
+
+# Final
+# IR drop is judged at sign-off, fed at the bumps, so the flow's own analysis
+# of a grid fed everywhere is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

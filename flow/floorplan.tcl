@@ -37,7 +37,10 @@ if {$core_width < $south_width} {
 }
 set core_height [expr {$core_area / $core_width}]
 
-# Whole sites across and an even number of rows up, so both rails close
+# Whole sites across and an even number of rows up, so both rails close.
+# The north macros hang from the core's top edge, and their M4 pins meet the
+# tracks only if that edge is also on the M4 pitch, so the height and margin
+# go in steps of both (2.16 um).
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} {
@@ -45,11 +48,18 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+set row_pair [expr {2 * [$site getHeight]}]
+set track_pitch [[[[ord::get_db] getTech] findLayer M4] getPitch]
+set divisor $row_pair
+set remainder $track_pitch
+while {$remainder != 0} {
+  lassign [list $remainder [expr {$divisor % $remainder}]] divisor remainder
+}
+set step [expr {$row_pair / $divisor * $track_pitch / double($dbu)}]
 
-set margin [expr {round($::env(CORE_MARGIN) / (2 * $row_height)) * 2 * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $step) * $step}]
+set margin [expr {max(1, round($::env(CORE_MARGIN) / $step)) * $step}]
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_right $core_top]
@@ -59,3 +69,6 @@ unset ::env(CORE_UTILIZATION)
 puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# Setup margin of this stage's repair
+set ::env(SETUP_SLACK_MARGIN) $::env(FLOORPLAN_SETUP_MARGIN)

@@ -50,19 +50,23 @@ set wheels [macros_of fakeram7_256x32 {u_calendar*} 4]
 # Places a row of back-to-back pairs at one height. The west macro of a pair
 # keeps R0 with its pins on its west side, the east one is MY with its pins
 # on its east side, so each faces the channel where its unit's logic sits.
+# The two stand 0.54 um apart, since the M4 shapes along abutted edges break
+# the wide-metal spacing of 0.072 um.
+set ::pair_gap 0.54
+
 proc place_pairs {macros y west_gap gap} {
   set x [expr {$::core_left + $west_gap}]
   foreach {west east} $macros {
     set x [on_site $x]
     place_macro -macro_name [$west getName] -location [list $x $y] -orientation R0 -exact
-    set x [on_site [expr {$x + [width_of $west]}]]
+    set x [on_site [expr {$x + [width_of $west] + $::pair_gap}]]
     place_macro -macro_name [$east getName] -location [list $x $y] -orientation MY -exact
     set x [expr {$x + [width_of $east] + $gap}]
   }
 }
 
 proc row_width {macros} {
-  set width 0.0
+  set width [expr {[llength $macros] / 2 * $::pair_gap}]
   foreach inst $macros {
     set width [expr {$width + [width_of $inst]}]
   }

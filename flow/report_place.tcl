@@ -77,6 +77,14 @@ proc report_setup {report title} {
 set period [get_property [get_clocks clk] period]
 report_setup $report [format "Setup at SS, clk %.0f ps" $period]
 
+# Paths from the SRAMs, which show how far each bank's logic has drifted
+set sram_outputs [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "direction == output"]
+set sram_worst [find_timing_paths -from $sram_outputs -path_delay max -corner slow]
+set sram_failing [find_timing_paths -from $sram_outputs -path_delay max -corner slow \
+  -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+puts $report [format "from SRAM outputs: worst %.1f ps, failing endpoints %d" \
+  [get_property [lindex $sram_worst 0] slack] [llength $sram_failing]]
+
 # The faster bin keeps each port budget's share of the period (333 ps west
 # instead of 348), so the port delays are read again, scaled.
 set faster 833.0

@@ -48,3 +48,51 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan swap: $swapped flops now scan flops, $kept synchronizer flops kept"
+
+# Clock gate test enables
+# Synthesis ties SE low on the gates it inferred. Each goes to scan_en, so
+# the gated registers shift, and the tie cell left without a load goes.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set moved 0
+foreach inst $gates {
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    error "[$inst getName] has SE on [$net getName], which is neither scan_en nor tied low"
+  }
+
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  incr moved
+}
+
+set on_scan_enable 0
+foreach iterm [$scan_enable getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    incr on_scan_enable
+  }
+}
+if {$on_scan_enable != [llength $gates]} {
+  error "$on_scan_enable of [llength $gates] clock gates have SE on scan_en"
+}
+puts "Scan swap: $moved clock gates moved from a tie to scan_en, all [llength $gates] now on it"

@@ -1,0 +1,90 @@
+# SRAM clock pins onto the register tree
+# Each SRAM takes the leaf net of its own clock whose driver stands nearest to
+# its pin. Leaves are found by following buffers and inverters from the root
+# net, not clock gates, and only those in phase with the root count.
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list [list $root 0]]
+  while {$queue ne {}} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV)} $master -> kind]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend queue [list $output [expr {$inverted ^ ($kind eq "INV")}]]
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        incr registers
+      }
+    }
+    if {$registers > 0 && !$inverted} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+set block [ord::get_db_block]
+set leaves_of {}
+set used {}
+foreach entry $::sram_clock_pins {
+  lassign $entry pin root_name
+  if {![dict exists $leaves_of $root_name]} {
+    dict set leaves_of $root_name [clock_leaves [$block findNet $root_name]]
+  }
+  set leaves [dict get $leaves_of $root_name]
+  if {$leaves eq {}} {
+    error "no register leaf on $root_name for [[$pin getInst] getName]"
+  }
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    if {[dict exists $used [$leaf getName]]} {
+      continue
+    }
+    lassign [driver_location $leaf] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  $pin connect $best
+  dict set used [$best getName] 1
+  puts [format "Clock tree: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Constraints with the tree built
+# Port delays now count from the mean arrival at the registers, which the
+# constraints work out only once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
+estimate_parasitics -placement
+
+# Setup at SS, then hold at FF
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+puts [format "Clock tree: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+  [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]

@@ -1,0 +1,4 @@
+# Synthesis buffers free again for repair
+foreach inst $::held_buffers {
+  $inst setDoNotTouch 0
+}

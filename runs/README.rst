@@ -1,0 +1,143 @@
+Runs
+====
+
+This folder keeps a record of each run that decided something. The table
+below has one row for each layout run of the full netlist, in the order they
+were made. Setup is at the slow corner (SS) against the 870 ps clock, and hold
+at the fast corner (FF). Before the tree the clocks are ideal and wires are
+estimated from placement. After it the clocks are propagated, and routed
+runs are timed on extracted parasitics. Overflow is the global router's count
+of tracks over the adjusted capacity, taken after a trial route of the
+placement or at the end of global routing. Every such gcell edge still had
+free tracks, so none of these counts is a real overflow. Utilization counts
+cells, taps and macros over the core, without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Record
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - Router markers
+     - Utilization
+   * - First placement
+     - ``place_first.rst``
+     - placement
+     - -274.4 ps
+     - -90,500 ps
+     - not timed
+     - 385 tracks
+     - not routed
+     - 66.6%
+   * - Stock settings on the second netlist
+     - ``place_second.rst``
+     - placement
+     - -297.4 ps
+     - -122,285 ps
+     - not timed
+     - 257 tracks
+     - not routed
+     - 66.7%
+   * - Stock, with the repair after placement
+     - ``place_second.rst``
+     - placement
+     - -171.7 ps
+     - -59,137 ps
+     - not timed
+     - 430 tracks
+     - not routed
+     - 66.7%
+   * - Floorplan and placement settings, buffers not held
+     - ``place_second.rst``
+     - placement
+     - -219.9 ps
+     - -49,686 ps
+     - not timed
+     - 680 tracks
+     - not routed
+     - 65.4%
+   * - All placement fixes but the placer's resizing
+     - ``place_second.rst``
+     - placement
+     - -38.5 ps
+     - -3,914 ps
+     - not timed
+     - 314 tracks
+     - not routed
+     - 66.1%
+   * - All placement fixes
+     - ``place_second.rst``
+     - placement
+     - -41.3 ps
+     - -3,129 ps
+     - not timed
+     - 524 tracks
+     - not routed
+     - 65.6%
+   * - Bank regions
+     - ``place_second.rst``
+     - placement, repair stopped
+     - -3,122 ps before repair
+     - not measured
+     - not timed
+     - not measured
+     - not routed
+     - not measured
+   * - Through the flow, first
+     - ``place_second.rst``
+     - clock tree (no pin access on the north SRAMs)
+     - +6.8 ps
+     - 0
+     - +10.0 ps
+     - not routed
+     - not routed
+     - 67.3%
+   * - Through the flow, core 177.12 um tall
+     - ``place_second.rst``
+     - final
+     - +27.4 ps
+     - 0
+     - +10.5 ps
+     - 952 tracks
+     - 20
+     - 67.6%
+   * - Through the flow, SRAM pairs 0.54 um apart
+     - ``place_second.rst``
+     - final
+     - +8.3 ps
+     - 0
+     - +7.6 ps
+     - 995 tracks
+     - 0
+     - 67.9%
+   * - Through the flow, case ports repaired after placement
+     - ``place_second.rst``
+     - final
+     - +6.1 ps
+     - 0
+     - +5.2 ps
+     - not kept
+     - 0
+     - 67.6%
+   * - Through the flow, case ports repaired after the tree too
+     - ``place_second.rst``
+     - final
+     - +16.9 ps
+     - 0
+     - +8.5 ps
+     - not kept
+     - not kept
+     - 67.6%
+   * - Through the flow, slew repair on global routes with the cases lifted
+     - ``place_second.rst``
+     - final
+     - +6.7 ps
+     - 0
+     - +6.8 ps
+     - 967 tracks
+     - 0
+     - 67.9%
