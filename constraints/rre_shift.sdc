@@ -62,8 +62,9 @@ set_output_delay {*}$axil_edge -max 4000 $axil_out
 set_output_delay {*}$axil_edge -min 0 $axil_out
 
 # Resets
-# In test mode the reset pins act on every flip-flop directly, but the tester
-# holds them during shift, so they get the same one-period bound as in functional use.
-set_max_delay 870 -ignore_clock_latency -from [get_ports {rst_n axil_rst_n}]
-# A held pin has no hold race with the clock.
-set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
+# The tester holds both reset pins inactive while it shifts. In test mode the
+# pins reach the flip-flops and the gated ready and valid outputs directly, so
+# a free pin would meet the 4 ns output budget through a path that never
+# switches in this mode.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports axil_rst_n]

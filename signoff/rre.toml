@@ -45,11 +45,6 @@ from = ["axil_rst_n"]
 modes = ["func"]
 reason = "the AXI4-Lite reset pin is asynchronous and enters axil_clk through a two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses both synchronizers, so the reset pins act on their domains directly for scan"
 
 # Power
 # Each rail is fed at package bumps on a 50 um grid, VSS offset from VDD by half a pitch.
