@@ -155,11 +155,14 @@ messages from flip-flops. The crossbar puts a buffer with a registered
 ready at the far end of every channel, so no path crosses the die in
 both directions within one cycle. Where several banks send to one unit,
 the crossbar has a buffer for each bank and picks among them
-round-robin. A bank lane starts one operation every two cycles, so a
-channel into a bank lane never needs more than one message every two
-cycles, and its buffer has a single entry. ENQ and CNP have two, so
+round-robin. A bank lane starts one operation every two cycles, so most
+channels into a bank lane need no more than one message every two
+cycles, and their buffers have a single entry. ENQ and CNP have two, so
 that a burst of requests or CNPs to one bank passes at the lane's full
-rate, and so do the buffers at the calendars and the store.
+rate. LOP has two as well, because the link lane can take a POP in any
+cycle (see `Link lane`_). The buffers at the store and the INS buffers
+at the calendars have two entries. The POPRSP buffers at the calendars
+have one, since a second entry gained nothing in the workload.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +299,7 @@ of all but the indirect access.
      - segmenter, after a segment; or the link lane, after a CLOSE
      - next-send time and byte count; increase on a byte-count event; sends INS, except after a CLOSE that left the QP idle
    * - RECHECK
-     - segmenter, for a QP popped from the far list
+     - segmenter, for a QP popped from the far list or found pending
      - sends INS with the stored next-send time
    * - ACT
      - the link lane, for an ENQ that found the QP idle
@@ -315,14 +318,36 @@ next pointer that the segmenter read with the descriptor.
 Link lane
 ~~~~~~~~~
 
-Priority, highest first: indirect access, NXT, then LOP from calendar 0
-and 1 and CLOSE from segmenter 0 and 1 in round-robin. ENQ and that
-round-robin group take turns when both want the lane, so requests keep
-flowing while the calendars are busy. A segment costs the lane three
-operations (ENQ, POP, and LINK or CLOSE), so at one segment a cycle the
-eight lanes are three quarters busy, and ENQ left to idle cycles alone
-held the intake to about 0.7 requests a cycle. CLOSE is
-the SOP of kind 1 with last set. The segmenter sends it in place of SEND
+Priority, highest first: indirect access, NXT, then CLOSE from
+segmenter 0 and 1, then LOP from calendar 0 and 1, each pair in
+round-robin. A waiting CLOSE holds up its whole segmenter, so it goes
+ahead of LOP. ENQ and that group take turns when both want the lane, so
+requests keep flowing while the calendars are busy. ENQ left to idle
+cycles alone held the intake to about 0.7 requests a cycle.
+
+A POP writes nothing, so it can also take a spare slot: an odd cycle in
+which the operation read three cycles earlier writes nothing. The
+arbiter picks a POP for a spare slot in the even cycle before it. The
+POP passes the forward mux in the next even cycle and takes the word of
+the operation then in X1 when the rows match, because that operation,
+read in the cycle before the POP, writes its row only two cycles later.
+Its POPRSP is pushed
+in that even cycle, and the room rule counts both POPRSPs that may be
+ahead of a new POP. In the odd-cycle arbitration a POP gives way to the
+other operations when the next odd cycle will be spare, because the POP
+can go there. Any operation but a POP is taken to write for this.
+
+A segment costs the lane three operations (ENQ, POP, and LINK or
+CLOSE), and a fourth (a LINK) when its request found the QP idle and
+the list it joins is not empty. In the workload that comes to about 3.5
+operations a segment: one ENQ, one POP, 0.9 LINK and 0.6 CLOSE. At one
+segment a cycle each of the eight lanes then starts 0.44 operations a
+cycle. About a third of the POPs take spare slots, so the even slots
+are about 80% busy (0.39 of 0.5). With one request per QP every segment
+costs four operations, 0.5 a cycle for each lane, and only the spare
+slots leave room for that.
+
+CLOSE is the SOP of kind 1 with last set. The segmenter sends it in place of SEND
 for the last segment of a request that was alone in its queue when the
 QP was popped, so the QP leaves the engine without another POP and LINK.
 A QP's link word has one of three states:
@@ -395,12 +420,16 @@ A LINK with done 1 can no longer find head = tail, since such a request
 ends with CLOSE. If it does (after an indirect write, say), the bank
 marks the word with state 2 and frees the head as it did before. A POP
 then makes the QP idle and answers with state 0, which the calendar
-drops, and an ENQ makes it listed again without ACT.
+drops, and an ENQ makes it listed again without ACT. A POP in a spare
+slot cannot write, so it answers state 2 with state 3 and the calendar
+tries the QP again. POPs then keep to even cycles until one has been
+served there.
 
 The last segment's DONE is thus folded into the LINK that puts the QP
 back on a list, or into CLOSE when it was the QP's only request, and a
 QP is inserted again only after its SEND has finished. A pending QP that is popped before its NXT arrives is not
-served: the calendar puts it back on the late list. The descriptor is
+served: the calendar sends it to the segmenter as a recheck, and its
+bank inserts it again at its stored time. The descriptor is
 released only after its next pointer is known: the segmenter read it
 valid, so the WRITE_NEXT that appended to it has landed, or NXT brought
 it back behind that WRITE_NEXT, or head = tail showed that nothing was
@@ -545,8 +574,8 @@ never touch the wheel macro. The far list is handed to a walker whole,
 marked recheck, each time ``sp`` has moved on by 256 slots since the
 last hand-over. An empty far list counts as handed over. A far QP is
 at least 511 slots ahead when it is put there, so it is looked at again
-while still ahead and is never sent early, and QPs in ordinary slots
-are never rechecked. An insert into a wheel slot is a read-modify-write of its word
+while still ahead and is never sent early, and a QP from an ordinary
+slot is rechecked only when it is found pending. An insert into a wheel slot is a read-modify-write of its word
 (read, data, write). Inserts into one slot follow each other through
 that pipeline with forwarding: a later insert, or a selection, of a
 slot that an earlier insert is still writing takes the earlier one's
@@ -579,8 +608,8 @@ a cycle. A walker sends LOP POP for its top QP, and on the POPRSP:
 - listed (state 1 or 2): passes (qp, head) to the segmenter as DUE,
   with single set for state 2 and recheck set if the list is the far
   list;
-- pending (state 3): inserts the QP again (done 0), on the far list if
-  it came from there and on the late list otherwise;
+- pending (state 3): passes it to the segmenter as DUE with recheck
+  set, so its bank inserts it again at its stored time;
 - idle (state 0): drops it, since this cannot happen;
 - then, unless the QP was the list's bottom, goes on with ``cal_link``.
 
@@ -592,9 +621,8 @@ has just been answered, then a freshly selected slot. A POP waits while
 a LINK of its own QP is still queued, so the LINK always reaches the
 bank first. A fresh slot's top comes from the macro late in the cycle,
 so its POP waits while any LINK to that bank is queued. Every POP in
-flight holds a place in the DUE queue (ten entries) and in the pending
-queue (nine), so a POPRSP is never refused. A POP leaves only while at
-most one DUE and no pending QP is queued. An answered walker pops again
+flight holds a place in the DUE queue (ten entries), so a POPRSP is
+never refused. A POP leaves only while at most one DUE is queued. An answered walker pops again
 in the cycle its answer is queued, so the worst case is the queued DUE,
 that answer and eight POPs in flight: ten.
 
@@ -603,8 +631,8 @@ on at most one list at a time.
 
 The search selects a slot in the cycle after the slot begins. From the
 selection to the segment command takes: selection (1), walker POP (1),
-crossbar to the bank (1), link read in an even cycle (1, or 2 when the
-POP lands on the odd cycle), forward mux and POPRSP (1), crossbar back
+crossbar to the bank (1), link read (1, or 2 when the POP lands in an
+even cycle and the next odd cycle is not spare), forward mux and POPRSP (1), crossbar back
 (1), descriptor read (1), segment cut and credit check (1) and output
 register (1). That is nine or ten cycles, so the calendar passes a
 listed POPRSP to the segmenter as DUE in the cycle it arrives when no
@@ -652,7 +680,9 @@ lists in turn. REL hands the descriptor straight to the intake's FIFO
 when that has room, and otherwise pushes it on its macro's list (one
 write), so in steady traffic the lists are not touched. A REL waits
 while the refill register is taken and its list's macro is busy, and a
-free-list pop waits for a waiting REL.
+free-list pop waits for a waiting REL. The new head of a list is known
+only in the cycle after its pop reads it, so in that cycle neither a
+push nor another pop uses that list.
 WRITE_NEXT writes a link word, READ_NEXT reads one and answers with NXT.
 Per macro pair, a cycle serves one of: intake write (body and link),
 segmenter read (body and link) or write-back (body), DSC (link),

@@ -2,7 +2,8 @@
 // QPs in a context RAM and a link RAM, each with a lane of its own. A lane
 // reads a row in an even cycle and writes it back in the odd cycle three
 // cycles later, so it starts an operation every two cycles, and the result
-// register feeds the next operation of the same row without a stall.
+// register feeds the next operation of the same row without a stall. The
+// link lane also reads for a POP in an odd cycle whose write slot is free.
 module rre_bank #(
   parameter BANKS      = 8,
   parameter BANK_INDEX = 0,
@@ -1027,6 +1028,13 @@ module rre_bank #(
 
   // link lane: arbitration (odd cycles)
 
+  reg  grant_spare0;
+  reg  grant_spare1;
+  reg  spare_pop;
+  reg  link_w_write;
+  reg  even_pops_only;
+  wire spare_read = grant_spare0 | grant_spare1;
+
   reg link_op_ind;
   reg link_op_nxt;
   reg link_op_pop;
@@ -1045,29 +1053,45 @@ module rre_bank #(
   wire dsc_room = link_dsc_ahead ? dsc_room_two : dsc_room_one;
   wire rel_room = link_rel_ahead ? rel_room_two : rel_room_one;
   wire done_room = dsc_room & rel_room;
-  wire prsp_room = link_op_pop ? prsp_room_two : prsp_room_one;
+  wire prsp_room = (link_op_pop & spare_read) ? 1'b0 :
+                   ((link_op_pop | spare_read) ? prsp_room_two : prsp_room_one);
   wire post_room = (link_op_enq | link_op_close) ? post_room_two : post_room_one;
 
   wire lop0_room = lop0_data[11] ? (~lop0_data[24] | done_room) : prsp_room;
   wire lop1_room = lop1_data[11] ? (~lop1_data[24] | done_room) : prsp_room;
+  wire lop0_open = lop0_valid & ~grant_spare0;
+  wire lop1_open = lop1_valid & ~grant_spare1;
   wire close_room = done_room & post_room;
 
   wire want_link_ind = ind_free & ind_link;
   wire want_nxt = nxt_valid & rel_room;
   wire want_enq = enq_valid & dsc_room & post_room;
 
+  // A POP gives way to the other operations when the next odd cycle will
+  // have its write slot free, since it can take that slot instead. Any
+  // operation but a POP is taken to write.
+  wire spare_next = (~link_busy | link_op_pop) & ~even_pops_only;
+  wire lop0_ask = lop0_open & lop0_room;
+  wire lop1_ask = lop1_open & lop1_room;
+  wire close_ask0 = sop0_valid & sop0_close & close_room;
+  wire close_ask1 = sop1_valid & sop1_close & close_room;
+  wire writer_asks = (lop0_ask & lop0_data[11]) | (lop1_ask & lop1_data[11]) | close_ask0 | close_ask1 | want_enq;
+  wire pop_defer = spare_next & writer_asks;
+
   // round-robin order: LOP 0, LOP 1, CLOSE 0, CLOSE 1
   wire [3:0] link_want = {
-    sop1_valid & sop1_close & close_room,
-    sop0_valid & sop0_close & close_room,
-    lop1_valid & lop1_room,
-    lop0_valid & lop0_room
+    close_ask1,
+    close_ask0,
+    lop1_ask & ~(pop_defer & ~lop1_data[11]),
+    lop0_ask & ~(pop_defer & ~lop0_data[11])
   };
 
   // ENQ and the round-robin group take turns when both want the lane
   reg  [1:0] link_turn;
   reg        enq_turn;
-  wire [3:0] link_first = first_from(link_want, link_turn);
+  // A waiting CLOSE holds up its whole segmenter, so CLOSE goes ahead of LOP.
+  wire [3:0] link_ahead = (link_want[3] | link_want[2]) ? {link_want[3:2], 2'b00} : link_want;
+  wire [3:0] link_first = first_from(link_ahead, link_turn);
   wire       link_shared = ~want_link_ind & ~want_nxt;
   wire       enq_first = want_enq & (enq_turn | ~(|link_want));
   wire [3:0] link_pick = {4{link_shared & ~enq_first}} & link_first;
@@ -1114,23 +1138,53 @@ module rre_bank #(
   end
 
   assign nxt_ready = grant_nxt;
-  assign lop0_ready = grant_lop0;
-  assign lop1_ready = grant_lop1;
+  assign lop0_ready = grant_lop0 | grant_spare0;
+  assign lop1_ready = grant_lop1 | grant_spare1;
   assign enq_ready = grant_enq;
   assign sop0_ready = grant_sop0 | grant_close0;
   assign sop1_ready = grant_sop1 | grant_close1;
 
   // link lane: R (even cycles)
 
-  wire link_read = grant_link_ind | grant_nxt | grant_lop0 | grant_lop1 | grant_close0 | grant_close1 | grant_enq;
+  wire link_read = grant_link_ind | grant_nxt | grant_lop0 | grant_lop1 | grant_close0 | grant_close1 | grant_enq |
+                   spare_read;
 
-  wire [35:0] lop_data = grant_lop1 ? lop1_data : lop0_data;
+  wire        lop_take1 = grant_lop1 | grant_spare1;
+  wire [35:0] lop_data = lop_take1 ? lop1_data : lop0_data;
+  wire        lop_pop_read = (grant_lop0 | grant_lop1) & ~lop_data[11];
+
+  // Spare slots. An odd cycle whose write slot is free can read the row of
+  // a POP, which writes nothing. After a spare POP finds state 2, which must
+  // be written, POPs keep to even cycles until one has been served.
+  reg  spare_turn;
+  wire spare_decide = ~odd & init_finished & ~link_w_write & ~even_pops_only;
+  wire spare_room = (spare_pop & lop_pop_read) ? 1'b0 :
+                    ((spare_pop | lop_pop_read) ? prsp_room_two : prsp_room_one);
+  wire spare_want0 = lop0_valid & ~lop0_data[11] & ~grant_lop0 & spare_room;
+  wire spare_want1 = lop1_valid & ~lop1_data[11] & ~grant_lop1 & spare_room;
+  wire spare_pick0 = spare_want0 & (~spare_want1 | ~spare_turn);
+  wire spare_pick1 = spare_want1 & ~spare_pick0;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      grant_spare0 <= 1'b0;
+      grant_spare1 <= 1'b0;
+      spare_turn <= 1'b0;
+    end else begin
+      grant_spare0 <= spare_decide & spare_pick0;
+      grant_spare1 <= spare_decide & spare_pick1;
+      if (spare_decide && spare_want0 && spare_want1) begin
+        spare_turn <= ~spare_turn;
+      end
+    end
+  end
+
   wire [36:0] close_data = grant_close1 ? sop1_data : sop0_data;
 
   wire [ROW_BITS-1:0] link_read_row =
     ({ROW_BITS{grant_link_ind}} & ind_row) |
     ({ROW_BITS{grant_nxt}} & nxt_data[10:BANK_BITS]) |
-    ({ROW_BITS{grant_lop0 | grant_lop1}} & lop_data[10:BANK_BITS]) |
+    ({ROW_BITS{grant_lop0 | grant_lop1 | spare_read}} & lop_data[10:BANK_BITS]) |
     ({ROW_BITS{grant_close0 | grant_close1}} & close_data[10:BANK_BITS]) |
     ({ROW_BITS{grant_enq}} & enq_data[10:BANK_BITS]);
 
@@ -1167,9 +1221,14 @@ module rre_bank #(
   wire [9:0] read_next = grant_nxt ? nxt_data[20:11] : (read_close ? close_data[35:26] : lop_data[34:25]);
 
   always @(posedge clk) begin
-    if (!odd && link_read) begin
+    if (link_read) begin
       link_row <= link_read_row;
-      link_channel <= grant_lop1;
+      link_channel <= lop_take1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!odd && link_read) begin
       link_desc <= enq_data[20:11];
       link_port <= enq_data[21];
       link_below <= lop_data[22:12];
@@ -1184,9 +1243,17 @@ module rre_bank #(
 
   wire [10:0] link_qp = qp_of_row(link_row);
 
+  // a spare POP is in X1 in the even cycle after its read
+  always @(posedge clk) begin
+    if (core_reset) begin
+      spare_pop <= 1'b0;
+    end else begin
+      spare_pop <= spare_read;
+    end
+  end
+
   // link lane: X1 (odd cycles), the new word goes straight to the result
 
-  reg                link_w_write;
   reg [ROW_BITS-1:0] link_w_row;
   reg [33:0]         link_w_word;
 
@@ -1198,9 +1265,13 @@ module rre_bank #(
   reg         link_forward;
   wire [33:0] link_word = link_forward ? link_w_word : link_ram_word;
 
+  // An even read follows the result register. A spare read follows the
+  // operation now in X1, whose result lands there at the end of this cycle.
   always @(posedge clk) begin
     if (!odd) begin
       link_forward <= link_w_write & (link_w_row == link_read_row);
+    end else begin
+      link_forward <= link_busy & (link_row == link_read_row);
     end
   end
 
@@ -1334,9 +1405,20 @@ module rre_bank #(
 
   // POPRSP answers 1 for a listed QP with more than one request, 2 for a
   // listed QP with one, 3 for pending, and 0 for an idle QP or state 2
-  wire [1:0] prsp_state = (l_state == LISTED) ? (l_single ? 2'd2 : 2'd1) : (l_ghost ? IDLE : l_state);
+  wire [1:0] prsp_state = (l_state == LISTED) ? (l_single ? 2'd2 : 2'd1) :
+                          (l_ghost ? (spare_pop ? PENDING : IDLE) : l_state);
 
-  assign prsp_push = odd & link_op_pop;
+  always @(posedge clk) begin
+    if (core_reset) begin
+      even_pops_only <= 1'b0;
+    end else if (spare_pop && l_ghost) begin
+      even_pops_only <= 1'b1;
+    end else if (!odd && lop_pop_read) begin
+      even_pops_only <= 1'b0;
+    end
+  end
+
+  assign prsp_push = (odd & link_op_pop) | spare_pop;
   assign prsp_entry = {link_channel, l_head, prsp_state, l_cal_link, link_qp};
 
   assign dsc_push = odd & link_dsc;
@@ -1367,7 +1449,7 @@ module rre_bank #(
   wire link_ce = init_write | link_read | link_write;
   wire link_we = init_write | link_write;
 
-  wire [ROW_BITS-1:0] link_addr_row = init_write ? init_row : (odd ? link_w_row : link_read_row);
+  wire [ROW_BITS-1:0] link_addr_row = init_write ? init_row : (link_write ? link_w_row : link_read_row);
   wire [9:0]          link_addr_wide = {{(10-ROW_BITS){1'b0}}, link_addr_row};
 
   generate

@@ -4,7 +4,8 @@
 // its slot by a read-modify-write of the slot word with forwarding, and it sends
 // the LINK that chains the QP above the old top. Free walkers take the due
 // slots, the late list and, every 256 slots, the far list, pop them through the
-// banks and pass the listed QPs straight to the segmenter as DUE.
+// banks and pass the listed QPs straight to the segmenter as DUE, and the
+// pending ones as rechecks.
 module rre_calendar #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -32,14 +33,11 @@ module rre_calendar #(
   localparam WALKER_BITS = 3;
   localparam LINK_DEPTH  = 4;
 
-  // Every POP in flight owns a place in the DUE and pending queues, so a
-  // POPRSP is never refused. A POP may leave while fewer than the spare
-  // places are taken, since an answered walker pops again in the cycle its
-  // answer is queued.
+  // Every POP in flight owns a place in the DUE queue, so a POPRSP is never
+  // refused. A POP may leave while fewer than the spare places are taken,
+  // since an answered walker pops again in the cycle its answer is queued.
   localparam DUE_SPARE  = 2;
-  localparam PEND_SPARE = 1;
   localparam DUE_DEPTH  = WALKERS + DUE_SPARE;
-  localparam PEND_DEPTH = WALKERS + PEND_SPARE;
 
   localparam [1:0] WALK_IDLE = 2'd0;
   localparam [1:0] WALK_LOAD = 2'd1;
@@ -147,8 +145,6 @@ module rre_calendar #(
   // queues
   wire [1:0]                ins_queue_valid;
   wire [97:0]               ins_queue_entries;
-  wire [PEND_DEPTH-1:0]     pend_queue_valid;
-  wire [PEND_DEPTH*12-1:0]  pend_queue_entries;
   wire [DUE_DEPTH-1:0]      due_queue_valid;
   wire [DUE_DEPTH*23-1:0]   due_queue_entries;
   wire [LINK_DEPTH-1:0]     link_queue_valid;
@@ -170,16 +166,14 @@ module rre_calendar #(
   assign lop_data  = lop_data_q;
 
   // ------------------------------------------------------------------
-  // insert head: pending QPs first, then INS
-  wire        head_pending    = pend_queue_valid[0];
-  wire        head_valid      = pend_queue_valid[0] | ins_queue_valid[0];
+  // insert head
+  wire        head_valid      = ins_queue_valid[0];
   wire [48:0] ins_head        = ins_queue_entries[48:0];
-  wire [10:0] head_qp         = head_pending ? pend_queue_entries[10:0] : ins_head[10:0];
-  wire        head_pend_far   = pend_queue_entries[11];
+  wire [10:0] head_qp         = ins_head[10:0];
   wire [25:0] head_time       = ins_head[36:11];
-  wire        head_done       = ~head_pending & ins_head[37];
-  wire [9:0]  head_next       = head_pending ? 10'd0 : ins_head[47:38];
-  wire        head_next_valid = ~head_pending & ins_head[48];
+  wire        head_done       = ins_head[37];
+  wire [9:0]  head_next       = ins_head[47:38];
+  wire        head_next_valid = ins_head[48];
 
   // classify against the slot of the next cycle and the end of the wheel
   // A slot that begins by the next cycle takes no more inserts, because the
@@ -189,8 +183,8 @@ module rre_calendar #(
   wire [25:0] ahead_al         = now_ahead & slot_mask;
   wire [25:0] head_lead        = ahead_al - head_time_al;
   wire [25:0] head_beyond      = head_time_al - far_time;
-  wire        head_late        = head_pending ? ~head_pend_far : ~head_lead[25];
-  wire        head_far         = head_pending ? head_pend_far : (head_lead[25] & ~head_beyond[25]);
+  wire        head_late        = ~head_lead[25];
+  wire        head_far         = head_lead[25] & ~head_beyond[25];
   wire        head_wheel       = ~head_late & ~head_far;
   wire [25:0] head_slot_number = head_time >> slot_shift;
   wire [8:0]  head_slot        = head_slot_number[8:0];
@@ -221,8 +215,7 @@ module rre_calendar #(
 
   wire shift_change;
   wire head_go   = head_valid & link_room & ~head_clash & ~head_yield & steady & ~shift_change;
-  wire pend_take = head_go & head_pending;
-  wire ins_take  = head_go & ~head_pending;
+  wire ins_take  = head_go;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -504,8 +497,7 @@ module rre_calendar #(
   // slot width taken only while the calendar is empty
   wire all_walkers_idle = &walker_idle;
   wire calendar_empty   = ~|occupied & ~late_valid & ~far_valid & all_walkers_idle &
-                          ~access_valid & ~data_valid & ~write_valid & ~pick_valid &
-                          ~pend_queue_valid[0];
+                          ~access_valid & ~data_valid & ~write_valid & ~pick_valid;
 
   assign shift_change = steady & calendar_empty & (slot_shift_cfg != slot_shift);
 
@@ -606,13 +598,13 @@ module rre_calendar #(
   wire response_far      = |(response_match & walker_far);
   wire response_continue = prsp_take & (|response_match) & ~response_last;
 
-  // listed QPs become DUE, pending ones go back on their list, idle ones are dropped
-  wire response_listed = (prsp_state != STATE_IDLE) & (prsp_state != STATE_PENDING);
-  wire due_arrive      = prsp_take & response_listed;
-  wire pend_push       = prsp_take & (prsp_state == STATE_PENDING);
+  // Listed and pending QPs become DUE, idle ones are dropped. A pending QP
+  // goes as a recheck, so its bank inserts it again at its stored time.
+  wire response_pending = (prsp_state == STATE_PENDING);
+  wire due_arrive       = prsp_take & (prsp_state != STATE_IDLE);
 
   // DUE goes out in the cycle of its POPRSP when no older DUE waits
-  wire [22:0] due_arrival = {prsp_state == STATE_SINGLE, response_far, prsp_head, prsp_qp};
+  wire [22:0] due_arrival = {prsp_state == STATE_SINGLE, response_far | response_pending, prsp_head, prsp_qp};
   wire        due_queued  = due_queue_valid[0];
   wire        due_push    = due_arrive & (due_queued | ~due_ready);
 
@@ -621,7 +613,7 @@ module rre_calendar #(
 
   // ------------------------------------------------------------------
   // POP issue
-  wire pop_credit = ~due_queue_valid[DUE_SPARE-1] & ~pend_queue_valid[PEND_SPARE-1];
+  wire pop_credit = ~due_queue_valid[DUE_SPARE-1];
 
   wire [35:0]          link_head      = link_queue_entries[35:0];
   wire [BANK_BITS-1:0] link_head_bank = link_head[BANK_BITS-1:0];
@@ -825,16 +817,6 @@ module rre_calendar #(
     .pop        (ins_take),
     .valid      (ins_queue_valid),
     .entries    (ins_queue_entries)
-  );
-
-  rre_calendar_fifo #(.WIDTH(12), .DEPTH(PEND_DEPTH)) u_pend_queue (
-    .clk        (clk),
-    .core_reset (core_reset),
-    .push       (pend_push),
-    .push_data  ({response_far, prsp_qp}),
-    .pop        (pend_take),
-    .valid      (pend_queue_valid),
-    .entries    (pend_queue_entries)
   );
 
   rre_calendar_fifo #(.WIDTH(36), .DEPTH(LINK_DEPTH)) u_link_queue (

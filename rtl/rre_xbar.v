@@ -1,12 +1,13 @@
 // The crossbar carries every message between the intake, the banks, the
 // calendars and the descriptor store. Each channel ends in a buffer with a
 // registered ready beside its receiver, so no path crosses the die in both
-// directions within one cycle. A channel into a bank lane carries at most one
-// message every two cycles and has a single entry. ENQ and CNP keep two, so
-// bursts of requests or CNPs to one bank pass at the lane's full rate, and so
-// do the buffers at the calendars and the store, where a single entry cost
-// the workload 5% of its throughput. Where several banks send to one receiver,
-// each bank has its own buffer there and a round-robin arbiter picks among them.
+// directions within one cycle. A channel into a bank lane has a single entry,
+// except ENQ and CNP, which keep two so that bursts to one bank pass at the
+// lane's full rate, and LOP, which keeps two because the link lane can take a
+// POP in any cycle. Where several banks send to one receiver, each bank has
+// its own buffer there and a round-robin arbiter picks among them. Those
+// buffers keep two entries at the store, where a single entry cost the
+// workload 5% of its throughput, and one for POPRSP, where two gained nothing.
 module rre_xbar #(
   parameter BANKS = 8
 ) (
@@ -129,7 +130,7 @@ module rre_xbar #(
 
       rre_xbar_buffer #(
         .WIDTH (36),
-        .DEPTH (1)
+        .DEPTH (2)
       ) u_lop0 (
         .clk        (clk),
         .core_reset (core_reset),
@@ -143,7 +144,7 @@ module rre_xbar #(
 
       rre_xbar_buffer #(
         .WIDTH (36),
-        .DEPTH (1)
+        .DEPTH (2)
       ) u_lop1 (
         .clk        (clk),
         .core_reset (core_reset),
@@ -239,7 +240,8 @@ module rre_xbar #(
 
   rre_xbar_merge #(
     .COUNT (BANKS),
-    .WIDTH (34)
+    .WIDTH (34),
+    .DEPTH (1)
   ) u_prsp0 (
     .clk        (clk),
     .core_reset (core_reset),
@@ -253,7 +255,8 @@ module rre_xbar #(
 
   rre_xbar_merge #(
     .COUNT (BANKS),
-    .WIDTH (34)
+    .WIDTH (34),
+    .DEPTH (1)
   ) u_prsp1 (
     .clk        (clk),
     .core_reset (core_reset),

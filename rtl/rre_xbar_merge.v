@@ -1,7 +1,8 @@
 // One buffer per sender at a shared receiver, picked round-robin
 module rre_xbar_merge #(
   parameter COUNT = 8,
-  parameter WIDTH = 8
+  parameter WIDTH = 8,
+  parameter DEPTH = 2
 ) (
   input  wire                   clk,
   input  wire                   core_reset,
@@ -25,7 +26,7 @@ module rre_xbar_merge #(
     for (b = 0; b < COUNT; b = b + 1) begin : g_sender
       rre_xbar_buffer #(
         .WIDTH (WIDTH),
-        .DEPTH (2)
+        .DEPTH (DEPTH)
       ) u_buffer (
         .clk        (clk),
         .core_reset (core_reset),
