@@ -107,8 +107,14 @@ signoff-fast:
 early: $(if $(wildcard $(PLACED_DEF)),,$(SYNTH_DIR)/rre.v)
 	signoff run signoff/rre.toml --early $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_DIR)/rre.v) --out build/signoff-early
 
-# Continuous integration: sign-off of the sources and bench, the flow at full
-# size as far as it goes today (placement), the early sign-off of the placed
+# Routed layout: negative slack or router DRC markers that signoff/pending
+# does not list fail
+.PHONY: check-route
+check-route:
+	python3 scripts/check_route.py $(BUILD)/layout signoff/pending
+
+# Continuous integration: sign-off of the sources, bench and mutants, the flow
+# at full size through detailed routing, the early sign-off of the placed
 # design and the floorplan check. Each step fails the run on its own.
 .PHONY: ci
 ci:
@@ -117,3 +123,5 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
+	$(MAKE) route
+	$(MAKE) check-route
