@@ -141,3 +141,21 @@ cells, taps and macros over the core, without fill.
      - 967 tracks
      - 0
      - 67.9%
+   * - Netlist of 3c7a1ab, LVT and SLVT synthesis
+     - ``route_first.rst``
+     - final
+     - +14.3 ps
+     - 0
+     - +8.6 ps
+     - not kept
+     - 0
+     - 67.0%
+   * - Netlist of cec4316
+     - ``route_first.rst``
+     - final
+     - +8.5 ps
+     - 0
+     - +9.8 ps
+     - not kept
+     - 0
+     - 67.2%

@@ -112,10 +112,23 @@ machine. Keeping every register of the RTL costs part of that. On the RTL of
 registers kept. About 3,100 registers are therefore constant or equal to
 another, mostly the per-bank copies of the rate parameters.
 
-Four banks give 67,857 cells, but with half the context updates they may
-miss the throughput target. We keep eight banks and watch the count. The
-crossbar and the calendars are the places to save cells if the RTL grows
-past the machine's limit, and four banks remain the fallback.
+Four banks give 67,857 cells, but they cannot reach the throughput target:
+a segment costs a bank's link lane three operations or more, and four lanes
+starting one operation every two cycles carry at most 0.67 segments a
+cycle, against the locked 1.0. We keep eight banks. The crossbar and the
+calendars are the places to save cells if the RTL grows past the machine's
+limit, and four banks remain the fallback.
+
+Later netlists
+--------------
+
+The architecture changes of the following commits (CLOSE, eight walkers,
+the far list, the REL channel, spare-slot POPs) and the move to LVT and SLVT
+only raised the count. ``make synth`` on commit cec4316 gives 115,444 cells
+(114,750 logic, 26,156 flip-flops, 2.8% SLVT), 5% above the 110,000 that one
+sign-off level fits on this machine, and 41% above the 82,000 estimate.
+Eight banks stay, for the reason above; the full sign-off run will need
+``-j 4``, with which the machine's notes saw 113,000 cells fit.
 
 Timing
 ------
