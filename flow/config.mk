@@ -60,6 +60,9 @@ export GPL_KEEP_OVERFLOW = 0
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_hold.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_release.tcl
 
+# Scan chains are stitched on a first, untimed global placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # Clock tree
 # One tree from clk, with axil_clk behind its gate, of BUFx12 cells on M5.
 # The skew bound keeps the builder from spending skew on data paths. Timing

@@ -14,6 +14,9 @@ LAYOUT_RESULTS = $(LAYOUT_DIR)/results/asap7/rre/base
 # Scan flops are sized like any other cell here, unlike in synthesis.
 LAYOUT_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG*
 
+# The stitching hook writes the chain order here.
+export SCAN_CHAINS_FILE = $(abspath $(LAYOUT_DIR))/scan_chains.txt
+
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(LAYOUT_DIR)) \
@@ -41,7 +44,7 @@ $(LAYOUT_DIR)/floorplan.sum: layout-sums
 	$(call update_sum,$(FLOORPLAN_INPUTS),/^# Placement/ { exit } { print })
 
 $(LAYOUT_DIR)/place.sum: $(LAYOUT_RESULTS)/2_floorplan.odb layout-sums
-	$(call update_sum,$< flow/place_hold.tcl flow/place_release.tcl flow/report_place.tcl,$(call section,Placement,Clock tree))
+	$(call update_sum,$< flow/scan_stitch.tcl flow/place_hold.tcl flow/place_release.tcl flow/report_place.tcl,$(call section,Placement,Clock tree))
 
 $(LAYOUT_DIR)/cts.sum: $(LAYOUT_RESULTS)/3_place.odb layout-sums
 	$(call update_sum,$< flow/cts_prepare.tcl flow/cts_repair.tcl flow/report_stage.tcl,$(call section,Clock tree,Routing))
@@ -108,3 +111,8 @@ image: $(LAYOUT_RESULTS)/3_place.odb
 check-floorplan:
 	LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check
+
+# Scan shift of the routed netlist through every chain
+.PHONY: scan-check
+scan-check: $(LAYOUT_DIR)/6_final.gds
+	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_shift

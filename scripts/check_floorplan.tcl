@@ -251,20 +251,121 @@ foreach inst $cells {
 result [expr {$plain eq {}}] scan-flops \
   "$scan_flops scan flops, [llength $plain] plain flops outside the synchronizers [lrange $plain 0 2]"
 
-set chains 0
-foreach bterm [$block getBTerms] {
-  if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
-    continue
+# Chains, traced back from each SI through buffers and inverters to a QN or a scan_in port
+proc driver_of {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] eq "INPUT"} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    set inst [$source getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      incr chains
+  return ""
+}
+
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set gates {}
+  while {$net ne "NULL"} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq ""} {
       break
     }
+    if {[string match ICG* [[$source getMaster] getName]]} {
+      if {[string match u_clocks.* [$source getName]]} {
+        lappend gates [$source getName]
+      }
+      set net [[$source findITerm CLK] getNet]
+    } else {
+      set net [[$source findITerm A] getNet]
+    }
+  }
+  return [concat [expr {$net eq "NULL" ? "none" : [$net getName]}] $gates]
+}
+
+set next {}
+set link_faults {}
+foreach inst $cells {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [driver_of [[$inst findITerm SI] getNet]]
+  if {$source eq ""} {
+    lappend link_faults "[$inst getName] SI undriven"
+  } elseif {[string match scan_in* $source]} {
+    dict set next $source $inst
+  } elseif {[string match SDF* [[$source getMaster] getName]] && $source ne $inst} {
+    if {[dict exists $next $source]} {
+      lappend link_faults "[$source getName] feeds two SI pins"
+    }
+    dict set next $source $inst
+  } else {
+    lappend link_faults "[$inst getName] SI from [$source getName]"
   }
 }
-result [expr {$chains == 0 || $chains == $chains_when_stitched}] scan-chains \
-  "$chains chains stitched, $chains_when_stitched expected once stitched"
+
+set lengths {}
+set on_chains 0
+set end_faults {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index] || ![dict exists $next [$bterm getName]]} {
+    continue
+  }
+  set inst [dict get $next [$bterm getName]]
+  set length 0
+  set domains {}
+  while {1} {
+    incr length
+    dict set domains [clock_domain $inst] 1
+    if {![dict exists $next $inst] || $length > [llength $cells]} {
+      break
+    }
+    set inst [dict get $next $inst]
+  }
+  incr on_chains $length
+  set output [[$block findBTerm "scan_out\[$index\]"] getNet]
+  if {$output eq "NULL" || [driver_of $output] ne $inst} {
+    lappend end_faults "scan_out\[$index\] not from the chain's last flop"
+  }
+  if {[dict size $domains] != 1} {
+    lappend end_faults "chain $index spans [dict size $domains] clock domains"
+  }
+  dict lappend lengths [dict keys $domains] $length
+}
+set chains [llength [concat {*}[dict values $lengths]]]
+result [expr {$chains == $chains_when_stitched && $link_faults eq {} && $on_chains == $scan_flops && $end_faults eq {}}] scan-chains \
+  "$chains chains of $chains_when_stitched holding $on_chains of $scan_flops scan flops, [llength $link_faults] bad links [lrange $link_faults 0 1], [llength $end_faults] bad ends [lrange $end_faults 0 1]"
+
+# A domain smaller than one chain gets a short chain of its own.
+set spread {}
+set uneven 0
+dict for {domain counts} $lengths {
+  set shortest [tcl::mathfunc::min {*}$counts]
+  set longest [tcl::mathfunc::max {*}$counts]
+  lappend spread "[llength $counts] on [lindex $domain 0][expr {[llength $domain] > 1 ? " behind [lrange $domain 1 end]" : ""}] $shortest to $longest"
+  if {$longest > 1.1 * $shortest} {
+    incr uneven
+  }
+}
+result [expr {$lengths ne {} && $uneven == 0}] scan-balance \
+  "chains per clock domain within 10% of each other: [join $spread {, }]"
 
 if {$failures > 0} {
   puts "Floorplan check: $failures failed"

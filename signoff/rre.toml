@@ -32,6 +32,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# Ports that are constant or unread by design
+[[allow]]
+what = "constant_output"
+names = ["seg0_cmd[114]", "seg0_cmd[115]", "seg0_cmd[116]", "seg0_cmd[117]", "seg0_cmd[118]", "seg0_cmd[119]", "seg0_cmd[120]", "seg0_cmd[121]", "seg0_cmd[122]", "seg0_cmd[123]", "seg0_cmd[124]", "seg0_cmd[125]", "seg0_cmd[126]", "seg0_cmd[127]", "seg1_cmd[114]", "seg1_cmd[115]", "seg1_cmd[116]", "seg1_cmd[117]", "seg1_cmd[118]", "seg1_cmd[119]", "seg1_cmd[120]", "seg1_cmd[121]", "seg1_cmd[122]", "seg1_cmd[123]", "seg1_cmd[124]", "seg1_cmd[125]", "seg1_cmd[126]", "seg1_cmd[127]"]
+reason = "bits 127 to 114 of a segment command are reserved and 0 by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["cnp_data[11]", "cnp_data[12]", "cnp_data[13]", "cnp_data[14]", "cnp_data[15]", "req_data[15]", "req_data[16]", "req_data[17]", "req_data[18]", "req_data[19]", "req_data[20]", "req_data[21]", "req_data[22]", "req_data[23]"]
+reason = "reserved fields of the CNP and the request descriptor, ignored by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are not decoded"
+
+
 # Resets
 [[crossing]]
 scheme = "reset"
