@@ -11,7 +11,8 @@ does it, and is what the RTL, the reference model and the testbench are
 written from.
 
 The block is one flat sign-off level named ``rre``, in ASAP7, at
-1.15 GHz (870 ps), with about 82,000 placed cells and 28 SRAMs. A second
+1.15 GHz (870 ps), with 28 SRAMs and an estimated 82,000 placed cells
+(the current netlist has about 115,000). A second
 revision at 1.20 GHz (833 ps) is made from the routed base by timing
 ECO, with the logic unchanged.
 
@@ -663,15 +664,25 @@ Intake and descriptor store
 ---------------------------
 
 The intake accepts a request when a free descriptor is waiting in its
-FIFO (16 entries), and its ENQ channel can take a message. In the cycle
-it accepts, it writes the body word and a null link word through the
-descriptor write port and sends ENQ. The link word must be cleared
-here, because a descriptor can come back from REL with the next
-pointer of its previous request still in it. The store gives intake writes
-absolute priority on the macro they address, so the write lands within
-three cycles, well before any read of that descriptor, which must wait
-for ENQ, a wheel slot and a POP. CNP events go to their bank's CNP
-channel.
+FIFO (16 entries) and its ENQ queue has room. In the cycle it accepts,
+it writes the body word and a null link word through the descriptor
+write port and hands on the ENQ. The link word must be cleared here, because a
+descriptor can come back from REL with the next pointer of its previous
+request still in it. CNP events go to their bank's CNP channel.
+
+An ENQ whose bank's channel is full waits in a queue of three entries.
+In every cycle the ENQ output register takes the oldest queued ENQ whose
+bank can take it, so one busy bank does not hold up requests to the
+others. Requests of one QP stay in order, because a QP maps to one
+bank. With a single output register the intake took about 0.87
+requests a cycle in the workload. With the queue it takes 0.97, and the
+workload's figure is 0.95 with two entries, 0.97 with three and no
+higher with four.
+
+An intake write gives way once to the other accesses on its pair,
+waits a cycle in a held register and then goes first. It lands within
+four cycles of the request's acceptance, well before any read of that
+descriptor, which must wait for ENQ, a wheel slot and a POP.
 
 The store keeps one free list in each of its four link macros, linked
 through the next pointers, with the heads in flip-flops. It refills the
@@ -684,13 +695,25 @@ free-list pop waits for a waiting REL. The new head of a list is known
 only in the cycle after its pop reads it, so in that cycle neither a
 push nor another pop uses that list.
 WRITE_NEXT writes a link word, READ_NEXT reads one and answers with NXT.
-Per macro pair, a cycle serves one of: intake write (body and link),
-segmenter read (body and link) or write-back (body), DSC (link),
-REL push or free-list pop (link), in that order of priority, and the two segmenters
-in turn. An access that uses only one macro of the pair leaves the
-other free for the next in line. In steady single-segment traffic each
-link macro sees about three accesses in four cycles. After the core reset the store writes the four free
-lists (256 cycles), each list linking its descriptors in index order.
+Per macro pair, a cycle serves one of the following, in this order of
+priority:
+
+#. a held intake write (body and link)
+#. a DSC that has waited a cycle (link)
+#. a segmenter read (body and link) or write-back (body), the two
+   segmenters in turn
+#. DSC (link)
+#. a new intake write (body and link)
+#. REL push or free-list pop (link)
+
+An access that uses only one macro of the pair leaves the other free
+for the next in line. A DSC waits at most one cycle for the segmenters,
+because a DSC held up at the store stops the bank's link lane. In
+steady single-segment traffic each segment brings one intake write,
+one read and about 0.6 DSC, so at one segment a cycle each link macro
+sees about 0.65 accesses a cycle. After the core reset the store
+writes the four free lists (256 cycles), each list linking its
+descriptors in index order.
 
 Registers and the AXI4-Lite bridge
 ----------------------------------
@@ -740,8 +763,9 @@ Modes and scan
 
 Sign-off times two modes. In ``func``, ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and ``clk`` runs at 10 ns; the AXI gate
-is forced open, so every flip-flop shifts on ``clk``. Sixteen chains of
-about 700 flip-flops are stitched by location after global placement.
+is forced open, so every flip-flop shifts on ``clk``. Sixteen chains are
+stitched by location after a first global placement: fifteen of about
+1,740 flip-flops on ``clk`` and one of the 92 behind the AXI clock gate.
 Each chain holds one clock domain and none ends on a synchronizer's
 first stage. ASAP7's scan flip-flop has only QN, so chains invert.
 Functional clock gates take ``scan_en`` on their test enable.
@@ -752,8 +776,13 @@ Floorplan
 
 The outline is a rectangle about 2:1, long axis west to east, sized at
 62% starting utilization from the macro area and the trial synthesis.
-With 22,760 um\ :sup:`2` of macros and about 11,000 um\ :sup:`2` of
-cells the core is about 330 by 165 um.
+The statement's estimate (22,760 um\ :sup:`2` of macros and about
+11,000 um\ :sup:`2` of cells) gave a core of about 330 by 165 um. The
+netlist of the current RTL has about 17,500 um\ :sup:`2` of cells, so the
+floorplan script sizes the core at about 360 by 181 um (die 365 by 186 um).
+The core height steps by 2.16 um so that the north SRAMs' pins meet the
+routing tracks, and the SRAM pairs stand 0.54 um apart, because abutted
+pairs leave spacing markers on M4.
 
 ::
 

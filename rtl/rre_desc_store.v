@@ -1,10 +1,10 @@
 // The descriptor store holds four pairs of body and link macros, picked by the
 // low two bits of a descriptor, with a free list threaded through each link.
-// Each pair serves one access a cycle: the intake write, then a segmenter read
-// or write-back, then the head of the in-order DSC queue, then a released
-// descriptor or a free-list pop. Segmenter accesses are granted in the cycle
-// they are offered, so a read answers with rsp_valid exactly two cycles after
-// the cycle it was accepted.
+// Each pair serves one access a cycle: a held intake write, then a DSC head
+// that has waited, a segmenter read or write-back, the DSC head, a new intake
+// write, and last a released descriptor or a free-list pop. Segmenter accesses
+// are granted in the cycle they are offered, so a read answers with rsp_valid
+// exactly two cycles after the cycle it was accepted.
 module rre_desc_store #(
   parameter BANKS = 8
 ) (
@@ -77,6 +77,7 @@ module rre_desc_store #(
   reg         intake_valid;
   reg [9:0]   intake_desc;
   reg [127:0] intake_body;
+  wire [3:0]  intake_claim;
   wire [3:0]  intake_hit;
 
   always @(posedge clk) begin
@@ -94,7 +95,21 @@ module rre_desc_store #(
     end
   end
 
-  assign intake_hit = {4{intake_valid}} & (4'b0001 << intake_desc[1:0]);
+  assign intake_claim = {4{intake_valid}} & (4'b0001 << intake_desc[1:0]);
+
+  // An intake write gives way once to the other accesses of its pair and
+  // then waits in the held register, which goes first in the next cycle.
+  reg         held_valid;
+  reg [9:0]   held_desc;
+  reg [127:0] held_body;
+  wire [3:0]  held_hit;
+  wire        intake_defer;
+
+  assign held_hit = {4{held_valid}} & (4'b0001 << held_desc[1:0]);
+
+  // DSC head that has waited a cycle goes ahead of the segmenters
+  reg        dsc_waited;
+  wire [3:0] dsc_first;
 
   // segmenter claims on each pair
   reg        turn;
@@ -112,13 +127,13 @@ module rre_desc_store #(
 
   // The segmenter whose turn it is goes first on a shared pair. A write-back
   // goes ahead of a read of its own segmenter, because it is the older access.
-  assign seg0_open = {4{init_done_q}} & ~intake_hit & ~({4{turn}} & (wb1_claim | rd1_claim));
-  assign seg1_open = {4{init_done_q}} & ~intake_hit & ~({4{~turn}} & (wb0_claim | rd0_claim));
+  assign seg0_open = {4{init_done_q}} & ~held_hit & ~({4{turn}} & (wb1_claim | rd1_claim));
+  assign seg1_open = {4{init_done_q}} & ~held_hit & ~({4{~turn}} & (wb0_claim | rd0_claim));
 
   assign wb0_ready = seg0_open[wb0_desc[1:0]];
-  assign rd0_ready = seg0_open[rd0_desc[1:0]] & ~wb0_claim[rd0_desc[1:0]];
+  assign rd0_ready = seg0_open[rd0_desc[1:0]] & ~wb0_claim[rd0_desc[1:0]] & ~dsc_first[rd0_desc[1:0]];
   assign wb1_ready = seg1_open[wb1_desc[1:0]];
-  assign rd1_ready = seg1_open[rd1_desc[1:0]] & ~wb1_claim[rd1_desc[1:0]];
+  assign rd1_ready = seg1_open[rd1_desc[1:0]] & ~wb1_claim[rd1_desc[1:0]] & ~dsc_first[rd1_desc[1:0]];
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -138,11 +153,11 @@ module rre_desc_store #(
   assign wb1_hit = {4{wb1_ready}} & wb1_claim;
   assign rd1_hit = {4{rd1_ready}} & rd1_claim;
 
-  // A read claim keeps its link macro from the DSC queue and the free lists
-  // even when the read itself waits, so those paths skip the grant logic.
+  // A read or intake claim keeps its link macro from the free lists even
+  // when the access itself waits, so those paths skip the grant logic.
   wire [3:0] link_taken;
 
-  assign link_taken = intake_hit | rd0_claim | rd1_claim;
+  assign link_taken = held_hit | intake_claim | rd0_claim | rd1_claim;
 
   // DSC queue, a head register and a spare behind it
   reg        dsc_ready_q;
@@ -222,12 +237,21 @@ module rre_desc_store #(
   wire        dsc_read_next;
   wire [3:0]  dsc_hit;
 
-  assign dsc_link_open  = ~link_taken[dsc_pair];
+  assign dsc_link_open  = ~held_hit[dsc_pair] & (dsc_waited | ~(rd0_claim[dsc_pair] | rd1_claim[dsc_pair]));
   assign dsc_write_next = dsc_head_valid & ~dsc_kind[0] & dsc_link_open;
   assign dsc_read_next  = dsc_head_valid & dsc_kind[0] & dsc_link_open
                         & ~read_next_pending & ~(|nxt_valid_q);
   assign dsc_go         = dsc_write_next | dsc_read_next;
   assign dsc_hit        = {4{dsc_go}} & (4'b0001 << dsc_pair);
+  assign dsc_first      = {4{dsc_waited}} & dsc_hit;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      dsc_waited <= 1'b0;
+    end else begin
+      dsc_waited <= dsc_head_valid & ~dsc_go;
+    end
+  end
 
   // A finished descriptor goes straight to the intake's FIFO when that has
   // room, and otherwise onto its macro's free list (one link write).
@@ -257,6 +281,25 @@ module rre_desc_store #(
   assign dsc_claim     = {4{dsc_head_valid}} & (4'b0001 << dsc_pair);
   assign pop_candidate = {4{init_done_q}} & list_valid & ~pop_pending & ~link_taken & ~dsc_claim;
   assign pop_go        = (|pop_candidate) & free_room & ~rel_valid;
+
+  // new intake write or its deferral
+  assign intake_hit   = intake_claim & ~held_hit & ~(wb0_claim | rd0_claim | wb1_claim | rd1_claim | dsc_claim);
+  assign intake_defer = intake_valid & ~(|intake_hit);
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= intake_defer;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (intake_defer) begin
+      held_desc <= intake_desc;
+      held_body <= intake_body;
+    end
+  end
 
   // first candidate from list_turn on
   always @* begin
@@ -402,6 +445,9 @@ module rre_desc_store #(
         .intake_hit  (intake_hit[p]),
         .intake_row  (intake_desc[9:2]),
         .intake_body (intake_body),
+        .held_hit    (held_hit[p]),
+        .held_row    (held_desc[9:2]),
+        .held_body   (held_body),
         .wb0_hit     (wb0_hit[p]),
         .wb0_row     (wb0_desc[9:2]),
         .wb0_body    (wb0_body),

@@ -12,6 +12,9 @@ module rre_desc_store_pair #(
   input  wire         intake_hit,
   input  wire [7:0]   intake_row,
   input  wire [127:0] intake_body,
+  input  wire         held_hit,
+  input  wire [7:0]   held_row,
+  input  wire [127:0] held_body,
   input  wire         wb0_hit,
   input  wire [7:0]   wb0_row,
   input  wire [127:0] wb0_body,
@@ -43,13 +46,16 @@ module rre_desc_store_pair #(
   reg [127:0] body_wdata;
 
   always @* begin
-    body_ce    = intake_hit | wb0_hit | wb1_hit | rd0_hit | rd1_hit;
-    body_we    = intake_hit | wb0_hit | wb1_hit;
+    body_ce    = intake_hit | held_hit | wb0_hit | wb1_hit | rd0_hit | rd1_hit;
+    body_we    = intake_hit | held_hit | wb0_hit | wb1_hit;
     body_addr  = rd1_row;
     body_wdata = wb1_select ? wb1_body : wb0_body;
     if (intake_hit) begin
       body_addr  = intake_row;
       body_wdata = intake_body;
+    end else if (held_hit) begin
+      body_addr  = held_row;
+      body_wdata = held_body;
     end else if (wb0_hit) begin
       body_addr  = wb0_row;
     end else if (wb1_hit) begin
@@ -80,8 +86,8 @@ module rre_desc_store_pair #(
   reg [10:0] link_word;
 
   always @* begin
-    link_ce   = init_write | intake_hit | rd0_hit | rd1_hit | dsc_hit | pop_hit;
-    link_we   = init_write | intake_hit | (dsc_hit & dsc_write);
+    link_ce   = init_write | intake_hit | held_hit | rd0_hit | rd1_hit | dsc_hit | pop_hit;
+    link_we   = init_write | intake_hit | held_hit | (dsc_hit & dsc_write);
     link_addr = dsc_select ? dsc_row : pop_row;
     link_word = dsc_word;
     if (init_write) begin
@@ -89,6 +95,9 @@ module rre_desc_store_pair #(
       link_word = init_word;
     end else if (intake_hit) begin
       link_addr = intake_row;
+      link_word = 11'd0;
+    end else if (held_hit) begin
+      link_addr = held_row;
       link_word = 11'd0;
     end else if (rd0_hit) begin
       link_addr = rd0_row;

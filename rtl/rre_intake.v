@@ -2,7 +2,8 @@
 // Requests and CNPs land in two-entry buffers at the pins, and each ready
 // flop looks one cycle ahead at the room that will be left. A request leaves
 // its buffer with the descriptor at the head of the free FIFO, and in that
-// cycle its body and a null link word go to the store and its ENQ to the bank.
+// cycle its body and a null link word go to the store. Its ENQ goes to the
+// bank, or waits in a short queue while later ENQs to other banks pass.
 module rre_intake #(
   parameter BANKS = 8
 ) (
@@ -103,29 +104,120 @@ module rre_intake #(
   assign req_pmtu = ((req_pmtu_code == 3'd0) || (req_pmtu_code > 3'd5)) ? 3'd5 : req_pmtu_code;
 
   // Every buffered request already owns a descriptor in the free FIFO,
-  // because req_ready counts them, so only the ENQ output can hold it back.
-  reg  [BANKS-1:0] enq_valid_q;
-  reg  [21:0]      enq_data_q;
-  wire             enq_moving;
-  wire             enq_open;
+  // because req_ready counts them, so only room for its ENQ can hold it back.
+  // The oldest queued ENQ whose bank is open goes first. A QP always maps to
+  // one bank, so its requests stay in order.
+  localparam ENQ_DEPTH = 3;
+  localparam ENQ_WIDTH = 22;
 
-  assign enq_moving = |(enq_valid_q & enq_ready);
-  assign enq_open   = ~(|enq_valid_q) | enq_moving;
-  assign req_go     = (req_count != 3'd0) & enq_open;
+  reg [BANKS-1:0]               enq_valid_q;
+  reg [21:0]                    enq_data_q;
+  reg [ENQ_DEPTH*ENQ_WIDTH-1:0] enq_queue;
+  reg [ENQ_DEPTH-1:0]           enq_queued;
 
-  always @(posedge clk) begin
-    if (core_reset) begin
-      enq_valid_q <= {BANKS{1'b0}};
-    end else if (req_go) begin
-      enq_valid_q <= BANK_ONE << req_qp[BANK_BITS-1:0];
-    end else if (enq_moving) begin
-      enq_valid_q <= {BANKS{1'b0}};
+  // A bank is open when its channel has room and the output register is not
+  // handing it a message in this cycle.
+  wire [21:0]      enq_new       = {req_port, free_head, req_qp};
+  wire [2:0]       new_bank      = (BANKS == 8) ? req_qp[2:0] : {1'b0, req_qp[1:0]};
+  wire             enq_open      = ~(|enq_valid_q) | (|(enq_valid_q & enq_ready));
+  wire [BANKS-1:0] enq_bank_open = enq_ready & ~enq_valid_q;
+
+  assign req_go = (req_count != 3'd0) & ~enq_queued[ENQ_DEPTH-1];
+
+  // oldest queued ENQ whose bank is open
+  reg [ENQ_DEPTH-1:0] enq_eligible;
+  reg [ENQ_DEPTH-1:0] enq_same_bank;
+  reg [ENQ_DEPTH-1:0] enq_pick;
+  reg [21:0]          enq_picked;
+  reg [2:0]           enq_picked_bank;
+  reg [2:0]           entry_bank;
+  reg                 enq_found;
+  integer             i;
+
+  always @* begin
+    enq_found       = 1'b0;
+    enq_picked      = enq_queue[21:0];
+    enq_picked_bank = 3'd0;
+    for (i = 0; i < ENQ_DEPTH; i = i + 1) begin
+      entry_bank       = (BANKS == 8) ? enq_queue[i*ENQ_WIDTH +: 3] : {1'b0, enq_queue[i*ENQ_WIDTH +: 2]};
+      enq_eligible[i]  = enq_queued[i] & enq_bank_open[entry_bank];
+      enq_same_bank[i] = enq_queued[i] & (entry_bank == new_bank);
+      enq_pick[i]      = enq_eligible[i] & ~enq_found;
+      if (enq_pick[i]) begin
+        enq_picked      = enq_queue[i*ENQ_WIDTH +: ENQ_WIDTH];
+        enq_picked_bank = entry_bank;
+      end
+      enq_found = enq_found | enq_eligible[i];
+    end
+  end
+
+  // A new ENQ goes straight out only when no older one waits for its bank.
+  wire enq_from_queue = enq_open & enq_found;
+  wire enq_direct     = enq_open & ~enq_found & req_go & enq_bank_open[new_bank] & ~(|enq_same_bank);
+  wire enq_push       = req_go & ~enq_direct;
+
+  // queue update, closing the gap of a picked entry
+  wire [ENQ_DEPTH*ENQ_WIDTH-1:0] enq_queue_above  = enq_queue >> ENQ_WIDTH;
+  wire [ENQ_DEPTH-1:0]           enq_queued_above = enq_queued >> 1;
+
+  reg [ENQ_DEPTH*ENQ_WIDTH-1:0] enq_queue_next;
+  reg [ENQ_DEPTH-1:0]           enq_queued_next;
+  reg                           enq_gap;
+  reg                           enq_placed;
+  integer                       j;
+
+  always @* begin
+    enq_gap    = 1'b0;
+    enq_placed = 1'b0;
+    for (j = 0; j < ENQ_DEPTH; j = j + 1) begin
+      enq_gap = enq_gap | (enq_from_queue & enq_pick[j]);
+      if (enq_gap) begin
+        enq_queue_next[j*ENQ_WIDTH +: ENQ_WIDTH] = enq_queue_above[j*ENQ_WIDTH +: ENQ_WIDTH];
+        enq_queued_next[j]                       = enq_queued_above[j];
+      end else begin
+        enq_queue_next[j*ENQ_WIDTH +: ENQ_WIDTH] = enq_queue[j*ENQ_WIDTH +: ENQ_WIDTH];
+        enq_queued_next[j]                       = enq_queued[j];
+      end
+      if (enq_push & ~enq_placed & ~enq_queued_next[j]) begin
+        enq_queue_next[j*ENQ_WIDTH +: ENQ_WIDTH] = enq_new;
+        enq_queued_next[j]                       = 1'b1;
+        enq_placed                               = 1'b1;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (req_go) begin
-      enq_data_q <= {req_port, free_head, req_qp};
+    enq_queue <= enq_queue_next;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      enq_queued <= {ENQ_DEPTH{1'b0}};
+    end else begin
+      enq_queued <= enq_queued_next;
+    end
+  end
+
+  // ENQ output register
+  always @(posedge clk) begin
+    if (core_reset) begin
+      enq_valid_q <= {BANKS{1'b0}};
+    end else if (enq_open) begin
+      if (enq_from_queue) begin
+        enq_valid_q <= BANK_ONE << enq_picked_bank;
+      end else if (enq_direct) begin
+        enq_valid_q <= BANK_ONE << new_bank;
+      end else begin
+        enq_valid_q <= {BANKS{1'b0}};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (enq_from_queue) begin
+      enq_data_q <= enq_picked;
+    end else if (enq_direct) begin
+      enq_data_q <= enq_new;
     end
   end
 
