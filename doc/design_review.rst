@@ -342,3 +342,47 @@ was reviewed the same way.
      - The interface describes it, and the next request makes the QP
        listed with no WRITE_NEXT.
      - ``csr``
+
+The link lane's spare-slot POPs, the intake's ENQ queue and the store's
+priorities by waiting time were reviewed the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V18
+     - An even-cycle POP that finds state 2 writes three cycles later; if
+       the arbiter gave that odd cycle to a spare POP, the single-port
+       link RAM would see a read and a write together.
+     - serious
+     - The spare pick reads whether the operation in X1 writes, so a POP
+       that finds state 2 keeps its slot. The specification said only
+       that a POP writes nothing; it now says this.
+     - ``csr`` (state 2 after an indirect write)
+   * - V19
+     - A fresh ENQ could overtake a queued ENQ of the same QP.
+     - serious
+     - A new ENQ bypasses the queue only when no queued ENQ waits for its
+       bank.
+     - every run's per-QP order check
+   * - V20
+     - The text named the wrong value for a spare POP's forward (the old
+       word of the operation in X1).
+     - serious
+     - The link lane registers its new word at the end of X1, which the
+       spare POP's forward mux reads; the text now says so.
+     - ``slots``, ``append``
+   * - V21
+     - Reads can wait behind held intake writes and waited DSCs, so a
+       QP alone in its slot can take twelve cycles from selection, and a
+       stream of DSCs to one pair delays a read for its length.
+     - minor
+     - The interface's latency promise now assumes no contention at the
+       descriptor store. Bounding a read's wait is open.
+     - open
+

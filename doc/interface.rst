@@ -236,7 +236,8 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
 
 - No segment of a QP leaves before the start of the slot that holds its
   next-send time.
-- A QP that is alone in its slot, on a link without contention, sends
+- A QP that is alone in its slot, on a link and a descriptor store
+  without contention, sends
   within one slot and twelve cycles of that time: two cycles for the
   slot search and ten from the slot's selection to the command. Each QP
   ahead of it in the same slot adds up to eight cycles.

@@ -329,14 +329,18 @@ cycles alone held the intake to about 0.7 requests a cycle.
 A POP writes nothing, so it can also take a spare slot: an odd cycle in
 which the operation read three cycles earlier writes nothing. The
 arbiter picks a POP for a spare slot in the even cycle before it. The
-POP passes the forward mux in the next even cycle and takes the word of
-the operation then in X1 when the rows match, because that operation,
-read in the cycle before the POP, writes its row only two cycles later.
+POP passes the forward mux in the next even cycle and takes the new word
+of the operation read in the cycle before it when the rows match. The
+link lane forms that word in X1 and registers it at the end of X1, which
+is the POP's read cycle, so the forward mux finds it there; the
+operation writes its row only two cycles later.
 Its POPRSP is pushed
 in that even cycle, and the room rule counts both POPRSPs that may be
 ahead of a new POP. In the odd-cycle arbitration a POP gives way to the
 other operations when the next odd cycle will be spare, because the POP
-can go there. Any operation but a POP is taken to write for this.
+can go there. The pick of a spare slot looks at whether the operation
+in X1 will write, so a POP that finds state 2, which does write, keeps
+the slot.
 
 A segment costs the lane three operations (ENQ, POP, and LINK or
 CLOSE), and a fourth (a LINK) when its request found the QP idle and
@@ -673,8 +677,9 @@ request still in it. CNP events go to their bank's CNP channel.
 An ENQ whose bank's channel is full waits in a queue of three entries.
 In every cycle the ENQ output register takes the oldest queued ENQ whose
 bank can take it, so one busy bank does not hold up requests to the
-others. Requests of one QP stay in order, because a QP maps to one
-bank. With a single output register the intake took about 0.87
+others. A new ENQ goes straight to the register only when no queued ENQ
+waits for its bank. Requests of one QP stay in order, because a QP maps
+to one bank. With a single output register the intake took about 0.87
 requests a cycle in the workload. With the queue it takes 0.97, and the
 workload's figure is 0.95 with two entries, 0.97 with three and no
 higher with four.
