@@ -363,7 +363,8 @@ priorities by waiting time were reviewed the same way.
      - The spare pick reads whether the operation in X1 writes, so a POP
        that finds state 2 keeps its slot. The specification said only
        that a POP writes nothing; it now says this.
-     - ``csr`` (state 2 after an indirect write)
+     - read in the RTL; no bench run reaches state 2, which only an
+       indirect write can make
    * - V19
      - A fresh ENQ could overtake a queued ENQ of the same QP.
      - serious
