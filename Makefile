@@ -107,6 +107,12 @@ signoff-fast:
 early: $(if $(wildcard $(PLACED_DEF)),,$(SYNTH_DIR)/rre.v)
 	signoff run signoff/rre.toml --early $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(SYNTH_DIR)/rre.v) --out build/signoff-early
 
+# The bump points of the IR check follow the die and the M9 straps of the
+# final layout; run this after a change of either and commit signoff/rre.toml.
+.PHONY: bumps
+bumps: $(BUILD)/layout/6_final.gds
+	python3 scripts/bump_sources.py $(BUILD)/layout/6_final.def
+
 # Routed layout: negative slack or router DRC markers that signoff/pending
 # does not list fail
 .PHONY: check-route
