@@ -159,3 +159,13 @@ cells, taps and macros over the core, without fill.
      - not kept
      - 0
      - 67.2%
+   * - Netlist of a027d24, scan chains stitched (CI run)
+     - ``scan_first.rst``
+     - detailed route
+     - +5.2 ps (placed -56.2 ps)
+     - 0
+     - +5.8 ps
+     - not kept
+     - 0
+     - 68.1%
+

@@ -19,23 +19,28 @@ The design is not signed off. RTL freeze has not been declared.
 
 ## Targets and results
 
-Layout figures come from the run of commit cec4316 recorded in
-`runs/route_first.rst`; bench figures from `make bench` on the same commit.
+Figures come from two runs. The CI run of commit a027d24 (the RTL of the
+current head, with scan chains stitched) gives synthesis, placement, routing
+and the bench; the run of commit cec4316 recorded in `runs/route_first.rst`
+gives the final layout, its SLVT share and the sign-off checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 870 ps | +21.2 ps placed, +8.5 ps routed (TNS 0) | `make final` |
-| Hold at FF | met | +9.8 ps routed | `make final` |
-| Sign-off slack and electrical checks | pass | 36 of 36 and 13 of 13 on the routed layout of 3c7a1ab | `signoff run --only slack,electrical` |
-| Router DRC | 0 | 0 | `make check-route` |
-| 1.20 GHz view at placement | under 2% of instances on failing paths, WNS above -40 ps | 2.3%, -15.8 ps | `make place` |
-| Throughput | 1.0 segments per cycle | 0.923 | bench `workload` |
-| Bench runs | 12 of 12 | 12 of 12 pass | `make bench` |
-| Mutants | 26 of 30 (all), 14 of 20 (control) | passed | sign-off mutant check |
-| Coverage | 90% lines and branches | passed | sign-off coverage check |
-| Cells | about 82,000 placed (estimate) | 115,444 synthesized, 126,366 placed | `make synth`, `make place` |
-| SLVT share | at most 35% | 17.7% of cells, routed | final DEF |
-| Outline | about 2:1, 62% starting utilization | 364.6 x 185.8 um die | `make place` |
+| Core clock, setup at SS, placed | 870 ps, no worse than -44 ps at placement | -56.2 ps (TNS -4.1 ns); +21.2 ps at cec4316 | a027d24, `make place` |
+| Core clock, setup at SS, routed | 870 ps | +5.2 ps, TNS 0 | a027d24, `make route` |
+| Hold at FF, routed | met | +5.8 ps | a027d24, `make route` |
+| Router DRC | 0 | 0 | a027d24, `make check-route` |
+| Sign-off slack and electrical checks | pass | 36 of 36 and 13 of 13 (setup +19.9 ps, hold +9.1 ps) | 3c7a1ab, `signoff run --only slack,electrical` |
+| 1.20 GHz view at placement | under 2% of instances on failing paths, WNS above -40 ps | 3.9%, -93.2 ps (2.3%, -15.8 ps at cec4316) | a027d24, `make place` |
+| Throughput | 1.0 segments per cycle | 0.973 | a027d24, bench `workload` |
+| Bench runs | 12 of 12 | 12 of 12 pass | a027d24, `make bench` |
+| Mutants | 26 of 30 (all), 14 of 20 (control) | passed | a027d24, sign-off mutant check |
+| Coverage | 90% lines and branches | passed | cec4316, sign-off coverage check |
+| Scan | 16 chains | 16 (15 of 1,737 to 1,738 flops on clk, one of 92 on the AXI clock) | a027d24, `make check-floorplan` |
+| Cells | about 82,000 placed (estimate) | 116,633 synthesized, 129,507 placed | a027d24, `make synth`, `make place` |
+| SLVT share | at most 35% | 17.7% of cells, routed | cec4316, final DEF |
+| Static IR drop | 3% per rail | 3.60% (VDD) with bump points of an older die; points regenerated since | cec4316, full sign-off run |
+| Outline | about 2:1, 62% starting utilization | 365.4 x 185.8 um die | a027d24, `make place` |
 
 ## Building
 
@@ -53,6 +58,7 @@ signs the design off. `build/` is a link to a folder outside the checkout.
 | `make early` | constraints and taps of the placed design through the sign-off command |
 | `make final` | clock tree, routing and the final DEF, GDS, netlist and SPEF |
 | `make check-route` | routed slack and router DRC held against `signoff/pending` |
+| `make bumps` | the IR check's bump points, regenerated from the final layout |
 
 ## Documents
 
@@ -63,13 +69,20 @@ signs the design off. `build/` is a link to a folder outside the checkout.
 
 ## Open
 
-- Throughput is 0.923 segments per cycle against 1.0 (listed in
-  `signoff/pending`); the segmenters and the intake's ENQ register bind
-  (`runs/throughput.rst`).
+- Throughput is 0.973 segments per cycle against 1.0 (listed in
+  `signoff/pending`); the segmenters wait on descriptor reads and on SOPs
+  behind busy banks (`runs/throughput.rst`).
+- Placed setup at the head's RTL is -56.2 ps on the banks' rate update, past
+  the -44 ps aim at placement; it closes after the clock tree and routing,
+  and swung from +21.2 ps to -56.2 ps between two netlists whose banks did
+  not change.
+- The 833 ps view has 3.9% of instances on failing paths, against 2%.
 - The synthesized cell count is above the estimate of about 82,000 and about
-  5% above the 110,000 that one sign-off level fits on this machine; eight
+  6% above the 110,000 that one sign-off level fits on this machine; eight
   banks are kept because four cannot reach the throughput target.
-- The 833 ps view has 2.3% of instances on failing paths, against 2%.
-- Scan chains are not stitched; the full sign-off run, IR drop, DRC and LVS,
-  equivalence of the routed netlist, RTL freeze and the 1.20 GHz ECO are not
-  done.
+- The full sign-off run of cec4316 failed structure (reserved and unread
+  port bits, allowed since with reasons) and IR (bump points of an older
+  die, regenerated since); both are to be run again.
+- The scan shift simulation of the routed netlist, and of a broken chain,
+  has not finished; the four-state simulation, equivalence in CI, RTL freeze
+  and the 1.20 GHz ECO are not done.
