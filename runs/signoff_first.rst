@@ -1,0 +1,55 @@
+First whole sign-off run
+========================
+
+We ran ``signoff run signoff/rre.toml -j 4`` once on the final layout of
+commit cec4316 (chains not yet stitched), in a copy of the checkout with a
+build folder of its own, to see where the design stands. At about 116,000
+synthesized cells the run needed a little over an hour at four cores and
+stayed within the machine's memory. It had not ended when this was written;
+the checks that had ended are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, size, grid, design, macros, routing
+     - pass
+   * - lvs, equiv, rtl, crossings, gatesim
+     - pass
+   * - coverage, bench, mutants
+     - pass
+   * - parasitics, corners, slack, clocks, electrical
+     - pass (slack 36 of 36, clocks 16 of 16)
+   * - sdc, constrained, exceptions
+     - pass
+   * - power
+     - pass, 217.7 mW, of which 171.4 mW are the SRAMs at the statement's figures
+   * - structure
+     - fail: 44 constant outputs and 34 unread inputs
+   * - ir
+     - fail: 3.60% on VDD (25.2 mV at a clock buffer by the north edge)
+
+Both failures had plain causes. The constant outputs were ``scan_out``,
+tied low until the chains are stitched, and the reserved bits [127:114] of
+both segment commands; the unread inputs were ``scan_in``, the reserved
+fields of the CNP and the request descriptor, and the two low address bits
+of the AXI4-Lite port, which a register file of 32-bit words does not
+decode. The chains are now stitched, and the others are listed under
+``[[allow]]`` with their reasons.
+
+The IR check fed each rail at bump points that had been typed in for an
+earlier, smaller die, so the top strip of the current die had no VDD bump
+near it. ``scripts/bump_sources.py`` now writes the points from the final
+DEF's die and M9 straps. With those points, ``signoff run --only power,ir``
+on the same layout reads::
+
+    PASS  ir           2 of 2 items passed, 1442 s
+    figures: power_mw=217.66
+    ir_drop_pct 2.53, ir_drop_mv 17.7
+
+SRAM power and timing rest on the statement's figures and typical-only
+views, so power, IR drop and every path through a macro are estimates. The
+DRC deck, the antenna check and the goals had not reported when this was
+written; the throughput goal (0.923 at this commit) is known to miss and is
+listed in ``signoff/pending``.

@@ -39,7 +39,7 @@ gives the final layout, its SLVT share and the sign-off checks.
 | Scan | 16 chains | 16 (15 of 1,737 to 1,738 flops on clk, one of 92 on the AXI clock) | a027d24, `make check-floorplan` |
 | Cells | about 82,000 placed (estimate) | 116,633 synthesized, 129,507 placed | a027d24, `make synth`, `make place` |
 | SLVT share | at most 35% | 17.7% of cells, routed | cec4316, final DEF |
-| Static IR drop | 3% per rail | 3.60% (VDD) with bump points of an older die; points regenerated since | cec4316, full sign-off run |
+| Static IR drop | 3% per rail | 2.53% with bump points from the final layout (3.60% with the old points) | cec4316, `signoff run --only power,ir` |
 | Outline | about 2:1, 62% starting utilization | 365.4 x 185.8 um die | a027d24, `make place` |
 
 ## Building
@@ -65,7 +65,7 @@ signs the design off. `build/` is a link to a folder outside the checkout.
 - `doc/spec.rst`: the specification, with the floorplan, clocking and budgets.
 - `doc/interface.rst`: ports, formats, registers, resets and ordering rules.
 - `doc/design_review.rst`: the review findings and the test or run for each.
-- `runs/`: synthesis and layout runs with their figures.
+- `runs/`: synthesis, layout and sign-off runs with their figures.
 
 ## Open
 
@@ -80,9 +80,10 @@ signs the design off. `build/` is a link to a folder outside the checkout.
 - The synthesized cell count is above the estimate of about 82,000 and about
   6% above the 110,000 that one sign-off level fits on this machine; eight
   banks are kept because four cannot reach the throughput target.
-- The full sign-off run of cec4316 failed structure (reserved and unread
-  port bits, allowed since with reasons) and IR (bump points of an older
-  die, regenerated since); both are to be run again.
+- The whole sign-off run of cec4316 (`runs/signoff_first.rst`) failed
+  structure (reserved and unread port bits, allowed since with reasons) and
+  IR (bump points of an older die; 2.53% with regenerated points); it is to
+  be run again on a stitched layout.
 - The scan shift simulation of the routed netlist, and of a broken chain,
   has not finished; the four-state simulation, equivalence in CI, RTL freeze
   and the 1.20 GHz ECO are not done.
