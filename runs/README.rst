@@ -168,4 +168,13 @@ cells, taps and macros over the core, without fill.
      - not kept
      - 0
      - 68.1%
+   * - Netlist of 79fafab, repair after placement trades more area (CI run)
+     - ``signoff_first.rst``
+     - detailed route
+     - +3.5 ps (placed +12.2 ps)
+     - 0
+     - +7.5 ps
+     - not kept
+     - 0
+     - 67.6% after the tree
 

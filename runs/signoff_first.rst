@@ -48,8 +48,18 @@ on the same layout reads::
     figures: power_mw=217.66
     ir_drop_pct 2.53, ir_drop_mv 17.7
 
-SRAM power and timing rest on the statement's figures and typical-only
-views, so power, IR drop and every path through a macro are estimates. The
-DRC deck, the antenna check and the goals had not reported when this was
+The DRC deck then failed two rules that stock blocks do not break::
+
+    FAIL  drc          3 of 5 items passed, 4867 s
+    fail rule/M7.W.2: 20 of 'Max. horizontal width of M7 : 640nm'
+    fail rule/V6.S.1-2-3: 13432 of 'Min. spacing between V6 : 45nm'
+
+Both lie in the power grid: the V6 arrays between the M6 and M7 straps are
+cut at the tool's default pitch, closer than the deck's 45 nm, and some M7
+straps are wider than 640 nm. The grid script needs a wider cut pitch on
+that connection and narrower M7 straps; the run is to be repeated after
+that. SRAM power and timing rest on the statement's figures and
+typical-only views, so power, IR drop and every path through a macro are
+estimates. The antenna check and the goals had not reported when this was
 written; the throughput goal (0.923 at this commit) is known to miss and is
 listed in ``signoff/pending``.

@@ -19,28 +19,29 @@ The design is not signed off. RTL freeze has not been declared.
 
 ## Targets and results
 
-Figures come from two runs. The CI run of commit a027d24 (the RTL of the
-current head, with scan chains stitched) gives synthesis, placement, routing
-and the bench; the run of commit cec4316 recorded in `runs/route_first.rst`
-gives the final layout, its SLVT share and the sign-off checks.
+Figures come from two runs. The CI run of commit 79fafab (the RTL and flow
+of the current head, with scan chains stitched) gives synthesis, placement,
+routing and the bench; the run of commit cec4316 recorded in
+`runs/route_first.rst` and `runs/signoff_first.rst` gives the final layout,
+its SLVT share and the sign-off checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, placed | 870 ps, no worse than -44 ps at placement | -56.2 ps (TNS -4.1 ns); +21.2 ps at cec4316 | a027d24, `make place` |
-| Core clock, setup at SS, routed | 870 ps | +5.2 ps, TNS 0 | a027d24, `make route` |
-| Hold at FF, routed | met | +5.8 ps | a027d24, `make route` |
-| Router DRC | 0 | 0 | a027d24, `make check-route` |
+| Core clock, setup at SS, placed | 870 ps, no worse than -44 ps at placement | +12.2 ps, TNS 0 | 79fafab, `make place` |
+| Core clock, setup at SS, routed | 870 ps | +3.5 ps, TNS 0 | 79fafab, `make route` |
+| Hold at FF, routed | met | +7.5 ps | 79fafab, `make route` |
+| Router DRC | 0 | 0 | 79fafab, `make check-route` |
 | Sign-off slack and electrical checks | pass | 36 of 36 and 13 of 13 (setup +19.9 ps, hold +9.1 ps) | 3c7a1ab, `signoff run --only slack,electrical` |
-| 1.20 GHz view at placement | under 2% of instances on failing paths, WNS above -40 ps | 3.9%, -93.2 ps (2.3%, -15.8 ps at cec4316) | a027d24, `make place` |
+| 1.20 GHz view at placement | under 2% of instances on failing paths, WNS above -40 ps | 3.7%, -24.8 ps | 79fafab, `make place` |
 | Throughput | 1.0 segments per cycle | 0.973 | a027d24, bench `workload` |
 | Bench runs | 12 of 12 | 12 of 12 pass | a027d24, `make bench` |
-| Mutants | 26 of 30 (all), 14 of 20 (control) | passed | a027d24, sign-off mutant check |
+| Mutants | 26 of 30 (all), 14 of 20 (control) | passed | 79fafab, sign-off mutant check |
 | Coverage | 90% lines and branches | passed | cec4316, sign-off coverage check |
-| Scan | 16 chains | 16 (15 of 1,737 to 1,738 flops on clk, one of 92 on the AXI clock) | a027d24, `make check-floorplan` |
-| Cells | about 82,000 placed (estimate) | 116,633 synthesized, 129,507 placed | a027d24, `make synth`, `make place` |
+| Scan | 16 chains | 16 (15 of about 1,750 flops on clk, one of 92 on the AXI clock) | 79fafab, `make check-floorplan` |
+| Cells | about 82,000 placed (estimate) | 116,633 synthesized, 129,507 placed | 79fafab, `make synth`, `make place` |
 | SLVT share | at most 35% | 17.7% of cells, routed | cec4316, final DEF |
 | Static IR drop | 3% per rail | 2.53% with bump points from the final layout (3.60% with the old points) | cec4316, `signoff run --only power,ir` |
-| Outline | about 2:1, 62% starting utilization | 365.4 x 185.8 um die | a027d24, `make place` |
+| Outline | about 2:1, 62% starting utilization | 365.4 x 185.8 um die | 79fafab, `make place` |
 
 ## Building
 
@@ -72,11 +73,11 @@ signs the design off. `build/` is a link to a folder outside the checkout.
 - Throughput is 0.973 segments per cycle against 1.0 (listed in
   `signoff/pending`); the segmenters wait on descriptor reads and on SOPs
   behind busy banks (`runs/throughput.rst`).
-- Placed setup at the head's RTL is -56.2 ps on the banks' rate update, past
-  the -44 ps aim at placement; it closes after the clock tree and routing,
-  and swung from +21.2 ps to -56.2 ps between two netlists whose banks did
-  not change.
-- The 833 ps view has 3.9% of instances on failing paths, against 2%.
+- The 833 ps view has 3.7% of instances on failing paths, against 2%.
+- The sign-off DRC deck found 13,432 V6 spacing markers in the grid's
+  M6-M7 via arrays and 20 M7 straps over the maximum width
+  (`runs/signoff_first.rst`); the grid script needs a wider cut pitch and
+  narrower M7 straps.
 - The synthesized cell count is above the estimate of about 82,000 and about
   6% above the 110,000 that one sign-off level fits on this machine; eight
   banks are kept because four cannot reach the throughput target.
