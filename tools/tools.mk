@@ -9,10 +9,9 @@ SYNTH ?= gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 
-# Place and route: laypnr, which takes OpenROAD's command line and Tcl
+# Place and route: laypnr, which takes OpenROAD's command line and Tcl;
+# layout.mk hands it to the layout flow
 PNR ?= laypnr
-OPENROAD_EXE ?= $(shell command -v $(PNR))
-export OPENROAD_EXE
 
 # Simulation: Poppy, four-state
 SIM ?= poppy
