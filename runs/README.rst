@@ -168,6 +168,33 @@ cells, taps and macros over the core, without fill.
      - not kept
      - 0
      - 68.1%
+   * - Netlist of ba6038f, RVT in synthesis, stock placement
+     - ``route_first.rst``
+     - placement, before the flow fixes
+     - -253.2 ps
+     - -102,287 ps
+     - not timed
+     - 214 tracks
+     - not routed
+     - 66.6%
+   * - Same RTL, LVT and SLVT synthesis
+     - ``route_first.rst``
+     - placement, before the flow fixes
+     - -159.6 ps
+     - -20,667 ps
+     - not timed
+     - 166 tracks
+     - not routed
+     - 66.5%
+   * - Netlist of a027d24, repair settings passed as environment variables
+     - ``signoff_first.rst``
+     - placement, twice
+     - -56.2 ps (unchanged: the settings did not reach the repair)
+     - -4,136 ps
+     - not timed
+     - not kept
+     - not routed
+     - 65.7%
    * - Netlist of 79fafab, repair after placement trades more area (CI run)
      - ``signoff_first.rst``
      - detailed route

@@ -63,3 +63,15 @@ typical-only views, so power, IR drop and every path through a macro are
 estimates. The antenna check and the goals had not reported when this was
 written; the throughput goal (0.923 at this commit) is known to miss and is
 listed in ``signoff/pending``.
+
+Placement of a027d24
+--------------------
+
+The CI run of a027d24 placed at -56.2 ps on the banks' rate update, though
+the banks had not changed since cec4316 (+21.2 ps). The repair after
+placement stopped with 14% of the core free, saying further steps would
+cost more area than they gained. Its effort and area settings given as
+environment variables did not reach it (two runs gave the same -56.2 ps);
+given in a hook before the repair (``tools/place_repair.tcl``, twenty area
+units per period) they closed placement at +12.2 ps for 0.3% more area, and
+the 833 ps view moved from -93.2 ps to -24.8 ps.
