@@ -197,7 +197,7 @@ cells, taps and macros over the core, without fill.
      - 65.7%
    * - Netlist of 79fafab, repair after placement trades more area (CI run)
      - ``signoff_first.rst``
-     - detailed route
+     - final (SLVT 18.5% of cells)
      - +3.5 ps (placed +12.2 ps)
      - 0
      - +7.5 ps

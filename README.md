@@ -12,7 +12,7 @@ revision follows as a timing ECO on the routed base.
 
 ![Routed layout, cell density](doc/layout.png)
 
-The picture is the routed layout of commit cec4316 with cell density drawn
+The picture is the routed layout of commit 79fafab with cell density drawn
 over it, made by `make image LAYOUT_DEF=build/rre/layout/6_final.def`.
 
 The design is not signed off. RTL freeze has not been declared.
@@ -22,8 +22,8 @@ The design is not signed off. RTL freeze has not been declared.
 Figures come from two runs. The CI run of commit 79fafab (the RTL and flow
 of the current head, with scan chains stitched) gives synthesis, placement,
 routing and the bench; the run of commit cec4316 recorded in
-`runs/route_first.rst` and `runs/signoff_first.rst` gives the final layout,
-its SLVT share and the sign-off checks.
+`runs/route_first.rst` and `runs/signoff_first.rst` gives the sign-off
+checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,7 +39,7 @@ its SLVT share and the sign-off checks.
 | Coverage | 90% lines and branches | passed | cec4316, sign-off coverage check |
 | Scan | 16 chains | 16 (15 of about 1,750 flops on clk, one of 92 on the AXI clock) | 79fafab, `make check-floorplan` |
 | Cells | about 82,000 placed (estimate) | 116,633 synthesized, 129,507 placed | 79fafab, `make synth`, `make place` |
-| SLVT share | at most 35% | 17.7% of cells, routed | cec4316, final DEF |
+| SLVT share | at most 35% | 18.5% of cells, routed | 79fafab, final DEF |
 | Static IR drop | 3% per rail | 2.53% with bump points from the final layout (3.60% with the old points) | cec4316, `signoff run --only power,ir` |
 | Outline | about 2:1, 62% starting utilization | 365.4 x 185.8 um die | 79fafab, `make place` |
 
