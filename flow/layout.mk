@@ -44,7 +44,7 @@ $(LAYOUT_DIR)/floorplan.sum: layout-sums
 	$(call update_sum,$(FLOORPLAN_INPUTS),/^# Placement/ { exit } { print })
 
 $(LAYOUT_DIR)/place.sum: $(LAYOUT_RESULTS)/2_floorplan.odb layout-sums
-	$(call update_sum,$< flow/scan_stitch.tcl flow/place_hold.tcl flow/place_release.tcl flow/report_place.tcl tools/place_repair.tcl,$(call section,Placement,Clock tree))
+	$(call update_sum,$< flow/scan_stitch.tcl flow/place_hold.tcl flow/place_release.tcl tools/place_repair.tcl,$(call section,Placement,Clock tree))
 
 $(LAYOUT_DIR)/cts.sum: $(LAYOUT_RESULTS)/3_place.odb layout-sums
 	$(call update_sum,$< flow/cts_prepare.tcl flow/cts_repair.tcl flow/report_stage.tcl,$(call section,Clock tree,Routing))
@@ -71,6 +71,10 @@ $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_DIR)/floorplan.sum
 $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_DIR)/place.sum
 	$(LAYOUT_FLOW) do-place do-3_6_place_repair_timing
 	cp $(LAYOUT_RESULTS)/3_6_place_repair_timing.odb $@
+
+# The report also writes the placed DEF. A change of the report alone does
+# not place again.
+$(LAYOUT_DIR)/place_report.txt: $(LAYOUT_RESULTS)/3_place.odb flow/report_place.tcl
 	LAYOUT_DEF=$(abspath $(LAYOUT_DIR))/3_place.def LAYOUT_REPORT=$(abspath $(LAYOUT_DIR))/place_report.txt \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath flow/report_place.tcl) RUN_LOG_NAME_STEM=3_report
 
@@ -95,7 +99,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/final.sum
 .PHONY: floorplan place cts route final image check-floorplan
 floorplan: $(LAYOUT_RESULTS)/2_floorplan.odb
 
-place: $(LAYOUT_RESULTS)/3_place.odb
+place: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_DIR)/place_report.txt
 
 cts: $(LAYOUT_RESULTS)/4_cts.odb
 
@@ -116,3 +120,8 @@ check-floorplan:
 .PHONY: scan-check
 scan-check: $(LAYOUT_DIR)/6_final.gds
 	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_shift
+
+# Layout figures that sign-off does not measure, held to their targets
+.PHONY: layout-reports
+layout-reports: $(LAYOUT_DIR)/6_final.gds
+	$(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/layout_reports.tcl) RUN_LOG_NAME_STEM=6_layout_reports

@@ -86,13 +86,16 @@ puts $report [format "from SRAM outputs: worst %.1f ps, failing endpoints %d" \
   [get_property [lindex $sram_worst 0] slack] [llength $sram_failing]]
 
 # The faster bin keeps each port budget's share of the period (333 ps west
-# instead of 348), so the port delays are read again, scaled.
+# instead of 348), so the port delays are read again, scaled. Without
+# -add_delay each new delay replaces the old one, and the faster bin's setup
+# uncertainty is 25 ps.
 set faster 833.0
 set scale [expr {$faster / $period}]
 set sdc [open $::env(RESULTS_DIR)/3_place.sdc]
 set scaled [open $::env(RESULTS_DIR)/3_place_faster.sdc w]
 foreach line [split [read $sdc] \n] {
   if {[regexp {^(set_input_delay|set_output_delay) ([-0-9.]+) (.*)$} $line -> command delay rest]} {
+    regsub -- {-add_delay ?} $rest {} rest
     puts $scaled "$command [expr {$delay * $scale}] $rest"
   }
 }
@@ -100,6 +103,7 @@ close $sdc
 close $scaled
 create_clock -name clk -period $faster [get_ports clk]
 read_sdc $::env(RESULTS_DIR)/3_place_faster.sdc
+set_clock_uncertainty -setup 25 [all_clocks]
 report_setup $report [format "Setup at SS, clk %.0f ps" $faster]
 
 # Congestion after a global route
