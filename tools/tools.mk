@@ -14,8 +14,12 @@ SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 PNR ?= laypnr
 
 # Simulation: Poppy, four-state
+# The reset check runs on the RTL or a netlist, the shift on a stitched one.
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
+export SIM
+RESET_X_RUN = tools/reset_x.sh
+SCAN_SHIFT_RUN = tools/scan_shift.sh
 
 # Equivalence: eqcheck on a job file
 EQUIV ?= eqcheck
