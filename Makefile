@@ -99,6 +99,13 @@ lint: $(RAM_MODELS)
 	printf '`verilator_config\nlint_off -file "*/models/*"\nlint_off -file "*tb/cells/*"\n' > $(LINT_DIR)/models.vlt
 	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module rre $(LINT_DIR)/models.vlt $(RTL) $(RAM_MODELS) $(CELL_MODELS)
 
+# Four-state reset check: no control output is unknown after reset, on the
+# RTL and on the synthesized netlist
+.PHONY: xcheck
+xcheck: $(RAM_MODELS) $(SYNTH_DIR)/rre.v
+	RAM_MODELS_DIR=$(BENCH_DIR)/models $(RESET_X_RUN) $(BUILD)/xcheck/rtl rtl
+	RAM_MODELS_DIR=$(BENCH_DIR)/models $(RESET_X_RUN) $(BUILD)/xcheck/synth $(SYNTH_DIR)/rre.v
+
 # Sign-off
 signoff-fast:
 	signoff run signoff/rre.toml --only lock,design,bench,mutants --out build/signoff-fast

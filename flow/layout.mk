@@ -116,10 +116,11 @@ check-floorplan:
 	LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check
 
-# Scan shift of the routed netlist through every chain
+# Scan shift of the routed netlist through every chain.
+# BREAK=CHAIN:POSITION[:swap] cuts or swaps one link in a copy, which must fail.
 .PHONY: scan-check
 scan-check: $(LAYOUT_DIR)/6_final.gds
-	scripts/scan_shift.sh $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_shift
+	$(SCAN_SHIFT_RUN) $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/scan_shift $(BREAK)
 
 # Layout figures that sign-off does not measure, held to their targets
 .PHONY: layout-reports
