@@ -24,3 +24,6 @@ SCAN_SHIFT_RUN = tools/scan_shift.sh
 # Equivalence: eqcheck on a job file
 EQUIV ?= eqcheck
 EQUIV_RUN = $(EQUIV) --config
+
+# Equivalence with the RTL, scan held off: $(EQUIV_CHECK) NETLIST WORK_DIR
+EQUIV_CHECK = SYNTH=$(SYNTH) EQUIV=$(EQUIV) tools/equiv.sh
