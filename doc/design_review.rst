@@ -386,4 +386,17 @@ priorities by waiting time were reviewed the same way.
      - The interface's latency promise now assumes no contention at the
        descriptor store. Bounding a read's wait is open.
      - open
-
+   * - V22
+     - At power-up, with both resets held for their minimum, the core
+       leaves reset at the same edge at which the AXI4-Lite reset first
+       clears the bridge. The register unit then samples the bridge's
+       request while it is still unknown, and could start a write to a
+       random register. The RTL simulation hides it, since ``if (req)``
+       takes an unknown as false; the netlist shows the AXI4-Lite ready
+       outputs unknown from edge 12.
+     - serious
+     - The bridge masks its request with the synchronized AXI4-Lite
+       reset, as it already masked its port outputs. The interface now
+       asks for both resets together at power-up.
+     - the four-state reset check (``make xcheck``) on the RTL and on
+       the synthesized netlist

@@ -487,7 +487,9 @@ seen low as edge 1, the domain's flip-flops take their reset values at
 edge 3, and they run again from the third edge after the pin is seen
 high. ``clk`` must run while ``rst_n`` is low, and ``axil_clk``
 (so also ``axil_phase``) while ``axil_rst_n`` is low. A reset pulse
-must last three cycles of its clock. In test mode the synchronizers are
+must last three cycles of its clock. At power-up both pins must be low
+together, since the bridge's request to the core side is only defined once
+the AXI4-Lite reset has taken hold. In test mode the synchronizers are
 bypassed and the pins act directly.
 
 From the edge at which the core reset takes hold:

@@ -218,7 +218,10 @@ module rre_csr_bridge #(
   assign s_axil_rresp   = resp_q;
   assign s_axil_rdata   = rdata_q;
 
-  assign req       = req_q;
+  // The request is held off the same way. At power-up the core can leave
+  // reset before this domain's flops have cleared, and must not take an
+  // unknown request from them.
+  assign req       = req_q & ~axil_reset;
   assign req_write = write;
   assign req_addr  = addr;
   assign req_wdata = wdata;
