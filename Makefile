@@ -108,7 +108,7 @@ xcheck: $(RAM_MODELS) $(SYNTH_DIR)/rre.v
 
 # Sign-off
 signoff-fast:
-	signoff run signoff/rre.toml --only lock,design,bench,mutants --out build/signoff-fast
+	signoff run signoff/rre.toml --only lock,design,bench,mutants,coverage --out build/signoff-fast
 
 # Constraints and taps on the placed design, or on the netlist before there is one
 early: $(if $(wildcard $(PLACED_DEF)),,$(SYNTH_DIR)/rre.v)
@@ -126,15 +126,38 @@ bumps: $(BUILD)/layout/6_final.gds
 check-route:
 	python3 scripts/check_route.py $(BUILD)/layout signoff/pending
 
-# Continuous integration: sign-off of the sources, bench and mutants, the flow
-# at full size through detailed routing, the early sign-off of the placed
-# design and the floorplan check. Each step fails the run on its own.
+# Equivalence of the routed netlist with the RTL, scan held off
+.PHONY: equiv
+equiv: $(BUILD)/layout/6_final.gds $(SYNTH_DIR)/rre.v
+	$(EQUIV_CHECK) $(BUILD)/layout/6_final.v $(BUILD)/equiv
+
+# Continuous integration: sign-off of the sources, bench, mutants and
+# coverage, the reset check, the flow at full size through detailed routing
+# with the early sign-off of the placed design and the floorplan check, then
+# equivalence and the scan shift of the final netlist. Each step fails the
+# run on its own.
 .PHONY: ci
 ci:
 	$(MAKE) signoff-fast
 	$(MAKE) synth
+	$(MAKE) xcheck
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early
 	$(MAKE) route
 	$(MAKE) check-route
+	$(MAKE) final
+	$(MAKE) equiv
+	$(MAKE) scan-check
+
+# Sign-off: every result rebuilt to GDS, the sign-off command, and the
+# project's own checks. Each miss must stand in signoff/pending, the own
+# checks' under keys without a colon.
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) final
+	status=0; \
+	signoff run signoff/rre.toml -j 4 --out build/signoff/rre || status=1; \
+	scripts/own_checks.sh $(BUILD)/layout signoff/pending || status=1; \
+	exit $$status
