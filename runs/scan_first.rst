@@ -40,20 +40,45 @@ On the unstitched placed DEF it fails with 0 chains and 26,152 bad links.
 The placement's repair hangs some SI pins on the inverters it adds to a
 QN net, so the chain can see an inversion more than its flop count gives.
 
-The shift simulation (``make scan-check``) builds the routed netlist in
-Verilator with cell models from the Liberty files, the clock gate's own
-model and empty SRAMs. It holds ``test_mode``, ``scan_en`` and both resets
-high, shifts random bits in for the longest chain plus 64 cycles and
+The shift simulation (``make scan-check``) first holds the netlist's scan
+flops against the stitching record, then runs the routed netlist in the
+four-state simulator from an unknown state, with the kit's cell models and
+no delays, the clock gate's own model and empty SRAMs. It holds
+``test_mode``, ``scan_en`` and both resets high, shifts in the pattern 0011
+and then random bits for twice the longest chain plus 64 cycles, and
 compares every ``scan_out`` with the bit sent one chain length earlier,
-inverted for an odd length. On the stitched netlist before placement it
-passed with 2,680 bits compared. The build takes about 11 minutes at this
-size.
+inverted for an odd length. The first shift in Verilator took about 11
+minutes to build at this size; the simulator builds and runs it in seconds.
 
-Not yet checked
----------------
+On the routed netlist of 07661d7 (the layout of this session, whose RTL is
+that of 5b7d1b2)::
 
-The shift simulation of the routed netlist, and of a copy with one link cut,
-had not finished when this was written, so the polarity through the
-repair's inverters is unproven. The chains are balanced within each clock
+   SCAN PASS: 16 chains, 26361 flops, 30727 bits compared, longest chain 1752
+
+Three broken copies of the same netlist failed, as they must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy (``BREAK=``)
+     - Result
+   * - ``3:1000``, one SI tied low
+     - chain 3 fails, 911 of 1,817 bits wrong
+   * - ``7:500:swap``, two SI links swapped
+     - chain 7 fails, 906 of 1,817 bits wrong
+   * - ``1:45``, on the AXI clock's chain
+     - chain 1 fails, 1,740 of 3,476 bits wrong
+
+A chain record with one line deleted stops the run before the shift
+("1 scan flops not on a chain"). Every chain's parity follows its length,
+so the inversions that the repair adds on QN nets are even on every chain of
+this layout.
+
+Not checked
+-----------
+
+The shift runs without delays, so it shows the chain order and polarity and
+not shift timing; shift-mode timing is the sign-off command's. No capture
+cycle and no test pattern is run. The chains are balanced within each clock
 domain only. The AXI chain is short because that domain holds 92 flops,
 fewer than a twentieth of a chain.
