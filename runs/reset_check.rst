@@ -12,7 +12,7 @@ valid is high. After the init sweep the bench reads ``ID`` and ``STATUS``.
 The first run, on the RTL of 5b7d1b2, passed on the RTL and failed on both
 netlists::
 
-   RESET-X FAIL s_axil_awready s_axil_wready s_axil_arready (from edge 12)
+   RESET-X FAIL ID read timeout s_axil_arready s_axil_awready s_axil_bresp s_axil_bvalid s_axil_rdata s_axil_rresp s_axil_rvalid s_axil_wready
 
 The bridge's ``req_q`` is cleared only by the AXI4-Lite reset, which takes
 hold at AXI edge 3, that is core edge 6. With both resets at their minimum,
