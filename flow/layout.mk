@@ -105,7 +105,7 @@ cts: $(LAYOUT_RESULTS)/4_cts.odb
 
 route: $(LAYOUT_RESULTS)/5_route.odb
 
-final: $(LAYOUT_DIR)/6_final.gds
+final: $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/place_report.txt
 
 # Pictures come from OpenROAD itself, which reads the DEF.
 image: $(LAYOUT_RESULTS)/3_place.odb
