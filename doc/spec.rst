@@ -783,8 +783,11 @@ The outline is a rectangle about 2:1, long axis west to east, sized at
 62% starting utilization from the macro area and the trial synthesis.
 The statement's estimate (22,760 um\ :sup:`2` of macros and about
 11,000 um\ :sup:`2` of cells) gave a core of about 330 by 165 um. The
-netlist of the current RTL has about 17,500 um\ :sup:`2` of cells, so the
-floorplan script sizes the core at about 360 by 181 um (die 365 by 186 um).
+netlist of the frozen RTL has 17,619 um\ :sup:`2` of cells, so the
+floorplan script sizes the core at 360.94 by 181.44 um (65,489
+um\ :sup:`2`, 61.7% utilization at the start, aspect 1.99:1) inside a
+die of 365.26 by 185.76 um (67,851 um\ :sup:`2`). The outline is fixed
+from RTL freeze on.
 The core height steps by 2.16 um so that the north SRAMs' pins meet the
 routing tracks, and the SRAM pairs stand 0.54 um apart, because abutted
 pairs leave spacing markers on M4.

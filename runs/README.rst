@@ -204,4 +204,21 @@ cells, taps and macros over the core, without fill.
      - not kept
      - 0
      - 67.6% after the tree
-
+   * - Netlist of 79fafab, grid with M7 straps and cut pitches (07661d7)
+     - ``signoff_second.rst``
+     - final (SLVT 17.5% of cells)
+     - +0.1 ps (placed +23.0 ps)
+     - 0
+     - +7.5 ps
+     - 1,099 tracks
+     - 0
+     - 68.0%
+   * - Frozen RTL (ea62b36), bridge request masked in reset
+     - ``signoff_second.rst``
+     - final (SLVT 24.0% of cells)
+     - +29.0 ps (placed +15.5 ps)
+     - 0
+     - +1.9 ps
+     - 937 tracks
+     - 0
+     - 68.5%
