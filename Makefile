@@ -154,12 +154,13 @@ ci:
 # project's own checks. Each miss must stand in signoff/pending, the own
 # checks' under keys without a colon.
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
 	status=0; \
-	signoff run signoff/rre.toml -j $(SIGNOFF_CORES) --out build/signoff/rre || status=1; \
+	signoff run signoff/rre.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/rre || status=1; \
 	scripts/own_checks.sh $(BUILD)/layout signoff/pending || status=1; \
 	exit $$status

@@ -70,6 +70,18 @@ foreach entry $::sram_clock_pins {
   dict set used [$best getName] 1
   puts [format "Clock tree: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+  # An SRAM's clock pin adds 25 fF and often a long wire to a leaf sized for
+  # its registers. One such leaf reached 60.04 ps of clock slew at TT against
+  # 60, so the leaf's driver gets the next size up.
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[[$driver getMaster] getName] eq "BUFx12_ASAP7_75t_L"} {
+        replace_cell [get_cells [$driver getName]] BUFx16f_ASAP7_75t_L
+      }
+    }
+  }
 }
 
 # Constraints with the tree built
