@@ -400,3 +400,13 @@ priorities by waiting time were reviewed the same way.
        asks for both resets together at power-up.
      - the four-state reset check (``make xcheck``) on the RTL and on
        the synthesized netlist
+   * - V23
+     - With both calendars walking ten-QP lists in one bank, the gaps
+       between one list's commands read 6 9 6 8 6 8 6 8 6 cycles. The
+       specification promised six to eight cycles a round trip.
+     - minor
+     - No fix in the frozen RTL: both calendars' POPs share the bank's
+       link lane, and the eight walkers still cover a nine-cycle trip.
+       The specification now gives nine cycles for that case.
+     - ``slots`` holds gaps of at most eight cycles with one calendar a
+       bank; no run bounds the shared case
