@@ -1,7 +1,10 @@
 Runs
 ====
 
-This folder keeps a record of each run that decided something. The table
+This folder keeps a record of each run that decided something.
+``signoff.csv`` holds the main figures of the last whole sign-off run and is
+written by the sign-off command itself (``make signoff
+SIGNOFF_FLAGS=--record``). The table
 below has one row for each layout run of the full netlist, in the order they
 were made. Setup is at the slow corner (SS) against the 870 ps clock, and hold
 at the fast corner (FF). Before the tree the clocks are ideal and wires are
@@ -222,3 +225,12 @@ cells, taps and macros over the core, without fill.
      - 937 tracks
      - 0
      - 68.5%
+   * - Frozen RTL, leaves with an SRAM pin on BUFx16f (e3e9310)
+     - ``signoff_second.rst``
+     - final, whole sign-off (SIGNOFF OPEN, goal only)
+     - +32.2 ps (+38.3 ps at sign-off; placed +15.5 ps)
+     - 0
+     - +5.9 ps (+6.6 ps at sign-off)
+     - 1,000 tracks
+     - 0
+     - 68.7%
