@@ -96,6 +96,19 @@ or a plain folder that CI makes.
 - `doc/design_review.rst`: the review findings and the test or run for each.
 - `runs/`: synthesis, layout and sign-off runs with their figures.
 
+## Closed
+
+- The whole sign-off run of e3e9310 passes every check in both modes and
+  at every corner (`runs/signoff_second.rst`); only the throughput goal
+  is open.
+- RTL freeze at ea62b36, with the outline above and coverage of 100% of
+  lines and branches.
+- The power grid's DRC findings (M7 straps and cut pitches, 07661d7), the
+  clock slew on leaves that carry an SRAM (e3e9310) and the bridge's
+  request at power-up (ea62b36, `runs/reset_check.rst`).
+- CI runs the flow at full size through detailed routing, then
+  equivalence of the final netlist with the RTL and the scan shift.
+
 ## Open
 
 - Throughput is 0.973 segments per cycle against 1.0 (listed in
