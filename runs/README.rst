@@ -234,3 +234,9 @@ cells, taps and macros over the core, without fill.
      - 1,000 tracks
      - 0
      - 68.7%
+
+The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
+the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. A layout of
+the frozen RTL started in a scratch checkout was stopped during placement
+once the clean clone had taken its place; it decided nothing.
+
