@@ -90,14 +90,14 @@ bench: $(BENCH_DIR)/obj/V$(BENCH_TOP)
 # Lint
 # Every source file must be named in design.json, and Verilator's full lint must be clean.
 # The kit models are only read: their own warnings are waived, and Verilator skips their
-# specify blocks.
+# specify blocks. rtl/lint.vlt holds the design's waivers, each with its reason.
 lint: $(RAM_MODELS)
 	@python3 -c 'import glob, json, sys; d = json.load(open("$(DESIGN)")); \
 	    missing = sorted(set(glob.glob("rtl/*.v")) - set(d["files"])) + sorted(set(glob.glob("tb/*.sv")) - set(d["bench"]["files"])); \
 	    [print("not in $(DESIGN): " + name) for name in missing]; sys.exit(bool(missing))'
 	mkdir -p $(LINT_DIR)
 	printf '`verilator_config\nlint_off -file "*/models/*"\nlint_off -file "*tb/cells/*"\n' > $(LINT_DIR)/models.vlt
-	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module rre $(LINT_DIR)/models.vlt $(RTL) $(RAM_MODELS) $(CELL_MODELS)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --top-module rre $(LINT_DIR)/models.vlt rtl/lint.vlt $(RTL) $(RAM_MODELS) $(CELL_MODELS)
 
 # Four-state reset check: no control output is unknown after reset, on the
 # RTL and on the synthesized netlist
@@ -132,13 +132,14 @@ equiv: $(BUILD)/layout/6_final.gds $(SYNTH_DIR)/rre.v
 	$(EQUIV_CHECK) $(BUILD)/layout/6_final.v $(BUILD)/equiv
 
 # Continuous integration: sign-off of the sources, bench, mutants and
-# coverage, the reset check, the flow at full size through detailed routing
+# coverage, lint, the reset check, the flow at full size through detailed routing
 # with the early sign-off of the placed design and the floorplan check, then
 # equivalence and the scan shift of the final netlist. Each step fails the
 # run on its own.
 .PHONY: ci
 ci:
 	$(MAKE) signoff-fast
+	$(MAKE) lint
 	$(MAKE) synth
 	$(MAKE) xcheck
 	$(MAKE) place
