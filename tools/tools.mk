@@ -12,6 +12,8 @@ SYNTH_RUN = $(SYNTH) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT)
 # Place and route: laypnr, which takes OpenROAD's command line and Tcl;
 # layout.mk hands it to the layout flow
 PNR ?= laypnr
+# One Tcl script in batch: $(PNR_BATCH) THREADS SCRIPT
+PNR_BATCH = $(PNR) -exit -no_init -threads
 
 # Simulation: Poppy, four-state
 # The reset check runs on the RTL or a netlist, the shift on a stitched one.
