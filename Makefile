@@ -3,6 +3,7 @@
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/views.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:

@@ -106,6 +106,26 @@ The AXI4-Lite signals are ``s_axil_awvalid``, ``s_axil_awready``,
 
 Every ready and valid output comes straight from a flip-flop.
 
+Pin order
+---------
+
+Requests and CNPs come in on the west edge, the two segment links leave
+on the east edge, with link 0 to the north, and the AXI4-Lite port,
+``clk``, the resets and ``axil_phase`` are on the north edge. Scan is on
+the south edge, each chain's input beside its output. The table lists
+the pins of each edge in order, counted from 1 from the south on the
+west and east edges and from the west on the north and south edges.
+The position is the pin's centre along its edge, in um from the die's
+south-west corner. Bits of a bus that follow each other are given as a
+range. Both revisions have these pins.
+
+The table is written from the final DEF by ``make pin-order``, together
+with ``doc/pin_order.csv``, which lists every pin with its layer and
+coordinates. ``make check-pin-order`` fails when either differs from the
+layout.
+
+.. include:: pin_order.rst
+
 Clocks
 ------
 

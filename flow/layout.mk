@@ -40,7 +40,8 @@ section = /^\# $(1)/ { on = 1 } /^\# $(2)/ { exit } on
 .PHONY: layout-sums
 layout-sums: ;
 
-$(LAYOUT_DIR)/floorplan.sum: layout-sums
+# A clean checkout gets its netlist made before the first sum.
+$(LAYOUT_DIR)/floorplan.sum: layout-sums | $(LAYOUT_NETLIST)
 	$(call update_sum,$(FLOORPLAN_INPUTS),/^# Placement/ { exit } { print })
 
 $(LAYOUT_DIR)/place.sum: $(LAYOUT_RESULTS)/2_floorplan.odb layout-sums

@@ -1,0 +1,268 @@
+Magnetite-RRE integration
+=========================
+
+Magnetite-RRE (``rre``) is one flat hard block in ASAP7 that paces the
+RoCEv2 READ responses of the NIC. It sits between the receive parser on
+its west edge and the packet builder on its east edge, and software
+reaches it through AXI4-Lite on its north edge. It comes in two
+revisions with the same logic, pins, outline, macros, power grid and
+clock tree. ``rre`` runs its core clock at 1.15 GHz, and ``rre_eco``, made
+from it by timing ECO, at 1.20 GHz. A chip takes one of the two. The
+ports and registers are specified in the interface document
+(*Magnetite-RRE interface*), and this page covers what the chip must do
+around the block.
+
+Views
+-----
+
+``make views`` builds the hand-off views of both revisions from a clean
+checkout, ``make views-rre`` or ``make views-rre_eco`` one of them, and
+``make views VIEWS_REVISIONS=rre`` does the same. Each revision's views
+are written from its own routed database into ``build/views/rre/`` or
+``build/views/rre_eco/``. The cell is called ``rre`` in every view of both
+revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rre.gds``
+     - the merged layout; the SRAMs are empty cells, see `SRAM views`_
+   * - ``rre.lef``
+     - abstract: pins, the M9 supply straps, and every occupied layer
+       blocked over the die
+   * - ``rre.v``, ``rre_pg.v``
+     - routed netlist without supply pins (no fill, decap or tap cells),
+       and with them (every instance, for LVS)
+   * - ``rre_ss.lib``, ``rre_tt.lib``, ``rre_ff.lib``
+     - timing models of the functional mode, library ``rre_ss`` and so
+       on (``rre_eco_ss`` for the other revision)
+   * - ``rre_ss.spef``, ``rre_tt.spef``, ``rre_ff.spef``
+     - extracted parasitics of the routed block
+   * - ``rre_func.sdc``, ``rre_shift.sdc``
+     - the constraints of each mode, written out flat with the clock
+       tree built
+   * - ``rre_pin_order.csv``
+     - the pin order, checked against the revision's DEF
+
+The ``rre_eco`` files carry that prefix instead. The Liberty corners are
+the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
+model is written in a session that has only its own corner loaded,
+because a session with several corners gave the fast model the slow
+clock-to-output and hid hold misses in the chip. The models are written
+from the functional SDC without its ``set_driving_cell`` line, because a
+model writer can count the clock port's driver into every arc, and the
+chip's own driver would then be counted twice. The setup and hold
+checks of the models hold the block's own derates (5%, and 10% on the
+SRAMs), so the chip must not derate the checks of the ``rre`` cell
+again. The clock-to-output arcs and the clock latency are written
+without derates and take the chip's cell derate like any other cell.
+
+The kit has one set of extraction rules, and sign-off extracts every
+corner with it, so the three SPEF files of a revision come from one
+extraction and are the same.
+
+Instantiation
+-------------
+
+The block is instantiated as ``rre`` with every port connected. None is
+left open: ``scan_en`` and ``test_mode`` are tied low or driven by the
+test controller, and the scan ports go to the chip's scan router. The
+ports leave the block on the edges of the plan, in the order that the
+interface document gives (section *Pin order*). The request and CNP
+ports face the receive parser, the two segment links face the packet
+builder, and the AXI4-Lite port, ``clk``, both resets and ``axil_phase``
+come in from the north. Sign-off assumed that every input is driven by a
+``BUFx2_ASAP7_75t_L`` and every output sees 5 fF, so the chip must drive
+the inputs at least that strongly and load the outputs no more. Every
+ready and valid output of the block comes from a flip-flop.
+
+Clocks
+------
+
+``clk`` is the only clock pin. The block makes its AXI4-Lite clock
+``axil_clk`` from ``clk`` with a clock gate whose enable is a flip-flop
+that samples ``axil_phase``. The NIC's clock controller must drive
+``axil_phase`` from a flip-flop on ``clk`` that is high in exactly the
+core cycles in which its divided AXI4-Lite clock is high. The block
+then sees ``axil_phase`` high at the edge after the divided clock rises,
+and ``axil_clk`` rises with the divided clock at the next core edge, so
+the AXI4-Lite master and the block's bridge share their edges. With the
+phase inverted, ``axil_clk`` rises on the divided clock's falling edges,
+and a transfer between the master and the block has one core period
+instead of two, which the budgets below do not allow for. The block
+cannot tell the two phases apart.
+
+``axil_phase`` must keep toggling while ``axil_rst_n`` is low, because the
+AXI4-Lite reset is taken in on ``axil_clk``. The flip-flop that samples
+it has no reset, so ``axil_clk`` runs through a core reset.
+
+Both clocks share one tree inside the block. The insertion delay from the
+``clk`` pin to the registers is 284 to 324 ps at SS and 170 to 200 ps at
+FF (``make layout-reports`` on the layout of commit e3e9310). The models
+include it, and the chip's tree must balance the block's ``clk`` pin
+against its own registers with that delay in mind.
+
+Resets
+------
+
+``rst_n`` resets the core and ``axil_rst_n`` the AXI4-Lite bridge. Both
+are active low and asynchronous, and each is taken into its own domain
+by a two-flop synchronizer. The timing of each is given in the interface
+document (section *Resets*). The chip must keep to this order:
+
+#. At power-up both pins are low together, with ``clk`` running and
+   ``axil_phase`` toggling, for at least three cycles of each clock. The
+   bridge's request to the core side is defined only once the AXI4-Lite
+   reset has taken hold.
+#. The pins may rise in either order. The core then runs its init sweep
+   (at most 520 cycles), and until it ends the request and CNP ports stay
+   closed and only ``ID`` and ``STATUS`` answer.
+#. Software waits for ``STATUS`` bit 0 before it writes the parameters.
+
+The packet builder must be reset with ``rst_n`` every time, because the
+credit count of each link starts again at 0 after a core reset and
+credits that the builder returns for older commands would be taken as
+new. An AXI4-Lite reset alone may come at any time and clears only the
+bridge.
+
+Port budgets
+------------
+
+A budget is the time that the outside may take, counted from the mean
+clock arrival at the block's registers, so the block's own tree is
+already allowed for. Minimum delays are 0 everywhere: the block meets
+hold with inputs that change right after the clock edge and outputs
+that are sampled right at it. The figures are the sign-off limits of
+each revision. The base's measured slack is in the README, from the
+whole sign-off run of commit e3e9310 (setup +38.3 ps at SS, hold
++6.6 ps, port-register skew 20.0 ps at SS). Paths through the SRAMs in
+these figures are estimates (see `SRAM views`_).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``rre``, 1.15 GHz
+     - ``rre_eco``, 1.20 GHz
+   * - ``clk`` period
+     -
+     - 870 ps
+     - 833 ps
+   * - ``axil_clk`` period
+     -
+     - 1,740 ps
+     - 1,666 ps
+   * - Uncertainty, setup and hold
+     -
+     - 26 ps and 8 ps
+     - 25 ps and 8 ps
+   * - ``req_*``, ``cnp_*`` (west), in and out
+     - ``clk``
+     - 348 ps
+     - 333 ps
+   * - ``seg0_*``, ``seg1_*`` (east), in and out
+     - ``clk``
+     - 391 ps
+     - 375 ps
+   * - ``s_axil_*`` (north), in and out
+     - ``axil_clk``
+     - 870 ps
+     - 833 ps
+   * - ``axil_phase``, and ``scan_in``, ``scan_out`` in functional mode
+     - ``clk``
+     - 435 ps
+     - 417 ps
+   * - ``rst_n``, ``axil_rst_n``, pin to synchronizer
+     -
+     - 870 ps at most, no hold check
+     - 833 ps at most, no hold check
+   * - Every port in shift mode
+     - ``clk`` at 10 ns
+     - 4 ns
+     - 4 ns
+
+Scan and test mode
+------------------
+
+In functional use ``scan_en`` and ``test_mode`` are both 0. For a scan
+shift both are 1, ``clk`` runs at 10 ns (100 MHz), and both reset pins are
+held high. ``test_mode`` holds the AXI4-Lite clock gate open and bypasses
+the reset synchronizers, so every flip-flop shifts on ``clk`` and the
+reset pins reach the flip-flops directly.
+
+The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, which hold all
+26,361 scan flip-flops of the layout of commit e3e9310. Fifteen chains of
+about 1,740 flip-flops are on ``clk`` and one of 92 is behind the AXI4-Lite
+clock gate. The longest chain is 1,752 flip-flops. The chains are stitched
+by location in the layout flow, which writes their order to
+``scan_chains.txt`` in the layout folder (chain, position, instance).
+ASAP7's scan flip-flop has only an inverted output, so every flip-flop
+of a chain inverts the bit that it passes on, and the pattern generator
+must model that along with the order in that file. The shift of every
+chain was simulated on the routed netlist (``make scan-check``).
+
+Supply and bumps
+----------------
+
+The block has one supply, ``VDD`` with ``VSS``. Its pins are the M9
+straps, 1.6 um wide and running north to south over the whole core, one
+rail every 6.4 um with ``VSS`` centred at x = 2.96 um and ``VDD`` 3.2 um
+east of it. M8 and M9 carry only power, and the block's signals stay on
+M1 to M7. The abstract blocks every layer from M1 to M9 over the whole
+die, so the chip reaches the supply from the bumps above and routes
+nothing across the block.
+
+The IR check of sign-off feeds each rail at package bumps on a 50 um grid,
+with ``VSS`` offset from ``VDD`` by half a pitch, each bump being the points
+where its 16 um pad covers the rail's straps. The bump points are listed
+in the sign-off configuration. In the whole sign-off run of commit
+e3e9310, at the sustained workload's activity (221.5 mW at TT), the
+static drop was 1.35% on ``VDD`` (9.45 mV) and 1.50% on ``VSS``
+(10.5 mV), against 3% per rail. The power and the drop are estimates
+(see `SRAM views`_).
+These figures hold only for a bump map at least as dense as that grid,
+and they cover the block alone. The drops of the package and of the
+chip's grid add to them, so the chip must share out its drop limit
+between its own levels and the block, with at least 1.50% for the block.
+
+SRAM views
+----------
+
+The block holds 28 SRAMs, all of the kit's fakeram kind: twelve
+``fakeram_256x128``, twelve ``fakeram7_256x34`` and four
+``fakeram7_256x32``. Their LEF and Liberty come with the ASAP7 platform.
+The Liberty views are typical only, so every corner reads the same
+one, and sign-off derates the SRAMs by 10% instead of 5%. Their power is
+the statement's figure of 4 mW for each 256x128 macro and 2 mW for each
+smaller one. The kit has no layout for them, so they are empty cells in
+the GDS and must be replaced by real SRAM layout with the same pins.
+
+Every path through an SRAM, the power and the IR drop rest on these
+views, so those figures are estimates.
+
+The two revisions
+-----------------
+
+``rre_eco`` is the routed ``rre`` database after timing ECO rounds that
+only resize cells, swap threshold voltages and buffer data paths, on at
+most 4% of the instances. The RTL, the outline, the pins and their
+order, the macros, the power grid and the clock tree are those of the
+base, so the LEF abstract, the pin order and the supply and bump
+assumptions above apply to both. The two differ in:
+
+- the core clock (870 ps or 833 ps) and the AXI4-Lite clock (1,740 ps or
+  1,666 ps), with ``axil_phase`` toggling at the matching rate;
+- the port budgets and the setup uncertainty of the table above;
+- the netlist, the parasitics and the timing models, since cells were
+  resized, swapped or added;
+- what the registers mean in time. ``RATE_MAX`` resets to 356,174,
+  which is 800 Gb/s at 1.15 GHz, so at 1.20 GHz software writes 341,333
+  after reset. Slot widths, the burst allowance and the timer period are
+  counted in core cycles and are about 4% shorter.
+
+Both revisions are signed off with the same limits apart from the clock
+and the budgets. The ``rre_eco`` figures are not given here, because they
+come from its own sign-off run.
