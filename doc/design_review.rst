@@ -383,9 +383,15 @@ priorities by waiting time were reviewed the same way.
        QP alone in its slot can take twelve cycles from selection, and a
        stream of DSCs to one pair delays a read for its length.
      - minor
-     - The interface's latency promise now assumes no contention at the
-       descriptor store. Bounding a read's wait is open.
-     - open
+     - The interface's latency promise assumes no contention at the
+       descriptor store. The testbench holds a read's wait to four
+       cycles, one for each access that may go ahead of it on its macro
+       pair: its own write-back, the other segmenter's access in its
+       turn, a held intake write and a DSC that has waited. A run of
+       intake writes to one pair is not bounded, because each gives way
+       once and then goes first; no run has produced one.
+     - ``latency`` (lone QPs beside back-to-back requests and appends on
+       the other link: worst wait 1 cycle against 4)
    * - V22
      - At power-up, with both resets held for their minimum, the core
        leaves reset at the same edge at which the AXI4-Lite reset first
@@ -402,11 +408,13 @@ priorities by waiting time were reviewed the same way.
        the synthesized netlist
    * - V23
      - With both calendars walking ten-QP lists in one bank, the gaps
-       between one list's commands read 6 9 6 8 6 8 6 8 6 cycles. The
-       specification promised six to eight cycles a round trip.
+       between one list's commands read 6 9 6 8 6 8 6 8 6 cycles, and 10
+       in bank 1. The specification promised six to eight cycles a round
+       trip.
      - minor
-     - No fix in the frozen RTL: both calendars' POPs share the bank's
-       link lane, and the eight walkers still cover a nine-cycle trip.
-       The specification now gives nine cycles for that case.
-     - ``slots`` holds gaps of at most eight cycles with one calendar a
-       bank; no run bounds the shared case
+     - No fix in the frozen RTL: both calendars' POPs and both
+       segmenters' CLOSEs share the bank's link lane, and the eight
+       walkers still cover the longer trip. The specification now gives
+       ten cycles for that case.
+     - ``slots`` (both links' lists walked in each bank in turn, at most
+       ten cycles a gap; each list in a bank of its own, at most eight)

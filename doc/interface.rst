@@ -260,7 +260,8 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
   without contention, sends
   within one slot and twelve cycles of that time: two cycles for the
   slot search and ten from the slot's selection to the command. Each QP
-  ahead of it in the same slot adds up to eight cycles.
+  ahead of it in the same slot adds up to eight cycles, or ten while
+  lists of both links are walked in one bank.
 - A QP whose time is more than 510 slots ahead waits on a far list and
   is looked at again every 256 slots, so it is never sent early.
 

@@ -644,8 +644,8 @@ listed POPRSP to the segmenter as DUE in the cycle it arrives when no
 older DUE waits, without a register of its own. This holds for the
 first QP of a list. A walker pops its list one QP at a time, and each
 QP ahead in the same list adds a round trip of six to eight cycles. When
-both calendars walk lists in one bank, their POPs share its link lane and
-a round trip can take nine cycles.
+both calendars walk lists in one bank, their POPs and the segmenters'
+CLOSEs share its link lane, and a round trip can take ten cycles.
 
 Segmenter
 ---------
