@@ -4,6 +4,7 @@
 include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -135,8 +136,10 @@ equiv: $(BUILD)/layout/6_final.gds $(SYNTH_DIR)/rre.v
 # Continuous integration: sign-off of the sources, bench, mutants and
 # coverage, lint, the reset check, the flow at full size through detailed routing
 # with the early sign-off of the placed design and the floorplan check, then
-# equivalence and the scan shift of the final netlist. Each step fails the
-# run on its own.
+# equivalence and the scan shift of the final netlist, the pin order, and
+# the ECO rounds of the 1.20 GHz revision with their route check, frozen
+# parts, early sign-off, touched share and equivalence with the base. Each
+# step fails the run on its own.
 .PHONY: ci
 ci:
 	$(MAKE) signoff-fast
@@ -151,6 +154,13 @@ ci:
 	$(MAKE) final
 	$(MAKE) equiv
 	$(MAKE) scan-check
+	$(MAKE) check-pin-order
+	$(MAKE) eco
+	$(MAKE) eco-check-route
+	$(MAKE) eco-check-frozen
+	$(MAKE) eco-early
+	$(MAKE) eco-touched
+	$(MAKE) eco-equiv
 
 # Sign-off: every result rebuilt to GDS, the sign-off command, and the
 # project's own checks. Each miss must stand in signoff/pending, the own
@@ -162,7 +172,10 @@ SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) final
+	$(MAKE) eco
 	status=0; \
 	signoff run signoff/rre.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/rre || status=1; \
 	scripts/own_checks.sh $(BUILD)/layout signoff/pending || status=1; \
+	signoff run signoff/rre_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/rre_eco || status=1; \
+	scripts/own_checks_eco.sh signoff/pending || status=1; \
 	exit $$status
