@@ -843,6 +843,29 @@ SLVT is used only where LVT misses, aiming at 20% of cells so that the
 are counted and kept under 2% of instances with a worst slack above
 -40 ps, because the ECO may touch only 4% of instances.
 
+The 1.20 GHz revision
+---------------------
+
+``rre_eco`` is made by timing ECO rounds on the routed base, with its own
+constraints (833 ps and 1,666 ps, 25 ps setup uncertainty, 333 ps west,
+375 ps east and 833 ps on AXI4-Lite, ``axil_phase`` at 417 ps) and the
+base's derates. A round may resize cells, swap their threshold voltage
+and buffer data paths. The outline, pins, macros, power grid and clock
+tree stay as they are, so a round never touches a clock net, a cell on
+one or a register, and the base's barred cells stay barred. After its
+edits a round legalizes with every unchanged cell locked and routes the
+changed nets again incrementally. Each round counts the instances that it
+added, removed, resized or moved against the base's placed instances,
+and the total over all rounds must stay within 4%. Each round's netlist
+is proved equal to the base netlist, and the last one is signed off with
+a frozen table that holds the logic, pins, pin order, outline, clock
+tree and the M8 and M9 mesh; a script of our own holds the macros, the
+grid on M1 to M7 and the SLVT share.
+
+The routed base misses the 833 ps view only at a few endpoints of the
+banks' rate update (-3.8 ps at 8 endpoints in the flow's timing), so the
+first round sizes and swaps cells and the second repairs hold at FF.
+
 Verification
 ------------
 

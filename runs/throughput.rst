@@ -71,7 +71,7 @@ Eight seeds
 -----------
 
 The goal asks for 1.0 on every seed. The frozen RTL (ea62b36), run with
-``+test=workload +seed=N`` on the bench of the final commit, and a
+``+test=workload +seed=N`` on the bench of fa1aca1, and a
 prototype of the segmenter and descriptor store described below:
 
 .. list-table::
