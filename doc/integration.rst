@@ -263,6 +263,9 @@ assumptions above apply to both. The two differ in:
   after reset. Slot widths, the burst allowance and the timer period are
   counted in core cycles and are about 4% shorter.
 
-Both revisions are signed off with the same limits apart from the clock
-and the budgets. The ``rre_eco`` figures are not given here, because they
-come from its own sign-off run.
+Both revisions are judged with the same limits apart from the clock and
+the budgets. In the whole sign-off run of commit 02254ef the ECO rounds
+touched 0.16% of the instances (202 hold buffers added and 33 cells
+resized), and ``rre_eco`` met setup by 7.1 ps at SS and hold by 8.0 ps at
+FF, in both modes. At 833 ps the sustained workload draws 227.5 mW at TT, and the static drop is 1.39% on ``VDD`` and 1.54% on ``VSS`` (a sign-off run of the power and IR checks alone, after the whole run had named the workload without its period). Its SLVT share is 25.9% of cells, as in
+the base.

@@ -234,6 +234,24 @@ cells, taps and macros over the core, without fill.
      - 1,000 tracks
      - 0
      - 68.7%
+   * - Release run of 02254ef, base (same layout as e3e9310)
+     - ``signoff_release.rst``
+     - final, whole sign-off (SIGNOFF OPEN, goal only)
+     - +32.2 ps (+38.3 ps at sign-off)
+     - 0
+     - +5.9 ps (+6.6 ps at sign-off)
+     - 1,000 tracks
+     - 0
+     - 68.7%
+   * - Release run of 02254ef, ECO rounds 1 and 2 at 833 ps
+     - ``eco_rounds.rst``, ``signoff_release.rst``
+     - ECO routed, whole sign-off (SIGNOFF FAIL on power and IR configuration, goal open)
+     - +4.2 ps (+7.1 ps at sign-off; -3.8 ps before round 1)
+     - 0
+     - +8.2 ps (+8.0 ps at sign-off)
+     - incremental
+     - 0
+     - 68.7%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. A layout of
