@@ -13,6 +13,7 @@ for netlist in "$1" "$2"; do
   fi
 done
 
+source "$(dirname "$0")/equiv_libs.sh"
 base=$(realpath "$1")
 eco=$(realpath "$2")
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
@@ -31,25 +32,17 @@ cp "$base" in/base.v
 cp "$eco" in/eco.v
 
 # Libraries of every threshold voltage, and the SRAMs, which are compared at their pins
-libs=()
-for group in SEQ INVBUF SIMPLE AO OA; do
-  for vt in LVT RVT SLVT; do
-    source=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)
-    name=$(basename "${source%.gz}")
-    zcat -f "$source" > "in/lib/$name"
-    libs+=(--lib "in/lib/$name")
-  done
-done
-for ram in fakeram_256x128 fakeram7_256x34 fakeram7_256x32; do
-  cp "$platform/lib/NLDM/$ram.lib" in/lib/
-  libs+=(--lib "in/lib/$ram.lib")
+copy_libraries "$platform"
+lib_args=()
+for library in "${libs[@]}"; do
+  lib_args+=(--lib "$library")
 done
 
 # Check
 # Both netlists keep every register and its name, so registers are paired one
 # to one, and scan stays in, since the rounds only size and buffer.
 status=0
-"$checker" in/base.v in/eco.v --top rre "${libs[@]}" --paired --clock clk \
+"$checker" in/base.v in/eco.v --top rre "${lib_args[@]}" --paired --clock clk \
   --threads "$threads" --wall "$wall_seconds" --report report.json --log equiv.log > run.log 2>&1 || status=$?
 summary=$(python3 -c '
 import json

@@ -13,6 +13,7 @@ if [ ! -f "$1" ]; then
 fi
 
 top=$(cd "$(dirname "$0")/.." && pwd)
+source "$top/tools/equiv_libs.sh"
 netlist=$(realpath "$1")
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 synth_dir=$(realpath "${EQUIV_SYNTH_DIR:-$top/build/rre/synth}")
@@ -36,19 +37,7 @@ mkdir -p in/lib
 
 # Libraries
 # Every Vt, since the layout sizes with RVT and SLVT as well as LVT.
-libs=()
-for group in SEQ INVBUF SIMPLE AO OA; do
-  for vt in LVT RVT SLVT; do
-    source=$(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*)
-    name=$(basename "${source%.gz}")
-    zcat -f "$source" > "in/lib/$name"
-    libs+=("in/lib/$name")
-  done
-done
-for ram in fakeram_256x128 fakeram7_256x34 fakeram7_256x32; do
-  cp "$platform/lib/NLDM/$ram.lib" in/lib/
-  libs+=("in/lib/$ram.lib")
-done
+copy_libraries "$platform"
 
 # Reference from the RTL
 rtl=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$top")
