@@ -175,7 +175,7 @@ signoff:
 	$(MAKE) eco
 	status=0; \
 	signoff run signoff/rre.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/rre || status=1; \
-	scripts/own_checks.sh $(BUILD)/layout signoff/pending || status=1; \
+	scripts/own_checks.sh rre $(BUILD)/layout signoff/pending || status=1; \
 	signoff run signoff/rre_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/rre_eco || status=1; \
-	scripts/own_checks_eco.sh signoff/pending || status=1; \
+	scripts/own_checks.sh rre_eco signoff/pending || status=1; \
 	exit $$status
