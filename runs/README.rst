@@ -234,6 +234,15 @@ cells, taps and macros over the core, without fill.
      - 1,000 tracks
      - 0
      - 68.7%
+   * - ECO rounds 1 and 2 at 833 ps on a base routed before RTL freeze (development)
+     - ``eco_rounds.rst``
+     - ECO routed, sign-off of frozen and timing only
+     - +2.9 ps (+5.5 ps at sign-off; -35.9 ps before round 1)
+     - 0
+     - +9.1 ps (+8.5 ps at sign-off)
+     - incremental
+     - 0
+     - not taken
    * - Release run of 02254ef, base (same layout as e3e9310)
      - ``signoff_release.rst``
      - final, whole sign-off (SIGNOFF OPEN, goal only)
@@ -254,7 +263,11 @@ cells, taps and macros over the core, without fill.
      - 68.7%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
-the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. A layout of
+the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI
+dry runs of 02254ef (2,718 s) and 5e9a051 (2,932 s), which also repeated
+the release run's ECO rounds, and two scratch rebuilds of the base from
+bcb4c31 and from 1d3c5fd, made to give the view and ECO scripts a
+current base. A layout of
 the frozen RTL started in a scratch checkout was stopped during placement
 once the clean clone had taken its place; it decided nothing.
 
