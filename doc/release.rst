@@ -6,8 +6,10 @@ at 1.15 GHz and ``rre_eco`` at 1.20 GHz, from one repository. The release
 commit is tagged ``v1.0``. Its RTL, constraints, flow and ECO scripts are
 those of commit 02254ef, on which the figures below were measured. The
 commits after it change documents, run records, scripts that the flow
-does not run, and one line of the 1.20 GHz sign-off configuration (the
-power workload's period, 8da467d).
+does not run, one line of the 1.20 GHz sign-off configuration (the
+power workload's period, 8da467d), and the equivalence and own-check
+scripts, which were merged into shared code (15c6a51, 71bbddf) and gave
+the same results on the same build.
 
 Status
 ------
