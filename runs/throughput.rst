@@ -142,9 +142,209 @@ cannot move.
 The prototype raises the mean by 0.006 and misses 1.0 on every seed.
 Taking it in would mean a new layout of both revisions after freeze for
 a figure that still misses, with three more gate levels ahead of the
-descriptor macros' address pins, so it was not adopted. Reaching 1.0 would
-need more link-lane capacity per segment in the bank, which changes the
-bank and, with more link accesses a cycle, its macros and the floorplan.
+descriptor macros' address pins, so it was not adopted. The next two
+sections test the link lane as the cause.
 
-The goal is not met. The figure of the frozen RTL stands in
-``signoff/pending`` with this cause.
+Link lane
+---------
+
+The figure of the frozen RTL was next tested against the cause named
+above by relieving the link lane in copies of the RTL, with a probe of
+the same kind and the same workload on seeds 1 to 8. Each variant was run
+through the twelve bench runs on seed 1. None of them is adopted.
+
+- A, the bound: the link memory is modelled with one read and one write a
+  cycle, the lane starts an operation in every cycle, the pipeline keeps
+  its depth and X1 forwards from all three writes in flight. The POPRSP,
+  DSC and REL queues are four deep, since the room rule now counts two
+  operations more.
+- B: any operation may start in any cycle except the one in which the
+  operation read three cycles earlier writes. The ``slots`` run fails
+  (a command followed the one before by 9 cycles against a round trip of
+  8), so B is rejected.
+- B2: a read always gets the single-port macro, and every result goes
+  into a four-entry write buffer that writes the macro in a cycle without
+  a read. X1 takes the word leaving X1 first, then the newest buffered
+  word of its row, then the macro. A read starts only when the buffer can
+  take every result ahead of it. The macro count and sizes stay as they
+  are, and synthesis of the units gives about 960 cells more a bank
+  (7,600 in all).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - ea62b36 (frozen)
+     - A, two-port bound
+     - B, fixed write slot
+     - B2, write buffer
+   * - 1
+     - 0.9731
+     - 0.9897
+     - 0.9773
+     - 0.9880
+   * - 2
+     - 0.9679
+     - 0.9877
+     - 0.9724
+     - 0.9816
+   * - 3
+     - 0.9653
+     - 0.9919
+     - 0.9773
+     - 0.9906
+   * - 4
+     - 0.9709
+     - 0.9952
+     - 0.9813
+     - 0.9929
+   * - 5
+     - 0.9660
+     - 0.9947
+     - 0.9769
+     - 0.9903
+   * - 6
+     - 0.9685
+     - 0.9864
+     - 0.9761
+     - 0.9847
+   * - 7
+     - 0.9671
+     - 0.9905
+     - 0.9765
+     - 0.9935
+   * - 8
+     - 0.9722
+     - 0.9905
+     - 0.9782
+     - 0.9825
+   * - mean
+     - 0.9689
+     - 0.9908
+     - 0.9770
+     - 0.9880
+   * - bench runs, seed 1
+     - 12 of 12
+     - 12 of 12
+     - 11 of 12
+     - 12 of 12
+
+Means of the probe over the eight seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - frozen
+     - A
+     - B2
+   * - even slots busy
+     - 0.736
+     - 0.407
+     - 0.408
+   * - POP round trip, cycles
+     - 10.7
+     - 8.9
+     - 9.3
+   * - cycles without POP credit
+     - 0.32
+     - 0.44
+     - 0.41
+   * - DUEs refused by the segmenters
+     - 0.27
+     - 0.32
+     - 0.30
+   * - segmenter waits on a descriptor, on a SOP
+     - 0.30, 0.16
+     - 0.31, 0.16
+     - 0.31, 0.15
+   * - requests accepted a cycle
+     - 0.967
+     - 0.988
+     - 0.985
+
+The lane is the larger limit, but not the only one. With it relieved
+(A) every seed gains about 0.02 and none reaches 1.0, the best being
+0.9952. The lane is then 41% busy, and the segmenters refuse DUEs in a
+third of cycles while they wait on descriptor reads and SOPs, which is
+where the segmenter and store prototype above worked. Removing a lane
+operation from each segment was judged by reasoning only and not built:
+an ENQ to a listed QP needs the old tail, a POP needs the head and
+``cal_link``, and a QP's LINK and its next POP are usually a wheel turn
+apart, so none of them can go.
+
+Both limits relieved
+--------------------
+
+The segmenter and store change of the earlier prototype (S) was built
+again from its description above, since its RTL was not kept, and joined
+to B2. The rebuilt S gives 0.9733 on the frozen RTL against the recorded
+0.9746, with its probe figures in line with the record. A last step gave
+the crossbar's SOP buffers two entries (X).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - S
+     - B2 and S
+     - B2, S and X
+   * - 1
+     - 0.9744
+     - 0.9890
+     - 0.9800
+   * - 2
+     - 0.9721
+     - 0.9864
+     - 0.9794
+   * - 3
+     - 0.9725
+     - 0.9935
+     - 0.9841
+   * - 4
+     - 0.9787
+     - 0.9930
+     - 0.9883
+   * - 5
+     - 0.9735
+     - 0.9917
+     - 0.9845
+   * - 6
+     - 0.9749
+     - 0.9908
+     - 0.9801
+   * - 7
+     - 0.9682
+     - 0.9882
+     - 0.9886
+   * - 8
+     - 0.9719
+     - 0.9889
+     - 0.9859
+   * - mean
+     - 0.9733
+     - 0.9902
+     - 0.9839
+
+All three pass the twelve bench runs on seed 1. B2 with S is the best
+design measured, 0.986 to 0.994, and misses 1.0 on every seed. With it
+each segmenter waits on descriptor answers in 0.25 of cycles and on its
+SOP register in 0.21, and the calendars withhold POPs in a third of
+cycles. Two-entry SOP buffers halved the SOP wait but the intake then
+accepted only 0.962 requests a cycle, and the figure fell on seven seeds.
+The remaining 1% is spread over the segmenters, the store and the
+intake, and the probe shows no single head-of-line limit left.
+
+Neither B2 nor S has been synthesized to timing, linted, proved or
+mutated, and the prototypes' own simulation checks were never seen to
+fail. B2 adds about 7,600 cells and a one-cycle loop through X1's
+forward logic, since two operations on a row can now be a cycle apart.
+Taking in B2 and S would give about 0.99 at the cost of a new layout of
+both revisions after freeze, for a figure that still misses, so the
+frozen RTL stands and the goal stays open.
+
+The goal is not met. Three designs after freeze were measured on all
+eight seeds: the segmenter and store change (0.975 mean), the link lane
+with a write buffer or at its two-port bound (0.988 and 0.991), and both
+together (0.990). The figure of the frozen RTL stands in
+``signoff/pending`` with the cause above.
