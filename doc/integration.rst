@@ -59,6 +59,13 @@ SRAMs), so the chip must not derate the checks of the ``rre`` cell
 again. The clock-to-output arcs and the clock latency are written
 without derates and take the chip's cell derate like any other cell.
 
+Without the driving cell the model's FF session times the inputs with
+an ideal edge, and then reports a worst hold slack of -1.3 ps, on
+``s_axil_wdata[0]`` into the AXI4-Lite bridge of ``rre`` (with the SDC's
+BUFx2 driver sign-off gives +6.6 ps for the worst hold path of the
+block). The model's hold arcs on those ports carry this, so the chip's
+hold check of the ``rre`` cell must see its real drivers and wires.
+
 The kit has one set of extraction rules, and sign-off extracts every
 corner with it, so the three SPEF files of a revision come from one
 extraction and are the same.
@@ -136,7 +143,7 @@ already allowed for. Minimum delays are 0 everywhere: the block meets
 hold with inputs that change right after the clock edge and outputs
 that are sampled right at it. The figures are the sign-off limits of
 each revision. The base's measured slack is in the README, from the
-whole sign-off run of commit e3e9310 (setup +38.3 ps at SS, hold
+whole sign-off run of commit 28fa5c6 (setup +38.3 ps at SS, hold
 +6.6 ps, port-register skew 20.0 ps at SS). Paths through the SRAMs in
 these figures are estimates (see `SRAM views`_).
 
@@ -264,7 +271,7 @@ assumptions above apply to both. The two differ in:
   counted in core cycles and are about 4% shorter.
 
 Both revisions are judged with the same limits apart from the clock and
-the budgets. In the whole sign-off run of commit 02254ef the ECO rounds
+the budgets. In the whole sign-off run of commit 28fa5c6 the ECO rounds
 touched 0.16% of the instances (202 hold buffers added and 33 cells
 resized), and ``rre_eco`` met setup by 7.1 ps at SS and hold by 8.0 ps at
 FF, in both modes. At 833 ps the sustained workload draws 227.5 mW at TT, and the static drop is 1.39% on ``VDD`` and 1.54% on ``VSS`` (a sign-off run of the power and IR checks alone, after the whole run had named the workload without its period). Its SLVT share is 25.9% of cells, as in

@@ -3,19 +3,15 @@ Magnetite-RRE release 1.0
 
 Release 1.0 of Magnetite-RRE hands over both revisions of the block, ``rre``
 at 1.15 GHz and ``rre_eco`` at 1.20 GHz, from one repository. The release
-commit is tagged ``v1.0``. Its RTL, constraints, flow and ECO scripts are
-those of commit 02254ef, on which the figures below were measured. The
-commits after it change documents, run records, scripts that the flow
-does not run, one line of the 1.20 GHz sign-off configuration (the
-power workload's period, 8da467d), and the equivalence and own-check
-scripts, which were merged into shared code (15c6a51, 71bbddf) and gave
-the same results on the same build.
+commit is 28fa5c6, tagged ``v1.0``, and the figures below were
+measured on a fresh clone of it. The commits after it change only run
+records and documents.
 
 Status
 ------
 
 Neither revision is signed off. ``make signoff SIGNOFF_CORES=8
-SIGNOFF_FLAGS=--record`` on a fresh clone of 02254ef gave:
+SIGNOFF_FLAGS=--record`` on a fresh clone of 28fa5c6 gave:
 
 .. list-table::
    :header-rows: 1
@@ -29,16 +25,15 @@ SIGNOFF_FLAGS=--record`` on a fresh clone of 02254ef gave:
      - 28
      - the goal ``bench_segments_per_cycle``
    * - ``rre_eco``
-     - SIGNOFF FAIL
-     - 26
-     - failed power and IR (the workload ran at 870 ps; fixed in 8da467d, after which power and IR alone pass); open: the goal ``bench_segments_per_cycle``
+     - SIGNOFF OPEN
+     - 28
+     - the goal ``bench_segments_per_cycle``
 
-For ``rre_eco`` the configuration named the workload without the bench's
-period argument, so power ran at 870 ps against the 833 ps SDC and failed,
-and IR could not be judged. With the period given (8da467d), the power and
-IR checks alone passed on the same layout: 227.5 mW at TT, a static drop
-of 1.39% on VDD and 1.54% on VSS. The whole run of ``rre_eco`` was not
-repeated.
+Every check other than that goal passes for both revisions, in both modes
+and at every corner. An earlier whole run, of 02254ef, failed power and
+IR for ``rre_eco`` because its configuration ran the workload at 870 ps;
+8da467d gives the period, and the run above is the first whole run with
+it.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +55,7 @@ repeated.
      - 25.9%
    * - IR drop, VDD and VSS
      - 1.35%, 1.50%
-     - 1.39%, 1.54% (power and IR alone)
+     - 1.39%, 1.54%
    * - Equivalence
      - RTL and routed netlist, 2,684 points
      - each round and the base netlist, 112,160 points
@@ -82,15 +77,13 @@ Open items
    * - Item
      - Figure
      - Cause
-   * - Whole sign-off of ``rre_eco`` with the fixed power workload
-     - power and IR pass alone (227.5 mW, 1.39%, 1.54%)
-     - The whole run was not repeated after 8da467d.
    * - Throughput goal, both revisions
      - 0.973 segments per cycle on seed 1 (0.965 to 0.973 on seeds 1 to 8),
        against 1.0
-     - The calendars' POP round trips wait on the banks' link lanes, which
-       are busy in about three quarters of their slots. The changes tried
-       are in ``runs/throughput.rst``.
+     - The banks' link lanes bind first, then the segmenters' descriptor
+       reads and SOPs. Three designs measured after freeze reached 0.975,
+       0.988 and 0.990 on average and none reached 1.0 on any seed
+       (``runs/throughput.rst``).
    * - Four surviving mutants
      - 27 of 30 and 19 of 20 caught (the check passes)
      - Two are equivalent, and two change only timing that the interface
@@ -116,7 +109,7 @@ the ``signoff`` command:
 
 ``make signoff`` synthesizes, lays out the base (``make final``), runs the
 ECO rounds (``make eco``), then the sign-off command on each revision and
-the project's own checks. On this machine it took 182 minutes at eight cores. ``make views``
+the project's own checks. On this machine it took 153 minutes at eight cores. ``make views``
 then writes the views from the two routed databases.
 
 Hand-off views
@@ -127,7 +120,11 @@ the merged GDS, the LEF abstract, Liberty timing models at SS, TT and FF
 (each written in a session of its own from the functional SDC without its
 driving cell), the routed netlist without and with supply pins, SPEF for
 each corner, the SDC of each mode, and the pin order. The views are built,
-not committed. In the clone of 02254ef, ``make views`` wrote every view of both revisions in 5.6 minutes after the sign-off's ECO rounds, with both final GDS files marked old so that nothing was rebuilt under the running sign-off.
+not committed. In the clone of 28fa5c6, ``make views`` wrote every view of
+both revisions in about three minutes after the sign-off run. The FF model
+session of ``rre`` reports -1.3 ps of hold on ``s_axil_wdata[0]``, since
+the model's SDC has no driving cell; ``doc/integration.rst`` says what the
+chip must check there.
 
 The pin order is committed as ``doc/pin_order.csv`` and
 ``doc/pin_order.rst``, written by ``scripts/pin_order.py`` from the base's

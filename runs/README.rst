@@ -254,11 +254,20 @@ cells, taps and macros over the core, without fill.
      - 68.7%
    * - Release run of 02254ef, ECO rounds 1 and 2 at 833 ps
      - ``eco_rounds.rst``, ``signoff_release.rst``
-     - ECO routed, whole sign-off (SIGNOFF FAIL on power and IR configuration, goal open)
+     - ECO routed, whole sign-off (SIGNOFF FAIL on power and IR configuration, goal open; see 28fa5c6)
      - +4.2 ps (+7.1 ps at sign-off; -3.8 ps before round 1)
      - 0
      - +8.2 ps (+8.0 ps at sign-off)
      - incremental
+     - 0
+     - 68.7%
+   * - Release run of 28fa5c6 (v1.0), base and ECO rounds (same DEFs as 02254ef)
+     - ``signoff_release.rst``
+     - whole sign-off of both revisions (SIGNOFF OPEN, goal only, for each)
+     - +32.2 ps and +4.2 ps (+38.3 ps and +7.1 ps at sign-off)
+     - 0
+     - +5.9 ps and +8.2 ps (+6.6 ps and +8.0 ps at sign-off)
+     - 1,000 tracks, then incremental
      - 0
      - 68.7%
 

@@ -17,7 +17,8 @@ Rounds on the base of 02254ef
 -----------------------------
 
 This is the run of ``make signoff`` on a fresh clone of 02254ef (RTL of
-ea62b36). Its base is the routed layout that ``make final`` builds, the
+ea62b36). The release run of 28fa5c6 repeated it, with the same counts and
+the same final DEF by checksum. Its base is the routed layout that ``make final`` builds, the
 same as the layout of e3e9310 (147,630 cells, setup +32.2 ps and hold
 +5.9 ps at 870 ps in the flow). Timed with ``constraints/rre_eco_func.sdc``
 (833 ps, 25 ps setup uncertainty, port budgets of 333, 375 and 833 ps),

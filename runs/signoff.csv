@@ -23,6 +23,7 @@ rre_eco,exceptions,8
 rre_eco,hold_slack_ns,0.007986
 rre_eco,max_delays_ns,0.833
 rre_eco,period_ns,0.833
+rre_eco,power_mw,227.451
 rre_eco,setup_slack_ns,0.007097
 rre_eco,synth_cells,116073
 rre_eco,timed_endpoints,111978

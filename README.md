@@ -14,7 +14,7 @@ made by timing ECO rounds on the routed `rre` database.
 ![Routed layout, cell density](doc/layout.png)
 
 The picture is the routed layout of the base with cell density drawn over
-it (commit e3e9310; `make final` at 02254ef rebuilds the same layout), made
+it (commit e3e9310; `make final` at 28fa5c6 rebuilds the same layout), made
 by `make image LAYOUT_DEF=build/rre/layout/6_final.def`.
 
 RTL freeze is declared at commit ea62b36. The frozen netlist (116,073
@@ -23,23 +23,18 @@ cells, 17,619 um2 of cells and 22,273 um2 of SRAMs) gives a core of
 of 365.26 x 185.76 um (67,851 um2), about 2:1 with the long axis west to
 east.
 
-Neither revision is signed off. `make signoff` on a fresh clone of 02254ef
-ends SIGNOFF OPEN for `rre`: every check passes in both modes and at every
-corner, and only the throughput goal (0.973 of 1.0 segments per cycle)
-stays open. For `rre_eco` it ends SIGNOFF FAIL: the throughput goal is open
-for the same RTL, and the power and IR checks failed because the
-configuration ran the workload at the base's period. With that fixed
-(8da467d), power and IR alone pass on the same layout; the whole run of
-`rre_eco` has not been repeated. Every other check of `rre_eco` passes.
-The release is described in `doc/release.rst`.
+Neither revision is signed off. `make signoff` on a fresh clone of 28fa5c6,
+the release commit (tag `v1.0`), ends SIGNOFF OPEN for `rre` and for
+`rre_eco`: every check passes in both modes and at every corner, and only
+the throughput goal (0.973 of 1.0 segments per cycle) stays open for the
+shared RTL. The release is described in `doc/release.rst`.
 
 ## Targets and results
 
 Unless a row names another run, the figures come from `make signoff
-SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 02254ef,
-whose RTL is the frozen one (later commits change documents and scripts
-outside the flow), recorded in `runs/signoff_release.rst` and
-`runs/signoff.csv`.
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 28fa5c6,
+whose RTL is the frozen one (later commits change only run records and
+documents), recorded in `runs/signoff_release.rst` and `runs/signoff.csv`.
 
 | Target | Specification | `rre`, 1.15 GHz | `rre_eco`, 1.20 GHz | Run |
 |---|---|---|---|---|
@@ -48,8 +43,8 @@ outside the flow), recorded in `runs/signoff_release.rst` and
 | Both modes, every corner | pass | 36 of 36 slack items, 16 of 16 clock items | 36 of 36 slack items, 16 of 16 clock items | sign-off slack and clocks checks |
 | Sign-off DRC | no class beyond a stock block's | pass (141 of 703 windows, as the command samples) | pass | sign-off drc check |
 | LVS | pass | pass | pass | sign-off lvs check |
-| Static IR drop | 3% per rail | 1.35% VDD, 1.50% VSS | 1.39% VDD, 1.54% VSS (power and IR run alone, see below) | sign-off ir check |
-| Power, sustained workload | (reported) | 221.5 mW at TT | 227.5 mW at TT (power run alone) | sign-off power check |
+| Static IR drop | 3% per rail | 1.35% VDD, 1.50% VSS | 1.39% VDD, 1.54% VSS | sign-off ir check |
+| Power, sustained workload | (reported) | 221.5 mW at TT | 227.5 mW at TT | sign-off power check |
 | SLVT share | at most 35% | 25.9% of cells | 25.9% of cells | `make layout-reports`, `make eco-check-frozen` |
 | Port-register skew | 5% of the period | 20.0 ps at SS (limit 43.5) | 20.0 ps at SS (limit 41.7) | sign-off clocks check |
 | ECO touched share | at most 4% | | 0.16% (202 added, 33 resized, 0 moved, of 147,658) | `make eco-touched`, sign-off goal `eco_touched_pct` 0.17% |
@@ -112,8 +107,8 @@ or a plain folder that CI makes.
 
 ## Closed
 
-- The whole sign-off run of the base passes every check in both modes and
-  at every corner; only the throughput goal is open
+- The whole sign-off runs of both revisions pass every check in both modes
+  and at every corner; only the throughput goal is open
   (`runs/signoff_release.rst`).
 - The 1.20 GHz revision: two scripted ECO rounds on the routed base,
   0.16% of instances touched, each round proved equal to the base netlist,
@@ -129,17 +124,15 @@ or a plain folder that CI makes.
 
 ## Open
 
-- The whole sign-off run of `rre_eco` on 02254ef failed power and IR, since
-  its configuration ran the workload at 870 ps; 8da467d runs it at 833 ps,
-  and power and IR alone then pass (227.5 mW, 1.39% and 1.54%). The whole
-  run has not been repeated with that configuration, and `runs/signoff.csv`
-  has no power figure for `rre_eco`.
-
 - Throughput is 0.973 segments per cycle against 1.0 on seed 1, and 0.965
   to 0.973 on seeds 1 to 8 (listed in `signoff/pending` for both
-  revisions). The calendars' POP round trips wait on the banks' link lanes;
-  a segmenter and store prototype reached 0.975 on average and was not
-  adopted (`runs/throughput.rst`).
+  revisions). The banks' link lanes bind first, then the segmenters'
+  descriptor reads and SOPs. Three designs were measured after freeze on
+  eight seeds and none reached 1.0: a segmenter and store change (0.975
+  mean), the link lane with a write buffer (0.988; 0.991 for a two-port
+  bound), and both together (0.990). None was adopted, since each would
+  mean a new layout of both revisions for a figure that still misses
+  (`runs/throughput.rst`).
 - Four mutants survive the bench. Two are equivalent: bank 3's link RAM
   read enable stuck on only adds reads that no operation uses, and bank 2's
   `ctx_m_keep_rate` enable stuck on only loads a register that is always
