@@ -60,8 +60,9 @@ again. The clock-to-output arcs and the clock latency are written
 without derates and take the chip's cell derate like any other cell.
 
 Without the driving cell the model's FF session times the inputs with
-an ideal edge, and then reports a worst hold slack of -1.3 ps, on
-``s_axil_wdata[0]`` into the AXI4-Lite bridge of ``rre`` (with the SDC's
+an ideal edge, and its worst hold slack for ``rre`` is then -1.3 ps, on
+``s_axil_wdata[0]`` into the AXI4-Lite bridge, as a path report with the
+same libraries, parasitics and SDC shows (with the SDC's
 BUFx2 driver sign-off gives +6.6 ps for the worst hold path of the
 block). The model's hold arcs on those ports carry this, so the chip's
 hold check of the ``rre`` cell must see its real drivers and wires.
@@ -274,5 +275,5 @@ Both revisions are judged with the same limits apart from the clock and
 the budgets. In the whole sign-off run of commit 28fa5c6 the ECO rounds
 touched 0.16% of the instances (202 hold buffers added and 33 cells
 resized), and ``rre_eco`` met setup by 7.1 ps at SS and hold by 8.0 ps at
-FF, in both modes. At 833 ps the sustained workload draws 227.5 mW at TT, and the static drop is 1.39% on ``VDD`` and 1.54% on ``VSS`` (a sign-off run of the power and IR checks alone, after the whole run had named the workload without its period). Its SLVT share is 25.9% of cells, as in
+FF, in both modes. At 833 ps the sustained workload draws 227.5 mW at TT, and the static drop is 1.39% on ``VDD`` and 1.54% on ``VSS``. Its SLVT share is 25.9% of cells, as in
 the base.

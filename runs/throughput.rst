@@ -340,8 +340,7 @@ mutated, and the prototypes' own simulation checks were never seen to
 fail. B2 adds about 7,600 cells and a one-cycle loop through X1's
 forward logic, since two operations on a row can now be a cycle apart.
 Taking in B2 and S would give about 0.99 at the cost of a new layout of
-both revisions after freeze, for a figure that still misses, so the
-frozen RTL stands and the goal stays open.
+both revisions after freeze, for a figure that still misses.
 
 The goal is not met. Three designs after freeze were measured on all
 eight seeds: the segmenter and store change (0.975 mean), the link lane
