@@ -72,8 +72,8 @@ hold 0.2 ps higher than sign-off.
 Earlier rounds on a base routed before RTL freeze
 -------------------------------------------------
 
-The rounds were first written and run on a routed base that an earlier
-session had left in the build folder, routed before RTL freeze and before
+The rounds were first written and run on an older routed base still in
+the build folder, routed before RTL freeze and before
 the grid and clock-tree fixes of 07661d7 and e3e9310 (149,871 instances,
 setup +0.1 ps at 870 ps). On it the 833 ps view missed setup by 35.9 ps at
 568 endpoints, almost all in the banks' rate-update pipeline. Round 1

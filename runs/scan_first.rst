@@ -50,8 +50,7 @@ compares every ``scan_out`` with the bit sent one chain length earlier,
 inverted for an odd length. The first shift in Verilator took about 11
 minutes to build at this size; the simulator builds and runs it in seconds.
 
-On the routed netlist of 07661d7 (the layout of this session, whose RTL is
-that of 5b7d1b2)::
+On the routed netlist of 07661d7 (whose RTL is that of 5b7d1b2)::
 
    SCAN PASS: 16 chains, 26361 flops, 30727 bits compared, longest chain 1752
 

@@ -1,8 +1,8 @@
 Sign-off of the stitched layout
 ===============================
 
-Three whole ``signoff run`` passes were made on this session's layouts, one
-at a time. The first ran on the layout of 07661d7 and was stopped once its
+Three whole ``signoff run`` passes were made on the layouts of 07661d7,
+99cfdf5 and e3e9310, one at a time. The first ran on the layout of 07661d7 and was stopped once its
 findings had been read; the second and third ran through ``make signoff``
 on a fresh clone, so each rebuilt the layout from the checkout first.
 
