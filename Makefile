@@ -5,6 +5,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include tests/throughput/throughput.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
