@@ -27,6 +27,10 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORE_UTILIZATION  = 62
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN       = 2
+
+# The outline frozen at RTL freeze (ea62b36): 62% starting utilization for
+# that netlist. Later netlists keep it, so the die stays 365.26 x 185.76 um.
+export FROZEN_CORE_SIZE = 360.936 181.44
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

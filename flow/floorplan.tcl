@@ -1,4 +1,4 @@
-# Die and core from the netlist's area
+# Die and core from the netlist's area, or the outline frozen at RTL freeze
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,6 +60,16 @@ set step [expr {$row_pair / $divisor * $track_pitch / double($dbu)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $step) * $step}]
 set margin [expr {max(1, round($::env(CORE_MARGIN) / $step)) * $step}]
+
+# A frozen outline replaces the size from the area. It must still sit on the
+# same site and track steps.
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+  lassign $::env(FROZEN_CORE_SIZE) core_width core_height
+  if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+      abs($core_height / $step - round($core_height / $step)) > 1e-6} {
+    error "frozen core $core_width x $core_height is off the site or track step"
+  }
+}
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_right $core_top]
