@@ -228,6 +228,161 @@ each ENQ to a busy QP adds a WRITE_NEXT, so a single channel could not
 carry both. REL needs no order against DSC, because a descriptor is
 released only after its next pointer is known (see `Link lane`_).
 
+Throughput budget
+-----------------
+
+At one segment a cycle every resource on a segment's path must have
+room to spare, because banks, descriptors and QPs are picked at random
+and the buffers between units are one to four entries deep. A resource
+busy in a fraction u of its cycles makes a request wait about
+u / (2 (1 - u)) of its service time on average and fills a single-entry
+buffer about u of the time, so at 88% a POP or a SOP finds its way shut
+in most cycles and the units behind it stop. We design to two ceilings:
+60% of a single-port macro's cycles, and two thirds of the rate of a
+serial resource (a channel, a register or a port that takes one message
+a cycle). At those figures the mean wait is under one cycle, and the
+measured designs below show what is left of the rate at higher ones.
+
+The table counts each resource's macro cycles (a read or a write) or
+messages per segment, and the occupancy that gives at one segment a
+cycle, shared over the copies that carry the traffic. Two cases are
+counted. In the workload every QP is due when it is put back, so the
+late list carries the traffic, with single-segment READs and about two
+requests queued per QP. In the paced case every QP is backlogged at a
+set rate and goes through a wheel slot. The figures come from the
+throughput bench (``make throughput``), which counts every macro access
+and message in the window, so the mixes (how many ENQs find the QP idle,
+how many inserts find a list) are measured, not assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Copies
+     - Workload, a segment
+     - Workload, at 1.0
+     - Paced, a segment
+     - Paced, at 1.0
+   * - Context macro
+     - 8
+     - 2.51 cycles
+     - 0.31
+     - 2.28 cycles
+     - 0.29
+   * - Link macro
+     - 8
+     - 5.78 cycles
+     - 0.72
+     - 6.00 cycles
+     - 0.75
+   * - Link lane, operation starts (one every two cycles)
+     - 8
+     - 3.39
+     - 0.85
+     - 3.50
+     - 0.88
+   * - Descriptor body macro
+     - 4
+     - 2.00 cycles
+     - 0.50
+     - 2.00 cycles
+     - 0.50
+   * - Descriptor link macro
+     - 4
+     - 2.60 cycles
+     - 0.65
+     - 3.26 cycles
+     - 0.82
+   * - Wheel macro (two a port)
+     - 4
+     - 0
+     - 0
+     - 1.83 cycles
+     - 0.46
+   * - Segmenter command slot
+     - 2
+     - 1
+     - 0.50
+     - 1
+     - 0.50
+   * - Segmenter descriptor read (held to its answer)
+     - 2
+     - 1.56 cycles
+     - 0.78
+     - 1.41 cycles
+     - 0.71
+   * - Segmenter SOP register
+     - 2
+     - 1.48 cycles
+     - 0.74
+     - 2.32 cycles
+     - 1.16
+   * - Request port and ENQ register
+     - 1
+     - 1
+     - 1.00
+     - 1
+     - 1.00
+   * - ENQ channel into a bank (lane takes one every two cycles)
+     - 8
+     - 1
+     - 0.25
+     - 1
+     - 0.25
+   * - LOP channel, calendar to bank (POP and LINK)
+     - 16
+     - 1.92
+     - 0.12
+     - 1.88
+     - 0.12
+   * - POPRSP and INS into a calendar, DUE out of it
+     - 2
+     - 1 each
+     - 0.50
+     - 1 each
+     - 0.50
+   * - Walkers, POPs in flight (eight a calendar)
+     - 2
+     - 10.7 cycles a POP
+     - 0.67
+     - not measured
+     - 
+   * - DSC channel into the store
+     - 1
+     - 0.58
+     - 0.58
+     - 0.93
+     - 0.93
+   * - REL channel into the store
+     - 1
+     - 1
+     - 1.00
+     - 1
+     - 1.00
+   * - Free FIFO refill
+     - 1
+     - 1
+     - 1.00
+     - 1
+     - 1.00
+
+The segmenter rows count the cycles a read holds the segmenter until
+its answer and a SOP holds its register until the bank takes it. The
+walkers' POP round trip was measured on the workload only, with an
+earlier probe of the calendars.
+
+The request port, the intake's ENQ register and the refill run at the
+port's own rate by definition: one request a cycle is one segment a
+cycle. They never hold a message for another unit's resource except the
+ENQ channel of one bank, and the store's 1,024 descriptors cover their
+losses, so they are left out of the ceilings. Every other row must meet
+them. The frozen design breaks them at the link macro and its lane, the
+descriptor link macro, the segmenters' reads and SOPs, and the single
+REL channel into the store, and the DSC channel in the paced case. The
+REL channel is a hard limit, since it takes one finished descriptor a
+cycle and every segment frees one.
+
+
 Context bank
 ------------
 
