@@ -6,6 +6,7 @@
     "rtl/rre_bank_compress.v",
     "rtl/rre_bank_interval.v",
     "rtl/rre_bank_queue.v",
+    "rtl/rre_bank_words.v",
     "rtl/rre_calendar.v",
     "rtl/rre_calendar_fifo.v",
     "rtl/rre_calendar_search.v",
@@ -18,6 +19,7 @@
     "rtl/rre_desc_store_pair.v",
     "rtl/rre_intake.v",
     "rtl/rre_intake_fifo.v",
+    "rtl/rre_intake_pair_fifo.v",
     "rtl/rre_reset_sync.v",
     "rtl/rre_segmenter.v",
     "rtl/rre_sram_256x128.v",

@@ -107,3 +107,10 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'rsp_body'*"
 
 // the crossbar routes an indirect access by the QP's bank bits
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_xbar.v" -match "*'ind_qp'*"
+
+// the context lane has at most one INS ahead of an operation
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'ins_room_three'*"
+
+// the word buffer's rotate helper keeps one half of its doubled words
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank_words.v" -match "*'turned'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank_words.v" -match "*'back'*"

@@ -162,12 +162,13 @@ module rre #(
   );
 
   // intake and descriptor store
-  wire             free_valid;
+  wire [1:0]       free_valid;
   wire             free_ready;
-  wire [9:0]       free_desc;
+  wire [19:0]      free_desc;
   wire             dw_valid;
   wire [9:0]       dw_desc;
   wire [127:0]     dw_body;
+  wire [1:0]       dw_credit;
   wire [BANKS-1:0] enq_in_valid;
   wire [BANKS-1:0] enq_in_ready;
   wire [21:0]      enq_in_data;
@@ -175,7 +176,10 @@ module rre #(
   wire [BANKS-1:0] cnq_in_ready;
   wire [10:0]      cnq_in_data;
 
-  rre_intake #(.BANKS(BANKS)) u_intake (
+  // descriptor writes the store can hold back, one credit each
+  localparam HOLD = 6;
+
+  rre_intake #(.BANKS(BANKS), .HOLD(HOLD)) u_intake (
     .clk        (clk),
     .core_reset (core_reset),
     .init_done  (init_done),
@@ -191,6 +195,7 @@ module rre #(
     .dw_valid   (dw_valid),
     .dw_desc    (dw_desc),
     .dw_body    (dw_body),
+    .dw_credit  (dw_credit),
     .enq_valid  (enq_in_valid),
     .enq_ready  (enq_in_ready),
     .enq_data   (enq_in_data),
@@ -219,23 +224,24 @@ module rre #(
   wire             wb1_ready;
   wire [9:0]       wb1_desc;
   wire [127:0]     wb1_body;
-  wire             dsc_out_valid;
-  wire             dsc_out_ready;
-  wire [32:0]      dsc_out_data;
+  wire [1:0]       dsc_out_valid;
+  wire [1:0]       dsc_out_ready;
+  wire [65:0]      dsc_out_data;
   wire [BANKS-1:0] nxt_in_valid;
   wire [BANKS-1:0] nxt_in_ready;
   wire [21:0]      nxt_in_data;
-  wire             rel_out_valid;
-  wire             rel_out_ready;
-  wire [9:0]       rel_out_data;
+  wire [1:0]       rel_out_valid;
+  wire [1:0]       rel_out_ready;
+  wire [19:0]      rel_out_data;
 
-  rre_desc_store #(.BANKS(BANKS)) u_desc_store (
+  rre_desc_store #(.BANKS(BANKS), .HOLD(HOLD)) u_desc_store (
     .clk        (clk),
     .core_reset (core_reset),
     .init_done  (store_init_done),
     .dw_valid   (dw_valid),
     .dw_desc    (dw_desc),
     .dw_body    (dw_body),
+    .dw_credit  (dw_credit),
     .free_valid (free_valid),
     .free_ready (free_ready),
     .free_desc  (free_desc),
@@ -368,7 +374,7 @@ module rre #(
         .dsc_data         (bank_dsc_data[b*33 +: 33]),
         .rel_valid        (bank_rel_valid[b]),
         .rel_ready        (bank_rel_ready[b]),
-        .rel_desc         (bank_rel_data[b*10 +: 10])
+        .rel_data         (bank_rel_data[b*10 +: 10])
       );
     end
   endgenerate

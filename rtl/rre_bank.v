@@ -1,9 +1,10 @@
 // Context bank. It holds the rate context and the link word of each of its
-// QPs in a context RAM and a link RAM, each with a lane of its own. A lane
-// reads a row in an even cycle and writes it back in the odd cycle three
-// cycles later, so it starts an operation every two cycles, and the result
-// register feeds the next operation of the same row without a stall. The
-// link lane also reads for a POP in an odd cycle whose write slot is free.
+// QPs in a context RAM and a link RAM, each with a lane of its own. The
+// context lane reads a row in an even cycle and writes it back in the odd
+// cycle three cycles later, and its result register feeds the next operation
+// of the same row without a stall. The link lane can start an operation in
+// any cycle and keeps the words it has just used in a small buffer, so an
+// operation whose row is there needs no read and writes back later.
 module rre_bank #(
   parameter BANKS      = 8,
   parameter BANK_INDEX = 0,
@@ -62,13 +63,15 @@ module rre_bank #(
   output wire [32:0]  dsc_data,
   output wire         rel_valid,
   input  wire         rel_ready,
-  output wire [9:0]   rel_desc
+  output wire [9:0]   rel_data
 );
 
   localparam BANK_BITS = 11 - ROW_BITS;
   localparam MACROS    = 1 << (ROW_BITS - 8);
   localparam POST_DEPTH = 4;
   localparam POST_BITS  = ROW_BITS + 16;
+  localparam LINK_WORDS = 4;
+  localparam REL_DEPTH  = 4;
 
   localparam [10:0] BANK_ID = BANK_INDEX;
 
@@ -288,6 +291,7 @@ module rre_bank #(
   wire [49:0] ins_head;
   wire        ins_room_one;
   wire        ins_room_two;
+  wire        ins_room_three;
 
   rre_bank_queue #(.WIDTH(50), .DEPTH(2)) u_ins_queue (
     .clk        (clk),
@@ -298,7 +302,8 @@ module rre_bank #(
     .out_valid  (ins_valid),
     .out_data   (ins_head),
     .room_one   (ins_room_one),
-    .room_two   (ins_room_two)
+    .room_two   (ins_room_two),
+    .room_three (ins_room_three)
   );
 
   assign ins_port = ins_head[49];
@@ -309,6 +314,7 @@ module rre_bank #(
   wire [34:0] prsp_head;
   wire        prsp_room_one;
   wire        prsp_room_two;
+  wire        prsp_room_three;
 
   rre_bank_queue #(.WIDTH(35), .DEPTH(2)) u_prsp_queue (
     .clk        (clk),
@@ -319,7 +325,8 @@ module rre_bank #(
     .out_valid  (prsp_valid),
     .out_data   (prsp_head),
     .room_one   (prsp_room_one),
-    .room_two   (prsp_room_two)
+    .room_two   (prsp_room_two),
+    .room_three (prsp_room_three)
   );
 
   assign prsp_port = prsp_head[34];
@@ -329,6 +336,7 @@ module rre_bank #(
   wire [32:0] dsc_entry;
   wire        dsc_room_one;
   wire        dsc_room_two;
+  wire        dsc_room_three;
 
   rre_bank_queue #(.WIDTH(33), .DEPTH(2)) u_dsc_queue (
     .clk        (clk),
@@ -339,25 +347,28 @@ module rre_bank #(
     .out_valid  (dsc_valid),
     .out_data   (dsc_data),
     .room_one   (dsc_room_one),
-    .room_two   (dsc_room_two)
+    .room_two   (dsc_room_two),
+    .room_three (dsc_room_three)
   );
 
   // finished descriptors, back to the store
-  wire       rel_push;
-  wire [9:0] rel_entry;
-  wire       rel_room_one;
-  wire       rel_room_two;
+  wire        rel_push;
+  wire [9:0]  rel_entry;
+  wire        rel_room_one;
+  wire        rel_room_two;
+  wire        rel_room_three;
 
-  rre_bank_queue #(.WIDTH(10), .DEPTH(2)) u_rel_queue (
+  rre_bank_queue #(.WIDTH(10), .DEPTH(REL_DEPTH)) u_rel_queue (
     .clk        (clk),
     .core_reset (core_reset),
     .push       (rel_push),
     .push_data  (rel_entry),
     .pop        (rel_valid & rel_ready),
     .out_valid  (rel_valid),
-    .out_data   (rel_desc),
+    .out_data   (rel_data),
     .room_one   (rel_room_one),
-    .room_two   (rel_room_two)
+    .room_two   (rel_room_two),
+    .room_three (rel_room_three)
   );
 
   // Posts from the link lane to the context lane: ACT, and the SEND of a
@@ -369,6 +380,7 @@ module rre_bank #(
   wire [POST_BITS-1:0] post_head;
   wire                 post_room_one;
   wire                 post_room_two;
+  wire                 post_room_three;
 
   rre_bank_queue #(.WIDTH(POST_BITS), .DEPTH(POST_DEPTH)) u_post_queue (
     .clk        (clk),
@@ -379,7 +391,8 @@ module rre_bank #(
     .out_valid  (post_valid),
     .out_data   (post_head),
     .room_one   (post_room_one),
-    .room_two   (post_room_two)
+    .room_two   (post_room_two),
+    .room_three (post_room_three)
   );
 
   wire                post_send = post_head[POST_BITS-1];
@@ -1026,14 +1039,7 @@ module rre_bank #(
     end
   endgenerate
 
-  // link lane: arbitration (odd cycles)
-
-  reg  grant_spare0;
-  reg  grant_spare1;
-  reg  spare_pop;
-  reg  link_w_write;
-  reg  even_pops_only;
-  wire spare_read = grant_spare0 | grant_spare1;
+  // link lane: arbitration (any cycle)
 
   reg link_op_ind;
   reg link_op_nxt;
@@ -1041,50 +1047,57 @@ module rre_bank #(
   reg link_op_link;
   reg link_op_close;
   reg link_op_enq;
-  reg link_done;
 
-  wire link_busy = link_op_ind | link_op_nxt | link_op_pop | link_op_link | link_op_close | link_op_enq;
-  wire link_decide = odd & init_finished;
+  // messages that the operations in R and X1 may still push
+  reg read_may_dsc;
+  reg read_may_rel;
+  reg read_may_post;
+  reg read_may_prsp;
+  reg link_may_dsc;
+  reg link_may_rel;
+  reg link_may_post;
+  reg link_may_prsp;
 
-  // messages that the operation in X1 pushes at the end of this cycle
-  wire link_done_ahead = link_op_close | (link_op_link & link_done);
-  wire link_dsc_ahead = link_op_enq | link_done_ahead;
-  wire link_rel_ahead = link_op_nxt | link_done_ahead;
-  wire dsc_room = link_dsc_ahead ? dsc_room_two : dsc_room_one;
-  wire rel_room = link_rel_ahead ? rel_room_two : rel_room_one;
+  wire dsc_room = (read_may_dsc & link_may_dsc) ? dsc_room_three :
+                  ((read_may_dsc | link_may_dsc) ? dsc_room_two : dsc_room_one);
+  wire rel_room = (read_may_rel & link_may_rel) ? rel_room_three :
+                  ((read_may_rel | link_may_rel) ? rel_room_two : rel_room_one);
+  wire post_room = (read_may_post & link_may_post) ? post_room_three :
+                   ((read_may_post | link_may_post) ? post_room_two : post_room_one);
+  wire prsp_room = (read_may_prsp & link_may_prsp) ? prsp_room_three :
+                   ((read_may_prsp | link_may_prsp) ? prsp_room_two : prsp_room_one);
   wire done_room = dsc_room & rel_room;
-  wire prsp_room = (link_op_pop & spare_read) ? 1'b0 :
-                   ((link_op_pop | spare_read) ? prsp_room_two : prsp_room_one);
-  wire post_room = (link_op_enq | link_op_close) ? post_room_two : post_room_one;
-
-  wire lop0_room = lop0_data[11] ? (~lop0_data[24] | done_room) : prsp_room;
-  wire lop1_room = lop1_data[11] ? (~lop1_data[24] | done_room) : prsp_room;
-  wire lop0_open = lop0_valid & ~grant_spare0;
-  wire lop1_open = lop1_valid & ~grant_spare1;
   wire close_room = done_room & post_room;
 
-  wire want_link_ind = ind_free & ind_link;
-  wire want_nxt = nxt_valid & rel_room;
-  wire want_enq = enq_valid & dsc_room & post_room;
+  // an operation starts only when the word buffer has an entry for it
+  wire words_one;
+  wire words_two;
+  wire link_read;
+  wire words_room = link_read ? words_two : words_one;
+  wire link_decide = init_finished & words_room;
 
-  // A POP gives way to the other operations when the next odd cycle will
-  // have its write slot free, since it can take that slot instead. Any
-  // operation but a POP is taken to write.
-  wire spare_next = (~link_busy | link_op_pop) & ~even_pops_only;
-  wire lop0_ask = lop0_open & lop0_room;
-  wire lop1_ask = lop1_open & lop1_room;
-  wire close_ask0 = sop0_valid & sop0_close & close_room;
-  wire close_ask1 = sop1_valid & sop1_close & close_room;
-  wire writer_asks = (lop0_ask & lop0_data[11]) | (lop1_ask & lop1_data[11]) | close_ask0 | close_ask1 | want_enq;
-  wire pop_defer = spare_next & writer_asks;
+  reg grant_link_ind;
+  reg grant_nxt;
+  reg grant_lop0;
+  reg grant_lop1;
+  reg grant_close0;
+  reg grant_close1;
+  reg grant_enq;
+
+  // a message taken in this cycle is still at the head of its channel
+  wire lop0_room = lop0_data[11] ? (~lop0_data[24] | done_room) : prsp_room;
+  wire lop1_room = lop1_data[11] ? (~lop1_data[24] | done_room) : prsp_room;
+  wire lop0_ask = lop0_valid & ~grant_lop0 & lop0_room;
+  wire lop1_ask = lop1_valid & ~grant_lop1 & lop1_room;
+  wire close_ask0 = sop0_valid & sop0_close & ~grant_close0 & close_room;
+  wire close_ask1 = sop1_valid & sop1_close & ~grant_close1 & close_room;
+
+  wire want_link_ind = ind_free & ind_link;
+  wire want_nxt = nxt_valid & ~grant_nxt & rel_room;
+  wire want_enq = enq_valid & ~grant_enq & dsc_room & post_room;
 
   // round-robin order: LOP 0, LOP 1, CLOSE 0, CLOSE 1
-  wire [3:0] link_want = {
-    close_ask1,
-    close_ask0,
-    lop1_ask & ~(pop_defer & ~lop1_data[11]),
-    lop0_ask & ~(pop_defer & ~lop0_data[11])
-  };
+  wire [3:0] link_want = {close_ask1, close_ask0, lop1_ask, lop0_ask};
 
   // ENQ and the round-robin group take turns when both want the lane
   reg  [1:0] link_turn;
@@ -1101,13 +1114,10 @@ module rre_bank #(
 
   assign link_pick_ind = link_decide & want_link_ind;
 
-  reg grant_link_ind;
-  reg grant_nxt;
-  reg grant_lop0;
-  reg grant_lop1;
-  reg grant_close0;
-  reg grant_close1;
-  reg grant_enq;
+  wire pick_done = (link_pick[0] & lop0_data[11] & lop0_data[24]) |
+                   (link_pick[1] & lop1_data[11] & lop1_data[24]) |
+                   link_pick[2] | link_pick[3];
+  wire pick_pop = (link_pick[0] & ~lop0_data[11]) | (link_pick[1] & ~lop1_data[11]);
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -1118,6 +1128,10 @@ module rre_bank #(
       grant_close0 <= 1'b0;
       grant_close1 <= 1'b0;
       grant_enq <= 1'b0;
+      read_may_dsc <= 1'b0;
+      read_may_rel <= 1'b0;
+      read_may_post <= 1'b0;
+      read_may_prsp <= 1'b0;
       link_turn <= 2'd0;
       enq_turn <= 1'b0;
     end else begin
@@ -1128,6 +1142,10 @@ module rre_bank #(
       grant_close0 <= link_decide & link_pick[2];
       grant_close1 <= link_decide & link_pick[3];
       grant_enq <= link_decide & pick_enq;
+      read_may_dsc <= link_decide & (pick_enq | pick_done);
+      read_may_rel <= link_decide & (pick_nxt | pick_done);
+      read_may_post <= link_decide & (pick_enq | link_pick[2] | link_pick[3]);
+      read_may_prsp <= link_decide & pick_pop;
       if (link_decide && (|link_pick)) begin
         link_turn <= after(link_pick);
       end
@@ -1138,55 +1156,29 @@ module rre_bank #(
   end
 
   assign nxt_ready = grant_nxt;
-  assign lop0_ready = grant_lop0 | grant_spare0;
-  assign lop1_ready = grant_lop1 | grant_spare1;
+  assign lop0_ready = grant_lop0;
+  assign lop1_ready = grant_lop1;
   assign enq_ready = grant_enq;
   assign sop0_ready = grant_sop0 | grant_close0;
   assign sop1_ready = grant_sop1 | grant_close1;
 
-  // link lane: R (even cycles)
+  // link lane: R, the buffer lookup and the macro read on a miss
 
-  wire link_read = grant_link_ind | grant_nxt | grant_lop0 | grant_lop1 | grant_close0 | grant_close1 | grant_enq |
-                   spare_read;
+  assign link_read = grant_link_ind | grant_nxt | grant_lop0 | grant_lop1 | grant_close0 | grant_close1 | grant_enq;
 
-  wire        lop_take1 = grant_lop1 | grant_spare1;
-  wire [35:0] lop_data = lop_take1 ? lop1_data : lop0_data;
-  wire        lop_pop_read = (grant_lop0 | grant_lop1) & ~lop_data[11];
-
-  // Spare slots. An odd cycle whose write slot is free can read the row of
-  // a POP, which writes nothing. After a spare POP finds state 2, which must
-  // be written, POPs keep to even cycles until one has been served.
-  reg  spare_turn;
-  wire spare_decide = ~odd & init_finished & ~link_w_write & ~even_pops_only;
-  wire spare_room = (spare_pop & lop_pop_read) ? 1'b0 :
-                    ((spare_pop | lop_pop_read) ? prsp_room_two : prsp_room_one);
-  wire spare_want0 = lop0_valid & ~lop0_data[11] & ~grant_lop0 & spare_room;
-  wire spare_want1 = lop1_valid & ~lop1_data[11] & ~grant_lop1 & spare_room;
-  wire spare_pick0 = spare_want0 & (~spare_want1 | ~spare_turn);
-  wire spare_pick1 = spare_want1 & ~spare_pick0;
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      grant_spare0 <= 1'b0;
-      grant_spare1 <= 1'b0;
-      spare_turn <= 1'b0;
-    end else begin
-      grant_spare0 <= spare_decide & spare_pick0;
-      grant_spare1 <= spare_decide & spare_pick1;
-      if (spare_decide && spare_want0 && spare_want1) begin
-        spare_turn <= ~spare_turn;
-      end
-    end
-  end
-
+  wire [35:0] lop_data = grant_lop1 ? lop1_data : lop0_data;
   wire [36:0] close_data = grant_close1 ? sop1_data : sop0_data;
+  wire        read_close = grant_close0 | grant_close1;
+  wire        read_lop = grant_lop0 | grant_lop1;
 
   wire [ROW_BITS-1:0] link_read_row =
     ({ROW_BITS{grant_link_ind}} & ind_row) |
     ({ROW_BITS{grant_nxt}} & nxt_data[10:BANK_BITS]) |
-    ({ROW_BITS{grant_lop0 | grant_lop1 | spare_read}} & lop_data[10:BANK_BITS]) |
-    ({ROW_BITS{grant_close0 | grant_close1}} & close_data[10:BANK_BITS]) |
+    ({ROW_BITS{read_lop}} & lop_data[10:BANK_BITS]) |
+    ({ROW_BITS{read_close}} & close_data[10:BANK_BITS]) |
     ({ROW_BITS{grant_enq}} & enq_data[10:BANK_BITS]);
+
+  wire [9:0] read_next = grant_nxt ? nxt_data[20:11] : (read_close ? close_data[35:26] : lop_data[34:25]);
 
   reg [ROW_BITS-1:0] link_row;
   reg                link_channel;
@@ -1194,6 +1186,7 @@ module rre_bank #(
   reg                link_port;
   reg [10:0]         link_below;
   reg                link_below_valid;
+  reg                link_done;
   reg [9:0]          link_next;
   reg                link_next_valid;
   reg [12:0]         link_len;
@@ -1207,28 +1200,28 @@ module rre_bank #(
       link_op_link <= 1'b0;
       link_op_close <= 1'b0;
       link_op_enq <= 1'b0;
-    end else if (!odd) begin
+      link_may_dsc <= 1'b0;
+      link_may_rel <= 1'b0;
+      link_may_post <= 1'b0;
+      link_may_prsp <= 1'b0;
+    end else begin
       link_op_ind <= grant_link_ind;
       link_op_nxt <= grant_nxt;
-      link_op_pop <= (grant_lop0 | grant_lop1) & ~lop_data[11];
-      link_op_link <= (grant_lop0 | grant_lop1) & lop_data[11];
-      link_op_close <= grant_close0 | grant_close1;
+      link_op_pop <= read_lop & ~lop_data[11];
+      link_op_link <= read_lop & lop_data[11];
+      link_op_close <= read_close;
       link_op_enq <= grant_enq;
+      link_may_dsc <= read_may_dsc;
+      link_may_rel <= read_may_rel;
+      link_may_post <= read_may_post;
+      link_may_prsp <= read_may_prsp;
     end
   end
-
-  wire       read_close = grant_close0 | grant_close1;
-  wire [9:0] read_next = grant_nxt ? nxt_data[20:11] : (read_close ? close_data[35:26] : lop_data[34:25]);
 
   always @(posedge clk) begin
     if (link_read) begin
       link_row <= link_read_row;
-      link_channel <= lop_take1;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (!odd && link_read) begin
+      link_channel <= grant_lop1;
       link_desc <= enq_data[20:11];
       link_port <= enq_data[21];
       link_below <= lop_data[22:12];
@@ -1243,37 +1236,41 @@ module rre_bank #(
 
   wire [10:0] link_qp = qp_of_row(link_row);
 
-  // a spare POP is in X1 in the even cycle after its read
-  always @(posedge clk) begin
-    if (core_reset) begin
-      spare_pop <= 1'b0;
-    end else begin
-      spare_pop <= spare_read;
-    end
-  end
+  // link lane: X1, the word from the buffer or the macro; the result goes
+  // back into the buffer
 
-  // link lane: X1 (odd cycles), the new word goes straight to the result
+  wire [33:0] link_new_word;
+  reg         link_writes;
+  wire        link_hit;
+  wire        link_from_buffer;
+  wire [33:0] link_buffer_word;
+  wire [33:0] link_answer_word;
+  wire        link_flush;
+  wire [ROW_BITS-1:0] link_flush_row;
+  wire [33:0]         link_flush_word;
 
-  reg [ROW_BITS-1:0] link_w_row;
-  reg [33:0]         link_w_word;
+  rre_bank_words #(.ROW_BITS(ROW_BITS), .WORDS(LINK_WORDS)) u_link_words (
+    .clk          (clk),
+    .core_reset   (core_reset),
+    .look_valid   (link_read),
+    .look_row     (link_read_row),
+    .look_hit     (link_hit),
+    .update_word  (link_new_word),
+    .update_dirty (link_writes),
+    .from_buffer  (link_from_buffer),
+    .buffer_word  (link_buffer_word),
+    .answer_word  (link_answer_word),
+    .flush        (link_flush),
+    .flush_row    (link_flush_row),
+    .flush_word   (link_flush_word),
+    .spare_one    (words_one),
+    .spare_two    (words_two)
+  );
 
   wire [MACROS*34-1:0] link_rdata;
   wire [9:0]           link_row_wide = {{(10-ROW_BITS){1'b0}}, link_row};
   wire [33:0]          link_ram_word = link_rdata[link_row_wide[9:8]*34 +: 34];
-
-  // forward mux
-  reg         link_forward;
-  wire [33:0] link_word = link_forward ? link_w_word : link_ram_word;
-
-  // An even read follows the result register. A spare read follows the
-  // operation now in X1, whose result lands there at the end of this cycle.
-  always @(posedge clk) begin
-    if (!odd) begin
-      link_forward <= link_w_write & (link_w_row == link_read_row);
-    end else begin
-      link_forward <= link_busy & (link_row == link_read_row);
-    end
-  end
+  wire [33:0]          link_word = link_from_buffer ? link_buffer_word : link_ram_word;
 
   wire [10:0] l_cal_link = link_word[10:0];
   wire [9:0]  l_head = link_word[20:11];
@@ -1289,7 +1286,6 @@ module rre_bank #(
   reg [9:0]  new_tail;
   reg        new_port;
   reg [1:0]  new_state;
-  reg        link_writes;
   reg        link_dsc;
   reg        link_rel;
   reg        link_post;
@@ -1377,51 +1373,18 @@ module rre_bank #(
     end
   end
 
-  wire [33:0] link_new_word = link_op_ind ? (link_ind_write ? ind_wdata[33:0] : link_word) :
-                              {new_state, new_port, new_tail, new_head, new_cal_link};
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      link_w_write <= 1'b0;
-    end else if (odd) begin
-      link_w_write <= link_writes;
-    end
-  end
-
-  // result register; zero is the init word
-  always @(posedge clk) begin
-    if (core_reset || !init_finished) begin
-      link_w_word <= 34'd0;
-    end else if (odd && link_busy) begin
-      link_w_word <= link_new_word;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (odd && link_busy) begin
-      link_w_row <= link_row;
-    end
-  end
+  assign link_new_word = link_op_ind ? (link_ind_write ? ind_wdata[33:0] : link_word) :
+                         {new_state, new_port, new_tail, new_head, new_cal_link};
 
   // POPRSP answers 1 for a listed QP with more than one request, 2 for a
   // listed QP with one, 3 for pending, and 0 for an idle QP or state 2
   wire [1:0] prsp_state = (l_state == LISTED) ? (l_single ? 2'd2 : 2'd1) :
-                          (l_ghost ? (spare_pop ? PENDING : IDLE) : l_state);
+                          (l_ghost ? IDLE : l_state);
 
-  always @(posedge clk) begin
-    if (core_reset) begin
-      even_pops_only <= 1'b0;
-    end else if (spare_pop && l_ghost) begin
-      even_pops_only <= 1'b1;
-    end else if (!odd && lop_pop_read) begin
-      even_pops_only <= 1'b0;
-    end
-  end
-
-  assign prsp_push = (odd & link_op_pop) | spare_pop;
+  assign prsp_push = link_op_pop;
   assign prsp_entry = {link_channel, l_head, prsp_state, l_cal_link, link_qp};
 
-  assign dsc_push = odd & link_dsc;
+  assign dsc_push = link_dsc;
   assign dsc_entry = {
     link_qp,
     link_op_enq ? link_desc : 10'd0,
@@ -1430,11 +1393,11 @@ module rre_bank #(
   };
 
   // the head that a LINK, CLOSE or NXT has finished
-  assign rel_push = odd & link_rel;
+  assign rel_push = link_rel;
   assign rel_entry = l_head;
 
   // a posted SEND takes the QP's port from the link word
-  assign post_push = odd & link_post;
+  assign post_push = link_post;
   assign post_entry = {
     link_op_close,
     link_post_ins,
@@ -1443,13 +1406,14 @@ module rre_bank #(
     link_row
   };
 
-  // link RAM (W in odd cycles)
+  // link RAM: a read on a miss, otherwise the oldest dirty entry's write
 
-  wire link_write = odd & link_w_write;
-  wire link_ce = init_write | link_read | link_write;
+  wire link_miss = link_read & ~link_hit;
+  wire link_write = link_flush;
+  wire link_ce = init_write | link_miss | link_write;
   wire link_we = init_write | link_write;
 
-  wire [ROW_BITS-1:0] link_addr_row = init_write ? init_row : (link_write ? link_w_row : link_read_row);
+  wire [ROW_BITS-1:0] link_addr_row = init_write ? init_row : (link_miss ? link_read_row : link_flush_row);
   wire [9:0]          link_addr_wide = {{(10-ROW_BITS){1'b0}}, link_addr_row};
 
   generate
@@ -1461,7 +1425,7 @@ module rre_bank #(
         .ce    (link_ce & (link_addr_wide[9:8] == PLACE)),
         .we    (link_we),
         .addr  (link_addr_wide[7:0]),
-        .wdata (link_w_word),
+        .wdata (link_flush_word),
         .rdata (link_rdata[macro*34 +: 34])
       );
     end
@@ -1470,16 +1434,21 @@ module rre_bank #(
   // indirect answer
 
   // A context access answers in its W cycle (odd), after its write data has
-  // been used in X2; a link access answers in the even cycle after its X1.
+  // been used in X2; a link access answers in the cycle after its X1, from
+  // the buffer entry that took its result.
+  reg ind_link_answer;
+
   always @(posedge clk) begin
     if (core_reset) begin
       ind_done_q <= 1'b0;
+      ind_link_answer <= 1'b0;
     end else begin
-      ind_done_q <= odd ? link_op_ind : ctx_op_ind;
+      ind_done_q <= link_op_ind | (~odd & ctx_op_ind);
+      ind_link_answer <= link_op_ind;
     end
   end
 
   assign ind_done = ind_done_q;
-  assign ind_rdata = odd ? ctx_m_word : {94'd0, link_w_word};
+  assign ind_rdata = ind_link_answer ? {94'd0, link_answer_word} : ctx_m_word;
 
 endmodule

@@ -11,10 +11,11 @@ module rre_bank_queue #(
   output wire             out_valid,
   output wire [WIDTH-1:0] out_data,
   output wire             room_one,
-  output wire             room_two
+  output wire             room_two,
+  output wire             room_three
 );
 
-  // DEPTH is 2 or 4
+  // DEPTH is 2, 3 or 4
   localparam POINTER = (DEPTH > 2) ? 2 : 1;
 
   // Entries never move, so a push writes its data straight into one entry
@@ -25,6 +26,8 @@ module rre_bank_queue #(
   reg [POINTER:0]   count;
 
   wire [POINTER:0] kept = count - {{POINTER{1'b0}}, pop};
+  wire [POINTER:0] write_next = {1'b0, write_at} + 1'b1;
+  wire [POINTER:0] read_next = {1'b0, read_at} + 1'b1;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -33,10 +36,10 @@ module rre_bank_queue #(
       count <= {(POINTER+1){1'b0}};
     end else begin
       if (push) begin
-        write_at <= write_at + 1'b1;
+        write_at <= (write_next == DEPTH) ? {POINTER{1'b0}} : write_next[POINTER-1:0];
       end
       if (pop) begin
-        read_at <= read_at + 1'b1;
+        read_at <= (read_next == DEPTH) ? {POINTER{1'b0}} : read_next[POINTER-1:0];
       end
       count <= kept + {{POINTER{1'b0}}, push};
     end
@@ -53,6 +56,7 @@ module rre_bank_queue #(
 
   // space left once this cycle's pop has gone
   assign room_one = (kept < DEPTH);
-  assign room_two = (kept < DEPTH - 1);
+  assign room_two = (kept + 1 < DEPTH);
+  assign room_three = (kept + 2 < DEPTH);
 
 endmodule

@@ -5,7 +5,8 @@
 // cycle its body and a null link word go to the store. Its ENQ goes to the
 // bank, or waits in a short queue while later ENQs to other banks pass.
 module rre_intake #(
-  parameter BANKS = 8
+  parameter BANKS = 8,
+  parameter HOLD  = 6
 ) (
   input  wire             clk,
   input  wire             core_reset,
@@ -16,12 +17,13 @@ module rre_intake #(
   input  wire             cnp_valid,
   output wire             cnp_ready,
   input  wire [15:0]      cnp_data,
-  input  wire             free_valid,
+  input  wire [1:0]       free_valid,
   output wire             free_ready,
-  input  wire [9:0]       free_desc,
+  input  wire [19:0]      free_desc,
   output wire             dw_valid,
   output wire [9:0]       dw_desc,
   output wire [127:0]     dw_body,
+  input  wire [1:0]       dw_credit,
   output wire [BANKS-1:0] enq_valid,
   input  wire [BANKS-1:0] enq_ready,
   output wire [21:0]      enq_data,
@@ -38,15 +40,18 @@ module rre_intake #(
   reg cnp_ready_q;
   reg free_ready_q;
 
-  // free descriptor FIFO
-  wire       free_push;
+  // descriptor write credits
+  reg [3:0] write_credits;
+
+  // free descriptor FIFO, refilled with up to two descriptors a cycle
+  wire [1:0] free_push;
   wire       req_go;
   wire [9:0] free_head;
   wire [4:0] free_count_next;
 
-  assign free_push = free_valid & free_ready_q;
+  assign free_push = free_valid & {2{free_ready_q}};
 
-  rre_intake_fifo #(
+  rre_intake_pair_fifo #(
     .WIDTH     (10),
     .ADDR_BITS (4)
   ) u_free_fifo (
@@ -122,7 +127,7 @@ module rre_intake #(
   wire             enq_open      = ~(|enq_valid_q) | (|(enq_valid_q & enq_ready));
   wire [BANKS-1:0] enq_bank_open = enq_ready & ~enq_valid_q;
 
-  assign req_go = (req_count != 3'd0) & ~enq_queued[ENQ_DEPTH-1];
+  assign req_go = (req_count != 3'd0) & ~enq_queued[ENQ_DEPTH-1] & (write_credits != 4'd0);
 
   // oldest queued ENQ whose bank is open
   reg [ENQ_DEPTH-1:0] enq_eligible;
@@ -221,7 +226,18 @@ module rre_intake #(
     end
   end
 
-  // descriptor write, taken by the store in every cycle
+  // A request leaves only with a write credit. The store holds one write
+  // for each credit and returns the credit when the write lands, so the
+  // store needs no ready on the long wire.
+  always @(posedge clk) begin
+    if (core_reset) begin
+      write_credits <= HOLD;
+    end else begin
+      write_credits <= write_credits - {3'd0, req_go} + {3'd0, dw_credit[0]} + {3'd0, dw_credit[1]};
+    end
+  end
+
+  // descriptor write
   reg         dw_valid_q;
   reg [9:0]   dw_desc_q;
   reg [127:0] dw_body_q;
@@ -299,7 +315,7 @@ module rre_intake #(
     end else begin
       req_ready_q  <= init_done & (req_count_next != 3'd4) & (free_count_next > {2'd0, req_count_next});
       cnp_ready_q  <= init_done & (cnp_count_next != 2'd2);
-      free_ready_q <= (free_count_next != 5'd16);
+      free_ready_q <= (free_count_next < 5'd15);
     end
   end
 

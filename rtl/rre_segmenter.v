@@ -1,9 +1,12 @@
-// Segmenter of one link. Each DUE from the calendar reads its head
-// descriptor, and the answer is cut at the path MTU into one segment command,
-// which leaves as soon as the link's outstanding count is below its limit.
-// With the command go the advanced body back to the store (unless the segment
-// was the last) and a SEND to the QP's bank, or a CLOSE when the segment ends
-// the only request the QP had queued. A recheck DUE only sends RECHECK.
+// Segmenter of one link. DUEs wait in a short queue, and a read pointer sends
+// the head descriptor read of each one to the store as soon as the store has
+// taken the read before it. The answers come back in order and are cut at the
+// path MTU, one segment command a cycle, which leaves as soon as the link's
+// outstanding count is below its limit. With the command go the advanced body
+// back to the store (unless the segment was the last) and a SEND to the QP's
+// bank, or a CLOSE when the segment ends the only request the QP had queued.
+// SEND, CLOSE and RECHECK wait in a queue of their own, so a busy bank holds
+// up no later command. A recheck DUE only sends RECHECK.
 module rre_segmenter #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -34,10 +37,13 @@ module rre_segmenter #(
   output wire             sent
 );
 
-  // Four entries keep one DUE a cycle going with a store that answers up to
-  // two cycles after it takes the read.
+  // Four entries keep one DUE a cycle going with a store that answers two
+  // cycles after it takes the read.
   localparam DEPTH    = 4;
   localparam PTR_BITS = 2;
+
+  // SOP queue: the output register and three entries behind it
+  localparam SOP_SPARE = 3;
 
   // DUE fields
   wire [10:0] due_qp      = due_data[10:0];
@@ -51,11 +57,12 @@ module rre_segmenter #(
   reg [PTR_BITS-1:0] entry_rd_ptr;
   reg [PTR_BITS:0]   entry_count;
 
-  // descriptor read and its spare slot
+  // entries whose descriptor read has not been offered yet
+  reg [DEPTH-1:0] read_wait;
+
+  // descriptor read
   reg       rd_valid_q;
   reg [9:0] rd_desc_q;
-  reg       spare_valid;
-  reg [9:0] spare_desc;
 
   // Answers have no ready, so every one lands here unless it is cut at once.
   reg [134:0]      answer_queue [0:DEPTH-1];
@@ -66,6 +73,12 @@ module rre_segmenter #(
   reg       credit_return;
   reg [7:0] credit_count;
   reg [7:0] credit_limit;
+
+  // SOP queue
+  reg [36:0] sop_queue [0:SOP_SPARE-1];
+  reg [1:0]  sop_wr_ptr;
+  reg [1:0]  sop_rd_ptr;
+  reg [1:0]  sop_count;
 
   // outputs
   reg             seg_valid_q;
@@ -78,11 +91,27 @@ module rre_segmenter #(
   reg [122:0]     wb_body_q;
 
   // admission
-  assign due_ready = init_done & ~spare_valid & (entry_count != DEPTH);
+  assign due_ready = init_done & (entry_count != DEPTH);
 
   wire due_take = due_valid & due_ready;
   wire due_read = due_take & ~due_recheck;
   wire rd_free  = ~rd_valid_q | rd_ready;
+
+  // oldest entry whose read waits
+  reg [PTR_BITS-1:0] read_pick;
+  integer k;
+
+  always @(*) begin
+    read_pick = entry_rd_ptr;
+    for (k = DEPTH - 1; k >= 0; k = k - 1) begin
+      if (read_wait[entry_rd_ptr + k[PTR_BITS-1:0]]) begin
+        read_pick = entry_rd_ptr + k[PTR_BITS-1:0];
+      end
+    end
+  end
+
+  wire read_queued = |read_wait;
+  wire read_direct = rd_free & ~read_queued & due_read;
 
   // head of the queue
   wire [22:0] head_entry   = entry_queue[entry_rd_ptr];
@@ -117,20 +146,16 @@ module rre_segmenter #(
   wire [23:0] next_psn    = cut_psn + 24'd1;
 
   // issue
-  wire sop_free  = ~(|sop_valid_q) | (|(sop_valid_q & sop_ready));
+  wire sop_room  = ~((|sop_valid_q) & (sop_count == SOP_SPARE));
   wire wb_free   = ~wb_valid_q | wb_ready;
   wire credit_ok = (credit_count < credit_limit);
 
-  wire send    = head_valid & ~head_recheck & answer_ready & credit_ok & sop_free & (cut_last | wb_free);
-  wire recheck = head_valid & head_recheck & sop_free;
+  wire send    = head_valid & ~head_recheck & answer_ready & credit_ok & sop_room & (cut_last | wb_free);
+  wire recheck = head_valid & head_recheck & sop_room;
   wire advance = send | recheck;
 
   wire answer_push = rsp_valid & ~(send & answer_empty);
   wire answer_pop  = send & ~answer_empty;
-
-  // bank of the QP
-  wire [2:0]       head_bank   = (BANKS == 8) ? head_qp[2:0] : {1'b0, head_qp[1:0]};
-  wire [BANKS-1:0] bank_select = {{(BANKS-1){1'b0}}, 1'b1} << head_bank;
 
   // DUE queue
   always @(posedge clk) begin
@@ -159,27 +184,26 @@ module rre_segmenter #(
     end
   end
 
-  // descriptor read
+  // The read register takes the oldest waiting entry, or a new DUE straight
+  // away when none waits, so a DUE that finds the queue empty loses no cycle.
   always @(posedge clk) begin
     if (core_reset) begin
-      rd_valid_q  <= 1'b0;
-      spare_valid <= 1'b0;
-    end else if (rd_free) begin
-      rd_valid_q  <= spare_valid | due_read;
-      spare_valid <= 1'b0;
-    end else if (due_read) begin
-      spare_valid <= 1'b1;
+      read_wait  <= {DEPTH{1'b0}};
+      rd_valid_q <= 1'b0;
+    end else begin
+      read_wait <= (read_wait & ~({{(DEPTH-1){1'b0}}, rd_free & read_queued} << read_pick))
+                 | ({{(DEPTH-1){1'b0}}, due_read & ~read_direct} << entry_wr_ptr);
+      if (rd_free) begin
+        rd_valid_q <= read_queued | due_read;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (rd_free & spare_valid) begin
-      rd_desc_q <= spare_desc;
-    end else if (rd_free & due_read) begin
+    if (rd_free & read_queued) begin
+      rd_desc_q <= entry_queue[read_pick][20:11];
+    end else if (read_direct) begin
       rd_desc_q <= due_head;
-    end
-    if (~rd_free & due_read) begin
-      spare_desc <= due_head;
     end
   end
 
@@ -244,19 +268,52 @@ module rre_segmenter #(
   end
 
   // SEND, CLOSE or RECHECK to the bank
+  wire [36:0] sop_new = recheck ? {11'd0, 1'b0, 13'd0, 1'b1, head_qp} :
+                                  {cut_link, cut_last, cut_len, head_single & cut_last, head_qp};
+
+  // The output register takes the oldest queued SOP, or a new one straight
+  // away when none is queued.
+  wire        sop_leave  = |(sop_valid_q & sop_ready);
+  wire        sop_open   = ~(|sop_valid_q) | sop_leave;
+  wire        sop_queued = (sop_count != 2'd0);
+  wire        sop_push   = advance & ~(sop_open & ~sop_queued);
+  wire        sop_pop    = sop_open & sop_queued;
+  wire [36:0] sop_next   = sop_queued ? sop_queue[sop_rd_ptr] : sop_new;
+  wire [2:0]  sop_bank   = (BANKS == 8) ? sop_next[2:0] : {1'b0, sop_next[1:0]};
+
   always @(posedge clk) begin
-    if (core_reset) begin
-      sop_valid_q <= {BANKS{1'b0}};
-    end else if (sop_free) begin
-      sop_valid_q <= advance ? bank_select : {BANKS{1'b0}};
+    if (sop_push) begin
+      sop_queue[sop_wr_ptr] <= sop_new;
     end
   end
 
   always @(posedge clk) begin
-    if (recheck) begin
-      sop_data_q <= {11'd0, 1'b0, 13'd0, 1'b1, head_qp};
-    end else if (send) begin
-      sop_data_q <= {cut_link, cut_last, cut_len, head_single & cut_last, head_qp};
+    if (core_reset) begin
+      sop_wr_ptr  <= 2'd0;
+      sop_rd_ptr  <= 2'd0;
+      sop_count   <= 2'd0;
+      sop_valid_q <= {BANKS{1'b0}};
+    end else begin
+      if (sop_push) begin
+        sop_wr_ptr <= (sop_wr_ptr == SOP_SPARE - 1) ? 2'd0 : sop_wr_ptr + 2'd1;
+      end
+      if (sop_pop) begin
+        sop_rd_ptr <= (sop_rd_ptr == SOP_SPARE - 1) ? 2'd0 : sop_rd_ptr + 2'd1;
+      end
+      if (sop_push & ~sop_pop) begin
+        sop_count <= sop_count + 2'd1;
+      end else if (~sop_push & sop_pop) begin
+        sop_count <= sop_count - 2'd1;
+      end
+      if (sop_open) begin
+        sop_valid_q <= (sop_queued | advance) ? ({{(BANKS-1){1'b0}}, 1'b1} << sop_bank) : {BANKS{1'b0}};
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (sop_open) begin
+      sop_data_q <= sop_next;
     end
   end
 

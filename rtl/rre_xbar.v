@@ -8,6 +8,9 @@
 // its own buffer there and a round-robin arbiter picks among them. Those
 // buffers keep two entries at the store, where a single entry cost the
 // workload 5% of its throughput, and one for POPRSP, where two gained nothing.
+// DSC and REL each reach the store on two channels, the lower half of the
+// banks on the first and the upper half on the second. A bank always uses
+// the same channel, so its DSCs stay in order.
 module rre_xbar #(
   parameter BANKS = 8
 ) (
@@ -78,15 +81,15 @@ module rre_xbar #(
   input  wire [BANKS-1:0] dsc_in_valid,
   output wire [BANKS-1:0] dsc_in_ready,
   input  wire [BANKS*33-1:0] dsc_in_data,
-  output wire dsc_out_valid,
-  input  wire dsc_out_ready,
-  output wire [32:0] dsc_out_data,
+  output wire [1:0] dsc_out_valid,
+  input  wire [1:0] dsc_out_ready,
+  output wire [65:0] dsc_out_data,
   input  wire [BANKS-1:0] rel_in_valid,
   output wire [BANKS-1:0] rel_in_ready,
   input  wire [BANKS*10-1:0] rel_in_data,
-  output wire rel_out_valid,
-  input  wire rel_out_ready,
-  output wire [9:0] rel_out_data,
+  output wire [1:0] rel_out_valid,
+  input  wire [1:0] rel_out_ready,
+  output wire [19:0] rel_out_data,
   input  wire ind_valid,
   input  wire [10:0] ind_qp,
   output wire [BANKS-1:0] ind_bank_valid,
@@ -97,6 +100,7 @@ module rre_xbar #(
 );
 
   localparam BANK_BITS = (BANKS == 8) ? 3 : 2;
+  localparam HALF      = BANKS / 2;
 
   // buffers at each bank
   genvar b;
@@ -270,35 +274,39 @@ module rre_xbar #(
 
   assign prsp_in_ready = (prsp_in_port & prsp1_ready) | (~prsp_in_port & prsp0_ready);
 
-  // descriptor requests to the store
-  rre_xbar_merge #(
-    .COUNT (BANKS),
-    .WIDTH (33)
-  ) u_dsc (
-    .clk        (clk),
-    .core_reset (core_reset),
-    .in_valid   (dsc_in_valid),
-    .in_ready   (dsc_in_ready),
-    .in_data    (dsc_in_data),
-    .out_valid  (dsc_out_valid),
-    .out_ready  (dsc_out_ready),
-    .out_data   (dsc_out_data)
-  );
+  // descriptor requests and finished descriptors, by half of the banks
+  genvar h;
+  generate
+    for (h = 0; h < 2; h = h + 1) begin : g_half
+      rre_xbar_merge #(
+        .COUNT (HALF),
+        .WIDTH (33)
+      ) u_dsc (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (dsc_in_valid[h*HALF +: HALF]),
+        .in_ready   (dsc_in_ready[h*HALF +: HALF]),
+        .in_data    (dsc_in_data[h*HALF*33 +: HALF*33]),
+        .out_valid  (dsc_out_valid[h]),
+        .out_ready  (dsc_out_ready[h]),
+        .out_data   (dsc_out_data[h*33 +: 33])
+      );
 
-  // finished descriptors to the store
-  rre_xbar_merge #(
-    .COUNT (BANKS),
-    .WIDTH (10)
-  ) u_rel (
-    .clk        (clk),
-    .core_reset (core_reset),
-    .in_valid   (rel_in_valid),
-    .in_ready   (rel_in_ready),
-    .in_data    (rel_in_data),
-    .out_valid  (rel_out_valid),
-    .out_ready  (rel_out_ready),
-    .out_data   (rel_out_data)
-  );
+      rre_xbar_merge #(
+        .COUNT (HALF),
+        .WIDTH (10)
+      ) u_rel (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .in_valid   (rel_in_valid[h*HALF +: HALF]),
+        .in_ready   (rel_in_ready[h*HALF +: HALF]),
+        .in_data    (rel_in_data[h*HALF*10 +: HALF*10]),
+        .out_valid  (rel_out_valid[h]),
+        .out_ready  (rel_out_ready[h]),
+        .out_data   (rel_out_data[h*10 +: 10])
+      );
+    end
+  endgenerate
 
   // indirect access
   wire [BANKS-1:0] ind_select = {{(BANKS-1){1'b0}}, 1'b1} << ind_qp[BANK_BITS-1:0];
