@@ -6,6 +6,7 @@ include tools/tools.mk
 -include flow/views.mk
 -include eco/eco.mk
 -include tests/throughput/throughput.mk
+-include tests/units/units.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
