@@ -145,6 +145,7 @@ equiv: $(BUILD)/layout/6_final.gds $(SYNTH_DIR)/rre.v
 .PHONY: ci
 ci:
 	$(MAKE) signoff-fast
+	$(MAKE) unit-bench
 	$(MAKE) lint
 	$(MAKE) synth
 	$(MAKE) xcheck
