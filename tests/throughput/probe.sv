@@ -152,12 +152,12 @@ module rre_probe_xbar #(
   input wire             prsp1_out_ready,
   input wire [BANKS-1:0] dsc_in_valid,
   input wire [BANKS-1:0] dsc_in_ready,
-  input wire             dsc_out_valid,
-  input wire             dsc_out_ready,
+  input wire [1:0]       dsc_out_valid,
+  input wire [1:0]       dsc_out_ready,
   input wire [BANKS-1:0] rel_in_valid,
   input wire [BANKS-1:0] rel_in_ready,
-  input wire             rel_out_valid,
-  input wire             rel_out_ready
+  input wire [1:0]       rel_out_valid,
+  input wire [1:0]       rel_out_ready
 );
 
   import rre_probe_pkg::*;
@@ -166,7 +166,8 @@ module rre_probe_xbar #(
 
   string names [CHANNELS] = '{"enq", "cnq", "lop0", "lop1", "sop0", "sop1", "nxt", "ins", "prsp", "dsc", "rel"};
 
-  // lanes of each channel, unused lanes held low
+  // lanes of each channel, unused lanes held low; DSC and REL reach the
+  // store on one channel or two
   wire [BANKS-1:0] in_valid [CHANNELS];
   wire [BANKS-1:0] in_ready [CHANNELS];
   wire [BANKS-1:0] out_valid [CHANNELS];
