@@ -381,17 +381,20 @@ priorities by waiting time were reviewed the same way.
    * - V21
      - Reads can wait behind held intake writes and waited DSCs, so a
        QP alone in its slot can take twelve cycles from selection, and a
-       stream of DSCs to one pair delays a read for its length.
+       stream of DSCs or intake writes to one pair delays a read for its
+       length.
      - minor
-     - The interface's latency promise assumes no contention at the
-       descriptor store. The testbench holds a read's wait to four
-       cycles, one for each access that may go ahead of it on its macro
-       pair: its own write-back, the other segmenter's access in its
-       turn, a held intake write and a DSC that has waited. A run of
-       intake writes to one pair is not bounded, because each gives way
-       once and then goes first; no run has produced one.
-     - ``latency`` (lone QPs beside back-to-back requests and appends on
-       the other link: worst wait 1 cycle against 4)
+     - Since release 1.1 the store ranks the accesses of each pair, and
+       a segmenter access that has lost its pair once to an intake write
+       or a DSC goes ahead of both from then on. A read waits at most
+       four cycles in single-segment traffic (the other segmenter's
+       access that had lost once, its next read in turn, one intake
+       write or DSC, and the other segmenter's read again), plus one for
+       each write-back of its own segmenter queued ahead of it. No run of
+       intake writes, DSCs or finished descriptors can hold it longer.
+     - ``latency`` (the bench bounds a read's wait at four cycles:
+       worst 1); ``make throughput`` (worst 4 over seeds 1 to 8 and the
+       paced case)
    * - V22
      - At power-up, with both resets held for their minimum, the core
        leaves reset at the same edge at which the AXI4-Lite reset first
@@ -418,3 +421,71 @@ priorities by waiting time were reviewed the same way.
        ten cycles for that case.
      - ``slots`` (both links' lists walked in each bank in turn, at most
        ten cycles a gap; each list in a bank of its own, at most eight)
+
+Review of release 1.1
+---------------------
+
+The throughput change of release 1.1 (the link lane's word buffer, the
+segmenter's read queue and SOP queue, and the two REL and two DSC
+channels into a store with ranked pair arbitration) was given, with the
+statement of work and the specification, to a reviewer who had no part
+in it. The reviewer worked through the ordering of one QP's operations
+through the word buffer, descriptor reuse across the two DSC and REL
+channels, a core reset in mid-traffic, an indirect write racing both
+lanes, the selection-to-command bound and the paced case, and reported
+the four findings below. Nothing was found in the other areas.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - A bank's REL queue is full because its REL channel is busy, so
+       the bank cannot take an NXT, and a second NXT for it waits in the
+       store's NXT register. A READ_NEXT at a DSC head then waits for
+       that register and still claims its pair. A finished descriptor
+       for the same pair arrives while the intake's FIFO is full and
+       waits for a cycle in which nothing claims the pair to be pushed on
+       its free list. That cycle never comes, the REL channel stops, and
+       the bank's REL queue never drains: a deadlock.
+     - serious
+     - Only a DSC head that can go in the cycle claims its pair, so a
+       READ_NEXT waiting for the NXT register no longer holds off pushes
+       and pops.
+     - ``make unit-bench`` (``store_release_tb``: the reviewer's
+       sequence, and every finished descriptor taken within a bound in
+       a random mix)
+   * - W2
+     - A READ_NEXT may go only when the store's NXT register is free,
+       and the register empties only when the target bank takes its NXT,
+       which needs REL room in that bank. The six-cycle DSC bound of the
+       change's text does not hold for READ_NEXT.
+     - minor
+     - The specification gives six cycles for WRITE_NEXT only, and says
+       that a READ_NEXT also waits for the NXT register.
+     - ``make throughput`` (DSC waits over seeds 1 to 8)
+   * - W3
+     - After a write-back in a cycle whose lookup hit, the word buffer
+       picked the same entry, now clean, for the next write-back, so a
+       later cycle without a read wrote nothing although another entry
+       was dirty. Throughput only.
+     - minor
+     - The entry written back leaves the candidates whenever a
+       write-back happens.
+     - ``make unit-bench`` (``link_words_tb``: write-backs in cycles
+       without a read, and every word read back against a model)
+   * - W4
+     - The specification's list from a slot's selection to its command
+       left out the link lane's arbitration cycle, and added up to nine
+       cycles where the RTL takes ten.
+     - minor
+     - The list counts arbitration, read and the word with POPRSP as
+       three cycles in the bank, ten in all, which is the bound with no
+       margin.
+     - ``latency`` (12 cycles after the QP's time, as in release 1.0)
+

@@ -156,11 +156,11 @@ messages from flip-flops. The crossbar puts a buffer with a registered
 ready at the far end of every channel, so no path crosses the die in
 both directions within one cycle. Where several banks send to one unit,
 the crossbar has a buffer for each bank and picks among them
-round-robin. A bank lane starts one operation every two cycles, so most
-channels into a bank lane need no more than one message every two
-cycles, and their buffers have a single entry. ENQ and CNP have two, so
-that a burst of requests or CNPs to one bank passes at the lane's full
-rate. LOP has two as well, because the link lane can take a POP in any
+round-robin. The context lane starts one operation every two cycles, so
+most channels into it need no more than one message every two cycles,
+and their buffers have a single entry. ENQ and CNP have two, so that a
+burst of requests or CNPs to one bank passes at the lane's full rate.
+LOP has two as well, because the link lane can take an operation in any
 cycle (see `Link lane`_). The buffers at the store and the INS buffers
 at the calendars have two entries. The POPRSP buffers at the calendars
 have one, since a second entry gained nothing in the workload.
@@ -190,10 +190,11 @@ have one, since a second entry gained nothing in the workload.
      - bank to the calendar of the QP's port
      - qp 11, time 26, done 1, next 10, next valid 1
    * - DSC
-     - bank to descriptor store, in order
+     - bank to descriptor store, two channels (banks 0 to 3, banks 4 to 7),
+       each in order
      - kind 2 (0 WRITE_NEXT, 1 READ_NEXT), desc 10, ptr 10, qp 11
    * - REL
-     - bank to descriptor store
+     - bank to descriptor store, two channels (banks 0 to 3, banks 4 to 7)
      - desc 10
    * - NXT
      - descriptor store to bank (link lane)
@@ -202,14 +203,14 @@ have one, since a second entry gained nothing in the workload.
      - calendar *p* to segmenter *p*
      - qp 11, head 10, recheck 1, single 1
    * - Descriptor write
-     - intake to store, always taken
+     - intake to store, one write credit each
      - desc 10, body 128
    * - Descriptor read, response, write-back
      - segmenter *p* to store and back
      - desc 10; body 128 with next 10 and next valid 1; desc 10 and body 128
    * - Free FIFO refill
-     - store to intake
-     - desc 10
+     - store to intake, up to two a cycle
+     - desc 10, desc 10
    * - Indirect access
      - registers to every bank, broadcast
      - write 1, link 1, qp 11, data 128; the bank answers with a done pulse and 128 bits
@@ -219,14 +220,22 @@ bank's link lane takes them in that order, so a LINK is always applied
 before a later POP that walks over it. A calendar has one LOP channel
 for each bank, so it can send a LINK and a POP to two banks in one
 cycle; at one segment a cycle each calendar sends about one LOP a
-cycle. DSC messages from one bank reach
-the store in the order sent and the store serves them in that order.
+cycle.
+
+DSC and REL each reach the store on two channels. The crossbar merges
+banks 0 to 3 into the first and banks 4 to 7 into the second,
+round-robin, so a bank always uses the same channel. DSC order matters
+only within one bank, because a WRITE_NEXT of a descriptor and a later
+READ_NEXT of it both come from the bank of the descriptor's QP. Each
+DSC channel therefore stays in order, and the store serves each in
+order.
 
 A finished descriptor goes back to the store on REL, not on DSC. At one
-segment a cycle the store sees one finished descriptor a cycle, and
-each ENQ to a busy QP adds a WRITE_NEXT, so a single channel could not
-carry both. REL needs no order against DSC, because a descriptor is
-released only after its next pointer is known (see `Link lane`_).
+segment a cycle the store sees one finished descriptor a cycle, which a
+single channel that takes at most one a cycle cannot carry with any
+margin, so each of the two REL channels carries about half a message a
+cycle. REL needs no order against DSC, because a descriptor is released
+only after its next pointer is known (see `Link lane`_).
 
 Throughput budget
 -----------------
@@ -265,134 +274,131 @@ how many inserts find a list) are measured, not assumed.
      - Paced, at 1.0
    * - Context macro
      - 8
-     - 2.51 cycles
-     - 0.31
-     - 2.28 cycles
-     - 0.29
+     - 2.76 cycles
+     - 0.35
+     - 2.00 cycles
+     - 0.25
    * - Link macro
      - 8
-     - 5.78 cycles
-     - 0.72
-     - 6.00 cycles
-     - 0.75
-   * - Link lane, operation starts (one every two cycles)
-     - 8
-     - 3.39
-     - 0.85
-     - 3.50
-     - 0.88
+     - 4.82 cycles
+     - 0.60
+     - 4.33 cycles
+     - 0.54
    * - Descriptor body macro
      - 4
-     - 2.00 cycles
-     - 0.50
+     - 1.94 cycles
+     - 0.48
      - 2.00 cycles
      - 0.50
    * - Descriptor link macro
      - 4
-     - 2.60 cycles
-     - 0.65
-     - 3.26 cycles
-     - 0.82
+     - 2.57 cycles
+     - 0.64
+     - 3.00 cycles
+     - 0.75
    * - Wheel macro (two a port)
      - 4
      - 0
      - 0
-     - 1.83 cycles
-     - 0.46
+     - 1.94 cycles
+     - 0.49
    * - Segmenter command slot
      - 2
      - 1
      - 0.50
      - 1
      - 0.50
-   * - Segmenter descriptor read (held to its answer)
+   * - Segmenter descriptor read (offered until the store takes it)
      - 2
+     - 1.49 cycles
+     - 0.75
      - 1.56 cycles
      - 0.78
-     - 1.41 cycles
-     - 0.71
-   * - Segmenter SOP register
+   * - Segmenter SOP queue's output register
      - 2
-     - 1.48 cycles
-     - 0.74
-     - 2.32 cycles
-     - 1.16
+     - 1.31 cycles
+     - 0.65
+     - 1.14 cycles
+     - 0.57
    * - Request port and ENQ register
      - 1
+     - 0.94
+     - 0.94
      - 1
      - 1.00
-     - 1
-     - 1.00
-   * - ENQ channel into a bank (lane takes one every two cycles)
+   * - ENQ channel into a bank
      - 8
+     - 0.94
+     - 0.12
      - 1
-     - 0.25
-     - 1
-     - 0.25
+     - 0.13
    * - LOP channel, calendar to bank (POP and LINK)
      - 16
-     - 1.92
-     - 0.12
-     - 1.88
-     - 0.12
+     - 1.50
+     - 0.09
+     - 2.00
+     - 0.13
    * - POPRSP and INS into a calendar, DUE out of it
      - 2
      - 1 each
      - 0.50
      - 1 each
      - 0.50
-   * - Walkers, POPs in flight (eight a calendar)
-     - 2
-     - 10.7 cycles a POP
-     - 0.67
-     - not measured
-     - 
    * - DSC channel into the store
-     - 1
-     - 0.58
-     - 0.58
-     - 0.93
-     - 0.93
+     - 2
+     - 0.26
+     - 0.13
+     - 1.00
+     - 0.50
    * - REL channel into the store
+     - 2
      - 1
+     - 0.50
      - 1
-     - 1.00
+     - 0.50
+   * - Free FIFO refill (two a cycle)
      - 1
-     - 1.00
-   * - Free FIFO refill
+     - 0.94
+     - 0.47
      - 1
-     - 1
-     - 1.00
-     - 1
-     - 1.00
+     - 0.50
 
-The segmenter rows count the cycles a read holds the segmenter until
-its answer and a SOP holds its register until the bank takes it. The
-walkers' POP round trip was measured on the workload only, with an
-earlier probe of the calendars.
+The segmenter rows count the cycles a read is offered until the store
+takes it and a SOP waits in the output register until the bank takes
+it, per segment of that segmenter. In the workload the bench offers
+about 0.94 requests a segment once the engine runs faster than one
+segment a cycle, so the intake's rows are below one.
 
 The request port, the intake's ENQ register and the refill run at the
 port's own rate by definition: one request a cycle is one segment a
 cycle. They never hold a message for another unit's resource except the
 ENQ channel of one bank, and the store's 1,024 descriptors cover their
-losses, so they are left out of the ceilings. Every other row must meet
-them. The frozen design breaks them at the link macro and its lane, the
+losses, so they are left out of the ceilings. Three rows stay above
+them. The link macro is at the ceiling in the workload with a word
+buffer of four entries (eight entries give 0.48 for about 6,500 cells
+more, and the same figure within 0.007). The descriptor link macro is at
+0.64 and 0.75, since every segment still reads it once, the intake's
+clear writes it once and each append writes it again. Clearing it on
+release instead starved the intake's FIFO (see the throughput record).
+A segmenter read is offered for about 1.5 cycles, because the store
+ranks a read behind one intake write or DSC and the other segmenter's
+read on its pair, a wait it bounds at four cycles. Release 1.0 broke the
+ceilings at the link macro (0.72, with its lane's starts at 0.85), the
 descriptor link macro, the segmenters' reads and SOPs, and the single
-REL channel into the store, and the DSC channel in the paced case. The
-REL channel is a hard limit, since it takes one finished descriptor a
-cycle and every segment frees one.
-
+REL channel, which took at most one finished descriptor a cycle while
+every segment frees one.
 
 Context bank
 ------------
 
 The bank is the only writer of its QPs' context and link words, so it
 serialises every event of a QP. It has two lanes, one for each RAM,
-each with its own arbiter and the same cadence: an operation reads its
-row in an even cycle and writes it back in the odd cycle three cycles
-later, so each lane starts one operation every two cycles. Three
-operations of one QP in a row, two cycles apart, each see the whole
-result of the one before, with no stall.
+each with its own arbiter. The context lane reads its row in an even
+cycle and writes it back in the odd cycle three cycles later, so it
+starts one operation every two cycles, and three operations of one QP
+in a row, two cycles apart, each see the whole result of the one
+before, with no stall. The link lane can start an operation in any
+cycle (see `Link lane`_). The context lane's stages are:
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +412,7 @@ result of the one before, with no stall.
        cycles earlier had the same row, passes the forward mux; the
        partial products of the rate cut are formed in carry-save form,
        the base time ``later(nst, ...)`` is chosen, and the interval is
-       registered; the link lane registers POPRSP here
+       registered
    * - X2
      - the adds finish, the new rate is chosen, length times interval
        is multiplied and added to the base time, and the counters are
@@ -474,38 +480,67 @@ next pointer that the segmenter read with the descriptor.
 Link lane
 ~~~~~~~~~
 
+The link lane can start an operation in any cycle. It keeps the words
+of the rows it has just used in a word buffer of four entries, each
+holding a row, its current word and a dirty flag, so an operation that
+follows another on the same QP (a POP and its CLOSE, a CLOSE and the
+LINK that puts the QP back, a burst of ENQs) often finds its word there
+and needs no read. The link macro serves one read or one write in each
+cycle, and a read always goes first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A
+     - the arbiter picks an operation and registers its grant
+   * - R
+     - the message is taken and its row is compared with the buffer's
+       entries; on a hit the operation takes that entry, on a miss the
+       macro reads the row and the oldest clean entry is given to it
+   * - X1
+     - the word comes from the entry or from the macro, the new word is
+       formed and written into the entry, dirty when it changed, and the
+       operation's messages (POPRSP included) are pushed
+
+An entry taken by an operation in R or X1 holds its row from R on, so a
+later operation of the same row, even one cycle behind, finds it and
+takes its word after the earlier result has landed. The select of the
+X1 word mux is registered at the end of R, so the SRAM's output sees
+only a 2:1 mux ahead of the update logic. Clean entries are given out
+in turn, starting after the one given last, so the oldest goes first.
+The entry that the operation in X1 writes is never given to another
+row in that cycle.
+
+In every cycle without a read a dirty entry is written back to the
+macro, and it stays in the buffer as a clean entry. A row that is not in
+the buffer therefore has its current word in the macro. The entry to
+write back is picked a cycle ahead, so the macro's address and data come
+from flip-flops and only its enable waits for the lookup in R.
+
 Priority, highest first: indirect access, NXT, then CLOSE from
 segmenter 0 and 1, then LOP from calendar 0 and 1, each pair in
-round-robin. A waiting CLOSE holds up its whole segmenter, so it goes
-ahead of LOP. ENQ and that group take turns when both want the lane, so
+round-robin. ENQ and that group take turns when both want the lane, so
 requests keep flowing while the calendars are busy. ENQ left to idle
 cycles alone held the intake to about 0.7 requests a cycle.
 
-A POP writes nothing, so it can also take a spare slot: an odd cycle in
-which the operation read three cycles earlier writes nothing. The
-arbiter picks a POP for a spare slot in the even cycle before it. The
-POP passes the forward mux in the next even cycle and takes the new word
-of the operation read in the cycle before it when the rows match. The
-link lane forms that word in X1 and registers it at the end of X1, which
-is the POP's read cycle, so the forward mux finds it there; the
-operation writes its row only two cycles later.
-Its POPRSP is pushed
-in that even cycle, and the room rule counts both POPRSPs that may be
-ahead of a new POP. In the odd-cycle arbitration a POP gives way to the
-other operations when the next odd cycle will be spare, because the POP
-can go there. The pick of a spare slot looks at whether the operation
-in X1 will write, so a POP that finds state 2, which does write, keeps
-the slot.
+An operation starts only when the buffer can give it an entry (one
+entry, or two while another operation is in R, clean and not held by
+the operation in X1), and when every message it may send has room in
+its queue behind the messages that the operations in R and X1 may still
+push. The REL queue has four entries, and the POPRSP and DSC queues
+two. A POP that finds an idle lane answers three cycles after its LOP
+reaches the bank.
 
 A segment costs the lane three operations (ENQ, POP, and LINK or
 CLOSE), and a fourth (a LINK) when its request found the QP idle and
-the list it joins is not empty. In the workload that comes to about 3.5
-operations a segment: one ENQ, one POP, 0.9 LINK and 0.6 CLOSE. At one
-segment a cycle each of the eight lanes then starts 0.44 operations a
-cycle. About a third of the POPs take spare slots, so the even slots
-are about 80% busy (0.39 of 0.5). With one request per QP every segment
-costs four operations, 0.5 a cycle for each lane, and only the spare
-slots leave room for that.
+the list it joins is not empty. In the workload that comes to about 3.4
+operations a segment, which take about 2.6 reads and 2.2 writes of the
+macro, so at one segment a cycle each of the eight macros is busy in
+about 60% of its cycles. Without the buffer every operation read its
+row and wrote it back, and the lane could start one only every two
+cycles, so it was about 85% busy.
 
 CLOSE is the SOP of kind 1 with last set. The segmenter sends it in place of SEND
 for the last segment of a request that was alone in its queue when the
@@ -580,10 +615,7 @@ A LINK with done 1 can no longer find head = tail, since such a request
 ends with CLOSE. If it does (after an indirect write, say), the bank
 marks the word with state 2 and frees the head as it did before. A POP
 then makes the QP idle and answers with state 0, which the calendar
-drops, and an ENQ makes it listed again without ACT. A POP in a spare
-slot cannot write, so it answers state 2 with state 3 and the calendar
-tries the QP again. POPs then keep to even cycles until one has been
-served there.
+drops, and an ENQ makes it listed again without ACT.
 
 The last segment's DONE is thus folded into the LINK that puts the QP
 back on a list, or into CLOSE when it was the QP's only request, and a
@@ -791,10 +823,10 @@ on at most one list at a time.
 
 The search selects a slot in the cycle after the slot begins. From the
 selection to the segment command takes: selection (1), walker POP (1),
-crossbar to the bank (1), link read (1, or 2 when the POP lands in an
-even cycle and the next odd cycle is not spare), forward mux and POPRSP (1), crossbar back
-(1), descriptor read (1), segment cut and credit check (1) and output
-register (1). That is nine or ten cycles, so the calendar passes a
+crossbar to the bank (1), arbitration (1), link read (1), word and
+POPRSP (1), crossbar back (1), descriptor read (1), segment cut and
+credit check (1) and output register (1). That is ten cycles, the bound
+with no margin, so the calendar passes a
 listed POPRSP to the segmenter as DUE in the cycle it arrives when no
 older DUE waits, without a register of its own. This holds for the
 first QP of a list. A walker pops its list one QP at a time, and each
@@ -805,18 +837,41 @@ CLOSEs share its link lane, and a round trip can take ten cycles.
 Segmenter
 ---------
 
-The segmenter takes DUE messages in order. For recheck it sends SOP
-RECHECK and nothing else. Otherwise it reads the head descriptor's body
-and link words, cuts one segment as the interface describes, and holds
-the command until the link's outstanding count is below its limit. In
-the cycle the command leaves, it writes the advanced body back to the
-store (unless the segment was the last) and sends SOP SEND with the
-length, the last flag and the next pointer it read. For the last
-segment of a request whose DUE had single set, it sends CLOSE instead
-of SEND, with the same fields, because the QP had no other request
-queued when it was popped and the bank can end it without putting it
-back on a list. A started flag in the body marks that the first segment
-has gone.
+The segmenter takes DUE messages into a queue of four entries, in order.
+A read pointer runs ahead of the queue's head and offers the head
+descriptor read of the oldest entry whose read has not gone yet, so a
+read leaves as soon as the store has taken the one before it and does
+not wait for its answer. When no entry waits for its read, a new DUE
+goes straight to the read register, so a DUE that finds the segmenter
+idle reaches the store in the next cycle. Recheck entries need no read
+and are passed over. The store answers the reads of one segmenter in
+order, two cycles after it takes each, and the answers wait in a queue
+of their own until their entry reaches the head.
+
+At the head, a recheck entry sends SOP RECHECK and nothing else. Any
+other entry waits for its answer, cuts one segment as the interface
+describes and holds the command until the link's outstanding count is
+below its limit. In the cycle the command leaves, the segmenter writes
+the advanced body back to the store (unless the segment was the last)
+and queues SOP SEND with the length, the last flag and the next pointer
+it read. For the last segment of a request whose DUE had single set, it
+sends CLOSE instead of SEND, with the same fields, because the QP had no
+other request queued when it was popped and the bank can end it without
+putting it back on a list. A started flag in the body marks that the
+first segment has gone. The segmenter cuts at most one segment a cycle.
+
+SOPs wait in a queue of four entries (the output register and three
+behind it) for their bank's crossbar buffer, so a SOP for a busy bank
+holds up no later command. The cut stops only when that queue is full.
+The queue keeps its order, and a QP has at most one SOP in it, because
+a popped QP is on no list until its bank inserts it again after the SOP.
+
+A multi-segment request's write-back always lands before the next read
+of its descriptor. That read belongs to the QP's next DUE, which comes
+only after the SEND has reached the bank and the QP has been inserted
+and popped again. The read also comes from the same segmenter, since
+the QP keeps its port while a request is open, and the store serves a
+segmenter's write-back ahead of its read of the same descriptor.
 
 The segmenter keeps the credit count of its link, as the interface
 describes, and counts commands for ``SEG_COUNT``.
@@ -825,57 +880,126 @@ Intake and descriptor store
 ---------------------------
 
 The intake accepts a request when a free descriptor is waiting in its
-FIFO (16 entries) and its ENQ queue has room. In the cycle it accepts,
-it writes the body word and a null link word through the descriptor
-write port and hands on the ENQ. The link word must be cleared here, because a
-descriptor can come back from REL with the next pointer of its previous
-request still in it. CNP events go to their bank's CNP channel.
+FIFO (16 entries), its ENQ queue has room and it holds a write credit.
+In the cycle it accepts, it writes the body word and a null link word
+through the descriptor write port and hands on the ENQ. The link word
+must be cleared here, because a descriptor can come back from REL with
+the next pointer of its previous request still in it. CNP events go to
+their bank's CNP channel.
 
 An ENQ whose bank's channel is full waits in a queue of three entries.
 In every cycle the ENQ output register takes the oldest queued ENQ whose
 bank can take it, so one busy bank does not hold up requests to the
 others. A new ENQ goes straight to the register only when no queued ENQ
 waits for its bank. Requests of one QP stay in order, because a QP maps
-to one bank. With a single output register the intake took about 0.87
-requests a cycle in the workload. With the queue it takes 0.97, and the
-workload's figure is 0.95 with two entries, 0.97 with three and no
-higher with four.
+to one bank. The queue's three entries were chosen on the release 1.0
+design, where a single output register let the intake take about 0.87
+requests a cycle in the workload, and the workload's figure was 0.95
+with two entries, 0.97 with three and no higher with four.
 
-An intake write gives way once to the other accesses on its pair,
-waits a cycle in a held register and then goes first. It lands within
-four cycles of the request's acceptance, well before any read of that
-descriptor, which must wait for ENQ, a wheel slot and a POP.
+The intake holds six write credits. The store keeps a held queue of six
+intake writes, one for each credit, and returns a credit for every
+write that lands, so the queue never overflows and the long wire needs
+no ready. A credit comes back four cycles after it was spent when the
+write lands at once, so six credits leave two cycles of slack before the
+intake has to wait.
 
 The store keeps one free list in each of its four link macros, linked
 through the next pointers, with the heads in flip-flops. It refills the
-intake's FIFO from them, up to one descriptor a cycle, taking the
-lists in turn. REL hands the descriptor straight to the intake's FIFO
-when that has room, and otherwise pushes it on its macro's list (one
-write), so in steady traffic the lists are not touched. A REL waits
-while the refill register is taken and its list's macro is busy, and a
-free-list pop waits for a waiting REL. The new head of a list is known
-only in the cycle after its pop reads it, so in that cycle neither a
-push nor another pop uses that list.
-WRITE_NEXT writes a link word, READ_NEXT reads one and answers with NXT.
-Per macro pair, a cycle serves one of the following, in this order of
-priority:
+intake's FIFO through a register of two entries, which moves to the
+FIFO when the FIFO has room for both. Finished descriptors from the two
+REL channels go straight into that register when it can move, two a
+cycle. When the FIFO is full, each finished descriptor is pushed on its
+macro's list (one link write) in a cycle in which no other access names
+that pair, and it keeps waiting for that push even if room comes first.
+The room then goes to a free-list pop, one a cycle, taking the lists in
+turn. Without that rule the descriptors of a busy pair, which cannot be
+pushed, took the FIFO whenever it had room, and in the workload all
+traffic ended up on one pair. The new head of a list is known only in
+the cycle after its pop reads it, so in that cycle neither a push nor
+another pop uses that list. After the core reset the store writes the
+four free lists (256 cycles), each list linking its descriptors in index
+order.
 
-#. a held intake write (body and link)
-#. a DSC that has waited a cycle (link)
-#. a segmenter read (body and link) or write-back (body), the two
-   segmenters in turn
-#. DSC (link)
-#. a new intake write (body and link)
-#. REL push or free-list pop (link)
+WRITE_NEXT writes a link word, READ_NEXT reads one and answers with
+NXT. Both DSC heads may go in one cycle when they name different macro
+pairs. When they name the same pair, or both are READ_NEXTs (there is
+one NXT register), only the first may go: the head that has waited, or
+else the channel whose turn it is, and the turn passes after such a
+cycle.
 
-An access that uses only one macro of the pair leaves the other free
-for the next in line. A DSC waits at most one cycle for the segmenters,
-because a DSC held up at the store stops the bank's link lane. In
-steady single-segment traffic each segment brings one intake write,
-one read and about 0.6 DSC, so at one segment a cycle each link macro
-sees about 0.65 accesses a cycle. After the core reset the store
-writes the four free lists (256 cycles), each list linking its
-descriptors in index order.
+Each pair serves one body access and one link access a cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Body
+     - Link
+   * - intake write (held or new)
+     - write
+     - write
+   * - segmenter read
+     - read
+     - read
+   * - segmenter write-back
+     - write
+     -
+   * - WRITE_NEXT, READ_NEXT
+     -
+     - write, read
+   * - push or pop of a free list
+     -
+     - write, read
+
+Intake writes and DSCs on one side and segmenter accesses on the other
+take turns in this way. An access that has lost its pair to the other
+side once goes ahead of the other side from then on. Per pair the grants
+go, in this order, to:
+
+#. segmenter accesses that have lost their pair to an intake write or a
+   DSC
+#. DSC heads that have waited a cycle
+#. the head of the held queue
+#. a new intake write (otherwise it joins the held queue)
+#. the other segmenter accesses
+#. new DSC heads
+#. a push or pop of a free list, on a pair that no other access names
+
+The two segmenters take turns, the turn passing every cycle. A
+write-back goes ahead of its own segmenter's read when both name the
+same descriptor or the write-back has waited a cycle. A read or DSC that
+names a descriptor whose intake write has not landed waits for it,
+because that write clears the link word. The ENQ, POP and DUE ahead of
+any read or WRITE_NEXT of a descriptor take far longer than the
+intake write, so this never happened in the bench runs.
+
+The ranks bound every wait. A segmenter read loses its pair to intake
+writes and DSCs at most once, since it then goes ahead of them. In
+single-segment traffic a read therefore waits at most four cycles: one
+for a read of the other segmenter that had already lost once, one for
+the other segmenter's next read in its turn, one for an intake write or
+DSC, and one for the other segmenter's read in its turn once both have
+lost to it. Each write-back queued on the pair ahead of the read can add
+one cycle. No run of intake writes, DSCs or finished descriptors can
+hold a read longer, because a run on one pair makes each of its reads
+lose once and then go first. A WRITE_NEXT waits at most six cycles:
+one as a new head, then up to two for reads that had lost once, one for
+the other channel's waited head on the same pair, and two for the reads
+that lost to that head. A READ_NEXT also waits for the store's single
+NXT register, which empties only when the target bank takes its NXT,
+and a bank takes an NXT only with room for the REL that may follow, so
+its wait depends on that bank's REL traffic. Only a DSC head that can
+go in the cycle claims its pair, so a READ_NEXT waiting for the NXT
+register never holds off the push of a finished descriptor. A held DSC
+stops its bank's link lane only when the bank's DSC queue is full.
+
+In the workload each segment brings one intake write, one read and about
+0.25 WRITE_NEXT. The bench offers about 0.94 requests a segment there, so
+the intake's FIFO is often full, and a segment also brings about 0.2
+pushes and 0.15 pops of the free lists. That is about 2.5 link accesses
+and 1.9 body accesses a segment, so at one segment a cycle each link
+macro sees about 0.64 accesses a cycle and each body macro about 0.48.
 
 Registers and the AXI4-Lite bridge
 ----------------------------------
