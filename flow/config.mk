@@ -78,6 +78,11 @@ export POST_CTS_TCL   = $(FLOW_DIR)/cts_repair.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# The tree stage repairs setup to a margin, because routing's wires cost the
+# banks' next-send-time paths about 12 ps after it (the layout of the
+# release 1.1 RTL went from +3.6 ps at the tree to -8.7 ps routed).
+export CTS_SETUP_MARGIN = 20
+
 # Routing
 # The platform's global routing adjustment of 0.25 on M2 to M7 routes this
 # core at 68% without overflow. ASAP7's LEF has no antenna rules, so the

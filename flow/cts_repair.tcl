@@ -91,9 +91,11 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
-# Setup at SS, then hold at FF
+# Setup at SS, then hold at FF. Hold buffers keep the setup margin too.
+set ::env(SETUP_SLACK_MARGIN) $::env(CTS_SETUP_MARGIN)
 repair_timing_helper -setup
 repair_timing_helper -hold
+unset ::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -45,7 +45,7 @@ $(LAYOUT_DIR)/floorplan.sum: layout-sums | $(LAYOUT_NETLIST)
 	$(call update_sum,$(FLOORPLAN_INPUTS),/^# Placement/ { exit } { print })
 
 $(LAYOUT_DIR)/place.sum: $(LAYOUT_RESULTS)/2_floorplan.odb layout-sums
-	$(call update_sum,$< flow/scan_stitch.tcl flow/place_hold.tcl flow/place_release.tcl tools/place_repair.tcl,$(call section,Placement,Clock tree))
+	$(call update_sum,$< flow/scan_stitch.tcl flow/place_hold.tcl flow/place_release.tcl flow/spare_cells.tcl tools/place_repair.tcl,$(call section,Placement,Clock tree))
 
 $(LAYOUT_DIR)/cts.sum: $(LAYOUT_RESULTS)/3_place.odb layout-sums
 	$(call update_sum,$< flow/cts_prepare.tcl flow/cts_repair.tcl flow/report_stage.tcl,$(call section,Clock tree,Routing))
