@@ -251,6 +251,222 @@ the GDS and must be replaced by real SRAM layout with the same pins.
 Every path through an SRAM, the power and the IR drop rest on these
 views, so those figures are estimates.
 
+Spare cells
+-----------
+
+From release 1.1 the layout carries 48 groups of spare gates for later
+metal-only changes, spread over the cell rows between the macros. Each
+group holds one ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``
+and ``OAI21x1`` (all ``_ASAP7_75t_L``) with every input on a
+``TIELOx1`` of its own, and their outputs open. The instances are named
+``spare_G_N`` and ``spare_tie_G`` for group G, and the tie nets
+``spare_low_G``. A change connects a gate by cutting its input off the
+tie net on the metal layers and routing it, and leaves the tie cell in
+place for the rest of the group. The table gives each group's
+south-west corner in the final layout of commit b1d4852; it is written
+by ``scripts/spare_cells.py build/rre/layout/6_final.def``, and the
+placer may move a group by a few sites from one layout to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - West edge (um)
+     - South edge (um)
+     - Cells
+   * - 0
+     - 14.69
+     - 9.45
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 1
+     - 127.55
+     - 9.45
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 2
+     - 353.16
+     - 9.72
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 3
+     - 127.76
+     - 24.84
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 4
+     - 353.05
+     - 24.84
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 5
+     - 126.85
+     - 39.69
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 6
+     - 285.17
+     - 39.69
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 7
+     - 14.69
+     - 54.54
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 8
+     - 285.01
+     - 54.81
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 9
+     - 14.85
+     - 69.93
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 10
+     - 285.44
+     - 70.20
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 11
+     - 353.16
+     - 70.20
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 12
+     - 127.49
+     - 85.05
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 13
+     - 353.86
+     - 85.32
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 14
+     - 36.50
+     - 99.90
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 15
+     - 82.57
+     - 99.36
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 16
+     - 127.66
+     - 100.44
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 17
+     - 150.07
+     - 100.44
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 18
+     - 195.10
+     - 99.90
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 19
+     - 240.79
+     - 99.90
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 20
+     - 285.55
+     - 100.17
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 21
+     - 330.21
+     - 99.90
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 22
+     - 353.16
+     - 100.17
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 23
+     - 37.21
+     - 115.29
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 24
+     - 82.30
+     - 115.56
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 25
+     - 127.49
+     - 115.56
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 26
+     - 172.42
+     - 115.29
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 27
+     - 194.51
+     - 115.29
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 28
+     - 240.52
+     - 115.29
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 29
+     - 285.12
+     - 115.29
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 30
+     - 330.21
+     - 115.02
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 31
+     - 15.01
+     - 130.68
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 32
+     - 59.40
+     - 130.41
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 33
+     - 82.13
+     - 130.68
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 34
+     - 127.33
+     - 130.68
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 35
+     - 172.26
+     - 130.41
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 36
+     - 216.65
+     - 130.41
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 37
+     - 262.87
+     - 130.14
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 38
+     - 285.34
+     - 130.68
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 39
+     - 330.53
+     - 130.41
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 40
+     - 14.80
+     - 145.80
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 41
+     - 104.54
+     - 145.80
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 42
+     - 353.16
+     - 145.80
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 43
+     - 14.80
+     - 160.92
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 44
+     - 105.30
+     - 160.65
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 45
+     - 353.16
+     - 160.92
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 46
+     - 59.78
+     - 175.77
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 47
+     - 308.18
+     - 175.50
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+
 The two revisions
 -----------------
 

@@ -1,5 +1,47 @@
-Magnetite-RRE release 1.0
-=========================
+Magnetite-RRE releases
+======================
+
+Release 1.1, in progress
+------------------------
+
+Release 1.1 changes the RTL so that the engine reaches the throughput
+target, which release 1.0 missed (0.965 to 0.973 segments per cycle on
+seeds 1 to 8 against 1.0). Its RTL is commit 9783f80, and it gives 1.047
+to 1.052 on seeds 1 to 8 and serves the paced case at its offered load.
+It is not signed off yet and has no tag.
+
+What changed since 1.0, and why:
+
+- The specification now counts, for each memory and each serial resource
+  on a segment's path, its accesses or messages per segment and its
+  occupancy at one segment a cycle, against ceilings of 60% of a macro's
+  cycles and two thirds of a serial resource's rate. Release 1.0 broke
+  them at the banks' link macros (0.72) and their lanes (0.85 of their
+  starts), the segmenters' reads and SOPs, and the single REL channel
+  into the store, which took at most one finished descriptor a cycle
+  while every segment frees one.
+- Each bank's link lane keeps a word buffer of four entries and starts an
+  operation in any cycle, so an operation that follows another on the
+  same QP writes without reading. The link macro's accesses fall from 5.8
+  to 4.8 a segment. The context lane is unchanged.
+- The segmenter sends each descriptor read from its DUE queue without
+  waiting for the answer before it, and a queue of four SOPs behind the
+  cut keeps a SOP for a busy bank from holding later commands.
+- REL and DSC reach the store on two channels each, the store refills the
+  intake's FIFO with two descriptors a cycle, intake writes wait in a
+  held queue with credits, and each macro pair's accesses are ranked so
+  that a segmenter read waits at most four cycles (review row V21).
+- The layout keeps the outline, macros, pins, pin order and grid of
+  release 1.0, adds 48 groups of spare gates, and its tree stage repairs
+  setup to a margin of 20 ps.
+
+The synthesized netlist has 125,412 cells (release 1.0: 116,073), and the
+starting utilization in the frozen outline is 64.0% (61.7%). The review
+of the change, its four findings and their tests are in the design
+review document, and the measured designs in the throughput record.
+
+Release 1.0
+-----------
 
 Release 1.0 of Magnetite-RRE hands over both revisions of the block, ``rre``
 at 1.15 GHz and ``rre_eco`` at 1.20 GHz, from one repository. The release
@@ -8,7 +50,7 @@ measured on a fresh clone of it. The commits after it change only run
 records and documents.
 
 Status
-------
+~~~~~~
 
 Neither revision is signed off. ``make signoff SIGNOFF_CORES=8
 SIGNOFF_FLAGS=--record`` on a fresh clone of 28fa5c6 gave:
@@ -69,7 +111,7 @@ macros, grid and SLVT share, and the last round's route check. The run
 record is ``runs/signoff_release.rst``.
 
 Open items
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +139,7 @@ Open items
      - Eight banks are kept, since four cannot reach the throughput target.
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout, with the tools that ``tools/README.rst`` lists and
 the ``signoff`` command:
@@ -113,7 +155,7 @@ the project's own checks. On this machine it took 153 minutes at eight cores. ``
 then writes the views from the two routed databases.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 For each revision, in ``build/views/rre/`` and ``build/views/rre_eco/``:
 the merged GDS, the LEF abstract, Liberty timing models at SS, TT and FF
