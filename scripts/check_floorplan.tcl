@@ -74,7 +74,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used_area / ($core_width * $core_height)}]
 result [expr {$utilization >= $::env(CORE_UTILIZATION) - 2 && $utilization <= $largest_utilization}] utilization \
-  [format "%.1f%% of the core, started at %s%%, at most %.0f%%" $utilization $::env(CORE_UTILIZATION) $largest_utilization]
+  [format "%.1f%% of the core placed, from %s%% less 2 to %.0f%%" $utilization $::env(CORE_UTILIZATION) $largest_utilization]
 
 # Macros: upright, flush with the south or north edge, pins facing a channel
 set bad_orientation {}

@@ -13,28 +13,51 @@ made by timing ECO rounds on the routed `rre` database.
 
 ![Routed layout, cell density](doc/layout.png)
 
-The picture is the routed layout of the base with cell density drawn over
-it (commit e3e9310; `make final` at 28fa5c6 rebuilds the same layout), made
-by `make image LAYOUT_DEF=build/rre/layout/6_final.def`.
+The picture is the routed layout of the release 1.1 base with cell
+density drawn over it (the layout of commit @@LAYOUT@@), made by `make image
+LAYOUT_DEF=build/rre/layout/6_final.def`.
 
-RTL freeze is declared at commit ea62b36. The frozen netlist (116,073
-cells, 17,619 um2 of cells and 22,273 um2 of SRAMs) gives a core of
-360.94 x 181.44 um (65,489 um2) at 61.7% starting utilization, inside a die
-of 365.26 x 185.76 um (67,851 um2), about 2:1 with the long axis west to
-east.
+Release 1.0 (tag `v1.0`, commit 28fa5c6) froze its RTL at ea62b36 and
+its outline with it: a die of 365.26 x 185.76 um (67,851 um2) around a
+core of 360.94 x 181.44 um, about 2:1 with the long axis west to east,
+at 61.7% starting utilization for its 116,073 cells.
 
-Neither revision is signed off. `make signoff` on a fresh clone of 28fa5c6,
-the release commit (tag `v1.0`), ends SIGNOFF OPEN for `rre` and for
-`rre_eco`: every check passes in both modes and at every corner, and only
-the throughput goal (0.973 of 1.0 segments per cycle) stays open for the
-shared RTL. The release is described in `doc/release.rst`.
+Main now holds the RTL of release 1.1 (commit 9783f80), which reaches the
+throughput target: 1.047 to 1.052 segments per cycle on seeds 1 to 8
+against 1.0 (release 1.0: 0.965 to 0.973). It was designed from a budget
+of memory accesses per segment in the specification, reviewed, and laid
+out again in the frozen outline. Release 1.1 is not yet signed off: the
+whole sign-off run of both revisions on it has not been made, so the
+sign-off figures below are still those of release 1.0, which ended
+SIGNOFF OPEN for `rre` and `rre_eco` with only the throughput goal open.
+The release is described in `doc/release.rst`.
 
-## Targets and results
+## Release 1.1 on main
+
+The figures come from the flow in this checkout at commit @@LAYOUT@@ (`make
+synth`, `make final`, `make layout-reports`, `make eco` and their checks)
+and from `make throughput`, not from the sign-off command.
+
+| Target | Specification | `rre`, 1.15 GHz | `rre_eco`, 1.20 GHz |
+|---|---|---|---|
+| Throughput | 1.0 segments per cycle | 1.0487 on seed 1; 1.047 to 1.052 on seeds 1 to 8; paced case 0.8988 of 0.898 offered | the same RTL |
+| Setup at SS, routed (flow) | 870 ps / 833 ps | +22.8 ps, TNS 0 | @@ECOSETUP@@ |
+| Hold at FF, routed (flow) | met | +8.2 ps | @@ECOHOLD@@ |
+| Router DRC, overflow | none | 0 markers; @@OVERFLOW@@ | @@ECODRC@@ |
+| Cells | about 82,000 placed (estimate) | 125,412 synthesized, @@PLACED@@ placed, 160,709 final | @@ECOCELLS@@ final |
+| Utilization | 62% at the start | 64.0% at the start, 68.7% placed, 72.0% final | the same outline |
+| SLVT share | at most 35% | @@SLVT@@ | @@ECOSLVT@@ |
+| ECO touched share | at most 4% | | @@TOUCHED@@ |
+| Equivalence | proved | @@EQUIV@@ | @@ECOEQUIV@@ |
+| Bench, lint, reset | pass | 12 of 12 runs; lint clean with waivers; no control output unknown after reset (RTL and netlist) | the same RTL |
+| Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 19 of 20; coverage passes (sign-off `--only` run on the RTL of 9783f80 before the review fixes) | the same RTL |
+| Spare cells | (for metal-only changes) | 48 groups of six gates, listed in `doc/integration.rst` | the base's |
+
+## Release 1.0 sign-off
 
 Unless a row names another run, the figures come from `make signoff
-SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 28fa5c6,
-whose RTL is the frozen one (later commits change only run records and
-documents), recorded in `runs/signoff_release.rst` and `runs/signoff.csv`.
+SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a fresh clone of commit 28fa5c6
+(tag `v1.0`), recorded in `runs/signoff_release.rst` and `runs/signoff.csv`.
 
 | Target | Specification | `rre`, 1.15 GHz | `rre_eco`, 1.20 GHz | Run |
 |---|---|---|---|---|
@@ -107,46 +130,46 @@ or a plain folder that CI makes.
 
 ## Closed
 
-- The whole sign-off runs of both revisions pass every check in both modes
-  and at every corner; only the throughput goal is open
-  (`runs/signoff_release.rst`).
-- The 1.20 GHz revision: two scripted ECO rounds on the routed base,
-  0.16% of instances touched, each round proved equal to the base netlist,
-  the frozen parts held by sign-off and by `make eco-check-frozen`
-  (`runs/eco_rounds.rst`).
-- Hand-off views of both revisions (`make views`), the pin order with its
-  generator and check, and the integration notes.
-- RTL freeze at ea62b36, with the outline above and coverage of 100% of
-  lines and branches.
-- Review rows V21 and V23 each have a run that bounds them; the walked-list
-  check is seen to fail as a planted fault; `make lint` is clean with
-  waivers and runs in CI.
+- Throughput: the release 1.1 RTL gives 1.047 to 1.052 segments per cycle
+  on seeds 1 to 8 against 1.0, and serves the paced case at its offered
+  load. It was designed from a budget of memory accesses and messages per
+  segment (specification, *Throughput budget*), and every figure of the
+  record names a run that `make throughput` repeats
+  (`runs/throughput.rst`). The throughput rows are gone from
+  `signoff/pending`.
+- The review of the release 1.1 change found a deadlock between the store
+  and a bank behind a parked READ_NEXT, a lost write-back cycle and two
+  text faults; each has its fix and a unit bench that fails without it
+  (`make unit-bench`, in CI; `doc/design_review.rst`, W1 to W4). Review
+  row V21 is now bounded in the RTL: a segmenter read waits at most four
+  cycles at the store.
+- Release 1.0 (tag `v1.0`): the whole sign-off runs of both revisions
+  pass every check in both modes and at every corner but the throughput
+  goal (`runs/signoff_release.rst`); two scripted ECO rounds, 0.16%
+  touched (`runs/eco_rounds.rst`); hand-off views of both revisions.
 
 ## Open
 
-- Throughput is 0.973 segments per cycle against 1.0 on seed 1, and 0.965
-  to 0.973 on seeds 1 to 8 (listed in `signoff/pending` for both
-  revisions). The banks' link lanes bind first, then the segmenters'
-  descriptor reads and SOPs. Three designs were measured after freeze on
-  eight seeds and none reached 1.0: a segmenter and store change (0.975
-  mean), the link lane with a write buffer (0.988; 0.991 for a two-port
-  bound), and both together (0.990). None was adopted, since each would
-  mean a new layout of both revisions for a figure that still misses
-  (`runs/throughput.rst`).
-- Four mutants survive the bench. Two are equivalent: bank 3's link RAM
-  read enable stuck on only adds reads that no operation uses, and bank 2's
-  `ctx_m_keep_rate` enable stuck on only loads a register that is always
-  loaded again before it is read. Two change only timing that the
-  interface leaves free: calendar 0 winning every spare-slot tie in one
-  bank, and one calendar's answered walker waiting a cycle while a LINK is
-  queued (gaps stay within the bench's bounds of 8 and 10 cycles). A bench
-  assertion inside the design would catch them, but the sign-off design
-  check rejects a bench that reaches inside the design. The mutant check
-  passes at 27 of 30 and 19 of 20.
-- Review row V21: a run of intake writes to one descriptor macro pair can
-  hold a segmenter read for the length of the run, because each write
-  gives way once and then goes first. No run has produced one; the bench
-  bounds the wait it sees (1 cycle against 4).
-- The synthesized cell count is above the estimate of about 82,000 and
-  about 6% above the 110,000 that one sign-off level fits on this machine;
-  eight banks are kept because four cannot reach the throughput target.
+- Release 1.1 is not signed off. Open for it: the whole sign-off run of
+  `rre` and `rre_eco` on a clean checkout (`make signoff`), DRC on four
+  more draws of windows, the hand-off views and the pin-order check
+  against release 1.0 after that run, the release note, and the tag
+  `v1.1`.
+- Four mutants survive the bench of the release 1.1 RTL (the mutant check
+  passes at 27 of 30 and 19 of 20). The store's DSC grant on pair 3 held
+  on is caught by `make unit-bench` (the store's unit bench stops on the
+  parked case), which sign-off does not run. The DSC merge's round-robin
+  pointer bit inverted changes only which bank of four goes first. One
+  calendar's answered walker waiting a cycle while a LINK is queued
+  changes only timing that the interface leaves free. Bank 2's
+  `ctx_m_keep_rate` enable held on only loads a register that is always
+  loaded again before it is read. A bench assertion inside the design
+  would catch the last three, but the sign-off design check rejects a
+  bench that reaches inside the design.
+- Three rows of the throughput budget stay above its ceilings: the link
+  macro at 0.60 of its cycles in the workload, the descriptor link macro
+  at 0.64 (0.75 in the paced case), and a segmenter read offered for
+  about 1.5 cycles a segment.
+- The synthesized cell count, 125,412, is above the estimate of about
+  82,000 and above the 110,000 that one sign-off level was noted to fit
+  on this machine; release 1.0's whole run fitted at 116,073.
