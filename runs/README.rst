@@ -270,6 +270,42 @@ cells, taps and macros over the core, without fill.
      - 1,000 tracks, then incremental
      - 0
      - 68.7%
+   * - Placement trial of design 1 (127,383 cells, before adoption)
+     - ``layout_release_1_1.rst``
+     - placement
+     - -1.1 ps
+     - -2.2 ps
+     -
+     - 3,234 tracks
+     -
+     - 69.6%
+   * - Release 1.1 RTL before the review's fixes (not committed)
+     - ``layout_release_1_1.rst``
+     - final
+     - +21.3 ps
+     - 0
+     - +6.5 ps
+     - not read
+     - 0
+     - 70.9%
+   * - Release 1.1 RTL (9783f80), tree repaired to zero margin
+     - ``layout_release_1_1.rst``
+     - final
+     - -8.7 ps
+     - -15.9 ps
+     - +8.9 ps
+     - not read
+     - 0
+     - 70.8%
+   * - Release 1.1 RTL with the 20 ps tree margin and spare cells (b1d4852)
+     - ``layout_release_1_1.rst``
+     - final (placed -55.2 ps, tree +16.4 ps)
+     - +22.8 ps
+     - 0
+     - +8.2 ps
+     - 575 tracks on 567 edges
+     - 0
+     - 72.0%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI
