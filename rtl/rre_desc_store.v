@@ -118,10 +118,29 @@ module rre_desc_store #(
   wire                held_pop;
   reg  [1:0]          dw_credit_q;
   integer             i;
+  integer             h;
+  reg                 held_head_full;
+  reg  [9:0]          held_head_desc;
+  reg  [127:0]        held_head_body;
 
-  assign held_valid = held_full[held_read_ptr];
-  assign held_desc  = held_descs[held_read_ptr * 10 +: 10];
-  assign held_body  = held_bodies[held_read_ptr * 128 +: 128];
+  // Head of the held queue. The select is written out, so a pointer past
+  // the last entry reads zero in every netlist, as it must for proofs.
+  always @(*) begin
+    held_head_full = 1'b0;
+    held_head_desc = 10'd0;
+    held_head_body = 128'd0;
+    for (h = 0; h < HOLD; h = h + 1) begin
+      if (held_read_ptr == h[HOLD_BITS-1:0]) begin
+        held_head_full = held_full[h];
+        held_head_desc = held_descs[h * 10 +: 10];
+        held_head_body = held_bodies[h * 128 +: 128];
+      end
+    end
+  end
+
+  assign held_valid = held_head_full;
+  assign held_desc  = held_head_desc;
+  assign held_body  = held_head_body;
   assign held_claim = {4{held_valid}} & (4'b0001 << held_desc[1:0]);
   assign held_push  = intake_valid & ~(|intake_hit);
   assign held_pop   = |held_hit;

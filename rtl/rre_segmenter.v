@@ -278,7 +278,8 @@ module rre_segmenter #(
   wire        sop_queued = (sop_count != 2'd0);
   wire        sop_push   = advance & ~(sop_open & ~sop_queued);
   wire        sop_pop    = sop_open & sop_queued;
-  wire [36:0] sop_next   = sop_queued ? sop_queue[sop_rd_ptr] : sop_new;
+  wire [36:0] sop_oldest = (sop_rd_ptr == 2'd2) ? sop_queue[2] : ((sop_rd_ptr == 2'd1) ? sop_queue[1] : sop_queue[0]);
+  wire [36:0] sop_next   = sop_queued ? sop_oldest : sop_new;
   wire [2:0]  sop_bank   = (BANKS == 8) ? sop_next[2:0] : {1'b0, sop_next[1:0]};
 
   always @(posedge clk) begin
