@@ -263,7 +263,7 @@ and ``OAI21x1`` (all ``_ASAP7_75t_L``) with every input on a
 ``spare_low_G``. A change connects a gate by cutting its input off the
 tie net on the metal layers and routing it, and leaves the tie cell in
 place for the rest of the group. The table gives each group's
-south-west corner in the final layout of commit b1d4852; it is written
+south-west corner in the final layout of commit bdda308; it is written
 by ``scripts/spare_cells.py build/rre/layout/6_final.def``, and the
 placer may move a group by a few sites from one layout to the next.
 
@@ -276,195 +276,195 @@ placer may move a group by a few sites from one layout to the next.
      - Cells
    * - 0
      - 14.69
-     - 9.45
-     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 1
-     - 127.55
-     - 9.45
-     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 2
-     - 353.16
      - 9.72
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 1
+     - 127.44
+     - 8.37
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 2
+     - 352.94
+     - 9.99
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 3
-     - 127.76
+     - 127.87
      - 24.84
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 4
-     - 353.05
+     - 353.11
      - 24.84
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 5
-     - 126.85
-     - 39.69
+     - 127.49
+     - 39.42
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 6
-     - 285.17
-     - 39.69
+     - 285.44
+     - 39.96
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 7
-     - 14.69
-     - 54.54
+     - 14.90
+     - 55.08
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 8
-     - 285.01
+     - 284.26
      - 54.81
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 9
-     - 14.85
-     - 69.93
+     - 14.90
+     - 70.20
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 10
-     - 285.44
-     - 70.20
+     - 285.82
+     - 69.12
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 11
-     - 353.16
-     - 70.20
+     - 351.92
+     - 69.66
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 12
-     - 127.49
-     - 85.05
+     - 127.44
+     - 84.78
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 13
      - 353.86
      - 85.32
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 14
-     - 36.50
-     - 99.90
+     - 37.58
+     - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 15
-     - 82.57
-     - 99.36
+     - 82.03
+     - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 16
-     - 127.66
-     - 100.44
+     - 127.44
+     - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 17
-     - 150.07
+     - 149.80
      - 100.44
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 18
-     - 195.10
-     - 99.90
-     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 19
-     - 240.79
-     - 99.90
-     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 20
-     - 285.55
+     - 195.48
      - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 19
+     - 239.11
+     - 100.17
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 20
+     - 285.23
+     - 100.44
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 21
-     - 330.21
-     - 99.90
+     - 330.43
+     - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 22
-     - 353.16
+     - 353.11
      - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 23
-     - 37.21
+     - 36.88
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 24
-     - 82.30
-     - 115.56
+     - 82.78
+     - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 25
-     - 127.49
-     - 115.56
+     - 127.33
+     - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 26
-     - 172.42
+     - 172.31
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 27
-     - 194.51
+     - 194.99
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 28
-     - 240.52
-     - 115.29
+     - 239.76
+     - 115.02
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 29
-     - 285.12
+     - 285.82
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 30
-     - 330.21
-     - 115.02
+     - 330.91
+     - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 31
-     - 15.01
-     - 130.68
+     - 14.90
+     - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 32
-     - 59.40
-     - 130.41
+     - 60.16
+     - 130.14
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 33
-     - 82.13
-     - 130.68
-     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 34
-     - 127.33
-     - 130.68
-     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 35
-     - 172.26
+     - 82.46
      - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 34
+     - 125.77
+     - 130.41
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 35
+     - 172.69
+     - 130.68
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 36
-     - 216.65
+     - 217.40
      - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 37
-     - 262.87
-     - 130.14
+     - 262.71
+     - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 38
-     - 285.34
-     - 130.68
+     - 285.50
+     - 130.14
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 39
-     - 330.53
+     - 329.99
      - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 40
      - 14.80
-     - 145.80
+     - 145.53
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 41
-     - 104.54
-     - 145.80
+     - 104.44
+     - 145.53
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 42
      - 353.16
      - 145.80
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 43
-     - 14.80
+     - 14.74
      - 160.92
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 44
-     - 105.30
+     - 105.08
      - 160.65
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 45
-     - 353.16
+     - 353.11
      - 160.92
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 46
-     - 59.78
-     - 175.77
+     - 59.83
+     - 176.04
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 47
-     - 308.18
-     - 175.50
+     - 307.37
+     - 175.77
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
 
 The two revisions

@@ -6,7 +6,7 @@ Release 1.1, in progress
 
 Release 1.1 changes the RTL so that the engine reaches the throughput
 target, which release 1.0 missed (0.965 to 0.973 segments per cycle on
-seeds 1 to 8 against 1.0). Its RTL is commit 9783f80, and it gives 1.047
+seeds 1 to 8 against 1.0). Its RTL is commit bdda308, and it gives 1.047
 to 1.052 on seeds 1 to 8 and serves the paced case at its offered load.
 It is not signed off yet and has no tag.
 
@@ -35,7 +35,7 @@ What changed since 1.0, and why:
   release 1.0, adds 48 groups of spare gates, and its tree stage repairs
   setup to a margin of 20 ps.
 
-The synthesized netlist has 125,412 cells (release 1.0: 116,073), and the
+The synthesized netlist has 125,863 cells (release 1.0: 116,073), and the
 starting utilization in the frozen outline is 64.0% (61.7%). The review
 of the change, its four findings and their tests are in the design
 review document, and the measured designs in the throughput record.

@@ -306,6 +306,15 @@ cells, taps and macros over the core, without fill.
      - 575 tracks on 567 edges
      - 0
      - 72.0%
+   * - Release 1.1 RTL with written-out queue selects (bdda308)
+     - ``layout_release_1_1.rst``
+     - final, equivalence proved
+     - +19.1 ps
+     - 0
+     - +5.7 ps
+     - 507 tracks on 505 edges
+     - 0
+     - 71.1%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI

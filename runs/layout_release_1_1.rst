@@ -1,8 +1,9 @@
 Layout of the release 1.1 RTL
 =============================
 
-The release 1.1 RTL (9783f80) synthesizes to 125,412 cells, 9,339 more
-than release 1.0's 116,073: 19,177 um2 of cells against 17,619. The
+The release 1.1 RTL synthesizes to 125,863 cells (bdda308; 125,412 at
+9783f80), 9,790 more than release 1.0's 116,073: 19,153 um2 of cells
+against 17,619. The
 outline stays the one frozen with release 1.0, so the floorplan now takes
 its core size from ``FROZEN_CORE_SIZE`` in ``flow/config.mk`` instead of
 deriving it from the netlist's area, and the starting utilization rises
@@ -31,32 +32,50 @@ gates and a tie cell each, after global placement.
    :header-rows: 1
 
    * - Stage
-     - First layout
-     - With the tree margin and spare cells
+     - First layout (9783f80)
+     - Tree margin and spare cells (b1d4852)
+     - Final RTL (bdda308)
    * - Placed setup WNS
      - +22.8 ps
      - -55.2 ps (359 endpoints)
+     - +19.3 ps
    * - Tree setup WNS, hold WNS
      - +3.6 ps, +9.1 ps
      - +16.4 ps, +10.0 ps
+     - +21.4 ps, +9.7 ps
    * - Routed setup WNS, TNS
      - -8.7 ps, -15.9 ps
      - +22.8 ps, 0
+     - +19.1 ps, 0
    * - Routed hold WNS
      - +8.9 ps
      - +8.2 ps
+     - +5.7 ps
    * - Global-route overflow
      - not read
-     - 575 tracks on 567 gcell edges, each with free tracks
+     - 575 tracks on 567 gcell edges
+     - 507 tracks on 505 gcell edges
    * - Router DRC markers
      - 0
      - 0
-   * - Cells, final (fill aside)
-     - 159,901
-     - 160,709
-   * - Utilization, final
-     - 70.8%
-     - 72.0%
+     - 0
+   * - Cells, placed and final (fill aside)
+     - 159,901 final
+     - 139,813 placed, 160,709 final
+     - 140,659 placed, 159,450 final
+   * - Utilization, placed and final
+     - 70.8% final
+     - 68.7%, 72.0%
+     - 68.6%, 71.1%
+
+Every gcell edge over its adjusted capacity still had free tracks.
+``make layout-reports`` on the layout of bdda308 gives an SLVT share of
+25.5%, a starting utilization of 64.0% (listed in ``signoff/pending``,
+since the outline stays frozen), insertion delay of 288 to 342 ps at SS
+and 172 to 211 ps at FF, 17.8 ps of port-register skew, and in the
+833 ps view -16.9 ps at 3 endpoints with 0.03% of cells on their paths.
+The routed hold of +5.7 ps is 0.2 ps thinner than release 1.0's +5.9 ps
+in the flow (+6.6 ps at its sign-off).
 
 The placed slack of the second layout is worse because the placement's
 timing repair did not close this placement (it reports setup violations
@@ -71,3 +90,23 @@ at +21.3 ps of setup and +6.5 ps of hold with 157,423 cells, and a
 placement trial of design 1 (127,383 cells, ``lane_seg`` in the
 throughput record) placed at -1.1 ps at 69.6% utilization with 3,234
 tracks of overflow, all on edges with free tracks.
+
+Equivalence
+-----------
+
+The proof of the routed netlist against the RTL (``make equiv``) gave no
+answer within its 1,200 s, against 93 s for release 1.0::
+
+   diagnosis: 1910 registers have no partner
+   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+Synthesis had warned that three reads of the store's held queue and one
+of the segmenter's SOP queue could pass the end of their arrays, whose
+sizes (six and three) are not powers of two, so that each synthesis may
+give such a read any value. The pointers never reach those values, but
+the reference and the netlist came from two syntheses, and with the
+registers free at power-up the checker could not relate them. Commit
+bdda308 writes both selects out with a zero default, which changes no
+reachable behaviour. The synthesized netlist then proved equal in 68 s
+(2,684 of 2,684 points), and the bench, unit benches and throughput runs
+were repeated on it.
