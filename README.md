@@ -14,7 +14,7 @@ made by timing ECO rounds on the routed `rre` database.
 ![Routed layout, cell density](doc/layout.png)
 
 The picture is the routed layout of the release 1.1 base with cell
-density drawn over it (the layout of commit @@LAYOUT@@), made by `make image
+density drawn over it (the layout of commit bdda308), made by `make image
 LAYOUT_DEF=build/rre/layout/6_final.def`.
 
 Release 1.0 (tag `v1.0`, commit 28fa5c6) froze its RTL at ea62b36 and
@@ -22,7 +22,7 @@ its outline with it: a die of 365.26 x 185.76 um (67,851 um2) around a
 core of 360.94 x 181.44 um, about 2:1 with the long axis west to east,
 at 61.7% starting utilization for its 116,073 cells.
 
-Main now holds the RTL of release 1.1 (commit 9783f80), which reaches the
+Main now holds the RTL of release 1.1 (commit bdda308), which reaches the
 throughput target: 1.047 to 1.052 segments per cycle on seeds 1 to 8
 against 1.0 (release 1.0: 0.965 to 0.973). It was designed from a budget
 of memory accesses per segment in the specification, reviewed, and laid
@@ -34,23 +34,26 @@ The release is described in `doc/release.rst`.
 
 ## Release 1.1 on main
 
-The figures come from the flow in this checkout at commit @@LAYOUT@@ (`make
-synth`, `make final`, `make layout-reports`, `make eco` and their checks)
-and from `make throughput`, not from the sign-off command.
+The figures come from the flow in this checkout at commit bdda308 (`make
+synth`, `make final`, `make layout-reports`, `make eco` and their checks),
+from `make throughput`, and for the bench, mutants, coverage and the reset
+check from the CI dry run of bdda308 on a fresh clone (`signoff run --only
+lock,design,bench,mutants,coverage`, `make xcheck`), not from a whole
+sign-off run.
 
 | Target | Specification | `rre`, 1.15 GHz | `rre_eco`, 1.20 GHz |
 |---|---|---|---|
 | Throughput | 1.0 segments per cycle | 1.0487 on seed 1; 1.047 to 1.052 on seeds 1 to 8; paced case 0.8988 of 0.898 offered | the same RTL |
-| Setup at SS, routed (flow) | 870 ps / 833 ps | +22.8 ps, TNS 0 | @@ECOSETUP@@ |
-| Hold at FF, routed (flow) | met | +8.2 ps | @@ECOHOLD@@ |
-| Router DRC, overflow | none | 0 markers; @@OVERFLOW@@ | @@ECODRC@@ |
-| Cells | about 82,000 placed (estimate) | 125,412 synthesized, @@PLACED@@ placed, 160,709 final | @@ECOCELLS@@ final |
-| Utilization | 62% at the start | 64.0% at the start, 68.7% placed, 72.0% final | the same outline |
-| SLVT share | at most 35% | @@SLVT@@ | @@ECOSLVT@@ |
-| ECO touched share | at most 4% | | @@TOUCHED@@ |
-| Equivalence | proved | @@EQUIV@@ | @@ECOEQUIV@@ |
+| Setup at SS, routed (flow) | 870 ps / 833 ps | +19.1 ps, TNS 0 | +3.3 ps, TNS 0 (two rounds) |
+| Hold at FF, routed (flow) | met, no thinner than release 1.0 | +5.7 ps (release 1.0: +5.9 ps in the flow) | +9.2 ps |
+| Router DRC, overflow | none | 0 markers; 507 tracks over capacity on 505 gcell edges, each with free tracks | 0 markers |
+| Cells | about 82,000 placed (estimate) | 125,863 synthesized, 140,659 placed, 159,450 final | 159,673 final |
+| Utilization | 62% at the start | 64.0% at the start (listed in `signoff/pending`), 68.6% placed, 71.1% final | the same outline |
+| SLVT share | at most 35% | 25.5% of cells | 25.5% of cells |
+| ECO touched share | at most 4% | | 0.15% (234 of 159,478 instances: round 1 resized 10, round 2 added 195 and resized 29) |
+| Equivalence | proved | routed netlist and RTL, 2,684 of 2,684 points | each round and the base netlist, 122,466 of 122,466 points |
 | Bench, lint, reset | pass | 12 of 12 runs; lint clean with waivers; no control output unknown after reset (RTL and netlist) | the same RTL |
-| Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 19 of 20; coverage passes (sign-off `--only` run on the RTL of 9783f80 before the review fixes) | the same RTL |
+| Mutants, coverage | 85% and 70%; 90% | 27 of 30 and 19 of 20 (four survivors, listed below); 99.4% of lines (1,608 of 1,617) and 99.6% of branches (826 of 829) | the same RTL |
 | Spare cells | (for metal-only changes) | 48 groups of six gates, listed in `doc/integration.rst` | the base's |
 
 ## Release 1.0 sign-off
@@ -170,6 +173,6 @@ or a plain folder that CI makes.
   macro at 0.60 of its cycles in the workload, the descriptor link macro
   at 0.64 (0.75 in the paced case), and a segmenter read offered for
   about 1.5 cycles a segment.
-- The synthesized cell count, 125,412, is above the estimate of about
+- The synthesized cell count, 125,863, is above the estimate of about
   82,000 and above the 110,000 that one sign-off level was noted to fit
   on this machine; release 1.0's whole run fitted at 116,073.
