@@ -1068,7 +1068,9 @@ netlist of the frozen RTL has 17,619 um\ :sup:`2` of cells, so the
 floorplan script sizes the core at 360.94 by 181.44 um (65,489
 um\ :sup:`2`, 61.7% utilization at the start, aspect 1.99:1) inside a
 die of 365.26 by 185.76 um (67,851 um\ :sup:`2`). The outline is fixed
-from RTL freeze on.
+from RTL freeze on, so the floorplan script takes that core size from
+the flow settings for any later netlist. Release 1.1's netlist, with
+19,153 um\ :sup:`2` of cells, starts at 64.0% in it.
 The core height steps by 2.16 um so that the north SRAMs' pins meet the
 routing tracks, and the SRAM pairs stand 0.54 um apart, because abutted
 pairs leave spacing markers on M4.
