@@ -427,9 +427,9 @@ Review of release 1.1
 
 The throughput change of release 1.1 (the link lane's word buffer, the
 segmenter's read queue and SOP queue, and the two REL and two DSC
-channels into a store with ranked pair arbitration) was given, with the
-statement of work and the specification, to a reviewer who had no part
-in it. The reviewer worked through the ordering of one QP's operations
+channels into a store with ranked pair arbitration) was reviewed apart
+from its design, from the statement of work, the specification and the
+change alone. The review worked through the ordering of one QP's operations
 through the word buffer, descriptor reuse across the two DSC and REL
 channels, a core reset in mid-traffic, an indirect write racing both
 lanes, the selection-to-command bound and the paced case, and reported
