@@ -325,3 +325,6 @@ current base. A layout of
 the frozen RTL started in a scratch checkout was stopped during placement
 once the clean clone had taken its place; it decided nothing.
 
+The CI dry run of bdda308 on a fresh clone with an empty HOME passed
+every step in 2,813 s, and its final DEF is the same, by checksum, as
+that of the release 1.1 row above (bdda308).
