@@ -95,10 +95,9 @@ Equivalence
 -----------
 
 The proof of the routed netlist against the RTL (``make equiv``) gave no
-answer within its 1,200 s, against 93 s for release 1.0::
-
-   diagnosis: 1910 registers have no partner
-   Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+answer within its 1,200 s, against 93 s for release 1.0: it found no
+partner for 1,910 registers and no relation between the two designs'
+registers (the checker's own lines are in ``tools/README.rst``).
 
 Synthesis had warned that three reads of the store's held queue and one
 of the segmenter's SOP queue could pass the end of their arrays, whose
