@@ -325,6 +325,11 @@ current base. A layout of
 the frozen RTL started in a scratch checkout was stopped during placement
 once the clean clone had taken its place; it decided nothing.
 
+A layout of 9783f80 with the tree margin on setup alone was stopped in
+its tree stage once hold repair was given the margin too; it decided
+nothing. The CI dry run of a6a1342 on a fresh clone repeated the layout
+of b1d4852 and was stopped in its equivalence step, which had given no
+answer in the working copy (``layout_release_1_1.rst``, fixed in bdda308).
 The CI dry run of bdda308 on a fresh clone with an empty HOME passed
 every step in 2,813 s, and its final DEF is the same, by checksum, as
 that of the release 1.1 row above (bdda308).
