@@ -18,7 +18,6 @@ THROUGHPUT_DIR := build/throughput/$(THROUGHPUT_DESIGN)
 THROUGHPUT_PATCH := tests/throughput/designs/$(THROUGHPUT_DESIGN).patch
 THROUGHPUT_RTL := $(if $(filter rtl,$(THROUGHPUT_DESIGN)),rtl,$(THROUGHPUT_DIR)/rtl)
 THROUGHPUT_PROBE := tests/throughput/probe_pkg.sv tests/throughput/probe.sv
-THROUGHPUT_RAMS := fakeram_256x128 fakeram7_256x34 fakeram7_256x32
 THROUGHPUT_LOGS := $(SEEDS:%=$(THROUGHPUT_DIR)/workload.seed%.log) $(THROUGHPUT_DIR)/paced.log
 
 # The C++ is compiled without optimization: a build then takes about a minute
@@ -28,7 +27,7 @@ THROUGHPUT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fat
 
 throughput:
 	rm -rf $(THROUGHPUT_DIR)
-	mkdir -p $(THROUGHPUT_DIR)/models
+	mkdir -p $(THROUGHPUT_DIR)
 
 # design variant
 ifneq ($(THROUGHPUT_DESIGN),rtl)
@@ -39,18 +38,15 @@ ifneq ($(THROUGHPUT_DESIGN),rtl)
 	    || { cat $(THROUGHPUT_DIR)/patch.log; exit 1; }
 endif
 
-# plain-write copies of the kit's SRAM models, as the bench uses
-	for ram in $(THROUGHPUT_RAMS); do \
-	    sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(PLATFORM_DIR)/verilog/$$ram.v > $(THROUGHPUT_DIR)/models/$$ram.v; \
-	    grep -q 'mem\[addr_in\] <= wd_in;' $(THROUGHPUT_DIR)/models/$$ram.v || exit 1; \
-	done
+# the bench's plain-write copies of the kit's SRAM models
+	$(MAKE) --no-print-directory DESIGN=design.json $(RAM_MODELS)
 
 # both benches with the probe
 	$(THROUGHPUT_VERILATOR) --top-module rre_tb --Mdir $(THROUGHPUT_DIR)/obj_workload \
-	    $(THROUGHPUT_RTL)/*.v $(THROUGHPUT_DIR)/models/*.v $(CELL_MODELS) tb/rre_tb_pkg.sv $(THROUGHPUT_PROBE) tb/rre_tb.sv \
+	    $(THROUGHPUT_RTL)/*.v $(RAM_MODELS) $(CELL_MODELS) tb/rre_tb_pkg.sv $(THROUGHPUT_PROBE) tb/rre_tb.sv \
 	    > $(THROUGHPUT_DIR)/build_workload.log 2>&1 || { grep -m 5 '%Error' $(THROUGHPUT_DIR)/build_workload.log; exit 1; }
 	$(THROUGHPUT_VERILATOR) --top-module rre_paced_tb --Mdir $(THROUGHPUT_DIR)/obj_paced \
-	    $(THROUGHPUT_RTL)/*.v $(THROUGHPUT_DIR)/models/*.v $(CELL_MODELS) tb/rre_tb_pkg.sv $(THROUGHPUT_PROBE) tests/throughput/paced_tb.sv \
+	    $(THROUGHPUT_RTL)/*.v $(RAM_MODELS) $(CELL_MODELS) tb/rre_tb_pkg.sv $(THROUGHPUT_PROBE) tests/throughput/paced_tb.sv \
 	    > $(THROUGHPUT_DIR)/build_paced.log 2>&1 || { grep -m 5 '%Error' $(THROUGHPUT_DIR)/build_paced.log; exit 1; }
 
 # runs

@@ -14,17 +14,14 @@ UNIT_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wn
 
 unit-bench:
 	rm -rf $(UNIT_BENCH_DIR)
-	mkdir -p $(UNIT_BENCH_DIR)/models
+	mkdir -p $(UNIT_BENCH_DIR)
 
-# plain-write copies of the kit's SRAM models, as the bench uses
-	for ram in $(UNIT_RAMS); do \
-	    sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(PLATFORM_DIR)/verilog/$$ram.v > $(UNIT_BENCH_DIR)/models/$$ram.v; \
-	    grep -q 'mem\[addr_in\] <= wd_in;' $(UNIT_BENCH_DIR)/models/$$ram.v || exit 1; \
-	done
+# the bench's plain-write copies of the kit's SRAM models
+	$(MAKE) --no-print-directory $(UNIT_RAMS:%=$(BENCH_DIR)/models/%.v)
 
 # builds
 	$(UNIT_VERILATOR) --top-module store_release_tb --Mdir $(UNIT_BENCH_DIR)/obj_store_release \
-	    $(UNIT_STORE_FILES) $(UNIT_RAMS:%=$(UNIT_BENCH_DIR)/models/%.v) tests/units/store_release_tb.sv \
+	    $(UNIT_STORE_FILES) $(UNIT_RAMS:%=$(BENCH_DIR)/models/%.v) tests/units/store_release_tb.sv \
 	    > $(UNIT_BENCH_DIR)/build_store_release.log 2>&1 || { grep -m 5 '%Error' $(UNIT_BENCH_DIR)/build_store_release.log; exit 1; }
 	$(UNIT_VERILATOR) --top-module link_words_tb --Mdir $(UNIT_BENCH_DIR)/obj_link_words \
 	    $(UNIT_RTL)/rre_bank_words.v tests/units/link_words_tb.sv \
