@@ -16,7 +16,15 @@ module rre_reset_sync (
     sync_n <= meta_n;
   end
 
-  // scan needs the pin itself
-  assign reset = test_mode ? ~rst_n : ~sync_n;
+  // Scan bypass
+  // Scan takes the pin itself. The two arms are kept as nets of their own,
+  // because synthesis otherwise adds the mux's consensus term, through which
+  // the raw pin reaches every flip-flop of the domain while test_mode is 0.
+  (* keep *) wire pin_reset;
+  (* keep *) wire sync_reset;
+
+  assign pin_reset  = test_mode & ~rst_n;
+  assign sync_reset = ~test_mode & ~sync_n;
+  assign reset      = pin_reset | sync_reset;
 
 endmodule
