@@ -315,6 +315,15 @@ cells, taps and macros over the core, without fill.
      - 507 tracks on 505 edges
      - 0
      - 71.1%
+   * - Release 1.1 with the reset bypass's arms kept apart (4ff1fcf), the release layout
+     - ``layout_release_1_1.rst``, ``signoff_release_1_1.rst``
+     - final, whole sign-off (+34.5 ps and +6.2 ps there)
+     - +28.7 ps
+     - 0
+     - +5.0 ps
+     - 779 tracks on 775 edges
+     - 0
+     - 71.1%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI
@@ -333,3 +342,15 @@ answer in the working copy (``layout_release_1_1.rst``, fixed in bdda308).
 The CI dry run of bdda308 on a fresh clone with an empty HOME passed
 every step in 2,813 s, and its final DEF is the same, by checksum, as
 that of the release 1.1 row above (bdda308).
+
+The whole sign-off run of b235b58 (the layout of bdda308) failed the
+crossing check and was stopped after its timing checks, which had passed
+(setup +30.3 ps, hold +7.6 ps). The first whole run of 4ff1fcf passed
+every check of ``rre`` and was cut off by a restart of the machine while
+it signed off ``rre_eco``. A scratch rebuild of 4ff1fcf in the working
+copy had given the same final DEF as that run, by checksum, and its
+slack-only sign-off (``--only slack``) read the same +34.5 ps and
++6.2 ps. The second whole run of 4ff1fcf, on a new fresh clone, is the
+release run of the row above, with the same figures for ``rre`` to the
+tenth of a picosecond. Both runs are in ``signoff_release_1_1.rst``, with
+the DRC runs on four more draws of each release layout.

@@ -1,9 +1,9 @@
 Layout of the release 1.1 RTL
 =============================
 
-The release 1.1 RTL synthesizes to 125,863 cells (bdda308; 125,412 at
-9783f80), 9,790 more than release 1.0's 116,073: 19,153 um2 of cells
-against 17,619. The
+The release 1.1 RTL synthesizes to 125,582 cells (4ff1fcf; 125,863 at
+bdda308 and 125,412 at 9783f80), 9,509 more than release 1.0's 116,073:
+19,139 um2 of cells against 17,619. The
 outline stays the one frozen with release 1.0, so the floorplan now takes
 its core size from ``FROZEN_CORE_SIZE`` in ``flow/config.mk`` instead of
 deriving it from the netlist's area, and the starting utilization rises
@@ -35,27 +35,34 @@ gates and a tie cell each, after global placement.
      - First layout (9783f80)
      - Tree margin and spare cells (b1d4852)
      - Final RTL (bdda308)
+     - Reset bypass kept apart (4ff1fcf)
    * - Placed setup WNS
      - +22.8 ps
      - -55.2 ps (359 endpoints)
      - +19.3 ps
+     - +18.8 ps
    * - Tree setup WNS, hold WNS
      - +3.6 ps, +9.1 ps
      - +16.4 ps, +10.0 ps
      - +21.4 ps, +9.7 ps
+     - +20.5 ps, +10.0 ps
    * - Routed setup WNS, TNS
      - -8.7 ps, -15.9 ps
      - +22.8 ps, 0
      - +19.1 ps, 0
+     - +28.7 ps, 0
    * - Routed hold WNS
      - +8.9 ps
      - +8.2 ps
      - +5.7 ps
+     - +5.0 ps
    * - Global-route overflow
      - not read
      - 575 tracks on 567 gcell edges
      - 507 tracks on 505 gcell edges
+     - 779 tracks on 775 gcell edges
    * - Router DRC markers
+     - 0
      - 0
      - 0
      - 0
@@ -63,19 +70,24 @@ gates and a tie cell each, after global placement.
      - 159,901 final
      - 139,813 placed, 160,709 final
      - 140,659 placed, 159,450 final
+     - 140,467 placed, 158,185 final
    * - Utilization, placed and final
      - 70.8% final
      - 68.7%, 72.0%
      - 68.6%, 71.1%
+     - 68.6%, 71.1%
 
 Every gcell edge over its adjusted capacity still had free tracks.
-``make layout-reports`` on the layout of bdda308 gives an SLVT share of
-25.5%, a starting utilization of 64.0% (listed in ``signoff/pending``,
-since the outline stays frozen), insertion delay of 288 to 342 ps at SS
-and 172 to 211 ps at FF, 17.8 ps of port-register skew, and in the
-833 ps view -16.9 ps at 3 endpoints with 0.03% of cells on their paths.
-The routed hold of +5.7 ps is 0.2 ps thinner than release 1.0's +5.9 ps
-in the flow (+6.6 ps at its sign-off).
+``make layout-reports`` on the layout of bdda308 gave an SLVT share of
+25.5%, insertion delay of 288 to 342 ps at SS, 17.8 ps of port-register
+skew, and in the 833 ps view -16.9 ps at 3 endpoints with 0.03% of cells
+on their paths. On the layout of 4ff1fcf, the release layout, it gives
+26.0%, 261 to 310 ps at SS and 154 to 196 ps at FF, 18.4 ps, and -7.3 ps
+with 0.04% of cells. The starting utilization is 64.0% for both (listed
+in ``signoff/pending``, since the outline stays frozen). The routed hold
+of the release layout in the flow, +5.0 ps, is 0.9 ps thinner than
+release 1.0's +5.9 ps there; its sign-off reads +6.2 ps, against +6.6 ps
+for release 1.0 (``runs/signoff_release_1_1.rst``).
 
 The placed slack of the second layout is worse because the placement's
 timing repair did not close this placement (it reports setup violations
