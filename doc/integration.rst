@@ -60,11 +60,11 @@ again. The clock-to-output arcs and the clock latency are written
 without derates and take the chip's cell derate like any other cell.
 
 Without the driving cell the model's FF session times the inputs with
-an ideal edge, and its worst hold slack for ``rre`` is then -1.3 ps, on
-``s_axil_wdata[0]`` into the AXI4-Lite bridge, as a path report with the
-same libraries, parasitics and SDC shows (with the SDC's
-BUFx2 driver sign-off gives +6.6 ps for the worst hold path of the
-block). The model's hold arcs on those ports carry this, so the chip's
+an ideal edge. For release 1.1 its worst hold slack is +3.0 ps for
+``rre`` and +4.6 ps for ``rre_eco``, where sign-off, with the SDC's BUFx2
+driver, gives +6.2 ps and +7.2 ps for the worst hold path of the block
+(release 1.0's ``rre`` model read -1.3 ps on ``s_axil_wdata[0]``). The
+model's hold arcs on the inputs carry these thin margins, so the chip's
 hold check of the ``rre`` cell must see its real drivers and wires.
 
 The kit has one set of extraction rules, and sign-off extracts every
@@ -144,8 +144,8 @@ already allowed for. Minimum delays are 0 everywhere: the block meets
 hold with inputs that change right after the clock edge and outputs
 that are sampled right at it. The figures are the sign-off limits of
 each revision. The base's measured slack is in the README, from the
-whole sign-off run of commit 28fa5c6 (setup +38.3 ps at SS, hold
-+6.6 ps, port-register skew 20.0 ps at SS). Paths through the SRAMs in
+whole sign-off run of commit 4ff1fcf (setup +34.5 ps at SS, hold
++6.2 ps at FF, port-register skew 20.3 ps at SS). Paths through the SRAMs in
 these figures are estimates (see `SRAM views`_).
 
 .. list-table::
@@ -227,14 +227,15 @@ The IR check of sign-off feeds each rail at package bumps on a 50 um grid,
 with ``VSS`` offset from ``VDD`` by half a pitch, each bump being the points
 where its 16 um pad covers the rail's straps. The bump points are listed
 in the sign-off configuration. In the whole sign-off run of commit
-e3e9310, at the sustained workload's activity (221.5 mW at TT), the
-static drop was 1.35% on ``VDD`` (9.45 mV) and 1.50% on ``VSS``
-(10.5 mV), against 3% per rail. The power and the drop are estimates
+4ff1fcf, at the sustained workload's activity (225.5 mW at TT), the
+static drop was 1.35% on ``VDD`` (9.42 mV) and 1.51% on ``VSS``
+(10.6 mV), against 3% per rail. The power and the drop are estimates
 (see `SRAM views`_).
 These figures hold only for a bump map at least as dense as that grid,
 and they cover the block alone. The drops of the package and of the
 chip's grid add to them, so the chip must share out its drop limit
-between its own levels and the block, with at least 1.50% for the block.
+between its own levels and the block, with at least 1.55% for the block
+(the larger drop of the two revisions).
 
 SRAM views
 ----------
@@ -263,7 +264,7 @@ and ``OAI21x1`` (all ``_ASAP7_75t_L``) with every input on a
 ``spare_low_G``. A change connects a gate by cutting its input off the
 tie net on the metal layers and routing it, and leaves the tie cell in
 place for the rest of the group. The table gives each group's
-south-west corner in the final layout of commit bdda308; it is written
+south-west corner in the final layout of commit 4ff1fcf; it is written
 by ``scripts/spare_cells.py build/rre/layout/6_final.def``, and the
 placer may move a group by a few sites from one layout to the next.
 
@@ -275,195 +276,195 @@ placer may move a group by a few sites from one layout to the next.
      - South edge (um)
      - Cells
    * - 0
-     - 14.69
+     - 14.80
      - 9.72
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 1
-     - 127.44
-     - 8.37
+     - 127.49
+     - 9.18
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 2
-     - 352.94
-     - 9.99
+     - 353.16
+     - 9.72
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 3
-     - 127.87
-     - 24.84
+     - 127.55
+     - 24.57
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 4
-     - 353.11
+     - 353.16
      - 24.84
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 5
-     - 127.49
-     - 39.42
-     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 6
-     - 285.44
+     - 127.06
      - 39.96
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 6
+     - 285.12
+     - 39.69
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 7
-     - 14.90
-     - 55.08
+     - 15.98
+     - 54.54
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 8
-     - 284.26
+     - 285.50
      - 54.81
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 9
-     - 14.90
+     - 15.28
      - 70.20
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 10
-     - 285.82
-     - 69.12
+     - 285.44
+     - 69.93
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 11
-     - 351.92
-     - 69.66
+     - 352.73
+     - 70.20
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 12
-     - 127.44
+     - 127.39
      - 84.78
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 13
-     - 353.86
+     - 353.11
      - 85.32
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 14
-     - 37.58
+     - 37.15
      - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 15
-     - 82.03
-     - 100.17
+     - 82.62
+     - 99.90
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 16
-     - 127.44
+     - 127.76
      - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 17
-     - 149.80
-     - 100.44
+     - 149.69
+     - 99.63
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 18
-     - 195.48
-     - 100.17
+     - 195.26
+     - 100.44
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 19
-     - 239.11
+     - 240.62
      - 100.17
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 20
-     - 285.23
+     - 285.12
      - 100.44
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 21
-     - 330.43
-     - 100.17
+     - 331.29
+     - 100.44
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 22
      - 353.11
-     - 100.17
+     - 100.44
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 23
-     - 36.88
+     - 37.26
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 24
-     - 82.78
-     - 115.29
+     - 82.13
+     - 115.02
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 25
-     - 127.33
+     - 127.44
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 26
-     - 172.31
+     - 172.53
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 27
-     - 194.99
-     - 115.29
-     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 28
-     - 239.76
+     - 195.21
      - 115.02
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
-   * - 29
-     - 285.82
+   * - 28
+     - 240.41
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
+   * - 29
+     - 285.07
+     - 115.56
+     - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 30
-     - 330.91
+     - 330.53
      - 115.29
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 31
-     - 14.90
+     - 14.15
      - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 32
-     - 60.16
+     - 59.72
      - 130.14
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 33
-     - 82.46
+     - 82.84
      - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 34
-     - 125.77
+     - 126.79
      - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 35
-     - 172.69
+     - 172.26
      - 130.68
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 36
-     - 217.40
+     - 216.32
      - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 37
-     - 262.71
-     - 130.41
+     - 262.87
+     - 130.68
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 38
-     - 285.50
-     - 130.14
+     - 284.09
+     - 129.06
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 39
-     - 329.99
+     - 330.59
      - 130.41
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 40
      - 14.80
-     - 145.53
+     - 145.80
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 41
-     - 104.44
-     - 145.53
+     - 104.76
+     - 145.26
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 42
-     - 353.16
-     - 145.80
+     - 352.73
+     - 145.53
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 43
      - 14.74
      - 160.92
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 44
-     - 105.08
-     - 160.65
+     - 105.30
+     - 160.92
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 45
-     - 353.11
+     - 353.00
      - 160.92
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 46
-     - 59.83
-     - 176.04
+     - 60.10
+     - 175.77
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
    * - 47
-     - 307.37
+     - 307.53
      - 175.77
      - AOI21x1, BUFx2, INVx2, NAND2x1, NOR2x1, OAI21x1, TIELOx1
 
@@ -488,8 +489,10 @@ assumptions above apply to both. The two differ in:
   counted in core cycles and are about 4% shorter.
 
 Both revisions are judged with the same limits apart from the clock and
-the budgets. In the whole sign-off run of commit 28fa5c6 the ECO rounds
-touched 0.16% of the instances (202 hold buffers added and 33 cells
-resized), and ``rre_eco`` met setup by 7.1 ps at SS and hold by 8.0 ps at
-FF, in both modes. At 833 ps the sustained workload draws 227.5 mW at TT, and the static drop is 1.39% on ``VDD`` and 1.54% on ``VSS``. Its SLVT share is 25.9% of cells, as in
-the base.
+the budgets. In the whole sign-off run of commit 4ff1fcf the ECO rounds
+touched 0.16% of the instances (199 hold buffers added, 53 cells resized
+and 4 moved), and ``rre_eco`` met setup by 12.7 ps at SS and hold by
+7.2 ps at FF, in both modes. At 833 ps the sustained workload draws
+231.6 mW at TT, and the static drop is 1.38% on ``VDD`` (9.67 mV) and
+1.55% on ``VSS`` (10.8 mV). Its SLVT share is 26.0% of cells, as in the
+base.

@@ -1,14 +1,18 @@
 Magnetite-RRE releases
 ======================
 
-Release 1.1, in progress
-------------------------
+Release 1.1
+-----------
 
 Release 1.1 changes the RTL so that the engine reaches the throughput
 target, which release 1.0 missed (0.965 to 0.973 segments per cycle on
-seeds 1 to 8 against 1.0). Its RTL is commit bdda308, and it gives 1.047
-to 1.052 on seeds 1 to 8 and serves the paced case at its offered load.
-It is not signed off yet and has no tag.
+seeds 1 to 8 against 1.0). The release commit is 4ff1fcf, tagged
+``v1.1``, and the figures below were measured on a fresh clone of it. The
+commits after it change only run records and documents. Release 1.0
+stays buildable from its tag ``v1.0``: ``make synth final eco`` on a
+clone of 28fa5c6, run for this release, gave its figures again (116,073
+cells, routed setup +32.2 ps and hold +5.9 ps in the flow, and ECO
+rounds adding 202 cells and resizing 33).
 
 What changed since 1.0, and why:
 
@@ -31,14 +35,113 @@ What changed since 1.0, and why:
   intake's FIFO with two descriptors a cycle, intake writes wait in a
   held queue with credits, and each macro pair's accesses are ranked so
   that a segmenter read waits at most four cycles (review row V21).
+- The reset synchronizer keeps the two arms of its scan bypass apart, so
+  that the raw core reset reaches no flip-flop past its synchronizer in
+  functional mode. The first sign-off run of the release found the path
+  (``runs/signoff_release_1_1.rst``).
 - The layout keeps the outline, macros, pins, pin order and grid of
   release 1.0, adds 48 groups of spare gates, and its tree stage repairs
   setup to a margin of 20 ps.
 
-The synthesized netlist has 125,863 cells (release 1.0: 116,073), and the
+The synthesized netlist has 125,582 cells (release 1.0: 116,073), and the
 starting utilization in the frozen outline is 64.0% (61.7%). The review
 of the change, its four findings and their tests are in the design
 review document, and the measured designs in the throughput record.
+
+Status
+~~~~~~
+
+``make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on a fresh clone
+of 4ff1fcf gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Checks passed
+     - Open
+   * - ``rre``
+     - SIGNOFF PASS
+     - 29
+     - none
+   * - ``rre_eco``
+     - SIGNOFF PASS
+     - 29
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rre``
+     - ``rre_eco``
+   * - Throughput, seeds 1 to 8 (``make throughput``)
+     - 1.0471 to 1.0523, mean 1.0493; paced case 0.8988
+     - the same RTL
+   * - Setup at SS, both modes
+     - +34.5 ps
+     - +12.7 ps
+   * - Hold at FF, both modes
+     - +6.2 ps
+     - +7.2 ps
+   * - ECO rounds and touched share
+     -
+     - two rounds, 199 added, 53 resized and 4 moved (0.16%)
+   * - SLVT share
+     - 26.0%
+     - 26.0%
+   * - IR drop, VDD and VSS
+     - 1.35%, 1.51%
+     - 1.38%, 1.55%
+   * - Power, sustained workload at TT
+     - 225.5 mW
+     - 231.6 mW
+   * - Equivalence
+     - RTL and routed netlist, 2,684 points
+     - RTL and routed netlist; each round and the base netlist, 122,466 points
+   * - Mutants and coverage
+     - 27 of 30, 19 of 20; 99.4% of lines, 99.6% of branches
+     - the same RTL
+   * - DRC, the run's draw and four more (``--seed`` 1 to 4)
+     - pass on all five
+     - pass on all five
+
+The project's own checks passed for both revisions: equivalence of the
+routed netlist with the RTL, the scan shift of every chain, the four-state
+reset check, the layout figures (SLVT share, placed and final utilization,
+insertion delay, port-register skew, the 1.20 GHz view), and for
+``rre_eco`` the equivalence of each ECO round with the base netlist, the
+touched share, the frozen macros, grid and SLVT share, and the last
+round's route check. The starting utilization, 64.0% against 62%, is the
+one row of ``signoff/pending``: the outline was frozen with release 1.0
+and stays frozen.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Starting utilization
+     - 64.0% against 62%
+     - The outline is frozen at release 1.0's RTL freeze, and release
+       1.1 has 9,509 more cells.
+   * - Four surviving mutants
+     - 27 of 30 and 19 of 20 caught (the check passes)
+     - Three change only timing that the interface leaves free and one
+       changes nothing at the ports; the README gives each.
+   * - Budget rows above the ceilings
+     - descriptor link macro 0.64 (0.75 paced); a segmenter read offered
+       for about 1.5 cycles a segment
+     - Recorded in the specification's budget; the target is met with
+       them.
+   * - Cell count
+     - 125,582 synthesized against an estimate of about 82,000
+     - Eight banks are kept, since four cannot reach the throughput target.
 
 Release 1.0
 -----------
@@ -151,7 +254,8 @@ the ``signoff`` command:
 
 ``make signoff`` synthesizes, lays out the base (``make final``), runs the
 ECO rounds (``make eco``), then the sign-off command on each revision and
-the project's own checks. On this machine it took 153 minutes at eight cores. ``make views``
+the project's own checks. On this machine it took 153 minutes at eight
+cores for release 1.0 and 175 minutes for release 1.1. ``make views``
 then writes the views from the two routed databases.
 
 Hand-off views
@@ -162,11 +266,15 @@ the merged GDS, the LEF abstract, Liberty timing models at SS, TT and FF
 (each written in a session of its own from the functional SDC without its
 driving cell), the routed netlist without and with supply pins, SPEF for
 each corner, the SDC of each mode, and the pin order. The views are built,
-not committed. In the clone of 28fa5c6, ``make views`` wrote every view of
-both revisions in about three minutes after the sign-off run. The FF model
-session of ``rre`` reports -1.3 ps of hold on ``s_axil_wdata[0]``, since
-the model's SDC has no driving cell; ``doc/integration.rst`` says what the
-chip must check there.
+not committed. In the release run's clone of 4ff1fcf, ``make views``
+wrote every view of both revisions in 5.5 minutes, beside three DRC runs,
+and the pins of both layouts stand in the order of release 1.0 (568
+pins, the pin order files unchanged since 1.0). The model sessions report
+no negative slack (FF hold +3.0 ps for ``rre`` and +4.6 ps for
+``rre_eco``, from the model's SDC without a driving cell). In the clone of
+28fa5c6 the FF model session of ``rre`` had reported -1.3 ps of hold on
+``s_axil_wdata[0]``; ``doc/integration.rst`` says what the chip must
+check there.
 
 The pin order is committed as ``doc/pin_order.csv`` and
 ``doc/pin_order.rst``, written by ``scripts/pin_order.py`` from the base's

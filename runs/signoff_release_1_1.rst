@@ -169,3 +169,77 @@ below (at most 5.2 GB) ran beside the sign-off. ``make views`` in the
 same clone then wrote the views of both revisions in 5.5 minutes, and
 its pin-order check passed for both final DEFs (568 pins in the order of
 ``doc/pin_order.csv``).
+
+DRC on four more draws
+----------------------
+
+Sign-off's DRC check runs the deck on 141 of the die's 703 windows, drawn
+by a seed. On each release layout of the run above we ran the check
+alone on four more draws, ``signoff run signoff/NAME.toml --only drc
+--seed N`` with an output folder of its own for each, beside the
+sign-off run or after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Draw
+     - Verdict
+     - Stock markers (rules)
+     - Time
+   * - ``rre``
+     - the run's own
+     - pass
+     - 148,503 (14)
+     - in the run
+   * - ``rre``
+     - ``--seed 1``
+     - pass
+     - 151,031 (15)
+     - 1,636 s at 6 threads
+   * - ``rre``
+     - ``--seed 2``
+     - pass
+     - 150,714 (16)
+     - 3,269 s at 4 threads
+   * - ``rre``
+     - ``--seed 3``
+     - pass
+     - 148,951 (16)
+     - 3,202 s at 4 threads
+   * - ``rre``
+     - ``--seed 4``
+     - pass
+     - 149,444 (15)
+     - 1,733 s at 6 threads
+   * - ``rre_eco``
+     - the run's own
+     - pass
+     - 148,516 (14)
+     - in the run
+   * - ``rre_eco``
+     - ``--seed 1``
+     - pass
+     - 151,049 (15)
+     - 1,694 s at 6 threads
+   * - ``rre_eco``
+     - ``--seed 2``
+     - pass
+     - 150,959 (16)
+     - 1,706 s at 6 threads
+   * - ``rre_eco``
+     - ``--seed 3``
+     - pass
+     - 148,949 (16)
+     - 2,022 s at 6 threads
+   * - ``rre_eco``
+     - ``--seed 4``
+     - pass
+     - 149,453 (15)
+     - 2,458 s at 6 threads
+
+Every draw found 0 markers outside the rules that stock blocks break
+too. We did not count the overlap between the draws, so how much of the
+die the five draws of a layout read together is not known. The first
+whole run of 4ff1fcf had also passed the check on ``rre`` with seeds 1
+to 3, whose reports were lost with that machine.
