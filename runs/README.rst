@@ -354,3 +354,8 @@ slack-only sign-off (``--only slack``) read the same +34.5 ps and
 release run of the row above, with the same figures for ``rre`` to the
 tenth of a picosecond. Both runs are in ``signoff_release_1_1.rst``, with
 the DRC runs on four more draws of each release layout.
+
+The CI dry run of 3937ddd (the design files of 4ff1fcf) on a fresh clone
+with an empty HOME passed every step in 3,175 s, within CI's limit of
+180 minutes, and its final DEFs of ``rre`` and ``rre_eco`` are the same,
+by checksum, as those of the release run.

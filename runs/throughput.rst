@@ -426,7 +426,7 @@ cycle for long.
      - 1.0487 1.0471 1.0479 1.0519 1.0485 1.0506 1.0523 1.0473
      - 1.0493
      - 0.8988
-     - 125,863 (bdda308)
+     - 125,863 (bdda308), 125,582 at 4ff1fcf with the same figures
 
 Every run passes (``BENCH PASS`` on each seed and in the paced case)
 except the paced case of ``chan_8_hold3``, whose QPs fall behind their

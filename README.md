@@ -17,11 +17,14 @@ The picture is the routed layout of the release 1.1 base with cell
 density drawn over it (the layout of commit 4ff1fcf), made by `make image
 LAYOUT_DEF=build/rre/layout/6_final.def`.
 
-Release 1.1 (tag `v1.1`, commit 4ff1fcf) is signed off in both revisions: `make signoff` on a fresh clone of it gave SIGNOFF PASS for `rre` and for `rre_eco`, and the project's own checks passed apart from the starting utilization, which `signoff/pending` lists. It reaches the
-throughput target that release 1.0 (tag `v1.0`, commit 28fa5c6) missed,
-in the outline frozen with release 1.0: a die of 365.26 x 185.76 um
-(67,850 um2) around a core of 360.94 x 181.44 um, about 2:1 with the long
-axis west to east. What changed and why is in `doc/release.rst`.
+Release 1.1 (tag `v1.1`, commit 4ff1fcf) is signed off in both revisions:
+`make signoff` on a fresh clone of it gave SIGNOFF PASS for `rre` and for
+`rre_eco`, and the project's own checks passed apart from the starting
+utilization, which `signoff/pending` lists. It reaches the throughput
+target that release 1.0 (tag `v1.0`, commit 28fa5c6) missed, in the
+outline frozen with release 1.0: a die of 365.26 x 185.76 um (67,850 um2)
+around a core of 360.94 x 181.44 um, about 2:1 with the long axis west to
+east. What changed and why is in `doc/release.rst`.
 
 ## Release 1.1 sign-off
 
@@ -70,6 +73,9 @@ The tools and the steps each one runs are listed in [tools/README.rst](tools/REA
 The sign-off command `signoff` is needed as well; only its SIGNOFF PASS
 signs the design off. `build/` is a link to a folder outside the checkout,
 or a plain folder that CI makes.
+`make ci` on a fresh clone of 3937ddd, whose design files are those of
+the release commit, took 3,175 s with an empty HOME, and gave the same
+final layouts by checksum as the release run (`runs/README.rst`).
 
 | Command | Result |
 |---|---|
