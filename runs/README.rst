@@ -355,6 +355,11 @@ release run of the row above, with the same figures for ``rre`` to the
 tenth of a picosecond. Both runs are in ``signoff_release_1_1.rst``, with
 the DRC runs on four more draws of each release layout.
 
+``make synth final eco`` on a fresh clone of 28fa5c6, the release 1.0
+commit, repeated its release-run row above: 116,073 cells synthesized,
+147,630 in the final layout, routed setup +32.2 ps and hold +5.9 ps, and
+ECO rounds adding 202 cells and resizing 33 to reach +4.2 ps and +8.2 ps.
+
 The CI dry run of 3937ddd (the design files of 4ff1fcf) on a fresh clone
 with an empty HOME passed every step in 3,175 s, within CI's limit of
 180 minutes, and its final DEFs of ``rre`` and ``rre_eco`` are the same,

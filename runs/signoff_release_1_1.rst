@@ -91,7 +91,8 @@ and hold +5.0 ps in the flow, 0 router DRC), ran the two ECO rounds and
 the sign-off command on each revision, each followed by the project's own
 checks, in 175 minutes in all. An earlier run of the same commit,
 cut off in its ``rre_eco`` part by a restart of the machine, had given the
-same final DEF of the base by checksum and the same ``rre`` figures.
+same ``rre`` figures to the tenth of a picosecond; its final DEF was not
+kept, so the two were not compared by checksum.
 
 Base, 1.15 GHz
 ~~~~~~~~~~~~~~
@@ -116,7 +117,7 @@ The workload reads 1.0487 segments per cycle against 1.0. Power is
 225.5 mW at TT, and the static drop 1.35% on VDD (9.42 mV) and 1.51% on
 VSS (10.6 mV) against 3% per rail. Clock slew is 49.0 ps and
 port-register skew 20.3 ps at SS against 43.5 ps. The DRC deck found no
-marker outside the 15 rules that stock blocks break too (148,503 markers
+marker outside the 14 rules that stock blocks break too (148,503 markers
 in those). Mutants 27 of 30 and 19 of 20, coverage 99.44% of lines and
 99.64% of branches.
 
