@@ -142,6 +142,9 @@ Open items
    * - Cell count
      - 125,582 synthesized against an estimate of about 82,000
      - Eight banks are kept, since four cannot reach the throughput target.
+   * - Share of the die read by DRC
+     - five draws of 141 of 703 windows on each layout, all passing
+     - The overlap of the draws was not counted.
 
 Release 1.0
 -----------
