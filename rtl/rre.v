@@ -305,7 +305,7 @@ module rre #(
   wire [BANKS-1:0]     bank_prsp_valid;
   wire [BANKS-1:0]     bank_prsp_ready;
   wire [BANKS-1:0]     bank_prsp_port;
-  wire [BANKS*34-1:0]  bank_prsp_data;
+  wire [BANKS*84-1:0]  bank_prsp_data;
   wire [BANKS-1:0]     bank_dsc_valid;
   wire [BANKS-1:0]     bank_dsc_ready;
   wire [BANKS*33-1:0]  bank_dsc_data;
@@ -368,7 +368,7 @@ module rre #(
         .prsp_valid       (bank_prsp_valid[b]),
         .prsp_ready       (bank_prsp_ready[b]),
         .prsp_port        (bank_prsp_port[b]),
-        .prsp_data        (bank_prsp_data[b*34 +: 34]),
+        .prsp_data        (bank_prsp_data[b*84 +: 84]),
         .dsc_valid        (bank_dsc_valid[b]),
         .dsc_ready        (bank_dsc_ready[b]),
         .dsc_data         (bank_dsc_data[b*33 +: 33]),
@@ -400,24 +400,37 @@ module rre #(
   wire [48:0]         ins1_data;
   wire                prsp0_valid;
   wire                prsp0_ready;
-  wire [33:0]         prsp0_data;
+  wire [83:0]         prsp0_data;
   wire                prsp1_valid;
   wire                prsp1_ready;
-  wire [33:0]         prsp1_data;
+  wire [83:0]         prsp1_data;
   wire                due0_valid;
   wire                due0_ready;
-  wire [22:0]         due0_data;
+  wire [72:0]         due0_data;
   wire                due1_valid;
   wire                due1_ready;
-  wire [22:0]         due1_data;
+  wire [72:0]         due1_data;
+  wire [2:0]          wheel0_shift;
+  wire [2:0]          wheel1_shift;
+
+  // An INS with next valid and without done answers a held SEND. It goes
+  // to the segmenter that paces the QP, which always takes it, and never
+  // reaches the calendar.
+  wire trn0_valid = ins0_valid & ~ins0_data[37] & ins0_data[48];
+  wire trn1_valid = ins1_valid & ~ins1_data[37] & ins1_data[48];
+  wire cal_ins0_ready;
+  wire cal_ins1_ready;
+
+  assign ins0_ready = cal_ins0_ready | trn0_valid;
+  assign ins1_ready = cal_ins1_ready | trn1_valid;
 
   rre_calendar #(.BANKS(BANKS), .PORT(0)) u_calendar0 (
     .clk            (clk),
     .core_reset     (core_reset),
     .init_done      (init_done),
     .cfg_slot_shift (cfg_slot_shift),
-    .ins_valid      (ins0_valid),
-    .ins_ready      (ins0_ready),
+    .ins_valid      (ins0_valid & ~trn0_valid),
+    .ins_ready      (cal_ins0_ready),
     .ins_data       (ins0_data),
     .prsp_valid     (prsp0_valid),
     .prsp_ready     (prsp0_ready),
@@ -427,7 +440,8 @@ module rre #(
     .lop_data       (lop0_in_data),
     .due_valid      (due0_valid),
     .due_ready      (due0_ready),
-    .due_data       (due0_data)
+    .due_data       (due0_data),
+    .wheel_shift    (wheel0_shift)
   );
 
   rre_calendar #(.BANKS(BANKS), .PORT(1)) u_calendar1 (
@@ -435,8 +449,8 @@ module rre #(
     .core_reset     (core_reset),
     .init_done      (init_done),
     .cfg_slot_shift (cfg_slot_shift),
-    .ins_valid      (ins1_valid),
-    .ins_ready      (ins1_ready),
+    .ins_valid      (ins1_valid & ~trn1_valid),
+    .ins_ready      (cal_ins1_ready),
     .ins_data       (ins1_data),
     .prsp_valid     (prsp1_valid),
     .prsp_ready     (prsp1_ready),
@@ -446,7 +460,8 @@ module rre #(
     .lop_data       (lop1_in_data),
     .due_valid      (due1_valid),
     .due_ready      (due1_ready),
-    .due_data       (due1_data)
+    .due_data       (due1_data),
+    .wheel_shift    (wheel1_shift)
   );
 
   rre_segmenter #(.BANKS(BANKS), .PORT(0)) u_segmenter0 (
@@ -457,6 +472,11 @@ module rre #(
     .due_valid  (due0_valid),
     .due_ready  (due0_ready),
     .due_data   (due0_data),
+    .wheel_shift (wheel0_shift),
+    .cfg_burst  (cfg_burst),
+    .trn_valid  (trn0_valid),
+    .trn_qp     (ins0_data[10:0]),
+    .trn_interval (ins0_data[29:11]),
     .rd_valid   (rd0_valid),
     .rd_ready   (rd0_ready),
     .rd_desc    (rd0_desc),
@@ -484,6 +504,11 @@ module rre #(
     .due_valid  (due1_valid),
     .due_ready  (due1_ready),
     .due_data   (due1_data),
+    .wheel_shift (wheel1_shift),
+    .cfg_burst  (cfg_burst),
+    .trn_valid  (trn1_valid),
+    .trn_qp     (ins1_data[10:0]),
+    .trn_interval (ins1_data[29:11]),
     .rd_valid   (rd1_valid),
     .rd_ready   (rd1_ready),
     .rd_desc    (rd1_desc),

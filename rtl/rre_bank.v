@@ -57,7 +57,7 @@ module rre_bank #(
   output wire         prsp_valid,
   input  wire         prsp_ready,
   output wire         prsp_port,
-  output wire [33:0]  prsp_data,
+  output wire [83:0]  prsp_data,
   output wire         dsc_valid,
   input  wire         dsc_ready,
   output wire [32:0]  dsc_data,
@@ -79,6 +79,14 @@ module rre_bank #(
   localparam [1:0] LISTED  = 2'd1;
   localparam [1:0] GHOST   = 2'd2;
   localparam [1:0] PENDING = 2'd3;
+
+  // With TIMER_PERIOD at 0 the sweep still visits every row, only to pull
+  // idle times forward.
+  localparam [15:0] AGE_PERIOD = 16'd1024;
+
+  // fast QPs whose interval a POPRSP carries
+  localparam FAST_WORDS = 4;
+  localparam [4:0] FAST_EXPONENT = 5'd15;
 
   localparam [1:0] WRITE_NEXT = 2'd0;
   localparam [1:0] READ_NEXT  = 2'd1;
@@ -170,6 +178,7 @@ module rre_bank #(
   reg [15:0] gain_mask;
   reg [25:0] burst_step;
   reg [15:0] timer_last;
+  reg        timer_age;
   reg [23:0] hai_times_f;
   reg [21:0] hai_triple;
   reg [17:0] byte_limit_neg;
@@ -183,7 +192,8 @@ module rre_bank #(
     gain <= gain_next;
     gain_mask <= (16'd1 << gain_next) - 16'd1;
     burst_step <= 26'd1 - {10'd0, burst};
-    timer_last <= timer_period - 16'd1;
+    timer_age <= (timer_period == 16'd0);
+    timer_last <= (timer_period == 16'd0) ? AGE_PERIOD - 16'd1 : timer_period - 16'd1;
     hai_times_f <= rate_hai * stage_f;
     hai_triple <= {2'd0, rate_hai} + {1'b0, rate_hai, 1'b0};
     byte_limit_neg <= 18'd0 - {2'd0, byte_limit};
@@ -262,7 +272,6 @@ module rre_bank #(
   reg  [1:0]          timer_owed;
   reg  [ROW_BITS-1:0] timer_row;
   wire                timer_take;
-  wire                timer_stopped = (timer_period == 16'd0);
   wire                timer_expire = (timer_count >= timer_last);
 
   // A visit still owed when the next one falls due has waited a whole
@@ -271,7 +280,7 @@ module rre_bank #(
     if (core_reset) begin
       timer_count <= 16'd0;
       timer_owed <= 2'd0;
-    end else if (!init_finished || timer_stopped) begin
+    end else if (!init_finished) begin
       timer_count <= 16'd0;
       timer_owed <= 2'd0;
     end else begin
@@ -310,13 +319,13 @@ module rre_bank #(
   assign ins_data = ins_head[48:0];
 
   wire        prsp_push;
-  wire [34:0] prsp_entry;
-  wire [34:0] prsp_head;
+  wire [84:0] prsp_entry;
+  wire [84:0] prsp_head;
   wire        prsp_room_one;
   wire        prsp_room_two;
   wire        prsp_room_three;
 
-  rre_bank_queue #(.WIDTH(35), .DEPTH(2)) u_prsp_queue (
+  rre_bank_queue #(.WIDTH(85), .DEPTH(2)) u_prsp_queue (
     .clk        (clk),
     .core_reset (core_reset),
     .push       (prsp_push),
@@ -329,8 +338,8 @@ module rre_bank #(
     .room_three (prsp_room_three)
   );
 
-  assign prsp_port = prsp_head[34];
-  assign prsp_data = prsp_head[33:0];
+  assign prsp_port = prsp_head[84];
+  assign prsp_data = prsp_head[83:0];
 
   wire        dsc_push;
   wire [32:0] dsc_entry;
@@ -432,6 +441,7 @@ module rre_bank #(
   reg ctx_op_recheck;
   reg ctx_op_act;
   reg ctx_op_timer;
+  reg ctx_age;
   reg ctx_ins;
 
   wire ctx_busy = ctx_op_ind | ctx_op_cnp | ctx_op_send | ctx_op_recheck | ctx_op_act | ctx_op_timer;
@@ -441,7 +451,6 @@ module rre_bank #(
   wire ins_room = ctx_ins ? ins_room_two : ins_room_one;
 
   wire want_ind = ind_free & ~ind_link;
-  wire want_urgent = timer_owed[1];
   wire want_timer = (timer_owed != 2'd0);
 
   // round-robin order: CNP, SOP 0, SOP 1, posts
@@ -451,6 +460,11 @@ module rre_bank #(
     sop0_valid & ~sop0_close & ins_room,
     cnp_valid
   };
+
+  // An urgent visit never takes two starts in a row while events wait, or a
+  // period under four would leave them no start at all.
+  reg  timer_took;
+  wire want_urgent = timer_owed[1] & ~(timer_took & (|ctx_want));
 
   reg  [1:0] ctx_turn;
   wire [3:0] ctx_first = first_from(ctx_want, ctx_turn);
@@ -476,6 +490,7 @@ module rre_bank #(
       grant_sop1 <= 1'b0;
       grant_post <= 1'b0;
       grant_timer <= 1'b0;
+      timer_took <= 1'b0;
       ctx_turn <= 2'd0;
     end else begin
       grant_ind <= ctx_decide & want_ind;
@@ -484,6 +499,9 @@ module rre_bank #(
       grant_sop1 <= ctx_decide & ctx_pick[2];
       grant_post <= ctx_decide & ctx_pick[3];
       grant_timer <= ctx_decide & pick_timer;
+      if (ctx_decide) begin
+        timer_took <= pick_timer;
+      end
       if (ctx_decide && (|ctx_pick)) begin
         ctx_turn <= after(ctx_pick);
       end
@@ -552,6 +570,7 @@ module rre_bank #(
       ctx_op_recheck <= 1'b0;
       ctx_op_act <= 1'b0;
       ctx_op_timer <= 1'b0;
+      ctx_age <= 1'b0;
       ctx_ins <= 1'b0;
     end else if (!odd) begin
       ctx_op_ind <= grant_ind;
@@ -560,6 +579,7 @@ module rre_bank #(
       ctx_op_recheck <= read_recheck;
       ctx_op_act <= read_act;
       ctx_op_timer <= grant_timer;
+      ctx_age <= grant_timer & timer_age;
       ctx_ins <= read_ins;
     end
   end
@@ -584,6 +604,7 @@ module rre_bank #(
 
   reg                ctx_w_write;
   reg [ROW_BITS-1:0] ctx_w_row;
+  reg                ctx_w_send;
   reg [19:0]         res_rc;
   reg [19:0]         res_rt;
   reg [11:0]         res_alpha;
@@ -667,7 +688,8 @@ module rre_bank #(
   // stage counts and the increase that they select
   wire [3:0] t_stage_up = (x_t_stage == 4'd15) ? 4'd15 : x_t_stage + 4'd1;
   wire [3:0] bc_stage_up = (x_bc_stage == 4'd15) ? 4'd15 : x_bc_stage + 4'd1;
-  wire [3:0] stage_t = ctx_op_timer ? t_stage_up : x_t_stage;
+  wire       ctx_sweep = ctx_op_timer & ~ctx_age;
+  wire [3:0] stage_t = ctx_sweep ? t_stage_up : x_t_stage;
   wire [3:0] stage_b = ctx_op_send ? bc_stage_up : x_bc_stage;
   wire       t_past = stage_t > stage_f;
   wire       b_past = stage_b > stage_f;
@@ -707,7 +729,7 @@ module rre_bank #(
   reg         ctx_m_keep_rate;
 
   // the rate result of X2 is picked by flags from here
-  wire x_raise = (ctx_op_timer & ~x_cnp_seen) | (ctx_op_send & byte_event);
+  wire x_raise = (ctx_sweep & ~x_cnp_seen) | (ctx_op_send & byte_event);
 
   always @(posedge clk) begin
     if (odd && ctx_busy) begin
@@ -724,7 +746,7 @@ module rre_bank #(
       ctx_m_alpha_gap <= alpha_gap;
       ctx_m_alpha_round <= alpha_round;
       ctx_m_later <= (time_ahead[29:25] == 5'd0);
-      ctx_m_pull <= (time_behind[29:28] == 2'b01);
+      ctx_m_pull <= (time_behind[29:28] != 2'b00) & (time_ahead[29:25] != 5'd0);
       ctx_m_base <= time_base;
       ctx_m_raise <= x_raise;
       ctx_m_cut_rate <= ctx_op_cnp;
@@ -937,13 +959,16 @@ module rre_bank #(
       new_cnp_seen = 1'b1;
     end
 
-    if (ctx_op_timer) begin
+    if (ctx_sweep) begin
       if (m_cnp_seen) begin
         new_cnp_seen = 1'b0;
       end else begin
         new_alpha = alpha_down;
         new_t_stage = ctx_m_t_stage;
       end
+    end
+
+    if (ctx_op_timer) begin
       if (ctx_m_pull) begin
         new_nst = pulled_nst;
       end
@@ -994,11 +1019,17 @@ module rre_bank #(
   always @(posedge clk) begin
     if (!odd && ctx_writes) begin
       ctx_w_row <= ctx_row;
+      ctx_w_send <= ctx_op_send;
     end
   end
 
-  // INS for SEND, RECHECK and ACT
-  wire [25:0] ins_time = ctx_op_send ? pace_nst[29:4] : ((ctx_op_act & ~ctx_m_later) ? ctx_m_base : m_nst[29:4]);
+  // INS for SEND, RECHECK and ACT. A held SEND (next valid without last)
+  // comes from a segmenter that keeps pacing the QP itself, so its INS
+  // goes back to that segmenter and carries the interval instead of a time.
+  wire        ctx_hold = ctx_next_valid & ~ctx_last;
+  wire [25:0] ins_time = (ctx_op_send & ctx_hold) ? {7'd0, ctx_m_word[95:77]} :
+                         ctx_op_send ? pace_nst[29:4] :
+                         ((ctx_op_act & ~ctx_m_later) ? ctx_m_base : m_nst[29:4]);
 
   assign ins_push = ~odd & ctx_ins;
   assign ins_entry = {
@@ -1038,6 +1069,55 @@ module rre_bank #(
       );
     end
   endgenerate
+
+  // Fast QPs. A QP whose interval is short is kept here with its interval
+  // and time, written from W after each update of its row and from X2 of its
+  // ACT, so that the POP that lists it can pass both to the segmenter.
+  reg [FAST_WORDS-1:0]          fast_valid;
+  reg [FAST_WORDS*ROW_BITS-1:0] fast_row;
+  reg [FAST_WORDS*19-1:0]       fast_interval;
+  reg [FAST_WORDS*30-1:0]       fast_nst;
+  reg [1:0]                     fast_replace;
+
+  wire                fast_write = (odd & ctx_w_write) | (~odd & ctx_op_act);
+  wire [ROW_BITS-1:0] fast_write_row = odd ? ctx_w_row : ctx_row;
+  wire [18:0]         fast_write_interval = odd ? {res_int_exp, res_int_mant} : ctx_m_word[95:77];
+  wire [29:0]         fast_write_nst = odd ? res_nst : m_nst;
+  wire                fast_write_new = ~odd | ctx_w_send;
+  wire                fast_quick = (fast_write_interval[18:14] >= FAST_EXPONENT);
+  wire [FAST_WORDS-1:0] fast_write_hit;
+
+  genvar fast_index;
+  generate
+    for (fast_index = 0; fast_index < FAST_WORDS; fast_index = fast_index + 1) begin : g_fast_hit
+      assign fast_write_hit[fast_index] = fast_valid[fast_index] &
+                                          (fast_row[fast_index*ROW_BITS +: ROW_BITS] == fast_write_row);
+    end
+  endgenerate
+
+  integer fast_word;
+  always @(posedge clk) begin
+    if (core_reset) begin
+      fast_valid <= {FAST_WORDS{1'b0}};
+      fast_replace <= 2'd0;
+    end else if (fast_write) begin
+      if (|fast_write_hit) begin
+        for (fast_word = 0; fast_word < FAST_WORDS; fast_word = fast_word + 1) begin
+          if (fast_write_hit[fast_word]) begin
+            fast_valid[fast_word] <= fast_quick;
+            fast_interval[fast_word*19 +: 19] <= fast_write_interval;
+            fast_nst[fast_word*30 +: 30] <= fast_write_nst;
+          end
+        end
+      end else if (fast_quick & fast_write_new) begin
+        fast_valid[fast_replace] <= 1'b1;
+        fast_row[fast_replace*ROW_BITS +: ROW_BITS] <= fast_write_row;
+        fast_interval[fast_replace*19 +: 19] <= fast_write_interval;
+        fast_nst[fast_replace*30 +: 30] <= fast_write_nst;
+        fast_replace <= fast_replace + 2'd1;
+      end
+    end
+  end
 
   // link lane: arbitration (any cycle)
 
@@ -1191,6 +1271,27 @@ module rre_bank #(
   reg                link_next_valid;
   reg [12:0]         link_len;
   reg                link_ind_write;
+  reg                link_fast;
+  reg [18:0]         link_fast_interval;
+  reg [29:0]         link_fast_nst;
+
+  reg                look_fast;
+  reg [18:0]         look_fast_interval;
+  reg [29:0]         look_fast_nst;
+  integer            look_word;
+
+  always @(*) begin
+    look_fast = 1'b0;
+    look_fast_interval = 19'd0;
+    look_fast_nst = 30'd0;
+    for (look_word = 0; look_word < FAST_WORDS; look_word = look_word + 1) begin
+      if (fast_valid[look_word] && fast_row[look_word*ROW_BITS +: ROW_BITS] == link_read_row) begin
+        look_fast = 1'b1;
+        look_fast_interval = look_fast_interval | fast_interval[look_word*19 +: 19];
+        look_fast_nst = look_fast_nst | fast_nst[look_word*30 +: 30];
+      end
+    end
+  end
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -1231,6 +1332,9 @@ module rre_bank #(
       link_next_valid <= read_close ? close_data[36] : lop_data[35];
       link_len <= close_data[24:12];
       link_ind_write <= ind_write;
+      link_fast <= look_fast;
+      link_fast_interval <= look_fast_interval;
+      link_fast_nst <= look_fast_nst;
     end
   end
 
@@ -1382,7 +1486,7 @@ module rre_bank #(
                           (l_ghost ? IDLE : l_state);
 
   assign prsp_push = link_op_pop;
-  assign prsp_entry = {link_channel, l_head, prsp_state, l_cal_link, link_qp};
+  assign prsp_entry = {link_channel, link_fast_nst, link_fast_interval, link_fast, l_head, prsp_state, l_cal_link, link_qp};
 
   assign dsc_push = link_dsc;
   assign dsc_entry = {

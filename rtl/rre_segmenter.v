@@ -6,7 +6,9 @@
 // back to the store (unless the segment was the last) and a SEND to the QP's
 // bank, or a CLOSE when the segment ends the only request the QP had queued.
 // SEND, CLOSE and RECHECK wait in a queue of their own, so a busy bank holds
-// up no later command. A recheck DUE only sends RECHECK.
+// up no later command. A recheck DUE only sends RECHECK. A fast QP's request
+// is kept here after its first segment as a train, cut at the QP's own times
+// until it ends, and its SENDs are marked held so the bank lists it nowhere.
 module rre_segmenter #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -17,7 +19,12 @@ module rre_segmenter #(
   input  wire [7:0]       cfg_credit,
   input  wire             due_valid,
   output wire             due_ready,
-  input  wire [22:0]      due_data,
+  input  wire [72:0]      due_data,
+  input  wire [2:0]       wheel_shift,
+  input  wire [15:0]      cfg_burst,
+  input  wire             trn_valid,
+  input  wire [10:0]      trn_qp,
+  input  wire [18:0]      trn_interval,
   output wire             rd_valid,
   input  wire             rd_ready,
   output wire [9:0]       rd_desc,
@@ -50,9 +57,10 @@ module rre_segmenter #(
   wire [9:0]  due_head    = due_data[20:11];
   wire        due_recheck = due_data[21];
   wire        due_single  = due_data[22];
+  wire [49:0] due_fast    = due_data[72:23];
 
   // DUE queue, in order of acceptance
-  reg [22:0]         entry_queue [0:DEPTH-1];
+  reg [72:0]         entry_queue [0:DEPTH-1];
   reg [PTR_BITS-1:0] entry_wr_ptr;
   reg [PTR_BITS-1:0] entry_rd_ptr;
   reg [PTR_BITS:0]   entry_count;
@@ -114,27 +122,102 @@ module rre_segmenter #(
   wire read_direct = rd_free & ~read_queued & due_read;
 
   // head of the queue
-  wire [22:0] head_entry   = entry_queue[entry_rd_ptr];
+  wire [72:0] head_entry   = entry_queue[entry_rd_ptr];
   wire [10:0] head_qp      = head_entry[10:0];
   wire [9:0]  head_desc    = head_entry[20:11];
   wire        head_recheck = head_entry[21];
   wire        head_single  = head_entry[22];
   wire        head_valid   = (entry_count != 0);
+  wire        head_fast    = head_entry[23];
+  wire [18:0] head_interval = head_entry[42:24];
+  wire [29:0] head_time    = head_entry[72:43];
 
   // An answer that comes while none is queued belongs to the oldest read.
   wire         answer_empty = (answer_wr_ptr == answer_rd_ptr);
   wire [134:0] answer_word  = answer_empty ? {rsp_link, rsp_body[123:0]} : answer_queue[answer_rd_ptr[PTR_BITS-1:0]];
   wire         answer_ready = ~answer_empty | rsp_valid;
 
-  // body and link fields
-  wire [63:0] cut_va      = answer_word[63:0];
-  wire [31:0] cut_remain  = answer_word[95:64];
-  wire [23:0] cut_psn     = answer_word[119:96];
-  wire [2:0]  cut_pmtu    = answer_word[122:120];
-  wire        cut_started = answer_word[123];
-  wire [10:0] cut_link    = answer_word[134:124];
+  // body and link fields of the answer
+  wire [63:0] answer_va      = answer_word[63:0];
+  wire [31:0] answer_remain  = answer_word[95:64];
+  wire [23:0] answer_psn     = answer_word[119:96];
+  wire [2:0]  answer_pmtu    = answer_word[122:120];
+  wire        answer_started = answer_word[123];
+  wire [10:0] answer_link    = answer_word[134:124];
+
+  // train: the request of a fast QP, cut at the QP's own times
+  reg         train_valid;
+  reg         train_timed;
+  reg         train_turn;
+  reg [10:0]  train_qp;
+  reg [9:0]   train_desc;
+  reg         train_single;
+  reg [10:0]  train_link;
+  reg [63:0]  train_va;
+  reg [31:0]  train_remain;
+  reg [23:0]  train_psn;
+  reg [2:0]   train_pmtu;
+  reg [18:0]  train_interval;
+  reg [29:0]  train_base;
+  reg [29:0]  train_time;
+
+  // time, as the banks count it
+  reg  [25:0] now;
+  reg  [25:0] now_less_burst;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      now <= 26'd0;
+    end else begin
+      now <= now + 26'd1;
+    end
+  end
+
+  // the command's cycle less BURST
+  always @(posedge clk) begin
+    now_less_burst <= now + 26'd2 - {10'd0, cfg_burst};
+  end
+
+  // Time of a full segment, (mtu * interval) >> 16 in sixteenths of a
+  // cycle, the same sum the bank adds for it.
+  function [24:0] segment_time;
+    input [18:0] interval;
+    input [2:0]  pmtu;
+    begin
+      segment_time = ({7'd0, interval[13:0], 4'd0} << pmtu) >> (interval[18:14] - 5'd6);
+    end
+  endfunction
+
+  wire [24:0] train_delta = segment_time(train_interval, train_pmtu);
+  wire [25:0] slot_mask   = ~((26'd1 << wheel_shift) - 26'd1);
+  wire [25:0] train_wait  = now - (train_time[29:4] & slot_mask);
+  wire        train_due   = train_valid & train_timed & ~train_wait[25];
+
+  wire [12:0] train_mtu   = 13'd128 << train_pmtu;
+  wire        train_last  = (train_remain <= {19'd0, train_mtu});
+
+  // issue
+  wire sop_room  = ~((|sop_valid_q) & (sop_count == SOP_SPARE));
+  wire wb_free   = ~wb_valid_q | wb_ready;
+  wire credit_ok = (credit_count < credit_limit);
+
+  // The head entry and a due train take turns when both are ready. The pick
+  // leaves out the answer's own fields, to keep them off the select.
+  wire head_ready  = head_valid & sop_room & (head_recheck | (answer_ready & credit_ok));
+  wire train_ready = train_due & sop_room & credit_ok & (train_last | wb_free);
+  wire take_train  = train_ready & (train_turn | ~head_ready);
 
   // segment cut
+  wire [63:0] cut_va      = take_train ? train_va : answer_va;
+  wire [31:0] cut_remain  = take_train ? train_remain : answer_remain;
+  wire [23:0] cut_psn     = take_train ? train_psn : answer_psn;
+  wire [2:0]  cut_pmtu    = take_train ? train_pmtu : answer_pmtu;
+  wire        cut_started = take_train | answer_started;
+  wire [10:0] cut_link    = take_train ? train_link : answer_link;
+  wire [10:0] cut_qp      = take_train ? train_qp : head_qp;
+  wire [9:0]  cut_desc    = take_train ? train_desc : head_desc;
+  wire        cut_single  = take_train ? train_single : head_single;
+
   wire [12:0] mtu_bytes = 13'd128 << cut_pmtu;
   wire        cut_last  = (cut_remain <= {19'd0, mtu_bytes});
   wire [12:0] cut_len   = cut_last ? cut_remain[12:0] : mtu_bytes;
@@ -145,22 +228,81 @@ module rre_segmenter #(
   wire [31:0] next_remain = cut_remain - {19'd0, mtu_bytes};
   wire [23:0] next_psn    = cut_psn + 24'd1;
 
-  // issue
-  wire sop_room  = ~((|sop_valid_q) & (sop_count == SOP_SPARE));
-  wire wb_free   = ~wb_valid_q | wb_ready;
-  wire credit_ok = (credit_count < credit_limit);
+  // A head cut that leaves segments starts a train when the train is free
+  // and the QP's interval makes a segment shorter than about 32 cycles.
+  wire head_go    = head_ready & ~take_train & (head_recheck | cut_last | wb_free);
+  wire send_head  = head_go & ~head_recheck;
+  wire send       = send_head | take_train;
+  wire recheck    = head_go & head_recheck;
+  wire advance    = head_go;
+  wire train_open = send_head & ~cut_last & ~train_valid & head_fast &
+                    (head_interval[18:14] >= {2'd0, answer_pmtu} + 5'd14);
+  wire hold       = train_open | (take_train & ~cut_last);
 
-  wire send    = head_valid & ~head_recheck & answer_ready & credit_ok & sop_room & (cut_last | wb_free);
-  wire recheck = head_valid & head_recheck & sop_room;
-  wire advance = send | recheck;
+  wire answer_push = rsp_valid & ~(send_head & answer_empty);
+  wire answer_pop  = send_head & ~answer_empty;
 
-  wire answer_push = rsp_valid & ~(send & answer_empty);
-  wire answer_pop  = send & ~answer_empty;
+  // train register
+  always @(posedge clk) begin
+    if (core_reset) begin
+      train_valid <= 1'b0;
+      train_timed <= 1'b0;
+      train_turn  <= 1'b0;
+    end else begin
+      if (train_open) begin
+        train_valid <= 1'b1;
+        train_timed <= 1'b0;
+      end else if (take_train & cut_last) begin
+        train_valid <= 1'b0;
+      end else if (train_valid) begin
+        train_timed <= 1'b1;
+      end
+      if (train_ready & head_ready) begin
+        train_turn <= ~take_train;
+      end
+    end
+  end
+
+  // Each time follows the bank's rule from the QP's time that the POP
+  // brought, and a segment goes in the slot of its time, as from the wheel.
+  always @(posedge clk) begin
+    if (train_open) begin
+      train_qp       <= head_qp;
+      train_desc     <= head_desc;
+      train_single   <= head_single;
+      train_link     <= answer_link;
+      train_pmtu     <= answer_pmtu;
+      train_interval <= head_interval;
+      train_base     <= later(head_time, {now_less_burst, 4'd0});
+    end else if (trn_valid && train_valid && trn_qp == train_qp) begin
+      train_interval <= trn_interval;
+    end
+    if (train_open | take_train) begin
+      train_va     <= next_va;
+      train_remain <= next_remain;
+      train_psn    <= next_psn;
+    end
+    if (train_valid & ~train_timed) begin
+      train_time <= train_base + {5'd0, train_delta};
+    end else if (take_train) begin
+      train_time <= later(train_time, {now_less_burst, 4'd0}) + {5'd0, train_delta};
+    end
+  end
+
+  function [29:0] later;
+    input [29:0] a;
+    input [29:0] b;
+    reg   [29:0] ahead;
+    begin
+      ahead = a - b;
+      later = (ahead[29:25] == 5'd0) ? a : b;
+    end
+  endfunction
 
   // DUE queue
   always @(posedge clk) begin
     if (due_take) begin
-      entry_queue[entry_wr_ptr] <= {due_single, due_recheck, due_head, due_qp};
+      entry_queue[entry_wr_ptr] <= {due_fast, due_single, due_recheck, due_head, due_qp};
     end
   end
 
@@ -263,20 +405,23 @@ module rre_segmenter #(
 
   always @(posedge clk) begin
     if (send) begin
-      seg_cmd_q <= {cut_len, cut_va, cut_psn, cut_type, head_qp};
+      seg_cmd_q <= {cut_len, cut_va, cut_psn, cut_type, cut_qp};
     end
   end
 
   // SEND, CLOSE or RECHECK to the bank
-  wire [36:0] sop_new = recheck ? {11'd0, 1'b0, 13'd0, 1'b1, head_qp} :
-                                  {cut_link, cut_last, cut_len, head_single & cut_last, head_qp};
+  // A SEND that is not the last carries next valid only when it is held.
+  wire [10:0] sop_link = cut_last ? cut_link : {hold, 10'd0};
+  wire [36:0] sop_new  = recheck ? {11'd0, 1'b0, 13'd0, 1'b1, head_qp} :
+                                   {sop_link, cut_last, cut_len, cut_single & cut_last, cut_qp};
 
   // The output register takes the oldest queued SOP, or a new one straight
   // away when none is queued.
   wire        sop_leave  = |(sop_valid_q & sop_ready);
   wire        sop_open   = ~(|sop_valid_q) | sop_leave;
   wire        sop_queued = (sop_count != 2'd0);
-  wire        sop_push   = advance & ~(sop_open & ~sop_queued);
+  wire        sop_add    = send | recheck;
+  wire        sop_push   = sop_add & ~(sop_open & ~sop_queued);
   wire        sop_pop    = sop_open & sop_queued;
   wire [36:0] sop_oldest = (sop_rd_ptr == 2'd2) ? sop_queue[2] : ((sop_rd_ptr == 2'd1) ? sop_queue[1] : sop_queue[0]);
   wire [36:0] sop_next   = sop_queued ? sop_oldest : sop_new;
@@ -307,7 +452,7 @@ module rre_segmenter #(
         sop_count <= sop_count - 2'd1;
       end
       if (sop_open) begin
-        sop_valid_q <= (sop_queued | advance) ? ({{(BANKS-1){1'b0}}, 1'b1} << sop_bank) : {BANKS{1'b0}};
+        sop_valid_q <= (sop_queued | sop_add) ? ({{(BANKS-1){1'b0}}, 1'b1} << sop_bank) : {BANKS{1'b0}};
       end
     end
   end
@@ -329,7 +474,7 @@ module rre_segmenter #(
 
   always @(posedge clk) begin
     if (send & ~cut_last) begin
-      wb_desc_q <= head_desc;
+      wb_desc_q <= cut_desc;
       wb_body_q <= {cut_pmtu, next_psn, next_remain, next_va};
     end
   end

@@ -71,13 +71,13 @@ module rre_xbar #(
   input  wire [BANKS-1:0] prsp_in_valid,
   output wire [BANKS-1:0] prsp_in_ready,
   input  wire [BANKS-1:0] prsp_in_port,
-  input  wire [BANKS*34-1:0] prsp_in_data,
+  input  wire [BANKS*84-1:0] prsp_in_data,
   output wire prsp0_out_valid,
   input  wire prsp0_out_ready,
-  output wire [33:0] prsp0_out_data,
+  output wire [83:0] prsp0_out_data,
   output wire prsp1_out_valid,
   input  wire prsp1_out_ready,
-  output wire [33:0] prsp1_out_data,
+  output wire [83:0] prsp1_out_data,
   input  wire [BANKS-1:0] dsc_in_valid,
   output wire [BANKS-1:0] dsc_in_ready,
   input  wire [BANKS*33-1:0] dsc_in_data,
@@ -244,7 +244,7 @@ module rre_xbar #(
 
   rre_xbar_merge #(
     .COUNT (BANKS),
-    .WIDTH (34),
+    .WIDTH (84),
     .DEPTH (1)
   ) u_prsp0 (
     .clk        (clk),
@@ -259,7 +259,7 @@ module rre_xbar #(
 
   rre_xbar_merge #(
     .COUNT (BANKS),
-    .WIDTH (34),
+    .WIDTH (84),
     .DEPTH (1)
   ) u_prsp1 (
     .clk        (clk),
