@@ -182,13 +182,13 @@ have one, since a second entry gained nothing in the workload.
      - qp 11, kind 1 (0 POP, 1 LINK), below 11, below valid 1, done 1, next 10, next valid 1
    * - POPRSP
      - bank to the calendar that sent the POP
-     - qp 11, cal_link 11, state 2, head 10
+     - qp 11, cal_link 11, state 2, head 10, fast 1, interval 19, nst 30
    * - SOP
      - segmenter *p* to bank (context lane)
-     - qp 11, kind 1 (0 SEND; 1 RECHECK, or CLOSE with last set), len 13, last 1, next 10, next valid 1
+     - qp 11, kind 1 (0 SEND; 1 RECHECK, or CLOSE with last set), len 13, last 1, next 10, next valid 1 (held, on a SEND with last 0)
    * - INS
-     - bank to the calendar of the QP's port
-     - qp 11, time 26, done 1, next 10, next valid 1
+     - bank to the calendar of the QP's port, or to its segmenter after a held SEND
+     - qp 11, time 26 (the interval in its low 19 bits after a held SEND), done 1, next 10, next valid 1
    * - DSC
      - bank to descriptor store, two channels (banks 0 to 3, banks 4 to 7),
        each in order
@@ -201,7 +201,7 @@ have one, since a second entry gained nothing in the workload.
      - qp 11, next 10, next valid 1
    * - DUE
      - calendar *p* to segmenter *p*
-     - qp 11, head 10, recheck 1, single 1
+     - qp 11, head 10, recheck 1, single 1, fast 1, interval 19, nst 30
    * - Descriptor write
      - intake to store, one write credit each
      - desc 10, body 128
@@ -446,7 +446,9 @@ Priority: the indirect access first, then CNP, SOP from segmenter 0,
 SOP from segmenter 1 and ACT in round-robin, so a flood of CNPs cannot
 stop the segments. The timer visit waits until no other operation wants
 the lane, but never more than one ``TIMER_PERIOD``; then it goes ahead
-of all but the indirect access.
+of all but the indirect access. It never takes two starts in a row
+while other operations wait, so with a period under four a busy bank
+gives the sweep every other start and still serves its events.
 
 .. list-table::
    :header-rows: 1
@@ -468,14 +470,26 @@ of all but the indirect access.
      - sends INS at the later of ``nst`` and now
    * - TIMER
      - the bank's sweep
-     - alpha decay and timer increase, or clears ``cnp_seen``; pulls an idle time forward
+     - alpha decay and timer increase, or clears ``cnp_seen``; pulls an idle time forward (only the pull while ``TIMER_PERIOD`` is 0)
    * - indirect
      - registers
      - reads or writes the whole word
 
 INS carries the integer part of the time (``time = nst >> 4``). For
 SEND it carries ``done`` (the segment was its request's last), and the
-next pointer that the segmenter read with the descriptor.
+next pointer that the segmenter read with the descriptor. A held SEND
+(next valid without last) comes from a segmenter that goes on pacing the
+QP itself (see `Segmenter`_). Its INS carries the interval before the
+operation (exponent and mantissa) in place of a time, and the top level
+hands it to that segmenter, so the QP goes on no list.
+
+Each bank keeps four fast QPs, those whose interval exponent is at
+least 15 (``rc`` of 32,768 or more), with their interval and ``nst``.
+W writes the entry of its row after every operation that writes the
+context, and X2 of an ACT writes it too. A SEND or ACT of a fast QP that
+has no entry takes one, round-robin, and an entry whose QP is no longer
+fast is dropped. The link lane looks the row of each POP up in R, and
+the POPRSP carries the entry when there is one.
 
 Link lane
 ~~~~~~~~~
@@ -701,8 +715,12 @@ as 29 ms in the future. ``now`` is the bank's counter in the operation's
 X1 cycle.
 
 The timer visit also pulls an idle QP's time forward so modular
-comparisons stay valid: if ``((now << 4) - nst) mod 2^30`` lies in
-[2^28, 2^29), then ``nst' = (now << 4) - 2^28``. A busy QP's time is at
+comparisons stay valid: if ``((now << 4) - nst) mod 2^30`` is at least
+2^28 and ``later(nst, now << 4)`` is not ``nst``, then
+``nst' = (now << 4) - 2^28``. A visit comes at least once every 2^25
+cycles at any period (512 rows at 65,535 cycles), and with the sweep
+stopped once every 2^18 cycles (see `Timer sweep`_), so an idle time is
+never more than about 2^25 cycles behind now and never reads as ahead. A busy QP's time is at
 most 2^20 cycles ahead of now (4,096 bytes at the lowest rate), so the
 pull never touches it.
 
@@ -713,7 +731,10 @@ Timer sweep
 ~~~~~~~~~~~
 
 Each bank visits its rows in order, one every ``TIMER_PERIOD`` cycles,
-with a TIMER operation. A period of 0 stops the sweep.
+with a TIMER operation. A period of 0 stops the rate-increase timer,
+but the sweep goes on at one row every 1,024 cycles with visits that
+only pull idle times forward, so an idle QP's time never ages past the
+comparison window while the timer is stopped.
 
 Init
 ~~~~
@@ -863,15 +884,55 @@ first segment has gone. The segmenter cuts at most one segment a cycle.
 SOPs wait in a queue of four entries (the output register and three
 behind it) for their bank's crossbar buffer, so a SOP for a busy bank
 holds up no later command. The cut stops only when that queue is full.
-The queue keeps its order, and a QP has at most one SOP in it, because
-a popped QP is on no list until its bank inserts it again after the SOP.
+The queue keeps its order. Apart from a train's SENDs, a QP has at most
+one SOP in it, because a popped QP is on no list until its bank inserts
+it again after the SOP.
+
+Trains
+~~~~~~
+
+Going round the wheel takes a QP about 20 cycles from one command to
+the next (SOP, the bank's SEND, INS, the late list, a walker's POP,
+POPRSP, DUE, the descriptor read and the cut), so a QP that waits for
+each segment to come back round can send no more than one segment in
+20 cycles. At 800 Gb/s a 1,024-byte segment lasts 11.9 cycles and a
+256-byte one 2.9, so the segmenter keeps a fast QP's request itself
+and cuts it at the QP's own times, as a train.
+
+A DUE that carries the QP's interval and time (``fast`` set, see
+`Context lane`_) and whose first segment leaves more of the request
+opens the train, when the segmenter's single train register is free and
+a full segment lasts less than about 32 cycles (interval exponent at
+least the path MTU code plus 14). The register takes the QP, the
+descriptor, the advanced body, the single flag, the next pointer read
+with the body, the interval and ``later(nst, t - BURST)``, where t is
+the command's cycle. In the next cycle it adds the time of a full
+segment, ``(mtu * interval) >> 16``, which is the sum the bank adds.
+Each later segment of the train goes as soon as the slot of its time
+has begun (the wheel's rule, with the calendar's k), and its time
+follows the bank's rule, ``later(time, t - BURST) + (mtu * interval) >> 16``.
+The head entry of the DUE queue and a due train take turns when both
+can cut.
+
+Every SEND of the train but the last is held (next valid set with last
+clear), so the bank updates the context as for any SEND and sends the
+INS back to the segmenter with the interval it used. The train takes
+that interval for its later segments, so a rate change reaches the
+train one SEND after the bank has applied it. The last segment's SEND,
+or CLOSE for a single request, is an ordinary one, the bank lists the
+QP again from its own time, and the register is free. The body is
+written back after every segment, as outside a train, so the store
+always holds the next segment's body. A CLOSE whose next pointer went
+stale during the train is handled by the link lane as any other (see
+`Link lane`_).
 
 A multi-segment request's write-back always lands before the next read
 of its descriptor. That read belongs to the QP's next DUE, which comes
 only after the SEND has reached the bank and the QP has been inserted
-and popped again. The read also comes from the same segmenter, since
-the QP keeps its port while a request is open, and the store serves a
-segmenter's write-back ahead of its read of the same descriptor.
+and popped again, and a train reads its descriptor only once. The read
+also comes from the same segmenter, since the QP keeps its port while a
+request is open, and the store serves a segmenter's write-back ahead of
+its read of the same descriptor.
 
 The segmenter keeps the credit count of its link, as the interface
 describes, and counts commands for ``SEG_COUNT``.
