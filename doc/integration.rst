@@ -83,8 +83,11 @@ ports face the receive parser, the two segment links face the packet
 builder, and the AXI4-Lite port, ``clk``, both resets and ``axil_phase``
 come in from the north. Sign-off assumed that every input is driven by a
 ``BUFx2_ASAP7_75t_L`` and every output sees 5 fF, so the chip must drive
-the inputs at least that strongly and load the outputs no more. Every
-ready and valid output of the block comes from a flip-flop.
+the inputs at least that strongly and load the outputs no more.
+``seg0_valid`` and ``seg1_valid`` come from a flip-flop. The ready
+outputs and the AXI4-Lite valid outputs are flip-flops gated by their
+domain's synchronized reset, which closes them one edge before the
+domain's flip-flops take their reset values.
 
 Clocks
 ------
@@ -107,10 +110,10 @@ AXI4-Lite reset is taken in on ``axil_clk``. The flip-flop that samples
 it has no reset, so ``axil_clk`` runs through a core reset.
 
 Both clocks share one tree inside the block. The insertion delay from the
-``clk`` pin to the registers is 284 to 324 ps at SS and 170 to 200 ps at
-FF (``make layout-reports`` on the layout of commit e3e9310). The models
-include it, and the chip's tree must balance the block's ``clk`` pin
-against its own registers with that delay in mind.
+``clk`` pin to the registers is 261 to 310 ps at SS and 154 to 196 ps at
+FF (``make layout-reports`` on the release layout of commit 4ff1fcf).
+The models include it, and the chip's tree must balance the block's
+``clk`` pin against its own registers with that delay in mind.
 
 Resets
 ------
@@ -202,10 +205,11 @@ the reset synchronizers, so every flip-flop shifts on ``clk`` and the
 reset pins reach the flip-flops directly.
 
 The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, which hold all
-26,361 scan flip-flops of the layout of commit e3e9310. Fifteen chains of
-about 1,740 flip-flops are on ``clk`` and one of 92 is behind the AXI4-Lite
-clock gate. The longest chain is 1,752 flip-flops. The chains are stitched
-by location in the layout flow, which writes their order to
+28,792 scan flip-flops of the release layout of commit 4ff1fcf. The layout
+flow splits each clock domain into chains of equal count, so fifteen
+chains of 1,913 or 1,914 flip-flops are on ``clk`` and one of 92 is
+behind the AXI4-Lite clock gate. The chains are stitched by location in
+the layout flow, which writes their order to
 ``scan_chains.txt`` in the layout folder (chain, position, instance).
 ASAP7's scan flip-flop has only an inverted output, so every flip-flop
 of a chain inverts the bit that it passes on, and the pattern generator

@@ -104,7 +104,9 @@ The AXI4-Lite signals are ``s_axil_awvalid``, ``s_axil_awready``,
 ``s_axil_arready``, ``s_axil_araddr[11:0]``, ``s_axil_rvalid``,
 ``s_axil_rready``, ``s_axil_rdata[31:0]`` and ``s_axil_rresp[1:0]``.
 
-Every ready and valid output comes straight from a flip-flop.
+``seg0_valid`` and ``seg1_valid`` come straight from a flip-flop. The
+ready outputs, and the AXI4-Lite valid outputs, are flip-flops gated by
+their domain's synchronized reset (see `Resets`_).
 
 Pin order
 ---------
@@ -176,9 +178,14 @@ A request is taken in every cycle in which ``req_valid`` and
 
 The port of a QP is taken from the request that finds the QP idle. A
 QP stays on that port while it has requests queued, so a request whose
-``port`` differs goes out on the QP's port. A request that arrives while
-the last segment of the QP's last queued request is being sent may go
-out on either port.
+``port`` differs goes out on the QP's port. The port is decided when the
+request reaches the QP's bank, before or after the last segment of the
+QP's last queued request does. Without contention, a request taken
+three or more cycles before that segment's command goes out on the QP's
+port, one taken two cycles before it may go out on either port, and one
+taken later goes out on its own port. Under load
+either of the two may wait on its way to the bank, so the span in which
+the port is free is wider.
 
 ``req_ready`` is low while the core is in reset or init, and while no
 descriptor is free. The store holds 1,024 descriptors, so up to 1,024
@@ -192,7 +199,9 @@ A CNP event is taken in every cycle in which ``cnp_valid`` and
 ``cnp_data[15:11]`` is ignored. Every accepted event is one rate cut,
 however many marked packets it stands for. ``cnp_ready`` is low while
 the core is in reset or init, and while the intake's CNP buffer is
-full.
+full. When nothing else waits for its bank, the rate cut is made five or
+six cycles after the CNP's handshake. Under load that wait is free (see
+`Pacing`_).
 
 Segment command
 ---------------
@@ -237,8 +246,9 @@ adds one, and every cycle with ``segN_credit`` high takes one off, down
 to 0. A command goes out only while the count is below the link's limit
 (``CREDIT0`` or ``CREDIT1``), so a limit of 16 allows 16 commands in
 flight. A command and a credit return in the same cycle leave the count
-as it was. A new limit takes effect at once. Credit returns are ignored
-while the core is in reset or init.
+as it was. A new limit takes effect at the latest two cycles after the
+write's response. Credit returns are ignored while the core is in reset
+or init.
 
 The packet builder must be reset with the core (``rst_n``), because the
 count starts again at 0 after a core reset and the builder must not
@@ -257,17 +267,37 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
 - No segment of a QP leaves before the start of the slot that holds its
   next-send time.
 - A QP that is alone in its slot, on a link and a descriptor store
-  without contention, sends
-  within one slot and twelve cycles of that time: two cycles for the
-  slot search and ten from the slot's selection to the command. Each QP
-  ahead of it in the same slot adds up to eight cycles, or ten while
-  lists of both links are walked in one bank.
+  without contention, and was listed before its slot began, sends
+  within twelve cycles of the start of that slot: two for the slot
+  search and ten from the slot's selection to the command. One listed
+  after its slot began sends within one slot and twelve cycles of its
+  time. Each QP ahead of it in the same slot adds up to eight cycles, or
+  ten while lists of both links are walked in one bank.
 - A QP whose time is more than 510 slots ahead waits on a far list and
   is looked at again every 256 slots, so it is never sent early.
 
 Segments of one QP leave in order, one request after another in the
 order of acceptance. Between QPs the order is free within these rules,
 and QPs whose times fall in one slot are served in any order.
+
+The present that a request or a segment uses is taken when it reaches
+the QP's bank. When nothing else waits for that bank, a request that
+finds its QP idle reaches it eight or nine cycles after its handshake,
+and a segment three or four cycles after its command. The last segment
+of a request that was alone in its queue reaches it six or seven cycles
+after its command. Under load these waits are free, but the requests of
+one QP, its CNPs and its segments each reach the bank in the order in
+which they were taken.
+
+A segment of a QP that keeps its times therefore reaches its bank some
+cycles after its time, at most 16 for a QP alone on its link (twelve to
+the command and four more to the bank). A ``BURST`` below that delay
+sets the next time later by the difference, so the QP runs below its
+rate. For example, a QP alone on its link with one-segment requests
+queued at a 64-cycle interval runs at 80% of its rate at ``BURST`` 0
+with 1-cycle slots, and at 89% with the reset slot width of 8 cycles. A
+``BURST`` of 16 or more keeps the rate of a QP that is alone on its link
+and has requests queued.
 
 Rate control
 ------------
@@ -281,9 +311,9 @@ with its widths and rounding, is given in the specification (section
 Registers
 ---------
 
-Registers are 32 bits wide at word addresses. Bits not listed read 0
-and are not written. Writes honour ``s_axil_wstrb``. Only ``ID`` and
-``STATUS`` are answered while the core is in reset or init; every other
+Registers are 32 bits wide at word addresses, and the two low address
+bits are ignored. Bits not listed read 0 and are not written. Writes
+honour ``s_axil_wstrb``. Only ``ID`` and ``STATUS`` are answered while the core is in reset or init; every other
 access then ends with SLVERR and changes nothing. An address not in the
 table ends with SLVERR. A write to a read-only register is ignored and
 ends with OKAY.
@@ -304,7 +334,7 @@ ends with OKAY.
    * - 0x004
      - ``STATUS``
      - RO
-     - 0
+     - 0x800 (8 banks), 0x400 (4 banks)
      - [0] ready (core out of reset and init done), [1] init running, [11:8] number of banks
    * - 0x008
      - ``NOW``
@@ -390,7 +420,7 @@ ends with OKAY.
      - ``CTX_CMD``
      - WO
      - 0
-     - a write starts an indirect access: [0] 1 write, 0 read; [1] 1 link word, 0 context word
+     - [0] 1 write, 0 read, [1] 1 link word, 0 context word. A write that strobes byte 0 starts an indirect access, and other writes start nothing. Reads 0.
    * - 0x090 to 0x09C
      - ``CTX_DATA0`` to ``CTX_DATA3``
      - RW
@@ -409,7 +439,7 @@ ends with OKAY.
 
 ``SLOT_SHIFT`` is taken by each calendar when its wheel is empty, so a
 new value may wait until the link's traffic pauses. Every other field
-takes effect within eight cycles.
+takes effect at the latest eight cycles after the write's response.
 
 Indirect access
 ~~~~~~~~~~~~~~~
@@ -421,9 +451,11 @@ held until the bank has done the access, and a read leaves the word in
 The access goes through the bank's own arbiter, so it is ordered
 against the engine's updates of that QP one way or the other, and each
 sees the whole result of the one before. A context write sets every
-field but the interval, which the bank computes again from ``rc``.
-Writing a link word is meant for idle QPs; a write to a QP that is on a
-wheel can lose it.
+field but the interval, which the bank computes again from ``rc``. A
+context write to a QP that is on a wheel leaves it in its slot, and the
+new time counts from its next segment. Writing a link word is meant for
+idle QPs, and a write to a QP that is on a wheel can lose it. A link
+word written to an idle QP must have state 0.
 
 Context word
 ~~~~~~~~~~~~
@@ -504,35 +536,41 @@ Resets
 Both resets are active low and may fall or rise at any time. Each is
 taken into its own clock domain by a two-flop synchronizer on both
 edges. Counting the first rising edge of its clock at which the pin is
-seen low as edge 1, the domain's flip-flops take their reset values at
-edge 3, and they run again from the third edge after the pin is seen
-high. ``clk`` must run while ``rst_n`` is low, and ``axil_clk``
-(so also ``axil_phase``) while ``axil_rst_n`` is low. A reset pulse
-must last three cycles of its clock. At power-up both pins must be low
-together, since the bridge's request to the core side is only defined once
-the AXI4-Lite reset has taken hold. In test mode the synchronizers are
+seen low as edge 1, the synchronizer's output asserts at edge 2, the
+domain's flip-flops take their reset values at edge 3, and they run
+again from the third edge after the pin is seen high. Counting the first
+edge at which ``rst_n`` is seen high as edge 1, ``NOW`` is 0 until edge 3
+and holds n - 2 after edge n. ``clk`` must run while ``rst_n`` is low,
+and ``axil_clk`` (so also ``axil_phase``) while ``axil_rst_n`` is low.
+A reset pulse must last three cycles of its clock. At power-up both pins
+must be low together, since the bridge's request to the core side is
+only defined once the AXI4-Lite reset has taken hold. In test mode the synchronizers are
 bypassed and the pins act directly.
 
-From the edge at which the core reset takes hold:
+When ``rst_n`` falls, counting as above:
 
-- ``req_ready``, ``cnp_ready``, ``seg0_valid`` and ``seg1_valid`` are
-  low, and no transfer is accepted or offered on those ports;
-- every request, event and context is dropped, and the registers go to
-  their reset values;
-- credit returns are ignored.
+- ``req_ready`` and ``cnp_ready`` fall at edge 2, because they are gated
+  by the synchronizer's output, so no request or CNP is taken after
+  edge 2.
+- ``seg0_valid`` and ``seg1_valid`` fall at edge 3, so the last command
+  can be taken at edge 3.
+- From edge 3 every request, event and context is dropped, the
+  registers go to their reset values and credit returns are ignored.
 
 When it lets go, the core runs an init sweep that writes every context
 and link word and builds the free list of descriptors. It takes 520
 cycles at most. ``STATUS`` shows it, and the ports stay closed until it
-ends. Requests that were accepted in the cycles between the pin
-falling and the reset taking hold are dropped with the rest.
+ends. Requests that were accepted after the pin fell, up to edge 2, are
+dropped with the rest.
 
-An AXI4-Lite reset alone clears the bridge and nothing else: traffic,
-contexts and register values go on. From the edge at which it takes
-hold, every AXI4-Lite ready and valid output is low. When it lets go,
-the ready outputs stay low until any indirect access that had reached a
-bank has finished, and the result of that access is dropped. The first
-access after that is served normally.
+An AXI4-Lite reset alone clears the bridge and nothing else, so traffic,
+contexts and register values go on. Every AXI4-Lite ready and valid
+output falls at edge 2 of ``axil_clk``, gated by the synchronizer's
+output as ``req_ready`` is. When the reset lets go, the ready outputs
+stay low until any indirect access that had reached a bank has
+finished. Its response is dropped, and a read still loads
+``CTX_DATA0`` to ``CTX_DATA3`` or ``LINK_DATA0`` and ``LINK_DATA1``. The
+first access after that is served normally.
 
 A core reset alone leaves the bridge running. An access that is waiting
 on the core when it takes hold ends with SLVERR. A register write that

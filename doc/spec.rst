@@ -707,22 +707,23 @@ bits, held as a 14-bit mantissa and a 5-bit exponent::
 
 ``round`` is to nearest with halves up. Modular comparison on the
 30-bit time: ``later(a, b)`` is ``a`` when ``(a - b) mod 2^30 < 2^25``
-and ``b`` otherwise. A busy QP's time is never more than 2^24 units
-(2^20 cycles) ahead of now, so a time that seems further ahead is old
-and is taken as now. Without the narrow window an idle QP's time could
-age past half the modular range (the timer can be stopped) and be read
+and ``b`` otherwise. A busy QP's time is less than one slot and 2^18
+cycles (4,096 bytes at the lowest rate) ahead of now, so a time that
+seems more than 2^25 units (2^21 cycles) ahead is old and is taken as
+now. Without the narrow window an idle QP's time could age past half the
+modular range and be read
 as 29 ms in the future. ``now`` is the bank's counter in the operation's
 X1 cycle.
 
 The timer visit also pulls an idle QP's time forward so modular
 comparisons stay valid: if ``((now << 4) - nst) mod 2^30`` is at least
 2^28 and ``later(nst, now << 4)`` is not ``nst``, then
-``nst' = (now << 4) - 2^28``. A visit comes at least once every 2^25
-cycles at any period (512 rows at 65,535 cycles), and with the sweep
-stopped once every 2^18 cycles (see `Timer sweep`_), so an idle time is
-never more than about 2^25 cycles behind now and never reads as ahead. A busy QP's time is at
-most 2^20 cycles ahead of now (4,096 bytes at the lowest rate), so the
-pull never touches it.
+``nst' = (now << 4) - 2^28``. A busy QP's time stays within the bound
+above, so the pull never touches it. A visit comes at least once every
+2^25 cycles at any period (512 rows at 65,535 cycles), and once every
+2^18 cycles with the rate timer stopped (see `Timer sweep`_), so an idle
+time is never more than 2^24 + 2^25 cycles behind now and never reads
+as ahead.
 
 ACT sends INS with ``later(nst, now << 4) >> 4`` and RECHECK with
 ``nst >> 4``. Neither writes the context.
@@ -1071,7 +1072,7 @@ answers ``ID`` and ``STATUS`` itself and hands every other access to
 the core side with a four-phase request and acknowledge, which works
 whatever the phase of ``axil_clk``. The core side also shows a busy
 level while an access is under way. After an AXI reset the bridge holds
-its ready outputs low until busy is low, which drops the result of an
+its ready outputs low until busy is low, which drops the response of an
 indirect access that was under way. If the core is in reset or init the
 bridge ends the access with SLVERR without handing it over, and also
 ends with SLVERR an access that is waiting when the core reset takes
@@ -1091,11 +1092,13 @@ one tree, so AXI-to-core paths see one core period and little skew.
 
 Each reset goes through a two-flop synchronizer on its own clock that
 both asserts and releases on the clock. Every flip-flop of the domain
-that holds state is reset synchronously from that output, and the
-domain's ready and valid outputs are flip-flops reset with it. A whole
-domain thus enters reset on one edge, and no neighbour sees a port
-change between edges. The flip-flop that samples ``axil_phase`` has no
-reset, so the AXI clock keeps running through a core reset.
+that holds state is reset synchronously from that output. The domain's
+ready outputs, and the AXI4-Lite valid outputs, are flip-flops gated by
+that output, so they close one edge before the flip-flops take their
+reset values. A whole domain thus enters reset on one edge, and no
+neighbour sees a port change between edges. The flip-flop that samples
+``axil_phase`` has no reset, so the AXI clock keeps running through a
+core reset.
 In ``test_mode`` the synchronizer is bypassed so the reset pin is
 controllable for scan. The synchronizer flip-flops are kept off the
 scan chains.
@@ -1111,8 +1114,9 @@ Modes and scan
 Sign-off times two modes. In ``func``, ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and ``clk`` runs at 10 ns; the AXI gate
 is forced open, so every flip-flop shifts on ``clk``. Sixteen chains are
-stitched by location after a first global placement: fifteen of about
-1,740 flip-flops on ``clk`` and one of the 92 behind the AXI clock gate.
+stitched by location after a first global placement: fifteen of 1,913
+or 1,914 flip-flops on ``clk`` and one of the 92 behind the AXI clock
+gate, 28,792 in release 1.1.
 Each chain holds one clock domain and none ends on a synchronizer's
 first stage. ASAP7's scan flip-flop has only QN, so chains invert.
 Functional clock gates take ``scan_en`` on their test enable.
@@ -1213,9 +1217,17 @@ Verification
 
 The reference model computes the rate arithmetic, the
 interval table and segmentation bit for bit, and the testbench checks
-the design against it through the ports and the indirect access. The
-sustained workload prints ``FIGURE segments_per_cycle``: the commands
-on both links over the cycles of a window of at least 10,000 cycles
-after the first command, with single-segment READs on QPs over every
-bank and both ports, rates above the engine's capacity and prompt
-credit returns. It must reach 1.0.
+the design against it through the ports and the indirect access.
+
+The sustained workload sends single-segment READs on 512 QPs over every
+bank and both ports, at rates above the engine's capacity, with one CNP
+for every 16 requests to QPs that have none, and prompt credit returns. The
+testbench holds both links closed until 700 requests wait, then opens
+them. That backlog is served on top of the request port's own rate, so
+the window opens only once it has drained to 48 outstanding requests,
+or at the latest 60,000 cycles after the first command, and lasts
+20,000 cycles. The request port is kept fed through the window, and
+requests not offered by its end are left out.
+``FIGURE segments_per_cycle`` is the commands on both links in the
+window over its 20,000 cycles, the rate sustained with a request offered
+in every cycle, and it must reach 1.0. The release run reads X.XXXX.
