@@ -7,6 +7,7 @@ include tools/tools.mk
 -include eco/eco.mk
 -include tests/throughput/throughput.mk
 -include tests/units/units.mk
+-include tests/directed/directed.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -146,6 +147,7 @@ equiv: $(BUILD)/layout/6_final.gds $(SYNTH_DIR)/rre.v
 ci:
 	$(MAKE) signoff-fast
 	$(MAKE) unit-bench
+	$(MAKE) directed-bench
 	$(MAKE) lint
 	$(MAKE) synth
 	$(MAKE) xcheck

@@ -1,0 +1,37 @@
+# Directed pacing runs at the ports of rre
+.PHONY: directed-bench
+
+DIRECTED_DIR := build/directed
+DIRECTED_RUNS := line_rate far_list timer_stopped timer_period starvation
+
+# The C++ is compiled without optimization, which keeps the build to about a minute.
+DIRECTED_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique -j 4 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+
+directed-bench:
+	rm -rf $(DIRECTED_DIR)
+	mkdir -p $(DIRECTED_DIR)
+
+# the bench's plain-write copies of the kit's SRAM models
+	$(MAKE) --no-print-directory $(RAM_MODELS)
+
+# build
+	$(DIRECTED_VERILATOR) --top-module rre_directed_tb --Mdir $(DIRECTED_DIR)/obj \
+	    $(RTL) $(RAM_MODELS) $(CELL_MODELS) tb/rre_tb_pkg.sv tests/directed/rre_directed_tb.sv \
+	    > $(DIRECTED_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(DIRECTED_DIR)/build.log; exit 1; }
+
+# runs
+	@failed=0; start=$$(date +%s.%N); \
+	for run in $(DIRECTED_RUNS); do \
+	    log=$(DIRECTED_DIR)/$$run.log; \
+	    timeout 60 $(DIRECTED_DIR)/obj/Vrre_directed_tb +verilator+seed+1 +test=$$run +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    last=$$(grep -v -E '^- |^FIGURE |^\s*$$' $$log | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
+	        echo "pass  $$run"; \
+	    else \
+	        echo "FAIL  $$run: $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last") ($$log)"; failed=$$((failed + 1)); \
+	    fi; \
+	    grep '^FIGURE ' $$log | sed 's/^/      /'; \
+	done; \
+	echo "$$failed failed, $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s for all runs"; \
+	[ $$failed -eq 0 ]

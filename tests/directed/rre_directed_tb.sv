@@ -1,0 +1,896 @@
+// Directed pacing runs at the ports of rre
+`timescale 1ns / 1ps
+
+module rre_directed_tb;
+
+  import rre_tb_pkg::*;
+
+  // slot search (2) and selection to command (10)
+  localparam int DUE_AFTER_SLOT = 12;
+  // The bench counts the core's cycles from the release of its reset and may
+  // be one cycle off the block's NOW.
+  localparam int NOW_SLACK = 1;
+  // Allowances of our own for paths that the interface leaves open. A
+  // request's ACT reaches its bank within ACT_MAX cycles and its INS the
+  // calendar within eight more, and a segment's SEND reaches its bank within
+  // SEND_MAX cycles of its command.
+  localparam int ACT_MAX = 24;
+  localparam int INS_AFTER_ACT = 8;
+  localparam int SEND_MAX = 16;
+  localparam int INIT_MAX = 520;
+  localparam int BURST = 64;
+
+  // clocks
+  real period_ns = 0.87;
+  logic clk = 1'b0;
+  logic axil_phase = 1'b0;
+  logic axil_tick = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // axil_clk pulses at a clk edge when axil_phase was high at the edge before
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    axil_tick <= axil_phase;
+  end
+
+  // design
+  logic         rst_n = 1'b0;
+  logic         axil_rst_n = 1'b0;
+  logic         req_valid = 1'b0;
+  wire          req_ready;
+  logic [143:0] req_data = '0;
+  logic         cnp_valid = 1'b0;
+  wire          cnp_ready;
+  logic [15:0]  cnp_data = '0;
+  wire          seg0_valid;
+  wire [127:0]  seg0_cmd;
+  logic         seg0_credit = 1'b0;
+  wire          seg1_valid;
+  wire [127:0]  seg1_cmd;
+  logic         seg1_credit = 1'b0;
+  logic         awvalid = 1'b0;
+  wire          awready;
+  logic [11:0]  awaddr = '0;
+  logic         wvalid = 1'b0;
+  wire          wready;
+  logic [31:0]  wdata = '0;
+  wire          bvalid;
+  logic         bready = 1'b0;
+  wire [1:0]    bresp;
+  logic         arvalid = 1'b0;
+  wire          arready;
+  logic [11:0]  araddr = '0;
+  wire          rvalid;
+  logic         rready = 1'b0;
+  wire [31:0]   rdata;
+  wire [1:0]    rresp;
+  wire [15:0]   scan_out;
+
+  // Inputs change at the falling edge, half a cycle from the gated AXI clock's edge.
+  logic         req_valid_next = 1'b0;
+  logic [143:0] req_data_next = '0;
+  logic         cnp_valid_next = 1'b0;
+  logic [15:0]  cnp_data_next = '0;
+  logic [1:0]   credit_next = '0;
+
+  always @(negedge clk) begin
+    axil_phase = ~axil_phase;
+    req_valid = req_valid_next;
+    req_data = req_data_next;
+    cnp_valid = cnp_valid_next;
+    cnp_data = cnp_data_next;
+    seg0_credit = credit_next[0];
+    seg1_credit = credit_next[1];
+  end
+
+  rre dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axil_rst_n     (axil_rst_n),
+    .axil_phase     (axil_phase),
+    .req_valid      (req_valid),
+    .req_ready      (req_ready),
+    .req_data       (req_data),
+    .cnp_valid      (cnp_valid),
+    .cnp_ready      (cnp_ready),
+    .cnp_data       (cnp_data),
+    .seg0_valid     (seg0_valid),
+    .seg0_cmd       (seg0_cmd),
+    .seg0_credit    (seg0_credit),
+    .seg1_valid     (seg1_valid),
+    .seg1_cmd       (seg1_cmd),
+    .seg1_credit    (seg1_credit),
+    .s_axil_awvalid (awvalid),
+    .s_axil_awready (awready),
+    .s_axil_awaddr  (awaddr),
+    .s_axil_wvalid  (wvalid),
+    .s_axil_wready  (wready),
+    .s_axil_wdata   (wdata),
+    .s_axil_wstrb   (4'hF),
+    .s_axil_bvalid  (bvalid),
+    .s_axil_bready  (bready),
+    .s_axil_bresp   (bresp),
+    .s_axil_arvalid (arvalid),
+    .s_axil_arready (arready),
+    .s_axil_araddr  (araddr),
+    .s_axil_rvalid  (rvalid),
+    .s_axil_rready  (rready),
+    .s_axil_rdata   (rdata),
+    .s_axil_rresp   (rresp),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out)
+  );
+
+  // Verdict
+
+  string test_name = "";
+  string first_fault = "";
+  int unsigned seed = 1;
+  int checks = 0;
+  bit finished = 1'b0;
+
+  function automatic void fail(string message);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s (cycle %0d)", test_name, message, cycle);
+      $fatal(1, "%s", message);
+    end
+  endfunction
+
+  // A failed check is noted and the run goes on, so that every figure of the run is printed.
+  function automatic void check(bit good, string message);
+    checks += 1;
+    if (!good) begin
+      $display("check failed: %s", message);
+      if (first_fault == "") first_fault = message;
+    end
+  endfunction
+
+  // A run that has checked nothing has not passed.
+  task automatic conclude();
+    if (first_fault != "") fail(first_fault);
+    if (checks == 0) fail("no check was made");
+    finished = 1'b1;
+    $display("%0d checks", checks);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic int unsigned random();
+    seed ^= seed << 13;
+    seed ^= seed >> 17;
+    seed ^= seed << 5;
+    return seed;
+  endfunction
+
+  // Time arithmetic
+
+  // the bank's interval per byte, as delta(len) in sixteenths of a cycle
+  function automatic logic [29:0] delta_of(int rc, int length);
+    int rate;
+    int expo;
+    int mant;
+    int top;
+    rate = (rc < 64) ? 64 : rc;
+    expo = 6;
+    for (int b = 6; b < 20; b++) begin
+      if (rate[b]) expo = b;
+    end
+    top = rate >> (expo - 6);
+    mant = ((1 << 20) + top) / (2 * top);
+    return 30'((longint'(length) * mant) >> (expo - 3));
+  endfunction
+
+  function automatic logic [127:0] context_word(int rc, int rt, int alpha, logic [29:0] nst);
+    logic [127:0] word;
+    word = '0;
+    word[19:0] = rc[19:0];
+    word[39:20] = rt[19:0];
+    word[51:40] = alpha[11:0];
+    word[125:96] = nst;
+    return word;
+  endfunction
+
+  // the cycle of a next-send time, for times within the first 2^26 cycles
+  function automatic longint cycle_of(logic [29:0] nst);
+    return longint'(nst >> 4);
+  endfunction
+
+  // Ports
+
+  longint now_base = 0;
+  bit     ports_open = 1'b0;
+
+  function automatic longint now_of(longint at);
+    return at - now_base;
+  endfunction
+
+  segment_t expected [2048][$];
+  longint   sent_at [2048][$];
+  longint   accepted_at [2048];
+  bit       refill [2048];
+  longint   next_psn [2048];
+  int       pending_segments = 0;
+  longint   requests_accepted = 0;
+  longint   commands = 0;
+  int       cnps_accepted = 0;
+  int       outstanding [2];
+  int       credit_limit = 16;
+  request_t request_queue [$];
+  request_t cnp_queue [$];
+
+  function automatic logic [143:0] next_request(int qp, int port, int pmtu, int length);
+    logic [63:0] va;
+    va = {21'd0, qp[10:0], 32'(next_psn[qp] << 16)};
+    next_psn[qp] += 1;
+    return make_request(qp, port, pmtu, 24'(next_psn[qp] << 8), va, length);
+  endfunction
+
+  function automatic void send_request(logic [143:0] data, longint at = 0);
+    request_t entry;
+    entry.data = data;
+    entry.not_before = at;
+    entry.strict = 1'b0;
+    request_queue.push_back(entry);
+  endfunction
+
+  function automatic void send_cnp(int qp);
+    request_t entry;
+    entry.data = '0;
+    entry.data[10:0] = qp[10:0];
+    entry.not_before = 0;
+    entry.strict = 1'b0;
+    cnp_queue.push_back(entry);
+  endfunction
+
+  function automatic void on_request(logic [143:0] data);
+    int qp;
+    int port;
+    int count;
+    qp = int'(data[10:0]);
+    port = int'(data[11]);
+    count = segment_count(data);
+    if (expected[qp].size() > 0) port = int'(expected[qp][$].port);
+    for (int i = 0; i < count; i++) begin
+      expected[qp].push_back(nth_segment(data, i, port, 0));
+    end
+    pending_segments += count;
+    requests_accepted += 1;
+    accepted_at[qp] = now_of(cycle);
+  endfunction
+
+  function automatic void on_segment(int p, logic [127:0] cmd);
+    int qp;
+    segment_t want;
+    qp = int'(cmd[10:0]);
+    if (expected[qp].size() == 0) begin
+      fail($sformatf("link %0d command for QP %0d with no request outstanding: %s", p, qp, decode_command(cmd)));
+      return;
+    end
+    want = expected[qp][0];
+    if (int'(want.port) != p) begin
+      fail($sformatf("QP %0d segment on link %0d, expected link %0d", qp, p, want.port));
+    end
+    if (cmd !== command_of(qp, want)) begin
+      fail($sformatf("link %0d command %s, expected %s", p, decode_command(cmd), decode_command(command_of(qp, want))));
+    end
+    void'(expected[qp].pop_front());
+    pending_segments -= 1;
+    commands += 1;
+    sent_at[qp].push_back(now_of(cycle));
+    if (want.last && refill[qp]) begin
+      send_request(next_request(qp, p, 3, 65536));
+    end
+  endfunction
+
+  // monitor, packet builder and drivers
+  always @(posedge clk) begin
+    logic valid;
+    logic credit;
+    logic [127:0] cmd;
+    if (!finished && ports_open) begin
+      if ($isunknown({req_ready, cnp_ready, seg0_valid, seg1_valid})) begin
+        fail("ready or valid output unknown after init");
+      end
+
+      // handshakes
+      if (req_valid && req_ready === 1'b1) begin
+        on_request(req_data);
+        void'(request_queue.pop_front());
+      end
+      if (cnp_valid && cnp_ready === 1'b1) begin
+        cnps_accepted += 1;
+        void'(cnp_queue.pop_front());
+      end
+
+      // The builder returns each credit in the cycle after its command.
+      for (int p = 0; p < 2; p++) begin
+        valid = (p == 0) ? seg0_valid : seg1_valid;
+        cmd = (p == 0) ? seg0_cmd : seg1_cmd;
+        credit = (p == 0) ? seg0_credit : seg1_credit;
+        if (valid === 1'b1) begin
+          if (outstanding[p] >= credit_limit) begin
+            fail($sformatf("link %0d command with %0d outstanding at limit %0d", p, outstanding[p], credit_limit));
+          end
+          on_segment(p, cmd);
+        end
+        outstanding[p] += ((valid === 1'b1) ? 1 : 0) - (credit ? 1 : 0);
+        if (outstanding[p] < 0) outstanding[p] = 0;
+        credit_next[p] = (valid === 1'b1);
+      end
+
+      // drivers
+      if (request_queue.size() > 0 && request_queue[0].not_before <= cycle + 1) begin
+        req_valid_next = 1'b1;
+        req_data_next = request_queue[0].data;
+      end else begin
+        req_valid_next = 1'b0;
+      end
+      if (cnp_queue.size() > 0) begin
+        cnp_valid_next = 1'b1;
+        cnp_data_next = cnp_queue[0].data[15:0];
+      end else begin
+        cnp_valid_next = 1'b0;
+      end
+    end
+  end
+
+  task automatic wait_cycles(longint n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_until(longint at);
+    while (cycle < at) @(posedge clk);
+  endtask
+
+  // wait for every request to be sent, for at most limit cycles
+  task automatic wait_drained(longint limit);
+    longint start;
+    start = cycle;
+    while ((request_queue.size() > 0 || pending_segments > 0) && cycle < start + limit) @(posedge clk);
+  endtask
+
+  // AXI4-Lite master
+
+  task automatic next_tick();
+    @(posedge clk);
+    while (!axil_tick) @(posedge clk);
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, output logic [1:0] resp);
+    bit aw_done;
+    bit w_done;
+    longint start;
+    next_tick();
+    @(negedge clk);
+    awaddr = addr;
+    awvalid = 1'b1;
+    wdata = data;
+    wvalid = 1'b1;
+    bready = 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    resp = 2'b11;
+    start = cycle;
+    forever begin
+      next_tick();
+      if (awready === 1'b1) aw_done = 1'b1;
+      if (wready === 1'b1) w_done = 1'b1;
+      if (bvalid === 1'b1) begin
+        resp = bresp;
+        break;
+      end
+      if (cycle > start + 3000) fail($sformatf("AXI4-Lite write of 0x%03h never answered", addr));
+      @(negedge clk);
+      awvalid = awvalid & ~aw_done;
+      wvalid = wvalid & ~w_done;
+    end
+    @(negedge clk);
+    awvalid = 1'b0;
+    wvalid = 1'b0;
+    bready = 1'b0;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                          output longint started, output longint ended);
+    bit ar_done;
+    next_tick();
+    @(negedge clk);
+    araddr = addr;
+    arvalid = 1'b1;
+    rready = 1'b1;
+    ar_done = 1'b0;
+    resp = 2'b11;
+    data = '0;
+    started = cycle;
+    forever begin
+      next_tick();
+      if (arready === 1'b1) ar_done = 1'b1;
+      if (rvalid === 1'b1) begin
+        data = rdata;
+        resp = rresp;
+        break;
+      end
+      if (cycle > started + 3000) fail($sformatf("AXI4-Lite read of 0x%03h never answered", addr));
+      @(negedge clk);
+      arvalid = arvalid & ~ar_done;
+    end
+    ended = cycle;
+    @(negedge clk);
+    arvalid = 1'b0;
+    rready = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (resp !== RESP_OKAY) fail($sformatf("write of 0x%03h ended with response %b", addr, resp));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    longint started;
+    longint ended;
+    axi_read(addr, data, resp, started, ended);
+    if (resp !== RESP_OKAY) fail($sformatf("read of 0x%03h ended with response %b", addr, resp));
+  endtask
+
+  task automatic context_write(int qp, logic [127:0] word);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+    end
+    reg_write(REG_CTX_QP, qp);
+    reg_write(REG_CTX_CMD, 32'd1);
+  endtask
+
+  task automatic context_read(int qp, output logic [127:0] word);
+    logic [31:0] part;
+    reg_write(REG_CTX_QP, qp);
+    reg_write(REG_CTX_CMD, 32'd0);
+    for (int i = 0; i < 4; i++) begin
+      reg_read(REG_CTX_DATA0 + 12'(4 * i), part);
+      word[32 * i +: 32] = part;
+    end
+  endtask
+
+  // The slot width is taken by an empty wheel, and both are empty here.
+  task automatic set_slot_shift(int k);
+    reg_write(REG_SLOT_SHIFT, k);
+    wait_cycles(12);
+  endtask
+
+  // Reset and init
+
+  task automatic start_up();
+    logic [31:0] now;
+    logic [1:0] resp;
+    longint started;
+    longint ended;
+    longint release_cycle;
+    wait_cycles(6);
+    next_tick();
+    @(negedge clk);
+    axil_rst_n = 1'b1;
+    wait_cycles(4);
+
+    // the core's flip-flops run again from the third edge after the pin is seen high
+    @(posedge clk);
+    release_cycle = cycle;
+    now_base = cycle + 3;
+    @(negedge clk);
+    rst_n = 1'b1;
+    while (req_ready !== 1'b1) begin
+      @(posedge clk);
+      if (cycle > release_cycle + 3 + INIT_MAX + 2) fail("req_ready still low after init");
+    end
+    ports_open = 1'b1;
+
+    // the bench's count against NOW
+    axi_read(REG_NOW, now, resp, started, ended);
+    if (resp !== RESP_OKAY || longint'(now) < now_of(started) - NOW_SLACK || longint'(now) > now_of(ended) + NOW_SLACK) begin
+      fail($sformatf("NOW reads %0d between now %0d and %0d", now, now_of(started), now_of(ended)));
+    end
+  endtask
+
+  // Runs
+
+  // One QP at line rate, 60 segments at path MTU 256, 512 and 1,024. Each
+  // segment's time is followed by the interface's rule, with the SEND counted
+  // anywhere from the command to SEND_MAX cycles after it.
+  task automatic run_line_rate();
+    localparam int SEGMENTS = 60;
+    int k;
+    int qp;
+    int link;
+    int size;
+    int late;
+    int early;
+    longint worst;
+    longint at;
+    longint bound;
+    logic [29:0] nst;
+    logic [29:0] low;
+    logic [29:0] high;
+    logic [29:0] delta;
+    logic [127:0] word;
+    real interval;
+    real spacing;
+    real tolerance;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_BYTE_LIMIT, 65535);
+    k = 0;
+    set_slot_shift(k);
+
+    for (int code = 1; code <= 3; code++) begin
+      size = mtu_bytes(3'(code));
+      delta = delta_of(RATE_LINE, size);
+      qp = 8 * (10 + code) + code;
+      link = code % 2;
+
+      // rates first, so the time is counted from just before the command
+      word = context_word(RATE_LINE, RATE_LINE, 4095, '0);
+      for (int i = 0; i < 3; i++) begin
+        reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+      end
+      nst = time_of(now_of(cycle) + 100);
+      reg_write(REG_CTX_DATA0 + 12'hC, {2'b00, nst});
+      reg_write(REG_CTX_QP, qp);
+      reg_write(REG_CTX_CMD, 32'd1);
+      send_request(next_request(qp, link, code, SEGMENTS * size));
+      wait_drained(cycle_of(nst) - now_of(cycle) + SEGMENTS * (cycle_of(delta) + 40));
+      check(sent_at[qp].size() == SEGMENTS,
+            $sformatf("MTU %0d: %0d of %0d segments sent", size, sent_at[qp].size(), SEGMENTS));
+      if (sent_at[qp].size() < 2) continue;
+
+      // each segment against its time
+      low = nst;
+      high = nst;
+      late = 0;
+      early = 0;
+      worst = -1000;
+      for (int i = 0; i < sent_at[qp].size(); i++) begin
+        at = sent_at[qp][i];
+        bound = cycle_of(high) + (1 << k) + DUE_AFTER_SLOT;
+        if (i == 0 && slot_start(cycle_of(nst), k) > accepted_at[qp] + ACT_MAX + INS_AFTER_ACT) begin
+          bound = slot_start(cycle_of(nst), k) + DUE_AFTER_SLOT;
+        end
+        if (at > bound) begin
+          if (late == 0) begin
+            check(1'b0, $sformatf("MTU %0d: segment %0d sent at %0d, after %0d, one slot and %0d cycles from its time %0d",
+                                  size, i, at, bound, DUE_AFTER_SLOT, cycle_of(high)));
+          end
+          late += 1;
+        end
+        if (at + NOW_SLACK < slot_start(cycle_of(low), k)) begin
+          if (early == 0) begin
+            check(1'b0, $sformatf("MTU %0d: segment %0d sent at %0d, before the start of its slot %0d",
+                                  size, i, at, slot_start(cycle_of(low), k)));
+          end
+          early += 1;
+        end
+        if (at - cycle_of(low) > worst) worst = at - cycle_of(low);
+        low = later(low, time_of(at - BURST)) + delta;
+        high = later(high, time_of(at + SEND_MAX - BURST)) + delta;
+      end
+      check(late == 0 && early == 0, $sformatf("MTU %0d: %0d segments late, %0d early", size, late, early));
+      $display("FIGURE first_after_slot_%0d %0d", size, sent_at[qp][0] - slot_start(cycle_of(nst), k));
+
+      // The rate on average. The bounds on the first and last segments
+      // leave this much of the spacing open.
+      interval = real'(delta) / 16.0;
+      spacing = real'(sent_at[qp][$] - sent_at[qp][0]) / real'(sent_at[qp].size() - 1);
+      tolerance = real'((1 << k) + DUE_AFTER_SLOT + 2 * NOW_SLACK) / real'(SEGMENTS - 1);
+      check(spacing <= interval + tolerance && spacing >= interval - tolerance,
+            $sformatf("MTU %0d: commands %0.2f cycles apart, interval %0.4f cycles", size, spacing, interval));
+      $display("FIGURE spacing_%0d %0.3f", size, spacing);
+      $display("FIGURE interval_%0d %0.4f", size, interval);
+      $display("FIGURE late_segments_%0d %0d", size, late);
+      $display("FIGURE largest_lag_%0d %0d", size, worst);
+      wait_cycles(100);
+    end
+    conclude();
+  endtask
+
+  // Lone QPs on link 0 with times far beyond the wheel, one slot each. The
+  // data registers hold the rates, so each QP costs three writes.
+  task automatic far_case(int k, int count, int ahead, int spacing, int jitter, string name);
+    longint times [$];
+    int listed;
+    longint first;
+    longint at;
+    longint lateness;
+    longint worst;
+    int worst_qp;
+    int late;
+    int early;
+    int missing;
+    logic [127:0] word;
+    set_slot_shift(k);
+    word = context_word(300000, 300000, 4095, '0);
+    for (int i = 0; i < 3; i++) begin
+      reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+    end
+    first = now_of(cycle) + ahead;
+    at = first;
+    for (int qp = 0; qp < count; qp++) begin
+      sent_at[qp].delete();
+      times.push_back(at);
+      reg_write(REG_CTX_DATA0 + 12'hC, {2'b00, time_of(at)});
+      reg_write(REG_CTX_QP, qp);
+      reg_write(REG_CTX_CMD, 32'd1);
+      send_request(next_request(qp, 0, 3, 100));
+      at += spacing + ((jitter > 0) ? int'(random() % (jitter + 1)) : 0);
+    end
+    wait_drained(times[$] - now_of(cycle) + 4000);
+
+    late = 0;
+    early = 0;
+    missing = 0;
+    listed = 0;
+    worst = -1000;
+    worst_qp = -1;
+    foreach (times[qp]) begin
+      if (accepted_at[qp] < times[0] && times[qp] > times[0] + (511 << k)) listed += 1;
+
+      // a QP listed within 511 slots of its time never reaches the far list
+      if (accepted_at[qp] + ACT_MAX + INS_AFTER_ACT + (511 << k) >= times[qp]) begin
+        fail($sformatf("%s: QP %0d listed at %0d, too late for the far list with its time %0d", name, qp, accepted_at[qp], times[qp]));
+      end
+      if (sent_at[qp].size() != 1) begin
+        missing += 1;
+        continue;
+      end
+      lateness = sent_at[qp][0] - times[qp];
+      if (lateness > worst) begin
+        worst = lateness;
+        worst_qp = qp;
+      end
+      if (lateness > (1 << k) + DUE_AFTER_SLOT) late += 1;
+      if (sent_at[qp][0] + NOW_SLACK < slot_start(times[qp], k)) early += 1;
+    end
+    check(missing == 0, $sformatf("%s: %0d QPs never sent", name, missing));
+    check(late == 0, $sformatf("%s: %0d of %0d QPs sent more than one slot and %0d cycles after their times, QP %0d by %0d cycles",
+                               name, late, count, DUE_AFTER_SLOT, worst_qp, worst));
+    check(early == 0, $sformatf("%s: %0d QPs sent before their slots", name, early));
+    $display("FIGURE %s_far_list %0d", name, listed);
+    $display("FIGURE %s_late %0d", name, late);
+    $display("FIGURE %s_early %0d", name, early);
+    $display("FIGURE %s_largest_lateness %0d", name, worst);
+  endtask
+
+  // The three writes of a QP take about 50 cycles. At 40 cycles between
+  // times the writes fall behind, so the far list is longest when the first
+  // QP falls due. With 8-cycle slots, a first time 40,000 cycles ahead keeps
+  // about 700 QPs on it then, far more than one walker gets through in 256
+  // slots.
+  task automatic run_far_list();
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    far_case(0, 150, 17000, 97, 32, "far_k0");
+    far_case(3, 900, 40000, 40, 0, "far_k3");
+    conclude();
+  endtask
+
+  // An idle QP whose last segment left 2^26 - 2^20 cycles ago, with the
+  // timer stopped. Its time is that segment's plus one 1,024-byte interval,
+  // modulo the 30-bit field.
+  task automatic run_timer_stopped();
+    localparam int WAIT_MAX = 2000;
+    int k;
+    int qp;
+    longint bound;
+    longint waited;
+    logic [29:0] nst;
+    logic [29:0] ahead;
+    k = 0;
+    qp = 8 * 20 + 3;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    set_slot_shift(k);
+    nst = time_of(now_of(cycle) - ((64'd1 << 26) - (64'd1 << 20))) + delta_of(300000, 1024);
+    context_write(qp, context_word(300000, 300000, 4095, nst));
+    send_request(next_request(qp, 1, 3, 100));
+    wait_drained(WAIT_MAX);
+
+    // As for any idle QP, the request starts it at the present.
+    ahead = nst - time_of(accepted_at[qp]);
+    $display("FIGURE stored_time_ahead %0d", ahead >> 4);
+    bound = accepted_at[qp] + ACT_MAX + (1 << k) + DUE_AFTER_SLOT;
+    if (sent_at[qp].size() > 0) begin
+      waited = sent_at[qp][0] - accepted_at[qp];
+      $display("FIGURE command_wait %0d", waited);
+      check(sent_at[qp][0] <= bound, $sformatf("QP %0d sent %0d cycles after its request, bound %0d",
+                                               qp, waited, bound - accepted_at[qp]));
+    end else begin
+      $display("FIGURE command_wait none");
+      check(1'b0, $sformatf("QP %0d not sent within %0d cycles of its request", qp, WAIT_MAX));
+    end
+    conclude();
+  endtask
+
+  // A one-segment request and four CNPs in one bank with a timer period of 2
+  // and of 1. Any bank that works at all serves them within a few of its lane's
+  // operations, so SERVE_MAX only tells a working bank from a stopped one.
+  // STAGE_F at 15 keeps every timer increase in fast recovery, where rt never
+  // moves, so a CNP shows as an rt equal to some rc that the timer passed through.
+  task automatic run_timer_period();
+    localparam int SERVE_MAX = 400;
+    localparam int RC_START = 100000;
+    localparam int RT_START = 300000;
+    int periods [2] = '{2, 1};
+    int bank;
+    int qp;
+    int applied;
+    int rc;
+    bit matched;
+    longint waited;
+    logic [127:0] word;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_STAGE_F, 15);
+
+    foreach (periods[phase]) begin
+      bank = 5 + phase;
+      for (int j = 0; j < 4; j++) begin
+        context_write(8 * (41 + j) + bank, context_word(RC_START, RT_START, 4095, '0));
+      end
+      qp = 8 * 40 + bank;
+      reg_write(REG_TIMER_PERIOD, periods[phase]);
+      wait_cycles(8);
+      send_request(next_request(qp, phase, 5, 100));
+      for (int j = 0; j < 4; j++) begin
+        send_cnp(8 * (41 + j) + bank);
+      end
+      wait_drained(SERVE_MAX);
+      if (sent_at[qp].size() > 0) begin
+        waited = sent_at[qp][0] - accepted_at[qp];
+        $display("FIGURE command_wait_period%0d %0d", periods[phase], waited);
+      end else begin
+        $display("FIGURE command_wait_period%0d none", periods[phase]);
+      end
+      check(sent_at[qp].size() > 0, $sformatf("TIMER_PERIOD %0d: request of QP %0d in bank %0d not sent within %0d cycles",
+                                              periods[phase], qp, bank, SERVE_MAX));
+
+      // contexts read with the timer still running
+      applied = 0;
+      for (int j = 0; j < 4; j++) begin
+        context_read(8 * (41 + j) + bank, word);
+        matched = 1'b0;
+        rc = RC_START;
+        for (int visit = 0; visit < 40; visit++) begin
+          if (int'(word[39:20]) == rc) matched = 1'b1;
+          rc = (RT_START + rc) >> 1;
+        end
+        if (matched) applied += 1;
+      end
+      $display("FIGURE cnps_taken_period%0d %0d", periods[phase], cnps_accepted - 4 * phase);
+      $display("FIGURE cnps_applied_period%0d %0d", periods[phase], applied);
+      check(applied == 4, $sformatf("TIMER_PERIOD %0d: %0d of 4 CNPs applied in bank %0d", periods[phase], applied, bank));
+
+      // A stopped bank goes on once the timer stops, so the next phase starts clean.
+      reg_write(REG_TIMER_PERIOD, 0);
+      wait_drained(2000);
+      if (pending_segments != 0 || cnp_queue.size() != 0) fail("bank still stopped with the timer off");
+    end
+    conclude();
+  endtask
+
+  // Thirty-two QPs of one bank at line rate, half on each link, each with two
+  // requests of 64 KiB queued at all times. The bank serves about one segment
+  // in two cycles, so each QP waits about 64 cycles for its turn on average.
+  // We fail a QP that waits more than eight times the mean gap. That leaves
+  // room for the uneven turns of any fair grant, and a QP passed over for
+  // thousands of cycles while the others are served is far beyond it.
+  task automatic run_starvation();
+    localparam int QPS = 32;
+    localparam longint WINDOW = 40000;
+    localparam int FAIR_FACTOR = 8;
+    int bank;
+    int qp;
+    int worst_qp;
+    int over;
+    longint start;
+    longint finish;
+    longint gap;
+    longint worst;
+    longint worst_at;
+    longint counted;
+    longint longest [QPS];
+    real mean;
+    bank = 2;
+    start_up();
+    start = now_of(cycle);
+    for (int r = 0; r < 2; r++) begin
+      for (int i = 0; i < QPS; i++) begin
+        qp = 8 * i + bank;
+        refill[qp] = 1'b1;
+        send_request(next_request(qp, i % 2, 3, 65536));
+      end
+    end
+    wait_until(start + WINDOW + now_base);
+    finish = now_of(cycle);
+
+    // every wait between two segments, and the waits open at either end
+    worst = 0;
+    worst_qp = -1;
+    worst_at = 0;
+    counted = 0;
+    for (int i = 0; i < QPS; i++) begin
+      longint previous;
+      qp = 8 * i + bank;
+      refill[qp] = 1'b0;
+      previous = start;
+      longest[i] = 0;
+      for (int n = 0; n <= sent_at[qp].size(); n++) begin
+        gap = ((n < sent_at[qp].size()) ? sent_at[qp][n] : finish) - previous;
+        if (gap > longest[i]) longest[i] = gap;
+        if (gap > worst) begin
+          worst = gap;
+          worst_qp = qp;
+          worst_at = previous;
+        end
+        if (n < sent_at[qp].size()) previous = sent_at[qp][n];
+      end
+      counted += sent_at[qp].size();
+    end
+    mean = (counted > 0) ? real'(QPS) * real'(finish - start) / real'(counted) : real'(finish - start);
+    over = 0;
+    for (int i = 0; i < QPS; i++) begin
+      if (real'(longest[i]) > FAIR_FACTOR * mean) over += 1;
+    end
+    $display("FIGURE segments %0d", counted);
+    $display("FIGURE mean_gap %0.1f", mean);
+    $display("FIGURE longest_wait %0d", worst);
+    $display("FIGURE qps_over_bound %0d", over);
+    check(counted > 0, "no segment sent");
+    check(real'(worst) <= FAIR_FACTOR * mean,
+          $sformatf("QP %0d waited %0d cycles from %0d, more than %0d times the mean gap of %0.1f cycles",
+                    worst_qp, worst, worst_at, FAIR_FACTOR, mean));
+    conclude();
+  endtask
+
+  // Top
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (seed == 0) seed = 1;
+    for (int q = 0; q < 2048; q++) begin
+      accepted_at[q] = -1;
+      refill[q] = 1'b0;
+      next_psn[q] = 0;
+    end
+    outstanding[0] = 0;
+    outstanding[1] = 0;
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "line_rate":     run_line_rate();
+      "far_list":      run_far_list();
+      "timer_stopped": run_timer_stopped();
+      "timer_period":  run_timer_period();
+      "starvation":    run_starvation();
+      default:         fail($sformatf("no run named '%s'", test_name));
+    endcase
+  end
+
+  // watchdog
+  initial begin
+    longint limit;
+    limit = 200000;
+    void'($value$plusargs("watchdog=%d", limit));
+    wait (cycle >= limit);
+    fail($sformatf("watchdog: run still going after %0d cycles", limit));
+  end
+
+endmodule
