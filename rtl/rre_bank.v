@@ -745,8 +745,8 @@ module rre_bank #(
       ctx_m_byte_event <= byte_event;
       ctx_m_alpha_gap <= alpha_gap;
       ctx_m_alpha_round <= alpha_round;
-      ctx_m_later <= (time_ahead[29:25] == 5'd0);
-      ctx_m_pull <= (time_behind[29:28] != 2'b00) & (time_ahead[29:25] != 5'd0);
+      ctx_m_later <= (time_ahead[29:23] == 7'd0);
+      ctx_m_pull <= (time_behind[29:28] != 2'b00) & (time_ahead[29:23] != 7'd0);
       ctx_m_base <= time_base;
       ctx_m_raise <= x_raise;
       ctx_m_cut_rate <= ctx_op_cnp;

@@ -295,7 +295,7 @@ module rre_segmenter #(
     reg   [29:0] ahead;
     begin
       ahead = a - b;
-      later = (ahead[29:25] == 5'd0) ? a : b;
+      later = (ahead[29:23] == 7'd0) ? a : b;
     end
   endfunction
 

@@ -162,7 +162,7 @@ module rre_xbar #(
 
       rre_xbar_buffer #(
         .WIDTH (37),
-        .DEPTH (1)
+        .DEPTH (2)
       ) u_sop0 (
         .clk        (clk),
         .core_reset (core_reset),
@@ -176,7 +176,7 @@ module rre_xbar #(
 
       rre_xbar_buffer #(
         .WIDTH (37),
-        .DEPTH (1)
+        .DEPTH (2)
       ) u_sop1 (
         .clk        (clk),
         .core_reset (core_reset),
