@@ -301,11 +301,11 @@ module rre #(
   wire [BANKS-1:0]     bank_ins_valid;
   wire [BANKS-1:0]     bank_ins_ready;
   wire [BANKS-1:0]     bank_ins_port;
-  wire [BANKS*49-1:0]  bank_ins_data;
+  wire [BANKS*62-1:0]  bank_ins_data;
   wire [BANKS-1:0]     bank_prsp_valid;
   wire [BANKS-1:0]     bank_prsp_ready;
   wire [BANKS-1:0]     bank_prsp_port;
-  wire [BANKS*84-1:0]  bank_prsp_data;
+  wire [BANKS*68-1:0]  bank_prsp_data;
   wire [BANKS-1:0]     bank_dsc_valid;
   wire [BANKS-1:0]     bank_dsc_ready;
   wire [BANKS*33-1:0]  bank_dsc_data;
@@ -364,11 +364,11 @@ module rre #(
         .ins_valid        (bank_ins_valid[b]),
         .ins_ready        (bank_ins_ready[b]),
         .ins_port         (bank_ins_port[b]),
-        .ins_data         (bank_ins_data[b*49 +: 49]),
+        .ins_data         (bank_ins_data[b*62 +: 62]),
         .prsp_valid       (bank_prsp_valid[b]),
         .prsp_ready       (bank_prsp_ready[b]),
         .prsp_port        (bank_prsp_port[b]),
-        .prsp_data        (bank_prsp_data[b*84 +: 84]),
+        .prsp_data        (bank_prsp_data[b*68 +: 68]),
         .dsc_valid        (bank_dsc_valid[b]),
         .dsc_ready        (bank_dsc_ready[b]),
         .dsc_data         (bank_dsc_data[b*33 +: 33]),
@@ -394,22 +394,22 @@ module rre #(
   wire [36:0]         sop1_in_data;
   wire                ins0_valid;
   wire                ins0_ready;
-  wire [48:0]         ins0_data;
+  wire [61:0]         ins0_data;
   wire                ins1_valid;
   wire                ins1_ready;
-  wire [48:0]         ins1_data;
+  wire [61:0]         ins1_data;
   wire                prsp0_valid;
   wire                prsp0_ready;
-  wire [83:0]         prsp0_data;
+  wire [67:0]         prsp0_data;
   wire                prsp1_valid;
   wire                prsp1_ready;
-  wire [83:0]         prsp1_data;
+  wire [67:0]         prsp1_data;
   wire                due0_valid;
   wire                due0_ready;
-  wire [72:0]         due0_data;
+  wire [56:0]         due0_data;
   wire                due1_valid;
   wire                due1_ready;
-  wire [72:0]         due1_data;
+  wire [56:0]         due1_data;
   wire [2:0]          wheel0_shift;
   wire [2:0]          wheel1_shift;
 
@@ -431,7 +431,7 @@ module rre #(
     .cfg_slot_shift (cfg_slot_shift),
     .ins_valid      (ins0_valid & ~trn0_valid),
     .ins_ready      (cal_ins0_ready),
-    .ins_data       (ins0_data),
+    .ins_data       (ins0_data[48:0]),
     .prsp_valid     (prsp0_valid),
     .prsp_ready     (prsp0_ready),
     .prsp_data      (prsp0_data),
@@ -451,7 +451,7 @@ module rre #(
     .cfg_slot_shift (cfg_slot_shift),
     .ins_valid      (ins1_valid & ~trn1_valid),
     .ins_ready      (cal_ins1_ready),
-    .ins_data       (ins1_data),
+    .ins_data       (ins1_data[48:0]),
     .prsp_valid     (prsp1_valid),
     .prsp_ready     (prsp1_ready),
     .prsp_data      (prsp1_data),
@@ -476,7 +476,8 @@ module rre #(
     .cfg_burst  (cfg_burst),
     .trn_valid  (trn0_valid),
     .trn_qp     (ins0_data[10:0]),
-    .trn_interval (ins0_data[29:11]),
+    .trn_time   ({ins0_data[36:11], ins0_data[47:44]}),
+    .trn_interval ({ins0_data[61:49], ins0_data[43:38]}),
     .rd_valid   (rd0_valid),
     .rd_ready   (rd0_ready),
     .rd_desc    (rd0_desc),
@@ -508,7 +509,8 @@ module rre #(
     .cfg_burst  (cfg_burst),
     .trn_valid  (trn1_valid),
     .trn_qp     (ins1_data[10:0]),
-    .trn_interval (ins1_data[29:11]),
+    .trn_time   ({ins1_data[36:11], ins1_data[47:44]}),
+    .trn_interval ({ins1_data[61:49], ins1_data[43:38]}),
     .rd_valid   (rd1_valid),
     .rd_ready   (rd1_ready),
     .rd_desc    (rd1_desc),

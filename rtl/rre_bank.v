@@ -53,11 +53,11 @@ module rre_bank #(
   output wire         ins_valid,
   input  wire         ins_ready,
   output wire         ins_port,
-  output wire [48:0]  ins_data,
+  output wire [61:0]  ins_data,
   output wire         prsp_valid,
   input  wire         prsp_ready,
   output wire         prsp_port,
-  output wire [83:0]  prsp_data,
+  output wire [67:0]  prsp_data,
   output wire         dsc_valid,
   input  wire         dsc_ready,
   output wire [32:0]  dsc_data,
@@ -85,7 +85,7 @@ module rre_bank #(
   localparam [15:0] AGE_PERIOD = 16'd1024;
 
   // fast QPs whose interval a POPRSP carries
-  localparam FAST_WORDS = 4;
+  localparam FAST_WORDS = 2;
   localparam [4:0] FAST_EXPONENT = 5'd15;
 
   localparam [1:0] WRITE_NEXT = 2'd0;
@@ -296,13 +296,13 @@ module rre_bank #(
   // message queues
 
   wire        ins_push;
-  wire [49:0] ins_entry;
-  wire [49:0] ins_head;
+  wire [62:0] ins_entry;
+  wire [62:0] ins_head;
   wire        ins_room_one;
   wire        ins_room_two;
   wire        ins_room_three;
 
-  rre_bank_queue #(.WIDTH(50), .DEPTH(2)) u_ins_queue (
+  rre_bank_queue #(.WIDTH(63), .DEPTH(2)) u_ins_queue (
     .clk        (clk),
     .core_reset (core_reset),
     .push       (ins_push),
@@ -315,17 +315,17 @@ module rre_bank #(
     .room_three (ins_room_three)
   );
 
-  assign ins_port = ins_head[49];
-  assign ins_data = ins_head[48:0];
+  assign ins_port = ins_head[62];
+  assign ins_data = ins_head[61:0];
 
   wire        prsp_push;
-  wire [84:0] prsp_entry;
-  wire [84:0] prsp_head;
+  wire [68:0] prsp_entry;
+  wire [68:0] prsp_head;
   wire        prsp_room_one;
   wire        prsp_room_two;
   wire        prsp_room_three;
 
-  rre_bank_queue #(.WIDTH(85), .DEPTH(2)) u_prsp_queue (
+  rre_bank_queue #(.WIDTH(69), .DEPTH(2)) u_prsp_queue (
     .clk        (clk),
     .core_reset (core_reset),
     .push       (prsp_push),
@@ -338,8 +338,8 @@ module rre_bank #(
     .room_three (prsp_room_three)
   );
 
-  assign prsp_port = prsp_head[84];
-  assign prsp_data = prsp_head[83:0];
+  assign prsp_port = prsp_head[68];
+  assign prsp_data = prsp_head[67:0];
 
   wire        dsc_push;
   wire [32:0] dsc_entry;
@@ -461,10 +461,10 @@ module rre_bank #(
     cnp_valid
   };
 
-  // An urgent visit never takes two starts in a row while events wait, or a
-  // period under four would leave them no start at all.
-  reg  timer_took;
-  wire want_urgent = timer_owed[1] & ~(timer_took & (|ctx_want));
+  // While events wait, an urgent visit takes at most one start in four, or a
+  // short period would leave them too few starts.
+  reg  [1:0] timer_recent;
+  wire       want_urgent = timer_owed[1] & ~((timer_recent != 2'd0) & (|ctx_want));
 
   reg  [1:0] ctx_turn;
   wire [3:0] ctx_first = first_from(ctx_want, ctx_turn);
@@ -490,7 +490,7 @@ module rre_bank #(
       grant_sop1 <= 1'b0;
       grant_post <= 1'b0;
       grant_timer <= 1'b0;
-      timer_took <= 1'b0;
+      timer_recent <= 2'd0;
       ctx_turn <= 2'd0;
     end else begin
       grant_ind <= ctx_decide & want_ind;
@@ -500,7 +500,7 @@ module rre_bank #(
       grant_post <= ctx_decide & ctx_pick[3];
       grant_timer <= ctx_decide & pick_timer;
       if (ctx_decide) begin
-        timer_took <= pick_timer;
+        timer_recent <= pick_timer ? 2'd3 : timer_recent - {1'b0, timer_recent != 2'd0};
       end
       if (ctx_decide && (|ctx_pick)) begin
         ctx_turn <= after(ctx_pick);
@@ -1024,18 +1024,19 @@ module rre_bank #(
   end
 
   // INS for SEND, RECHECK and ACT. A held SEND (next valid without last)
-  // comes from a segmenter that keeps pacing the QP itself, so its INS
-  // goes back to that segmenter and carries the interval instead of a time.
+  // comes from a segmenter that keeps pacing the QP itself, so its INS goes
+  // back to that segmenter with the new time's fraction and the interval in
+  // place of the next pointer.
   wire        ctx_hold = ctx_next_valid & ~ctx_last;
-  wire [25:0] ins_time = (ctx_op_send & ctx_hold) ? {7'd0, ctx_m_word[95:77]} :
-                         ctx_op_send ? pace_nst[29:4] :
-                         ((ctx_op_act & ~ctx_m_later) ? ctx_m_base : m_nst[29:4]);
+  wire [25:0] ins_time = ctx_op_send ? pace_nst[29:4] : ((ctx_op_act & ~ctx_m_later) ? ctx_m_base : m_nst[29:4]);
+  wire [18:0] ins_interval = ctx_m_word[95:77];
 
   assign ins_push = ~odd & ctx_ins;
   assign ins_entry = {
     ctx_port,
+    ins_interval[18:6],
     ctx_op_send & ctx_next_valid,
-    ctx_op_send ? ctx_next : 10'd0,
+    (ctx_op_send & ctx_hold) ? {pace_nst[3:0], ins_interval[5:0]} : (ctx_op_send ? ctx_next : 10'd0),
     ctx_op_send & ctx_last,
     ins_time,
     ctx_qp
@@ -1072,17 +1073,20 @@ module rre_bank #(
 
   // Fast QPs. A QP whose interval is short is kept here with its interval
   // and time, written from W after each update of its row and from X2 of its
-  // ACT, so that the POP that lists it can pass both to the segmenter.
+  // ACT, so that the POP that lists it can pass both to the segmenter. The
+  // interval keeps its exponent less 15 and the time its low 16 bits, which
+  // the segmenter extends from its own count.
   reg [FAST_WORDS-1:0]          fast_valid;
   reg [FAST_WORDS*ROW_BITS-1:0] fast_row;
-  reg [FAST_WORDS*19-1:0]       fast_interval;
-  reg [FAST_WORDS*30-1:0]       fast_nst;
-  reg [1:0]                     fast_replace;
+  reg [FAST_WORDS*17-1:0]       fast_interval;
+  reg [FAST_WORDS*16-1:0]       fast_nst;
+  reg                           fast_replace;
 
   wire                fast_write = (odd & ctx_w_write) | (~odd & ctx_op_act);
   wire [ROW_BITS-1:0] fast_write_row = odd ? ctx_w_row : ctx_row;
   wire [18:0]         fast_write_interval = odd ? {res_int_exp, res_int_mant} : ctx_m_word[95:77];
-  wire [29:0]         fast_write_nst = odd ? res_nst : m_nst;
+  wire [15:0]         fast_write_nst = odd ? res_nst[15:0] : m_nst[15:0];
+  wire [16:0]         fast_write_short = {fast_write_interval[16:14] - 3'd7, fast_write_interval[13:0]};
   wire                fast_write_new = ~odd | ctx_w_send;
   wire                fast_quick = (fast_write_interval[18:14] >= FAST_EXPONENT);
   wire [FAST_WORDS-1:0] fast_write_hit;
@@ -1099,22 +1103,22 @@ module rre_bank #(
   always @(posedge clk) begin
     if (core_reset) begin
       fast_valid <= {FAST_WORDS{1'b0}};
-      fast_replace <= 2'd0;
+      fast_replace <= 1'b0;
     end else if (fast_write) begin
       if (|fast_write_hit) begin
         for (fast_word = 0; fast_word < FAST_WORDS; fast_word = fast_word + 1) begin
           if (fast_write_hit[fast_word]) begin
             fast_valid[fast_word] <= fast_quick;
-            fast_interval[fast_word*19 +: 19] <= fast_write_interval;
-            fast_nst[fast_word*30 +: 30] <= fast_write_nst;
+            fast_interval[fast_word*17 +: 17] <= fast_write_short;
+            fast_nst[fast_word*16 +: 16] <= fast_write_nst;
           end
         end
       end else if (fast_quick & fast_write_new) begin
         fast_valid[fast_replace] <= 1'b1;
         fast_row[fast_replace*ROW_BITS +: ROW_BITS] <= fast_write_row;
-        fast_interval[fast_replace*19 +: 19] <= fast_write_interval;
-        fast_nst[fast_replace*30 +: 30] <= fast_write_nst;
-        fast_replace <= fast_replace + 2'd1;
+        fast_interval[fast_replace*17 +: 17] <= fast_write_short;
+        fast_nst[fast_replace*16 +: 16] <= fast_write_nst;
+        fast_replace <= ~fast_replace;
       end
     end
   end
@@ -1272,23 +1276,23 @@ module rre_bank #(
   reg [12:0]         link_len;
   reg                link_ind_write;
   reg                link_fast;
-  reg [18:0]         link_fast_interval;
-  reg [29:0]         link_fast_nst;
+  reg [16:0]         link_fast_interval;
+  reg [15:0]         link_fast_nst;
 
   reg                look_fast;
-  reg [18:0]         look_fast_interval;
-  reg [29:0]         look_fast_nst;
+  reg [16:0]         look_fast_interval;
+  reg [15:0]         look_fast_nst;
   integer            look_word;
 
   always @(*) begin
     look_fast = 1'b0;
-    look_fast_interval = 19'd0;
-    look_fast_nst = 30'd0;
+    look_fast_interval = 17'd0;
+    look_fast_nst = 16'd0;
     for (look_word = 0; look_word < FAST_WORDS; look_word = look_word + 1) begin
       if (fast_valid[look_word] && fast_row[look_word*ROW_BITS +: ROW_BITS] == link_read_row) begin
         look_fast = 1'b1;
-        look_fast_interval = look_fast_interval | fast_interval[look_word*19 +: 19];
-        look_fast_nst = look_fast_nst | fast_nst[look_word*30 +: 30];
+        look_fast_interval = look_fast_interval | fast_interval[look_word*17 +: 17];
+        look_fast_nst = look_fast_nst | fast_nst[look_word*16 +: 16];
       end
     end
   end

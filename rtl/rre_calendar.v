@@ -19,13 +19,13 @@ module rre_calendar #(
   input  wire [48:0]         ins_data,
   input  wire                prsp_valid,
   output wire                prsp_ready,
-  input  wire [83:0]         prsp_data,
+  input  wire [67:0]         prsp_data,
   output wire [BANKS-1:0]    lop_valid,
   input  wire [BANKS-1:0]    lop_ready,
   output wire [BANKS*36-1:0] lop_data,
   output wire                due_valid,
   input  wire                due_ready,
-  output wire [72:0]         due_data,
+  output wire [56:0]         due_data,
   output wire [2:0]          wheel_shift
 );
 
@@ -147,7 +147,7 @@ module rre_calendar #(
   wire [1:0]                ins_queue_valid;
   wire [97:0]               ins_queue_entries;
   wire [DUE_DEPTH-1:0]      due_queue_valid;
-  wire [DUE_DEPTH*73-1:0]   due_queue_entries;
+  wire [DUE_DEPTH*57-1:0]   due_queue_entries;
   wire [LINK_DEPTH-1:0]     link_queue_valid;
   wire [LINK_DEPTH*36-1:0]  link_queue_entries;
 
@@ -606,12 +606,12 @@ module rre_calendar #(
   wire due_arrive       = prsp_take & (prsp_state != STATE_IDLE);
 
   // DUE goes out in the cycle of its POPRSP when no older DUE waits
-  wire [72:0] due_arrival = {prsp_data[83:34], prsp_state == STATE_SINGLE, response_far | response_pending, prsp_head, prsp_qp};
+  wire [56:0] due_arrival = {prsp_data[67:34], prsp_state == STATE_SINGLE, response_far | response_pending, prsp_head, prsp_qp};
   wire        due_queued  = due_queue_valid[0];
   wire        due_push    = due_arrive & (due_queued | ~due_ready);
 
   assign due_valid = due_queued | due_arrive;
-  assign due_data  = due_queued ? due_queue_entries[72:0] : due_arrival;
+  assign due_data  = due_queued ? due_queue_entries[56:0] : due_arrival;
 
   // ------------------------------------------------------------------
   // POP issue
@@ -831,7 +831,7 @@ module rre_calendar #(
     .entries    (link_queue_entries)
   );
 
-  rre_calendar_fifo #(.WIDTH(73), .DEPTH(DUE_DEPTH)) u_due_queue (
+  rre_calendar_fifo #(.WIDTH(57), .DEPTH(DUE_DEPTH)) u_due_queue (
     .clk        (clk),
     .core_reset (core_reset),
     .push       (due_push),

@@ -19,11 +19,12 @@ module rre_segmenter #(
   input  wire [7:0]       cfg_credit,
   input  wire             due_valid,
   output wire             due_ready,
-  input  wire [72:0]      due_data,
+  input  wire [56:0]      due_data,
   input  wire [2:0]       wheel_shift,
   input  wire [15:0]      cfg_burst,
   input  wire             trn_valid,
   input  wire [10:0]      trn_qp,
+  input  wire [29:0]      trn_time,
   input  wire [18:0]      trn_interval,
   output wire             rd_valid,
   input  wire             rd_ready,
@@ -57,10 +58,10 @@ module rre_segmenter #(
   wire [9:0]  due_head    = due_data[20:11];
   wire        due_recheck = due_data[21];
   wire        due_single  = due_data[22];
-  wire [49:0] due_fast    = due_data[72:23];
+  wire [33:0] due_fast    = due_data[56:23];
 
   // DUE queue, in order of acceptance
-  reg [72:0]         entry_queue [0:DEPTH-1];
+  reg [56:0]         entry_queue [0:DEPTH-1];
   reg [PTR_BITS-1:0] entry_wr_ptr;
   reg [PTR_BITS-1:0] entry_rd_ptr;
   reg [PTR_BITS:0]   entry_count;
@@ -122,15 +123,15 @@ module rre_segmenter #(
   wire read_direct = rd_free & ~read_queued & due_read;
 
   // head of the queue
-  wire [72:0] head_entry   = entry_queue[entry_rd_ptr];
+  wire [56:0] head_entry   = entry_queue[entry_rd_ptr];
   wire [10:0] head_qp      = head_entry[10:0];
   wire [9:0]  head_desc    = head_entry[20:11];
   wire        head_recheck = head_entry[21];
   wire        head_single  = head_entry[22];
   wire        head_valid   = (entry_count != 0);
   wire        head_fast    = head_entry[23];
-  wire [18:0] head_interval = head_entry[42:24];
-  wire [29:0] head_time    = head_entry[72:43];
+  wire [18:0] head_interval = {{2'd0, head_entry[40:38]} + 5'd15, head_entry[37:24]};
+  wire [15:0] head_time_low = head_entry[56:41];
 
   // An answer that comes while none is queued belongs to the oldest read.
   wire         answer_empty = (answer_wr_ptr == answer_rd_ptr);
@@ -160,6 +161,11 @@ module rre_segmenter #(
   reg [18:0]  train_interval;
   reg [29:0]  train_base;
   reg [29:0]  train_time;
+  reg [2:0]   train_flight;
+
+  // the bank's answer to a held SEND, applied in the next cycle
+  reg         answer_take;
+  reg [29:0]  answer_time;
 
   // time, as the banks count it
   reg  [25:0] now;
@@ -188,6 +194,14 @@ module rre_segmenter #(
     end
   endfunction
 
+  // The POP brings the low 16 bits of the QP's time. A due QP's time is at
+  // most a slot ahead, so a lead of more than 128 cycles stands for a time
+  // more than 2,048 cycles behind, which is taken as 2,048 behind.
+  wire [15:0] head_lead   = head_time_low - {now[11:0], 4'd0};
+  wire        head_behind = ~head_lead[15] & (head_lead > 16'h0800);
+  wire [15:0] head_offset = head_behind ? 16'h8000 : head_lead;
+  wire [29:0] head_time   = {now, 4'd0} + {{14{head_offset[15]}}, head_offset};
+
   wire [24:0] train_delta = segment_time(train_interval, train_pmtu);
   wire [25:0] slot_mask   = ~((26'd1 << wheel_shift) - 26'd1);
   wire [25:0] train_wait  = now - (train_time[29:4] & slot_mask);
@@ -204,7 +218,10 @@ module rre_segmenter #(
   // The head entry and a due train take turns when both are ready. The pick
   // leaves out the answer's own fields, to keep them off the select.
   wire head_ready  = head_valid & sop_room & (head_recheck | (answer_ready & credit_ok));
-  wire train_ready = train_due & sop_room & credit_ok & (train_last | wb_free);
+  // A train keeps at most two places of the SOP queue and four held SENDs
+  // in flight, and skips the cycle in which the bank's answer is applied.
+  wire train_room  = (sop_count < 2'd2) & (train_flight < 3'd4) & ~answer_take;
+  wire train_ready = train_due & train_room & sop_room & credit_ok & (train_last | wb_free);
   wire take_train  = train_ready & (train_turn | ~head_ready);
 
   // segment cut
@@ -265,6 +282,40 @@ module rre_segmenter #(
 
   // Each time follows the bank's rule from the QP's time that the POP
   // brought, and a segment goes in the slot of its time, as from the wheel.
+  // The bank's answer to a held SEND gives its time for the next segment,
+  // and every segment cut since adds one more segment's time, so the train
+  // never runs ahead of the bank after a rate change, a context write or a
+  // late SEND.
+  wire trn_take = trn_valid & train_valid & (trn_qp == train_qp);
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      answer_take <= 1'b0;
+    end else begin
+      answer_take <= trn_take;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (trn_take) begin
+      answer_time <= trn_time;
+    end
+  end
+
+  wire [1:0]  answer_ahead = train_flight[1:0] - 2'd1;
+  wire [24:0] answer_extra = ({25{answer_ahead[0]}} & train_delta) + ({25{answer_ahead[1]}} & {train_delta[23:0], 1'b0});
+  wire [29:0] answer_floor = answer_time + {5'd0, answer_extra};
+
+  always @(posedge clk) begin
+    if (core_reset | train_open) begin
+      train_flight <= {2'd0, train_open & ~core_reset};
+    end else if ((take_train & ~cut_last) & ~answer_take) begin
+      train_flight <= train_flight + 3'd1;
+    end else if (~(take_train & ~cut_last) & answer_take & (train_flight != 3'd0)) begin
+      train_flight <= train_flight - 3'd1;
+    end
+  end
+
   always @(posedge clk) begin
     if (train_open) begin
       train_qp       <= head_qp;
@@ -286,6 +337,8 @@ module rre_segmenter #(
       train_time <= train_base + {5'd0, train_delta};
     end else if (take_train) begin
       train_time <= later(train_time, {now_less_burst, 4'd0}) + {5'd0, train_delta};
+    end else if (answer_take & train_valid) begin
+      train_time <= later(train_time, answer_floor);
     end
   end
 

@@ -61,23 +61,23 @@ module rre_xbar #(
   input  wire [BANKS-1:0] ins_in_valid,
   output wire [BANKS-1:0] ins_in_ready,
   input  wire [BANKS-1:0] ins_in_port,
-  input  wire [BANKS*49-1:0] ins_in_data,
+  input  wire [BANKS*62-1:0] ins_in_data,
   output wire ins0_out_valid,
   input  wire ins0_out_ready,
-  output wire [48:0] ins0_out_data,
+  output wire [61:0] ins0_out_data,
   output wire ins1_out_valid,
   input  wire ins1_out_ready,
-  output wire [48:0] ins1_out_data,
+  output wire [61:0] ins1_out_data,
   input  wire [BANKS-1:0] prsp_in_valid,
   output wire [BANKS-1:0] prsp_in_ready,
   input  wire [BANKS-1:0] prsp_in_port,
-  input  wire [BANKS*84-1:0] prsp_in_data,
+  input  wire [BANKS*68-1:0] prsp_in_data,
   output wire prsp0_out_valid,
   input  wire prsp0_out_ready,
-  output wire [83:0] prsp0_out_data,
+  output wire [67:0] prsp0_out_data,
   output wire prsp1_out_valid,
   input  wire prsp1_out_ready,
-  output wire [83:0] prsp1_out_data,
+  output wire [67:0] prsp1_out_data,
   input  wire [BANKS-1:0] dsc_in_valid,
   output wire [BANKS-1:0] dsc_in_ready,
   input  wire [BANKS*33-1:0] dsc_in_data,
@@ -210,7 +210,7 @@ module rre_xbar #(
 
   rre_xbar_merge #(
     .COUNT (BANKS),
-    .WIDTH (49)
+    .WIDTH (62)
   ) u_ins0 (
     .clk        (clk),
     .core_reset (core_reset),
@@ -224,7 +224,7 @@ module rre_xbar #(
 
   rre_xbar_merge #(
     .COUNT (BANKS),
-    .WIDTH (49)
+    .WIDTH (62)
   ) u_ins1 (
     .clk        (clk),
     .core_reset (core_reset),
@@ -244,7 +244,7 @@ module rre_xbar #(
 
   rre_xbar_merge #(
     .COUNT (BANKS),
-    .WIDTH (84),
+    .WIDTH (68),
     .DEPTH (1)
   ) u_prsp0 (
     .clk        (clk),
@@ -259,7 +259,7 @@ module rre_xbar #(
 
   rre_xbar_merge #(
     .COUNT (BANKS),
-    .WIDTH (84),
+    .WIDTH (68),
     .DEPTH (1)
   ) u_prsp1 (
     .clk        (clk),
