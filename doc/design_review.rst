@@ -489,3 +489,79 @@ the four findings below. Nothing was found in the other areas.
        margin.
      - ``latency`` (12 cycles after the QP's time, as in release 1.0)
 
+
+Review of the pacing mends of release 1.2
+-----------------------------------------
+
+Release 1.2 lets a fast QP's request run as a train in its segmenter,
+with the bank's fast QPs carried on POPRSP and DUE and the held SEND's
+INS going back to the segmenter, and changes the timer sweep. The change
+was reviewed apart from its design, from the statement of work, the
+specification and the change alone, with probe simulations of each case.
+The review worked through appends and the CLOSE at a train's end, a
+core reset in mid-train, CNPs, context writes and credit stalls during a
+train, two trains in one bank, stale answers to held SENDs, the fast
+table's writes against a POP's look-up, a slot-width change, four banks,
+short timer periods and the pull window. It reported the six findings
+below and found nothing in the other cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With one-entry SOP buffers at the banks, a context lane that
+       decides in odd cycles takes one SOP of a segmenter every four
+       cycles, so a 256-byte train ran at 3.9 cycles a segment and fell
+       behind its times, and its held SENDs filled the SOP queue and
+       held every other QP of the port to one command in 4.3 cycles.
+     - serious
+     - The SOP buffers hold two. A train keeps at most two places of
+       the SOP queue and four held SENDs in flight. Two 256-byte trains
+       in one bank still share its lane, which is contention.
+     - ``line_rate`` and ``train_port`` (directed runs)
+   * - T2
+     - A CNP during a train. The train took the new interval only from
+       the next held SEND's answer and kept its own times, so after the
+       cut 91 of 160 segments left 6 or 7 cycles before the slot of the
+       bank's time.
+     - serious
+     - The held SEND's INS carries the bank's time for the next segment,
+       and the train moves its time to at least that, plus a segment's
+       time for each held SEND in flight.
+     - ``train_cnp`` (directed run)
+   * - T3
+     - A context write of a time 2,000 cycles ahead during a train was
+       ignored by the train, and 110 segments left before the written
+       time.
+     - minor
+     - As T2.
+     - ``train_context_write`` (directed run)
+   * - T4
+     - With ``BURST`` under the SEND's delay, or after a credit stall,
+       the train floored its time at the command's cycle while the bank
+       floors at the SEND's, so segments left up to 15 cycles before
+       the bank's time.
+     - minor
+     - As T2.
+     - ``train_burst`` (directed run)
+   * - T5
+     - With ``TIMER_PERIOD`` 1 or 2, an urgent visit that could take
+       every other start while events waited held the workload to 0.89
+       segments a cycle.
+     - minor
+     - An urgent visit takes at most one start in four while events
+       wait.
+     - ``timer_period`` (directed run); the workload at period 1 was
+       not run again
+   * - T6
+     - The specification gave one pull-only visit every 2^18 cycles with
+       the rate timer stopped, which holds at eight banks only.
+     - minor
+     - The specification gives 2^19 cycles at four banks.
+     - none (text)

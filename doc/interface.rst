@@ -275,6 +275,15 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
   ten while lists of both links are walked in one bank.
 - A QP whose time is more than 510 slots ahead waits on a far list and
   is looked at again every 256 slots, so it is never sent early.
+- A QP whose rate is at least 32,768 units, alone on its link, keeps
+  its rate with segments of 256 to 2,048 bytes. Its segments after the
+  first in a request leave in the slot of their times, and the rules
+  above hold for each of them. Such a request runs as a train in its
+  segmenter, which counts each segment's present four cycles after its
+  command. A rate change (CNP, timer or byte count) or a context write
+  reaches the times of a train's segments that leave more than 24 cycles
+  after it reaches the QP's bank; a segment that leaves earlier may
+  still follow the earlier rate and time.
 
 Segments of one QP leave in order, one request after another in the
 order of acceptance. Between QPs the order is free within these rules,
@@ -365,7 +374,7 @@ ends with OKAY.
      - ``TIMER_PERIOD``
      - RW
      - 248 (8 banks), 124 (4 banks)
-     - [15:0] cycles between timer visits of a bank, 0 stops the timer
+     - [15:0] cycles between timer visits of a bank, 0 stops the timer. While events wait for a bank, its timer takes at most one operation start in four, so under load a period below 8 gives the timer one visit in 8 cycles
    * - 0x024
      - ``RATE_MAX``
      - RW

@@ -29,7 +29,8 @@ descriptor, cuts one segment at the path MTU, and sends the command
 once its link has a credit. It then sends SEND to the QP's bank, which
 advances the next-send time by the segment's length times the QP's
 interval per byte, counts the bytes, and inserts the QP again for its
-next segment.
+next segment. A fast QP's request stays in the segmenter instead, which
+cuts its later segments at the QP's own times (see `Trains`_).
 
 A CNP, a timer visit or a byte-count event changes the QP's rate in its
 bank, as the DCQCN paper describes (*Congestion Control for Large-Scale
@@ -182,13 +183,13 @@ have one, since a second entry gained nothing in the workload.
      - qp 11, kind 1 (0 POP, 1 LINK), below 11, below valid 1, done 1, next 10, next valid 1
    * - POPRSP
      - bank to the calendar that sent the POP
-     - qp 11, cal_link 11, state 2, head 10, fast 1, interval 19, nst 30
+     - qp 11, cal_link 11, state 2, head 10, fast 1, interval 17 (exponent less 15, mantissa), nst 16 (low bits)
    * - SOP
      - segmenter *p* to bank (context lane)
      - qp 11, kind 1 (0 SEND; 1 RECHECK, or CLOSE with last set), len 13, last 1, next 10, next valid 1 (held, on a SEND with last 0)
    * - INS
      - bank to the calendar of the QP's port, or to its segmenter after a held SEND
-     - qp 11, time 26 (the interval in its low 19 bits after a held SEND), done 1, next 10, next valid 1
+     - qp 11, time 26, done 1, next 10, next valid 1, interval high 13; after a held SEND, next holds the time's fraction 4 and the interval's low 6
    * - DSC
      - bank to descriptor store, two channels (banks 0 to 3, banks 4 to 7),
        each in order
@@ -201,7 +202,7 @@ have one, since a second entry gained nothing in the workload.
      - qp 11, next 10, next valid 1
    * - DUE
      - calendar *p* to segmenter *p*
-     - qp 11, head 10, recheck 1, single 1, fast 1, interval 19, nst 30
+     - qp 11, head 10, recheck 1, single 1, fast 1, interval 17, nst 16
    * - Descriptor write
      - intake to store, one write credit each
      - desc 10, body 128
@@ -446,9 +447,10 @@ Priority: the indirect access first, then CNP, SOP from segmenter 0,
 SOP from segmenter 1 and ACT in round-robin, so a flood of CNPs cannot
 stop the segments. The timer visit waits until no other operation wants
 the lane, but never more than one ``TIMER_PERIOD``; then it goes ahead
-of all but the indirect access. It never takes two starts in a row
-while other operations wait, so with a period under four a busy bank
-gives the sweep every other start and still serves its events.
+of all but the indirect access. While other operations wait it takes
+at most one start in four, so with a period under eight a busy bank
+gives the sweep a quarter of its starts and serves its events with the
+rest.
 
 .. list-table::
    :header-rows: 1
@@ -479,17 +481,18 @@ INS carries the integer part of the time (``time = nst >> 4``). For
 SEND it carries ``done`` (the segment was its request's last), and the
 next pointer that the segmenter read with the descriptor. A held SEND
 (next valid without last) comes from a segmenter that goes on pacing the
-QP itself (see `Segmenter`_). Its INS carries the interval before the
-operation (exponent and mantissa) in place of a time, and the top level
-hands it to that segmenter, so the QP goes on no list.
+QP itself (see `Segmenter`_). Its INS carries the new time with its
+fraction and the interval before the operation in place of the next
+pointer, and the top level hands it to that segmenter, so the QP goes on
+no list.
 
-Each bank keeps four fast QPs, those whose interval exponent is at
-least 15 (``rc`` of 32,768 or more), with their interval and ``nst``.
-W writes the entry of its row after every operation that writes the
-context, and X2 of an ACT writes it too. A SEND or ACT of a fast QP that
-has no entry takes one, round-robin, and an entry whose QP is no longer
-fast is dropped. The link lane looks the row of each POP up in R, and
-the POPRSP carries the entry when there is one.
+Each bank keeps two fast QPs, those whose interval exponent is at least
+15 (``rc`` of 32,768 or more), with their interval and the low 16 bits
+of ``nst``. W writes the entry of its row after every operation that
+writes the context, and X2 of an ACT writes it too. A SEND or ACT of a
+fast QP that has no entry takes one, in turn, and an entry whose QP is
+no longer fast is dropped. The link lane looks the row of each POP up
+in R, and the POPRSP carries the entry when there is one.
 
 Link lane
 ~~~~~~~~~
@@ -706,10 +709,10 @@ bits, held as a 14-bit mantissa and a 5-bit exponent::
     delta(len) = (len * int_mant) >> (e - 3)   next-send time units (1/16 cycle)
 
 ``round`` is to nearest with halves up. Modular comparison on the
-30-bit time: ``later(a, b)`` is ``a`` when ``(a - b) mod 2^30 < 2^25``
+30-bit time: ``later(a, b)`` is ``a`` when ``(a - b) mod 2^30 < 2^23``
 and ``b`` otherwise. A busy QP's time is less than one slot and 2^18
 cycles (4,096 bytes at the lowest rate) ahead of now, so a time that
-seems more than 2^25 units (2^21 cycles) ahead is old and is taken as
+seems more than 2^23 units (2^19 cycles) ahead is old and is taken as
 now. Without the narrow window an idle QP's time could age past half the
 modular range and be read
 as 29 ms in the future. ``now`` is the bank's counter in the operation's
@@ -721,7 +724,8 @@ comparisons stay valid: if ``((now << 4) - nst) mod 2^30`` is at least
 ``nst' = (now << 4) - 2^28``. A busy QP's time stays within the bound
 above, so the pull never touches it. A visit comes at least once every
 2^25 cycles at any period (512 rows at 65,535 cycles), and once every
-2^18 cycles with the rate timer stopped (see `Timer sweep`_), so an idle
+2^18 cycles (2^19 with four banks) with the rate timer stopped (see
+`Timer sweep`_), so an idle
 time is never more than 2^24 + 2^25 cycles behind now and never reads
 as ahead.
 
@@ -907,19 +911,31 @@ a full segment lasts less than about 32 cycles (interval exponent at
 least the path MTU code plus 14). The register takes the QP, the
 descriptor, the advanced body, the single flag, the next pointer read
 with the body, the interval and ``later(nst, t - BURST)``, where t is
-the command's cycle. In the next cycle it adds the time of a full
+four cycles after the command's, the earliest cycle in which the bank
+takes a SEND's present. The low 16 bits of ``nst`` are extended from the
+segmenter's own count, and a time that would lie more than 128 cycles
+ahead stands for one more than 2,048 cycles behind, which is taken as
+2,048 behind (a due QP's time is never more than a slot ahead). In the
+next cycle it adds the time of a full
 segment, ``(mtu * interval) >> 16``, which is the sum the bank adds.
 Each later segment of the train goes as soon as the slot of its time
 has begun (the wheel's rule, with the calendar's k), and its time
 follows the bank's rule, ``later(time, t - BURST) + (mtu * interval) >> 16``.
 The head entry of the DUE queue and a due train take turns when both
-can cut.
+can cut. A train keeps at most two places of the SOP queue and four
+held SENDs in flight, so the other QPs of its port keep moving.
 
 Every SEND of the train but the last is held (next valid set with last
 clear), so the bank updates the context as for any SEND and sends the
-INS back to the segmenter with the interval it used. The train takes
-that interval for its later segments, so a rate change reaches the
-train one SEND after the bank has applied it. The last segment's SEND,
+INS back to the segmenter with its time for the next segment and the
+interval it used. The train takes that interval for its later
+segments, and in the next cycle it moves its own time to at least the
+bank's, plus one segment's time for each held SEND still in flight.
+So a train never stays ahead of the bank's times. A change of the
+QP's rate or context reaches the train with the answer to the first
+SEND that the bank takes after it, so segments cut before that answer
+arrives, within 24 cycles of the change reaching the bank, may still
+follow the earlier rate and time (see the interface, *Pacing*). The last segment's SEND,
 or CLOSE for a single request, is an ordinary one, the bank lists the
 QP again from its own time, and the register is free. The body is
 written back after every segment, as outside a train, so the store

@@ -179,9 +179,11 @@ module rre_segmenter #(
     end
   end
 
-  // the command's cycle less BURST
+  // The bank takes a SEND's present at the earliest four cycles after its
+  // command, so the train counts from there, less BURST, and never runs
+  // ahead of the bank when the QP has fallen behind.
   always @(posedge clk) begin
-    now_less_burst <= now + 26'd2 - {10'd0, cfg_burst};
+    now_less_burst <= now + 26'd6 - {10'd0, cfg_burst};
   end
 
   // Time of a full segment, (mtu * interval) >> 16 in sixteenths of a
