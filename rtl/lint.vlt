@@ -49,6 +49,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'byte_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'byte_over'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'time_ahead'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'time_behind'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'time_ahead_burst'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'cut_value_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'cut_low_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'cut_high_sum'*"

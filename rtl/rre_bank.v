@@ -706,7 +706,8 @@ module rre_bank #(
 
   // time comparisons against now (this cycle is the operation's X1)
   wire [25:0] time_base = ctx_op_send ? now_less_burst : now;
-  wire [29:0] time_ahead = x_nst - {time_base, 4'd0};
+  wire [29:0] time_ahead = x_nst - {now, 4'd0};
+  wire [29:0] time_ahead_burst = x_nst - {now_less_burst, 4'd0};
   wire [29:0] time_behind = {now, 4'd0} - x_nst;
 
   reg [127:0] ctx_m_word;
@@ -745,8 +746,8 @@ module rre_bank #(
       ctx_m_byte_event <= byte_event;
       ctx_m_alpha_gap <= alpha_gap;
       ctx_m_alpha_round <= alpha_round;
-      ctx_m_later <= (time_ahead[29:23] == 7'd0);
-      ctx_m_pull <= (time_behind[29:28] != 2'b00) & (time_ahead[29:23] != 7'd0);
+      ctx_m_later <= ctx_op_send ? (time_ahead_burst[29:23] == 7'd0) : (time_ahead[29:23] == 7'd0);
+      ctx_m_pull <= (time_behind[29:28] != 2'b00) & (time_behind[29:23] != 7'h7f);
       ctx_m_base <= time_base;
       ctx_m_raise <= x_raise;
       ctx_m_cut_rate <= ctx_op_cnp;
