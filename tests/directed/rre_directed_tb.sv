@@ -191,6 +191,13 @@ module rre_directed_tb;
     return 30'((longint'(length) * mant) >> (expo - 3));
   endfunction
 
+  // rc and alpha after one CNP, with ALPHA_G at 8 and RATE_MIN at 64
+  function automatic void cnp_cut(inout int rc, inout int alpha);
+    rc = rc - int'((longint'(rc) * longint'(alpha)) >> 13);
+    if (rc < 64) rc = 64;
+    alpha = alpha + ((4096 - alpha) >> 8);
+  endfunction
+
   function automatic logic [127:0] context_word(int rc, int rt, int alpha, logic [29:0] nst);
     logic [127:0] word;
     word = '0;
@@ -224,7 +231,12 @@ module rre_directed_tb;
   longint   requests_accepted = 0;
   longint   commands = 0;
   int       cnps_accepted = 0;
+  longint   cnp_taken [2048][$];
+  longint   response_at = -1;
+  logic     bvalid_before = 1'b0;
   int       outstanding [2];
+  int       credits_owed [2];
+  bit       credit_hold [2];
   int       credit_limit = 16;
   request_t request_queue [$];
   request_t cnp_queue [$];
@@ -310,10 +322,14 @@ module rre_directed_tb;
       end
       if (cnp_valid && cnp_ready === 1'b1) begin
         cnps_accepted += 1;
+        cnp_taken[int'(cnp_data[10:0])].push_back(now_of(cycle));
         void'(cnp_queue.pop_front());
       end
+      if (bvalid === 1'b1 && bvalid_before !== 1'b1) response_at = now_of(cycle);
+      bvalid_before = bvalid;
 
-      // The builder returns each credit in the cycle after its command.
+      // The builder returns each credit in the cycle after its command, or
+      // one a cycle once a hold ends.
       for (int p = 0; p < 2; p++) begin
         valid = (p == 0) ? seg0_valid : seg1_valid;
         cmd = (p == 0) ? seg0_cmd : seg1_cmd;
@@ -326,7 +342,9 @@ module rre_directed_tb;
         end
         outstanding[p] += ((valid === 1'b1) ? 1 : 0) - (credit ? 1 : 0);
         if (outstanding[p] < 0) outstanding[p] = 0;
-        credit_next[p] = (valid === 1'b1);
+        if (valid === 1'b1) credits_owed[p] += 1;
+        credit_next[p] = !credit_hold[p] && credits_owed[p] > 0;
+        if (credit_next[p]) credits_owed[p] -= 1;
       end
 
       // drivers
@@ -358,6 +376,12 @@ module rre_directed_tb;
     longint start;
     start = cycle;
     while ((request_queue.size() > 0 || pending_segments > 0) && cycle < start + limit) @(posedge clk);
+  endtask
+
+  task automatic wait_segments(int qp, int count, longint limit);
+    longint start;
+    start = cycle;
+    while (sent_at[qp].size() < count && cycle < start + limit) @(posedge clk);
   endtask
 
   // AXI4-Lite master
@@ -860,6 +884,365 @@ module rre_directed_tb;
     conclude();
   endtask
 
+  // Trains
+
+  // A SEND reaches its bank three or four cycles after its command when
+  // nothing else waits for the bank, and only later under load, so a
+  // segment's time counts from a present at least SEND_MIN cycles after the
+  // command of the segment before it. A CNP reaches its bank five or six
+  // cycles after its handshake when nothing else waits for the bank. We
+  // hold a CNP during a train to those six cycles as well, although a
+  // waiting SEND of the train can take one turn of the lane ahead of it.
+  localparam int SEND_MIN = 3;
+  localparam int CNP_MIN = 5;
+  localparam int CNP_MAX = 6;
+  // A change of the rate or the context binds the segments that leave more
+  // than CHANGE_LAG cycles after it reaches the bank, and the ones before
+  // may follow either the earlier or the later rule.
+  localparam int CHANGE_LAG = 24;
+  // SLOT_SHIFT at its reset value
+  localparam int TRAIN_SHIFT = 3;
+  localparam int TRAIN_LEAD = 200;
+  localparam int RATE_HALF = RATE_LINE / 2;
+
+  // indirect write during a train, from its CTX_CMD write to the response
+  int          write_qp = -1;
+  longint      write_from = -1;
+  longint      write_to = -1;
+  logic [29:0] write_time = '0;
+
+  // changes that a train's QP met, each with the span in which it reached the bank
+  longint change_from [$];
+  longint change_to [$];
+  bit     change_write [$];
+
+  // A QP's context with its time TRAIN_LEAD cycles ahead, then one request
+  task automatic begin_train(int qp, int link, int pmtu, int count, int rc, int alpha,
+                             output logic [29:0] start);
+    start = time_of(now_of(cycle) + TRAIN_LEAD);
+    context_write(qp, context_word(rc, rc, alpha, start));
+    send_request(next_request(qp, link, pmtu, count * mtu_bytes(3'(pmtu))));
+  endtask
+
+  // A train's times by the interface's rule, each SEND taken send_after
+  // cycles after its command. A change marked in applies is met by every
+  // SEND taken after its last cycle at the bank, or with latest clear, by
+  // every SEND from its first cycle. Gives the time after the last SEND, and
+  // in times the time of each segment.
+  function automatic logic [29:0] train_times(int qp, logic [29:0] start, int rc, int alpha, int size, int burst,
+                                              int send_after, bit latest, bit applies [$],
+                                              output logic [29:0] times [$]);
+    logic [29:0] nst;
+    longint present;
+    int cut_rc;
+    int cut_alpha;
+    bit written;
+    nst = start;
+    written = 1'b0;
+    times.delete();
+    foreach (sent_at[qp][i]) begin
+      times.push_back(nst);
+      present = sent_at[qp][i] + send_after;
+      cut_rc = rc;
+      cut_alpha = alpha;
+      foreach (change_to[j]) begin
+        if (!applies[j] || present <= (latest ? change_to[j] : change_from[j] - 1)) continue;
+        if (!change_write[j]) begin
+          cnp_cut(cut_rc, cut_alpha);
+        end else if (!written) begin
+          // The written word holds the train's own rate, so only the time changes.
+          nst = write_time;
+          written = 1'b1;
+        end
+      end
+      nst = later(nst, time_of(present - burst)) + delta_of(cut_rc, size);
+    end
+    return nst;
+  endfunction
+
+  // Each segment against the slot of the earliest time that the interface
+  // allows it. That time takes each SEND at SEND_MIN cycles after its
+  // command and each change at the last cycle in which it can reach the
+  // bank, and leaves out the changes that the segment may not yet follow.
+  // The time that the bank holds at the end takes every change. Its high
+  // bound takes each change from its first cycle and each SEND at SEND_MAX,
+  // which holds only for a QP alone on its link.
+  task automatic check_train(string name, int qp, logic [29:0] start, int rc, int alpha,
+                             int size, int count, int burst, bit alone);
+    int cut_rc;
+    int cut_alpha;
+    int early;
+    int either_rule;
+    int earlier_rule;
+    longint at;
+    longint lead;
+    longint worst;
+    longint gap;
+    bit every [$];
+    bit applies [$];
+    logic [29:0] low [$];
+    logic [29:0] high [$];
+    logic [29:0] times [$];
+    logic [29:0] earliest [$];
+    logic [29:0] low_end;
+    logic [29:0] high_end;
+    logic [29:0] stored;
+    logic [127:0] word;
+    check(sent_at[qp].size() == count, $sformatf("%s: %0d of %0d segments of QP %0d sent", name, sent_at[qp].size(), count, qp));
+
+    // the bank's context once the train has ended
+    context_read(qp, word);
+    stored = word[125:96];
+    cut_rc = rc;
+    cut_alpha = alpha;
+    foreach (cnp_taken[qp][m]) cnp_cut(cut_rc, cut_alpha);
+    check(int'(word[19:0]) == cut_rc && int'(word[51:40]) == cut_alpha,
+          $sformatf("%s: QP %0d ends with rc %0d and alpha %0d after %0d CNPs, expected %0d and %0d",
+                    name, qp, word[19:0], word[51:40], cnp_taken[qp].size(), cut_rc, cut_alpha));
+
+    // changes at the bank
+    change_from.delete();
+    change_to.delete();
+    change_write.delete();
+    foreach (cnp_taken[qp][m]) begin
+      change_from.push_back(cnp_taken[qp][m] + CNP_MIN);
+      change_to.push_back(cnp_taken[qp][m] + CNP_MAX);
+      change_write.push_back(1'b0);
+    end
+    if (write_qp == qp) begin
+      change_from.push_back(write_from);
+      change_to.push_back(write_to);
+      change_write.push_back(1'b1);
+    end
+    every.delete();
+    foreach (change_to[j]) every.push_back(1'b1);
+
+    // the bank's time
+    low_end = train_times(qp, start, rc, alpha, size, burst, SEND_MIN, 1'b1, every, low);
+    high_end = train_times(qp, start, rc, alpha, size, burst, SEND_MAX, 1'b0, every, high);
+    if (alone) begin
+      check(later(stored, low_end) == stored && later(high_end, stored) == high_end,
+            $sformatf("%s: QP %0d stored time %0d outside %0d to %0d", name, qp, cycle_of(stored), cycle_of(low_end), cycle_of(high_end)));
+    end
+
+    // earliest time of each segment
+    earliest.delete();
+    either_rule = 0;
+    earlier_rule = 0;
+    foreach (sent_at[qp][i]) begin
+      applies.delete();
+      foreach (change_to[j]) applies.push_back(sent_at[qp][i] > change_to[j] + CHANGE_LAG);
+      void'(train_times(qp, start, rc, alpha, size, burst, SEND_MIN, 1'b1, applies, times));
+      earliest.push_back(times[i]);
+      if (times[i] != low[i]) begin
+        either_rule += 1;
+        if (sent_at[qp][i] + NOW_SLACK < slot_start(cycle_of(low[i]), TRAIN_SHIFT)) earlier_rule += 1;
+      end
+    end
+
+    // departures
+    early = 0;
+    worst = -1000;
+    gap = 0;
+    foreach (sent_at[qp][i]) begin
+      at = sent_at[qp][i];
+      if (i > 0 && at - sent_at[qp][i - 1] > gap) gap = at - sent_at[qp][i - 1];
+      lead = slot_start(cycle_of(earliest[i]), TRAIN_SHIFT) - at;
+      if (lead > worst) worst = lead;
+      if (lead > NOW_SLACK) begin
+        if (early == 0) begin
+          check(1'b0, $sformatf("%s: QP %0d segment %0d sent at %0d, before the start %0d of the slot of its time %0d",
+                                name, qp, i, at, slot_start(cycle_of(earliest[i]), TRAIN_SHIFT), cycle_of(earliest[i])));
+        end
+        early += 1;
+      end
+    end
+    check(early == 0, $sformatf("%s: %0d of %0d segments of QP %0d sent before their slots", name, early, sent_at[qp].size(), qp));
+    $display("FIGURE %s_segments %0d", name, sent_at[qp].size());
+    $display("FIGURE %s_cnps %0d", name, cnp_taken[qp].size());
+    $display("FIGURE %s_either_rule %0d", name, either_rule);
+    $display("FIGURE %s_earlier_rule %0d", name, earlier_rule);
+    $display("FIGURE %s_early %0d", name, early);
+    $display("FIGURE %s_largest_lead %0d", name, worst);
+    if (sent_at[qp].size() > 1) begin
+      $display("FIGURE %s_spacing %0.2f", name, real'(sent_at[qp][$] - sent_at[qp][0]) / real'(sent_at[qp].size() - 1));
+      $display("FIGURE %s_longest_gap %0d", name, gap);
+    end
+  endtask
+
+  // One QP at half line rate with 160 segments of 256 bytes and a CNP in
+  // their midst, then another with 60 segments of 1,024 bytes and four CNPs,
+  // each taken just after one of its commands.
+  task automatic run_train_cnp();
+    int qp;
+    logic [29:0] start;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_BYTE_LIMIT, 65535);
+    reg_write(REG_ALPHA_G, 8);
+
+    // one CNP
+    qp = 9;
+    begin_train(qp, 0, 1, 160, RATE_HALF, 2048, start);
+    wait_cycles(300);
+    send_cnp(qp);
+    wait_drained(8000);
+    check_train("one_cnp", qp, start, RATE_HALF, 2048, 256, 160, BURST, 1'b1);
+
+    // four CNPs
+    qp = 18;
+    begin_train(qp, 1, 3, 60, RATE_HALF, 2048, start);
+    for (int n = 10; n <= 34; n += 8) begin
+      wait_segments(qp, n, 2000);
+      send_cnp(qp);
+    end
+    wait_drained(8000);
+    check_train("four_cnps", qp, start, RATE_HALF, 2048, 1024, 60, BURST, 1'b1);
+    conclude();
+  endtask
+
+  // A context write in the midst of a train at half line rate puts the QP's
+  // time 2,000 cycles ahead. The write has reached the bank by the time its
+  // response is raised, and every segment that leaves more than CHANGE_LAG
+  // cycles after that is held to the times that follow the written one.
+  task automatic run_train_context_write();
+    int qp;
+    int after;
+    logic [29:0] start;
+    logic [127:0] word;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_BYTE_LIMIT, 65535);
+
+    qp = 9;
+    begin_train(qp, 0, 1, 160, RATE_HALF, 2048, start);
+    wait_cycles(300);
+    word = context_word(RATE_HALF, RATE_HALF, 2048, '0);
+    reg_write(REG_CTX_QP, qp);
+    for (int i = 0; i < 3; i++) begin
+      reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+    end
+
+    // time last, so that it is still about 2,000 cycles ahead when the command lands
+    write_time = time_of(now_of(cycle) + 2000);
+    reg_write(REG_CTX_DATA0 + 12'hC, {2'b00, write_time});
+    write_qp = qp;
+    write_from = now_of(cycle);
+    reg_write(REG_CTX_CMD, 32'd1);
+    write_to = response_at;
+    wait_drained(8000);
+
+    after = 0;
+    foreach (sent_at[qp][i]) begin
+      if (sent_at[qp][i] > write_to) after += 1;
+    end
+    $display("FIGURE write_span %0d", write_to - write_from);
+    $display("FIGURE written_time_ahead %0d", cycle_of(write_time) - write_to);
+    $display("FIGURE segments_after_write %0d", after);
+    check_train("write", qp, start, RATE_HALF, 2048, 256, 160, BURST, 1'b1);
+    conclude();
+  endtask
+
+  // A train at line rate with BURST 0, then one at half line rate whose
+  // link's credits are held for 400 cycles in its midst, with BURST 64.
+  task automatic run_train_burst();
+    localparam int STALL = 400;
+    int qp;
+    logic [29:0] start;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_BYTE_LIMIT, 65535);
+
+    // BURST 0
+    reg_write(REG_BURST, 0);
+    qp = 9;
+    begin_train(qp, 0, 1, 160, RATE_LINE, 2048, start);
+    wait_drained(8000);
+    check_train("burst0", qp, start, RATE_LINE, 2048, 256, 160, 0, 1'b1);
+
+    // credit stall
+    reg_write(REG_BURST, BURST);
+    qp = 18;
+    begin_train(qp, 0, 1, 160, RATE_HALF, 2048, start);
+    wait_cycles(300);
+    credit_hold[0] = 1'b1;
+    wait_cycles(STALL);
+    credit_hold[0] = 1'b0;
+    wait_drained(8000);
+    check_train("stall", qp, start, RATE_HALF, 2048, 256, 160, BURST, 1'b1);
+    conclude();
+  endtask
+
+  // A 256-byte train at line rate on link 0 with 40 one-segment requests of
+  // the other banks offered beside it, on the same link. The train takes one
+  // command in about three, so the others can have about two in three.
+  // Then two such trains of bank 0, one on each link, which share its lanes.
+  task automatic run_train_port();
+    localparam int OTHERS = 40;
+    localparam real OTHERS_SPACING_MAX = 2.0;
+    localparam longint TWO_LIMIT = 6000;
+    int qp;
+    int others [OTHERS];
+    int pair [2];
+    int missing;
+    longint first;
+    longint last;
+    longint offered;
+    longint window_train;
+    real spacing;
+    logic [29:0] start;
+    logic [29:0] starts [2];
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_BYTE_LIMIT, 65535);
+
+    // one train and the others
+    qp = 8;
+    begin_train(qp, 0, 1, 200, RATE_LINE, 4095, start);
+    wait_segments(qp, 8, 2000);
+    offered = now_of(cycle);
+    foreach (others[i]) begin
+      others[i] = 1 + 8 * (i + 10) + (i % 7);
+      send_request(next_request(others[i], 0, 1, 256));
+    end
+    wait_drained(8000);
+    first = -1;
+    last = -1;
+    missing = 0;
+    foreach (others[i]) begin
+      if (sent_at[others[i]].size() != 1) begin
+        missing += 1;
+        continue;
+      end
+      if (first < 0 || sent_at[others[i]][0] < first) first = sent_at[others[i]][0];
+      if (sent_at[others[i]][0] > last) last = sent_at[others[i]][0];
+    end
+    check(missing == 0, $sformatf("%0d of %0d one-segment requests not sent", missing, OTHERS));
+    window_train = 0;
+    foreach (sent_at[qp][i]) begin
+      if (sent_at[qp][i] >= first && sent_at[qp][i] <= last) window_train += 1;
+    end
+    spacing = real'(last - first + 1) / real'(OTHERS);
+    $display("FIGURE others_first_after_offer %0d", first - offered);
+    $display("FIGURE others_spacing %0.2f", spacing);
+    $display("FIGURE train_commands_beside %0d", window_train);
+    $display("FIGURE link_commands_per_cycle %0.2f", real'(OTHERS + window_train) / real'(last - first + 1));
+    check(spacing <= OTHERS_SPACING_MAX, $sformatf("%0d one-segment requests beside a train took %0.2f cycles each, more than %0.1f",
+                                                   OTHERS, spacing, OTHERS_SPACING_MAX));
+    check_train("beside", qp, start, RATE_LINE, 4095, 256, 200, BURST, 1'b0);
+
+    // two trains in one bank
+    pair = '{16, 24};
+    foreach (pair[p]) begin
+      begin_train(pair[p], p, 1, 200, RATE_LINE, 4095, starts[p]);
+    end
+    wait_drained(TWO_LIMIT);
+    foreach (pair[p]) begin
+      check_train($sformatf("pair%0d", p), pair[p], starts[p], RATE_LINE, 4095, 256, 200, BURST, 1'b0);
+    end
+    conclude();
+  endtask
+
   // Top
 
   initial begin
@@ -871,16 +1254,23 @@ module rre_directed_tb;
       refill[q] = 1'b0;
       next_psn[q] = 0;
     end
-    outstanding[0] = 0;
-    outstanding[1] = 0;
+    for (int p = 0; p < 2; p++) begin
+      outstanding[p] = 0;
+      credits_owed[p] = 0;
+      credit_hold[p] = 1'b0;
+    end
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
     case (test_name)
-      "line_rate":     run_line_rate();
-      "far_list":      run_far_list();
-      "timer_stopped": run_timer_stopped();
-      "timer_period":  run_timer_period();
-      "starvation":    run_starvation();
-      default:         fail($sformatf("no run named '%s'", test_name));
+      "line_rate":           run_line_rate();
+      "far_list":            run_far_list();
+      "timer_stopped":       run_timer_stopped();
+      "timer_period":        run_timer_period();
+      "starvation":          run_starvation();
+      "train_cnp":           run_train_cnp();
+      "train_context_write": run_train_context_write();
+      "train_burst":         run_train_burst();
+      "train_port":          run_train_port();
+      default:               fail($sformatf("no run named '%s'", test_name));
     endcase
   end
 
