@@ -911,8 +911,9 @@ a full segment lasts less than about 32 cycles (interval exponent at
 least the path MTU code plus 14). The register takes the QP, the
 descriptor, the advanced body, the single flag, the next pointer read
 with the body, the interval and ``later(nst, t - BURST)``, where t is
-four cycles after the command's, the earliest cycle in which the bank
-takes a SEND's present. The low 16 bits of ``nst`` are extended from the
+four cycles after the command's. The bank takes a SEND's present three
+or four cycles after its command when nothing else waits, so the train
+counts from no earlier than the bank. The low 16 bits of ``nst`` are extended from the
 segmenter's own count, and a time that would lie more than 128 cycles
 ahead stands for one more than 2,048 cycles behind, which is taken as
 2,048 behind (a due QP's time is never more than a slot ahead). In the

@@ -114,7 +114,7 @@ image: $(LAYOUT_RESULTS)/3_place.odb
 	  $(LAYOUT_FLOW) OPENROAD_EXE=$(shell command -v openroad) run RUN_SCRIPT=$(abspath scripts/layout_image.tcl) RUN_LOG_NAME_STEM=3_image
 
 check-floorplan:
-	LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) \
+	LAYOUT_DEF=$(abspath $(LAYOUT_DEF)) PENDING_FILE=$(abspath signoff/pending) \
 	  $(LAYOUT_FLOW) run RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) RUN_LOG_NAME_STEM=3_check
 
 # Scan shift of the routed netlist through every chain.

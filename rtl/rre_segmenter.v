@@ -179,8 +179,8 @@ module rre_segmenter #(
     end
   end
 
-  // The bank takes a SEND's present at the earliest four cycles after its
-  // command, so the train counts from there, less BURST, and never runs
+  // The bank takes a SEND's present three or four cycles after its command,
+  // so the train counts from four cycles after, less BURST, and never runs
   // ahead of the bank when the QP has fallen behind.
   always @(posedge clk) begin
     now_less_burst <= now + 26'd6 - {10'd0, cfg_burst};
