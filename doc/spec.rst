@@ -930,8 +930,10 @@ Every SEND of the train but the last is held (next valid set with last
 clear), so the bank updates the context as for any SEND and sends the
 INS back to the segmenter with its time for the next segment and the
 interval it used. The train takes that interval for its later
-segments, and in the next cycle it moves its own time to at least the
-bank's, plus one segment's time for each held SEND still in flight.
+segments, and in the next cycle it sets a second time, its floor, to the
+bank's time plus one segment's time for each held SEND still in flight.
+Each cut adds a segment's time to both, and a segment goes only once the
+slots of both have begun.
 So a train never stays ahead of the bank's times. A change of the
 QP's rate or context reaches the train with the answer to the first
 SEND that the bank takes after it, so segments cut before that answer

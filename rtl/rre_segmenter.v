@@ -161,6 +161,7 @@ module rre_segmenter #(
   reg [18:0]  train_interval;
   reg [29:0]  train_base;
   reg [29:0]  train_time;
+  reg [29:0]  train_floor;
   reg [2:0]   train_flight;
 
   // the bank's answer to a held SEND, applied in the next cycle
@@ -207,7 +208,8 @@ module rre_segmenter #(
   wire [24:0] train_delta = segment_time(train_interval, train_pmtu);
   wire [25:0] slot_mask   = ~((26'd1 << wheel_shift) - 26'd1);
   wire [25:0] train_wait  = now - (train_time[29:4] & slot_mask);
-  wire        train_due   = train_valid & train_timed & ~train_wait[25];
+  wire [25:0] floor_wait  = now - (train_floor[29:4] & slot_mask);
+  wire        train_due   = train_valid & train_timed & ~train_wait[25] & ~floor_wait[25];
 
   wire [12:0] train_mtu   = 13'd128 << train_pmtu;
   wire        train_last  = (train_remain <= {19'd0, train_mtu});
@@ -339,8 +341,19 @@ module rre_segmenter #(
       train_time <= train_base + {5'd0, train_delta};
     end else if (take_train) begin
       train_time <= later(train_time, {now_less_burst, 4'd0}) + {5'd0, train_delta};
+    end
+  end
+
+  // The bank's floor for the next segment moves with each cut, and an answer
+  // sets it apart from the train's own time, so no compare of the two sits
+  // in front of a register.
+  always @(posedge clk) begin
+    if (train_valid & ~train_timed) begin
+      train_floor <= train_base + {5'd0, train_delta};
+    end else if (take_train) begin
+      train_floor <= train_floor + {5'd0, train_delta};
     end else if (answer_take & train_valid) begin
-      train_time <= later(train_time, answer_floor);
+      train_floor <= answer_floor;
     end
   end
 
