@@ -1,11 +1,12 @@
-// The calendar of one port keeps a 512-slot timing wheel, a late list, a far
-// list and eight walkers. An insert goes to the late list when its slot has
-// come, to the far list when its slot lies past the wheel, and otherwise into
-// its slot by a read-modify-write of the slot word with forwarding, and it sends
-// the LINK that chains the QP above the old top. Free walkers take the due
-// slots, the late list and, every 256 slots, the far list, pop them through the
-// banks and pass the listed QPs straight to the segmenter as DUE, and the
-// pending ones as rechecks.
+// The calendar of one port keeps a 512-slot timing wheel, a late list, eight
+// far lists and eight walkers. An insert goes to the late list when its slot
+// has come, to the far list of its group of 128 slots when its slot lies past
+// the wheel, and otherwise into its slot by a read-modify-write of the slot
+// word with forwarding, and it sends the LINK that chains the QP above the old
+// top. Free walkers, taken in turn, get the due slots, the late list and each
+// far list as its group comes within the wheel. They pop them through the
+// banks, in turn where several wait for one bank, and pass the listed QPs
+// straight to the segmenter as DUE and the pending ones as rechecks.
 module rre_calendar #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -31,8 +32,16 @@ module rre_calendar #(
 
   localparam BANK_BITS   = (BANKS == 8) ? 3 : 2;
   localparam WALKERS     = 8;
-  localparam WALKER_BITS = 3;
   localparam LINK_DEPTH  = 4;
+
+  // Far QPs are kept in one list for each group of 128 slots, modulo eight
+  // groups. A group lies wholly within the wheel once the service pointer has
+  // passed the first slot of the group three before it, and its list is
+  // handed over then, at least 383 slots before the group's first slot.
+  localparam FAR_LISTS  = 8;
+  localparam FAR_BITS   = 3;
+  localparam GROUP_BITS = 7;
+  localparam [FAR_BITS-1:0] FAR_LEAD = 3'd3;
 
   // Every POP in flight owns a place in the DUE queue, so a POPRSP is never
   // refused. A POP may leave while fewer than the spare places are taken,
@@ -76,7 +85,8 @@ module rre_calendar #(
   wire [25:0] slot_unit   = 26'd1 << slot_shift;
   wire [25:0] slot_mask   = ~(slot_unit - 26'd1);
   wire [25:0] window_span = {17'd0, 9'd511} << slot_shift;
-  wire [25:0] far_span    = {17'd0, 9'd256} << slot_shift;
+  wire [25:0] group_span  = {18'd0, 8'd128} << slot_shift;
+  wire [25:0] group_mask  = ~(group_span - 26'd1);
   wire        steady      = (settle == 2'd0);
 
   // service pointer in cycles (slot start) and as a wheel index
@@ -90,11 +100,13 @@ module rre_calendar #(
   reg [10:0]  late_top;
   reg [10:0]  late_bottom;
   reg         late_turn;
-  reg         far_valid;
-  reg [10:0]  far_top;
-  reg [10:0]  far_bottom;
-  reg [25:0]  far_mark;
-  reg         far_ripe;
+  reg [FAR_LISTS-1:0]    far_valid;
+  reg [FAR_LISTS*11-1:0] far_top;
+  reg [FAR_LISTS*11-1:0] far_bottom;
+  reg [FAR_BITS-1:0]     far_next;
+  reg [25:0]             far_mark;
+  reg                    far_ripe;
+  reg                    far_lapse;
 
   // search result
   wire        candidate_due;
@@ -109,6 +121,7 @@ module rre_calendar #(
   reg         access_valid;
   reg         access_wheel;
   reg         access_far;
+  reg  [FAR_BITS-1:0] access_group;
   reg         access_done;
   reg         access_next_valid;
   reg  [9:0]  access_next;
@@ -133,12 +146,12 @@ module rre_calendar #(
   reg  [21:0] write_word;
 
   // selected slot waiting for its word
-  reg                   pick_valid;
-  reg [WALKER_BITS-1:0] pick_walker;
-  reg [8:0]             pick_slot;
-  reg                   pick_merge;
-  reg                   pick_capture;
-  reg [21:0]            pick_capture_word;
+  reg               pick_valid;
+  reg [WALKERS-1:0] pick_walker;
+  reg [8:0]         pick_slot;
+  reg               pick_merge;
+  reg               pick_capture;
+  reg [21:0]        pick_capture_word;
 
   wire [31:0] even_rdata;
   wire [31:0] odd_rdata;
@@ -189,6 +202,7 @@ module rre_calendar #(
   wire        head_wheel       = ~head_late & ~head_far;
   wire [25:0] head_slot_number = head_time >> slot_shift;
   wire [8:0]  head_slot        = head_slot_number[8:0];
+  wire [FAR_BITS-1:0] head_group = head_slot_number[GROUP_BITS +: FAR_BITS];
 
   // LINK queue room for every insert in flight
   reg [2:0] link_count;
@@ -230,6 +244,7 @@ module rre_calendar #(
     if (head_go) begin
       access_wheel      <= head_wheel;
       access_far        <= head_far;
+      access_group      <= head_group;
       access_done       <= head_done;
       access_next_valid <= head_next_valid;
       access_next       <= head_next;
@@ -251,9 +266,14 @@ module rre_calendar #(
   wire access_read     = access_insert & access_occupied & ~access_capture;
   wire access_merge    = access_insert & pick_go & (candidate_slot == access_slot);
   wire late_kept       = late_valid & ~late_go;
-  wire far_kept        = far_valid & ~far_go;
+
+  // far list handed over and far list filled
+  wire [FAR_LISTS-1:0] far_hand = {{(FAR_LISTS-1){1'b0}}, far_go} << far_next;
+  wire [FAR_LISTS-1:0] far_fill = {{(FAR_LISTS-1){1'b0}}, access_far_list} << access_group;
+  wire [FAR_LISTS-1:0] far_kept = far_valid & ~far_hand;
+
   wire access_empty    = access_wheel ? ~access_occupied :
-                         access_far ? ~far_kept : ~late_kept;
+                         access_far ? ~far_kept[access_group] : ~late_kept;
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -273,7 +293,7 @@ module rre_calendar #(
     data_empty        <= access_empty;
     data_capture      <= access_capture;
     data_alive        <= ~access_merge;
-    data_below        <= access_far ? far_top : late_top;
+    data_below        <= access_far ? far_top[access_group*11 +: 11] : late_top;
     data_capture_word <= write_word;
   end
 
@@ -297,42 +317,68 @@ module rre_calendar #(
     end
   end
 
-  // far list
+  // far lists
   always @(posedge clk) begin
     if (core_reset) begin
-      far_valid <= 1'b0;
-    end else if (access_far_list) begin
-      far_valid <= 1'b1;
-    end else if (far_go) begin
-      far_valid <= 1'b0;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (access_far_list) begin
-      far_top <= access_qp;
-    end
-    if (access_far_list & ~far_kept) begin
-      far_bottom <= access_qp;
-    end
-  end
-
-  // The far list is due once the pointer has moved 256 slots past its last
-  // hand-over. An empty list counts as handed over.
-  wire [25:0] far_age  = sp_time - far_mark;
-  wire [25:0] far_rest = far_age - far_span;
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      far_mark <= 26'd0;
-      far_ripe <= 1'b0;
-    end else if (far_go | ~far_valid | ~steady) begin
-      far_mark <= sp_time;
-      far_ripe <= 1'b0;
+      far_valid <= {FAR_LISTS{1'b0}};
     end else begin
-      far_ripe <= ~far_rest[25];
+      far_valid <= far_kept | far_fill;
     end
   end
+
+  genvar f;
+  generate
+    for (f = 0; f < FAR_LISTS; f = f + 1) begin : g_far
+      always @(posedge clk) begin
+        if (far_fill[f]) begin
+          far_top[f*11 +: 11] <= access_qp;
+        end
+        if (far_fill[f] & ~far_kept[f]) begin
+          far_bottom[f*11 +: 11] <= access_qp;
+        end
+      end
+    end
+  endgenerate
+
+  // The list of group far_next is due once the pointer is past the first slot
+  // of the group FAR_LEAD before it, which starts at far_mark. An empty list
+  // is passed over without a walker. An insert for that group is classed far
+  // only while the pointer has not moved past far_mark, so it has reached its
+  // list before the hand-over, which waits one cycle for this register.
+  wire [25:0] far_age      = sp_time - far_mark;
+  wire [25:0] far_rest     = far_age - slot_unit;
+  wire        far_due      = ~far_rest[25];
+  wire        far_occupied = far_valid[far_next] | far_fill[far_next];
+  wire        far_skip     = far_lapse & steady;
+  wire        far_step     = far_go | far_skip;
+
+  wire [25:0] now_slot_number;
+  wire [FAR_BITS-1:0] now_group = now_slot_number[GROUP_BITS +: FAR_BITS];
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      far_mark  <= 26'd0;
+      far_next  <= FAR_LEAD;
+      far_ripe  <= 1'b0;
+      far_lapse <= 1'b0;
+    end else if (~steady) begin
+      far_mark  <= now & group_mask;
+      far_next  <= now_group + FAR_LEAD;
+      far_ripe  <= 1'b0;
+      far_lapse <= 1'b0;
+    end else if (far_step) begin
+      far_mark  <= far_mark + group_span;
+      far_next  <= far_next + 1'b1;
+      far_ripe  <= 1'b0;
+      far_lapse <= 1'b0;
+    end else begin
+      far_ripe  <= far_due & far_occupied;
+      far_lapse <= far_due & ~far_occupied;
+    end
+  end
+
+  wire [10:0] far_hand_top    = far_top[far_next*11 +: 11];
+  wire [10:0] far_hand_bottom = far_bottom[far_next*11 +: 11];
 
   // ------------------------------------------------------------------
   // data stage: old word, new word and LINK
@@ -361,19 +407,19 @@ module rre_calendar #(
   end
 
   // ------------------------------------------------------------------
-  // hand-over of slots and lists to a free walker
-  reg [WALKER_BITS-1:0] free_walker;
+  // hand-over of slots and lists to a free walker, taken in turn
+  wire [WALKERS-1:0] free_walker;
+  wire               walker_free = |walker_idle;
 
-  always @(*) begin
-    free_walker = {WALKER_BITS{1'b0}};
-    for (i = WALKERS - 1; i >= 0; i = i - 1) begin
-      if (walker_idle[i]) begin
-        free_walker = i[WALKER_BITS-1:0];
-      end
-    end
-  end
-
-  wire walker_free = |walker_idle;
+  rre_xbar_arbiter #(
+    .COUNT (WALKERS)
+  ) u_free_turn (
+    .clk        (clk),
+    .core_reset (core_reset),
+    .request    (walker_idle),
+    .advance    (pick_go | late_go | far_go),
+    .grant      (free_walker)
+  );
 
   wire pick_write_clash  = write_valid & (write_slot[0] == candidate_slot[0]) &
                            (write_slot != candidate_slot);
@@ -384,7 +430,7 @@ module rre_calendar #(
 
   wire pick_ready = candidate_due & steady & walker_free & ~pick_write_clash & ~pick_access_clash;
   wire late_ready = late_valid & steady & walker_free;
-  wire far_ready  = far_valid & far_ripe & steady & walker_free;
+  wire far_ready  = far_ripe & steady & walker_free;
 
   assign pick_blocked = candidate_due & walker_free & (pick_write_clash | pick_access_clash);
 
@@ -462,7 +508,7 @@ module rre_calendar #(
   wire [8:0]  pick_distance   = candidate_slot - candidate_base_slot;
   wire [9:0]  pick_step       = {1'b0, pick_distance} + 10'd1;
   wire [25:0] pick_time       = candidate_base_time + ({16'd0, pick_step} << slot_shift);
-  wire [25:0] now_slot_number = now >> slot_shift;
+  assign now_slot_number = now >> slot_shift;
 
   reg [25:0] sp_time_next;
   reg [8:0]  sp_slot_next;
@@ -497,7 +543,7 @@ module rre_calendar #(
 
   // slot width taken only while the calendar is empty
   wire all_walkers_idle = &walker_idle;
-  wire calendar_empty   = ~|occupied & ~late_valid & ~far_valid & all_walkers_idle &
+  wire calendar_empty   = ~|occupied & ~late_valid & ~|far_valid & all_walkers_idle &
                           ~access_valid & ~data_valid & ~write_valid & ~pick_valid;
 
   assign shift_change = steady & calendar_empty & (slot_shift_cfg != slot_shift);
@@ -658,6 +704,8 @@ module rre_calendar #(
 
   // A bank's LOP register takes the LINK at the queue head first, then one
   // waiting walker, then the answered walker's next QP, then a fresh slot.
+  // Waiting walkers take turns, because a walker reloaded with a new list
+  // would otherwise win every cycle over a higher one that waits.
   wire [BANKS-1:0] link_load;
   wire [BANKS-1:0] bank_open;
   wire [BANKS-1:0] bank_walker;
@@ -679,8 +727,17 @@ module rre_calendar #(
 
       assign link_load[b]   = link_go & (link_head_bank == b);
       assign bank_open[b]   = lop_free[b] & ~link_load[b];
-      assign first          = asks & (~asks + {{(WALKERS-1){1'b0}}, 1'b1});
       assign bank_walker[b] = bank_open[b] & (|asks);
+
+      rre_xbar_arbiter #(
+        .COUNT (WALKERS)
+      ) u_walker_turn (
+        .clk        (clk),
+        .core_reset (core_reset),
+        .request    (asks),
+        .advance    (bank_open[b]),
+        .grant      (first)
+      );
       assign bank_grant[b*WALKERS +: WALKERS] = first & {WALKERS{bank_open[b]}};
 
       always @(*) begin
@@ -751,17 +808,16 @@ module rre_calendar #(
   // walkers
   generate
     for (w = 0; w < WALKERS; w = w + 1) begin : g_walker
-      localparam [WALKER_BITS-1:0] INDEX = w;
       reg [1:0]  state;
       reg [10:0] top;
       reg [10:0] bottom;
       reg        far;
 
-      wire chosen    = (free_walker == INDEX);
+      wire chosen    = free_walker[w];
       wire take_pick = pick_go & chosen;
       wire take_late = late_go & chosen;
       wire take_far  = far_go & chosen;
-      wire load      = pick_valid & (pick_walker == INDEX);
+      wire load      = pick_valid & pick_walker[w];
       wire respond   = prsp_take & response_match[w];
 
       always @(posedge clk) begin
@@ -786,8 +842,8 @@ module rre_calendar #(
           bottom <= late_bottom;
           far    <= 1'b0;
         end else if (take_far) begin
-          top    <= far_top;
-          bottom <= far_bottom;
+          top    <= far_hand_top;
+          bottom <= far_hand_bottom;
           far    <= 1'b1;
         end else if (load) begin
           top    <= pick_top;
