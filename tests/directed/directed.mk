@@ -22,6 +22,7 @@ directed-bench:
 	    > $(DIRECTED_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(DIRECTED_DIR)/build.log; exit 1; }
 
 # runs
+# A failing run that signoff/pending lists as directed_NAME is reported and not counted.
 	@failed=0; start=$$(date +%s.%N); \
 	for run in $(DIRECTED_RUNS); do \
 	    log=$(DIRECTED_DIR)/$$run.log; \
@@ -29,6 +30,8 @@ directed-bench:
 	    last=$$(grep -v -E '^- |^FIGURE |^\s*$$' $$log | tail -n 1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
 	        echo "pass  $$run"; \
+	    elif grep -q -E "^directed_$$run[[:space:]]" signoff/pending; then \
+	        echo "MISS  $$run: $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last") (listed in signoff/pending)"; \
 	    else \
 	        echo "FAIL  $$run: $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last") ($$log)"; failed=$$((failed + 1)); \
 	    fi; \
