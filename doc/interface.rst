@@ -274,7 +274,9 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
   time. Each QP ahead of it in the same slot adds up to eight cycles, or
   ten while lists of both links are walked in one bank.
 - A QP whose time is more than 510 slots ahead waits on a far list and
-  is looked at again every 256 slots, so it is never sent early.
+  is looked at again once the group of 128 slots that holds its time
+  lies within the wheel, or after 1,024 slots when it is further ahead,
+  so it is never sent early.
 - A QP whose rate is at least 32,768 units, alone on its link, keeps
   its rate with segments of 256 to 2,048 bytes. Its segments after the
   first in a request leave in the slot of their times, and the rules
@@ -287,7 +289,14 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
 
 Segments of one QP leave in order, one request after another in the
 order of acceptance. Between QPs the order is free within these rules,
-and QPs whose times fall in one slot are served in any order.
+and QPs whose times fall in one slot are served in any order. Under
+contention a due QP whose link has credit is not passed over without
+bound: the walkers that wait for one bank's pop register take it in
+turn, so a walker waits for at most one pop of each of the other seven,
+besides the links to that bank that go first. With 32 QPs of one bank
+at line rate, half on each link, the longest gap between two segments
+of one QP is 198 cycles against a mean of 64.6 (directed run
+``starvation``).
 
 The present that a request or a segment uses is taken when it reaches
 the QP's bank. When nothing else waits for that bank, a request that

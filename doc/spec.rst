@@ -786,14 +786,20 @@ search could find a slot empty and move ``sp`` past it just before the
 insert lands, and the QP would wait a whole turn. The cost is that a QP
 whose slot begins in the next cycle is served from the late list.
 
-The late list and the far list are stacks like a slot's, with their
+The late list and the far lists are stacks like a slot's, with their
 top and bottom held in flip-flops, so back-to-back late or far inserts
-never touch the wheel macro. The far list is handed to a walker whole,
-marked recheck, each time ``sp`` has moved on by 256 slots since the
-last hand-over. An empty far list counts as handed over. A far QP is
-at least 511 slots ahead when it is put there, so it is looked at again
-while still ahead and is never sent early, and a QP from an ordinary
-slot is rechecked only when it is found pending. An insert into a wheel slot is a read-modify-write of its word
+never touch the wheel macro. There are eight far lists, one for each
+group of 128 slots taken modulo eight groups (slot bits [9:7]), and a
+far QP goes on the list of its slot's group. A list is handed to a
+walker whole, marked recheck, once ``sp`` has passed the first slot of
+the group three before the list's group, so the whole group then lies
+within the wheel and its first slot is at least 383 slots ahead; an
+empty list is passed over without a walker. A hand-over therefore walks
+only the QPs due in one group, and a QP more than eight groups ahead
+is looked at once every 1,024 slots and put back on its list. A far QP
+is at least 511 slots ahead when it is put there, so it is looked at
+again while still ahead and is never sent early, and a QP from an
+ordinary slot is rechecked only when it is found pending. An insert into a wheel slot is a read-modify-write of its word
 (read, data, write). Inserts into one slot follow each other through
 that pipeline with forwarding: a later insert, or a selection, of a
 slot that an earlier insert is still writing takes the earlier one's
@@ -817,7 +823,8 @@ past it. When none is found, ``sp`` moves to the slot after the one of
 ``now``. The late list is handed to a walker whole, and emptied,
 whenever it holds QPs and a walker is free. The wheel and the late list
 take turns when both are ready, and a far list that is due goes before
-both. One list is handed over in a cycle.
+both. One list is handed over in a cycle, to the next free walker in
+turn.
 
 Each calendar has eight walkers, because a POP takes six to eight
 cycles to come back and the calendar must pass on more than half a DUE
@@ -835,7 +842,10 @@ A walker that gets its POPRSP sends the next POP in the same cycle
 when that bank's LOP register is free. Each bank has its own LOP
 register, so POPs to different banks leave in the same cycle. A LINK
 takes the register first, then a waiting walker, then the walker that
-has just been answered, then a freshly selected slot. A POP waits while
+has just been answered, then a freshly selected slot. Waiting walkers
+take the register in turn, because with a fixed order a walker that is
+reloaded with new lists would win every cycle over one that waits, and
+a due QP could wait thousands of cycles in a busy bank. A POP waits while
 a LINK of its own QP is still queued, so the LINK always reaches the
 bank first. A fresh slot's top comes from the macro late in the cycle,
 so its POP waits while any LINK to that bank is queued. Every POP in
