@@ -1077,11 +1077,11 @@ module rre_bank #(
   // ACT, so that the POP that lists it can pass both to the segmenter. The
   // interval keeps its exponent less 15 and the time its low 16 bits, which
   // the segmenter extends from its own count.
-  reg [FAST_WORDS-1:0]          fast_valid;
-  reg [FAST_WORDS*ROW_BITS-1:0] fast_row;
-  reg [FAST_WORDS*17-1:0]       fast_interval;
-  reg [FAST_WORDS*16-1:0]       fast_nst;
-  reg                           fast_replace;
+  wire [FAST_WORDS-1:0]          fast_valid;
+  wire [FAST_WORDS*ROW_BITS-1:0] fast_row;
+  wire [FAST_WORDS*17-1:0]       fast_interval;
+  wire [FAST_WORDS*16-1:0]       fast_nst;
+  reg                            fast_replace;
 
   wire                fast_write = (odd & ctx_w_write) | (~odd & ctx_op_act);
   wire [ROW_BITS-1:0] fast_write_row = odd ? ctx_w_row : ctx_row;
@@ -1091,36 +1091,55 @@ module rre_bank #(
   wire                fast_write_new = ~odd | ctx_w_send;
   wire                fast_quick = (fast_write_interval[18:14] >= FAST_EXPONENT);
   wire [FAST_WORDS-1:0] fast_write_hit;
+  wire                fast_take = fast_write & ~(|fast_write_hit) & fast_quick & fast_write_new;
 
+  // Each entry is a register set of its own, written by its own enables.
   genvar fast_index;
   generate
-    for (fast_index = 0; fast_index < FAST_WORDS; fast_index = fast_index + 1) begin : g_fast_hit
-      assign fast_write_hit[fast_index] = fast_valid[fast_index] &
-                                          (fast_row[fast_index*ROW_BITS +: ROW_BITS] == fast_write_row);
+    for (fast_index = 0; fast_index < FAST_WORDS; fast_index = fast_index + 1) begin : g_fast
+      localparam [0:0] ENTRY = fast_index;
+
+      reg                entry_valid;
+      reg [ROW_BITS-1:0] entry_row;
+      reg [16:0]         entry_interval;
+      reg [15:0]         entry_nst;
+
+      wire hit  = entry_valid & (entry_row == fast_write_row);
+      wire take = fast_take & (fast_replace == ENTRY);
+
+      always @(posedge clk) begin
+        if (core_reset) begin
+          entry_valid <= 1'b0;
+        end else if (fast_write & hit) begin
+          entry_valid <= fast_quick;
+        end else if (take) begin
+          entry_valid <= 1'b1;
+        end
+      end
+
+      always @(posedge clk) begin
+        if ((fast_write & hit) | take) begin
+          entry_interval <= fast_write_short;
+          entry_nst <= fast_write_nst;
+        end
+        if (take) begin
+          entry_row <= fast_write_row;
+        end
+      end
+
+      assign fast_write_hit[fast_index] = hit;
+      assign fast_valid[fast_index] = entry_valid;
+      assign fast_row[fast_index*ROW_BITS +: ROW_BITS] = entry_row;
+      assign fast_interval[fast_index*17 +: 17] = entry_interval;
+      assign fast_nst[fast_index*16 +: 16] = entry_nst;
     end
   endgenerate
 
-  integer fast_word;
   always @(posedge clk) begin
     if (core_reset) begin
-      fast_valid <= {FAST_WORDS{1'b0}};
       fast_replace <= 1'b0;
-    end else if (fast_write) begin
-      if (|fast_write_hit) begin
-        for (fast_word = 0; fast_word < FAST_WORDS; fast_word = fast_word + 1) begin
-          if (fast_write_hit[fast_word]) begin
-            fast_valid[fast_word] <= fast_quick;
-            fast_interval[fast_word*17 +: 17] <= fast_write_short;
-            fast_nst[fast_word*16 +: 16] <= fast_write_nst;
-          end
-        end
-      end else if (fast_quick & fast_write_new) begin
-        fast_valid[fast_replace] <= 1'b1;
-        fast_row[fast_replace*ROW_BITS +: ROW_BITS] <= fast_write_row;
-        fast_interval[fast_replace*17 +: 17] <= fast_write_short;
-        fast_nst[fast_replace*16 +: 16] <= fast_write_nst;
-        fast_replace <= ~fast_replace;
-      end
+    end else if (fast_take) begin
+      fast_replace <= ~fast_replace;
     end
   end
 

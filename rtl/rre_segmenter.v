@@ -226,7 +226,8 @@ module rre_segmenter #(
   // in flight, and skips the cycle in which the bank's answer is applied.
   wire train_room  = (sop_count < 2'd2) & (train_flight < 3'd4) & ~answer_take;
   wire train_ready = train_due & train_room & sop_room & credit_ok & (train_last | wb_free);
-  wire take_train  = train_ready & (train_turn | ~head_ready);
+  wire head_waits  = head_valid & sop_room & (head_recheck | credit_ok);
+  wire take_train  = train_ready & (train_turn | ~head_waits);
 
   // segment cut
   wire [63:0] cut_va      = take_train ? train_va : answer_va;
@@ -278,7 +279,7 @@ module rre_segmenter #(
       end else if (train_valid) begin
         train_timed <= 1'b1;
       end
-      if (train_ready & head_ready) begin
+      if (train_ready & head_waits) begin
         train_turn <= ~take_train;
       end
     end
@@ -320,8 +321,10 @@ module rre_segmenter #(
     end
   end
 
+  // A free train register follows the head entry in every cycle, so its
+  // enables wait for no answer from the store.
   always @(posedge clk) begin
-    if (train_open) begin
+    if (~train_valid) begin
       train_qp       <= head_qp;
       train_desc     <= head_desc;
       train_single   <= head_single;
@@ -329,10 +332,10 @@ module rre_segmenter #(
       train_pmtu     <= answer_pmtu;
       train_interval <= head_interval;
       train_base     <= later(head_time, {now_less_burst, 4'd0});
-    end else if (trn_valid && train_valid && trn_qp == train_qp) begin
+    end else if (trn_take) begin
       train_interval <= trn_interval;
     end
-    if (train_open | take_train) begin
+    if (~train_valid | take_train) begin
       train_va     <= next_va;
       train_remain <= next_remain;
       train_psn    <= next_psn;
