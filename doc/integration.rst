@@ -205,9 +205,9 @@ the reset synchronizers, so every flip-flop shifts on ``clk`` and the
 reset pins reach the flip-flops directly.
 
 The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, which hold all
-28,792 scan flip-flops of the release layout of commit 4ff1fcf. The layout
+34,206 scan flip-flops of the release 1.2 layout. The layout
 flow splits each clock domain into chains of equal count, so fifteen
-chains of 1,913 or 1,914 flip-flops are on ``clk`` and one of 92 is
+chains of 2,274 or 2,275 flip-flops are on ``clk`` and one of 92 is
 behind the AXI4-Lite clock gate. The chains are stitched by location in
 the layout flow, which writes their order to
 ``scan_chains.txt`` in the layout folder (chain, position, instance).

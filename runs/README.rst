@@ -324,6 +324,60 @@ cells, taps and macros over the core, without fill.
      - 779 tracks on 775 edges
      - 0
      - 71.1%
+   * - Release 1.2, first trains (143c8c4)
+     - ``pacing_release_1_2.rst``
+     - final (placed -88.1 ps)
+     - +7.0 ps
+     - 0
+     - +6.9 ps
+     - not read
+     - 0
+     - 77.5%
+   * - Release 1.2 after the review, narrower fields (dcf9187)
+     - ``pacing_release_1_2.rst``
+     - final (placed -192.4 ps)
+     - -6.5 ps
+     - -20.7 ps
+     - +4.3 ps
+     - not read
+     - 0
+     - 76.9%
+   * - Release 1.2, bank time tests side by side (afab798)
+     - ``pacing_release_1_2.rst``
+     - final (placed -175.8 ps)
+     - -35.9 ps
+     - -242.3 ps
+     - +7.6 ps
+     - not read
+     - 0
+     - 76.5%
+   * - Release 1.2, train floor register (4b28712)
+     - ``pacing_release_1_2.rst``
+     - final (placed -91.8 ps)
+     - -1.6 ps
+     - -1.8 ps
+     - +8.3 ps
+     - not read
+     - 0
+     - 76.9%
+   * - Release 1.2, far lists and walker turns (db1f204)
+     - ``pacing_release_1_2.rst``
+     - final and ECO rounds (placed -138.2 ps; 833 ps view -15.8 ps after three rounds)
+     - -2.0 ps
+     - -3.7 ps
+     - +4.8 ps
+     - not read
+     - 0
+     - 77.8%
+   * - Release 1.2, fast entries as register sets (de62735), the release layout
+     - ``pacing_release_1_2.rst``, ``signoff_release_1_2.rst``
+     - final, sign-off of ``rre``
+     - +13.6 ps
+     - 0
+     - +8.8 ps
+     - not read
+     - 0
+     - 77.2%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI
@@ -364,3 +418,11 @@ The CI dry run of 3937ddd (the design files of 4ff1fcf) on a fresh clone
 with an empty HOME passed every step in 3,175 s, within CI's limit of
 180 minutes, and its final DEFs of ``rre`` and ``rre_eco`` are the same,
 by checksum, as those of the release run.
+
+A whole sign-off run of 0db53ba (the RTL of db1f204) lost its ``rre``
+run to the kernel's out-of-memory killer (its process at 10.8 GB, with a
+layout's checks and two simulator builds running beside it), and was
+stopped. Before that its mutant check had found that
+the RTL as synthesis reads it failed the pacing run (one fast-table
+entry never stored its row), which de62735 mends
+(``pacing_release_1_2.rst``).
