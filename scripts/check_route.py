@@ -11,10 +11,11 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: check_route.py LAYOUT_DIR PENDING_FILE")
+    if len(sys.argv) not in (3, 4):
+        fail("usage: check_route.py LAYOUT_DIR PENDING_FILE [KEY_PREFIX]")
     layout = Path(sys.argv[1])
     pending_file = Path(sys.argv[2])
+    prefix = sys.argv[3] if len(sys.argv) == 4 else ""
 
     report = layout / "5_route_report.txt"
     drc = layout / "reports" / "asap7" / "rre" / "base" / "5_route_drc.rpt"
@@ -35,9 +36,9 @@ def main():
             listed.add(line.split()[0])
 
     figures = {
-        "route_setup": (float(setup.group(1)) < 0, f"setup WNS {setup.group(1)} ps, TNS {setup.group(2)} ps at SS"),
-        "route_hold": (float(hold.group(1)) < 0, f"hold WNS {hold.group(1)} ps, TNS {hold.group(2)} ps at FF"),
-        "route_drc": (markers > 0, f"{markers} router DRC markers"),
+        prefix + "route_setup": (float(setup.group(1)) < 0, f"setup WNS {setup.group(1)} ps, TNS {setup.group(2)} ps at SS"),
+        prefix + "route_hold": (float(hold.group(1)) < 0, f"hold WNS {hold.group(1)} ps, TNS {hold.group(2)} ps at FF"),
+        prefix + "route_drc": (markers > 0, f"{markers} router DRC markers"),
     }
     misses = 0
     for key, (missed, figure) in figures.items():
