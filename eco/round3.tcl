@@ -1,3 +1,5 @@
+# Not in the build: a third round tried at b134b5d, where it changed 33
+# cells and gained nothing (runs/pacing_release_1_2.rst).
 # Setup at SS that the first two rounds left: the same moves and, for the
 # paths they could not mend, pin swaps, gate cloning and the last pass over
 # the worst endpoints

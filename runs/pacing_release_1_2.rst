@@ -128,9 +128,21 @@ enables of the train registers behind the store's response::
 The rounds hold registers and clock gates, so they cannot move those
 enables. In de62735 a free train register follows the head entry in
 every cycle and a train's turn no longer waits on the store's answer,
-which takes the response off those enables. The third ECO round
-(``eco/round3.tcl``, every repair move) was added in this round and
-changed 33 cells of that layout.
+which takes the response off those enables. A third ECO round with
+every repair move (``eco/round3.tcl``, in the build only at b134b5d)
+changed 33 cells of that layout and gained nothing, so it stays out of
+the build.
+
+On the release base (de62735) the two ECO rounds go from -22.4 ps (268
+endpoints) to -19.3 ps (250 endpoints) at 833 ps, now on the banks' X1
+time compares behind the context RAM and their rate-update loops::
+
+   setup -19.3 g_bank[2].u_bank.g_ctx_ram[0].u_ram.u_mem/rd_out[101] g_bank[2].u_bank.ctx_m_pull$_DFFE_PP_/D
+   setup -13.9 g_bank[1].u_bank.ctx_m_stage_min[3]$_DFFE_PP_/QN g_bank[1].u_bank.res_rt[19]$_DFF_P_/D
+
+``rre_eco`` is therefore not signed off in this round, and the miss is
+listed in ``signoff/pending``. The pull and later-of tests need only the
+top bits of the two times, which is where the next round starts.
 
 The first whole sign-off run of the db1f204 RTL ran the bench on the RTL
 as synthesis reads it for its mutant check, and the pacing run failed
