@@ -1259,4 +1259,5 @@ or at the latest 60,000 cycles after the first command, and lasts
 requests not offered by its end are left out.
 ``FIGURE segments_per_cycle`` is the commands on both links in the
 window over its 20,000 cycles, the rate sustained with a request offered
-in every cycle, and it must reach 1.0. The release run reads X.XXXX.
+in every cycle, and it must reach 1.0. The release 1.2 run reads 0.9934
+(seed 1), which ``signoff/pending`` lists.
