@@ -110,8 +110,8 @@ AXI4-Lite reset is taken in on ``axil_clk``. The flip-flop that samples
 it has no reset, so ``axil_clk`` runs through a core reset.
 
 Both clocks share one tree inside the block. The insertion delay from the
-``clk`` pin to the registers is 261 to 310 ps at SS and 154 to 196 ps at
-FF (``make layout-reports`` on the release layout of commit 4ff1fcf).
+``clk`` pin to the registers is 308 to 351 ps at SS and 184 to 215 ps at
+FF (``make layout-reports`` on the release 1.2 layout of commit de62735).
 The models include it, and the chip's tree must balance the block's
 ``clk`` pin against its own registers with that delay in mind.
 

@@ -1,12 +1,106 @@
 Magnetite-RRE releases
 ======================
 
+Release 1.2
+-----------
+
+Release 1.2 mends five pacing faults of release 1.1 that were seen at the
+block's ports, and takes the corrected top-level testbench. The release
+commit is de62735, and the figures below were measured on a fresh clone
+of it. The base ``rre`` passed every check of its whole sign-off run but the
+throughput goal, so it is not signed off, and ``rre_eco`` was not signed
+off in this round. Release 1.1 (tag ``v1.1``) stays the signed-off
+release of both revisions.
+
+What changed since 1.1, and why:
+
+- A fast QP's multi-segment request runs as a train in its segmenter,
+  cut at the QP's own times instead of going round the wheel for every
+  segment, which held one QP to a segment every 20 cycles (15% to 59% of
+  its rate with 256- to 1,024-byte segments). The bank keeps two fast QPs
+  with their interval and time, POPRSP and DUE carry them, a train's
+  SENDs are held so the bank lists the QP nowhere, and the bank's answer
+  to each held SEND keeps the train from running ahead of the bank's
+  times. The SOP buffers at the banks hold two.
+- Far QPs wait in eight lists by group of 128 slots, each handed over as
+  its group comes within the wheel, instead of one list walked every 256
+  slots.
+- With ``TIMER_PERIOD`` at 0 the sweep still visits every row to pull idle
+  times forward, and a time more than 2^19 cycles ahead reads as old.
+- An urgent timer visit takes at most one lane start in four while events
+  wait, so periods of 1 and 2 no longer stop the banks.
+- Walkers waiting for a bank's pop register, and free walkers, are taken
+  in turn.
+- The testbench bounds a lone QP from its slot's start, holds every later
+  segment to its time, and measures the workload once the backlog built
+  with the links closed has drained, a rate sustained with a request
+  offered in every cycle.
+
+The synthesized netlist has 143,826 cells (release 1.1: 125,582), so the
+frozen outline starts at 68.5% and is 73.9% full after placement.
+The review of the trains, its six findings and their tests are in the
+design review document, and the runs in ``runs/pacing_release_1_2.rst``.
+
+Status
+~~~~~~
+
+``make synth final`` and ``signoff run signoff/rre.toml -j 8 --record`` on
+a fresh clone of de62735 gave for ``rre`` 23 passed checks, the goals open
+(throughput), and the sdc, exceptions, constrained and clocks checks
+stopped by the command's 60-minute limit on its timing audit. Setup and hold
+were met in both modes at every corner (36 of 36 slack items), and the
+flow's routed slack is +13.6 ps setup and +8.8 ps hold. The bench's 12
+runs pass on the RTL and its 24 gate-level runs on the netlist, the
+mutant, coverage, equivalence, DRC, LVS, IR and power checks pass. The
+sustained workload reads 0.9934 against 1.0. The two ECO rounds on the
+release base reach -19.3 ps at 833 ps (flow), so ``rre_eco`` was not
+signed off. The README's table gives the figures with their runs.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Sustained throughput
+     - 0.9934 segments a cycle (seed 1) against 1.0
+     - Measured once the backlog has drained; not traced in this round.
+   * - ``rre_eco`` timing
+     - -19.3 ps at 833 ps after two ECO rounds (flow)
+     - The banks' X1 time compares and rate-update loops in the denser
+       placement.
+   * - Far list at a slot width of 1
+     - 5 of 150 QPs up to 15 cycles after their times (bound 13)
+     - A recheck walker's POP behind the LINK of a re-inserted far QP
+       of the same bank (one case traced).
+   * - Utilization
+     - 68.5% start, 73.9% placed, 77.2% final against 62% and 72%
+     - The trains' cells in the outline frozen with release 1.0.
+   * - Four surviving mutants
+     - the check passes
+     - As in release 1.1.
+   * - Timing audit of the final layout
+     - stopped at the command's 60-minute limit (sdc, exceptions,
+       constrained, clocks)
+     - Listed as a fault of the command; the same items pass with
+       ``--early`` on the placed design.
+   * - Not run in this round
+     - directed runs at four banks, ``make throughput``, ``make views``,
+       a CI dry run
+     - Time.
+
 Release 1.1
 -----------
 
 Release 1.1 changes the RTL so that the engine reaches the throughput
-target, which release 1.0 missed (0.965 to 0.973 segments per cycle on
-seeds 1 to 8 against 1.0). The release commit is 4ff1fcf, tagged
+target as the testbench then measured it, which release 1.0 missed (0.965
+to 0.973 segments per cycle on seeds 1 to 8 against 1.0). That window
+served a backlog built with the links closed; the corrected testbench of
+release 1.2 measures the rate sustained once it has drained, where the
+release 1.1 RTL reads 0.9944 (seed 1). The release commit is 4ff1fcf, tagged
 ``v1.1``, and the figures below were measured on a fresh clone of it. The
 commits after it change only run records and documents. Release 1.0
 stays buildable from its tag ``v1.0``: ``make synth final eco`` on a
