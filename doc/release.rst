@@ -45,7 +45,7 @@ Status
 ~~~~~~
 
 ``make synth final`` and ``signoff run signoff/rre.toml -j 8 --record`` on
-a fresh clone of de62735 gave for ``rre`` 23 passed checks, the goals open
+a fresh clone of de62735 gave for ``rre`` SIGNOFF FAIL with 24 passed checks, the goals open
 (throughput), and the sdc, exceptions, constrained and clocks checks
 stopped by the command's 60-minute limit on its timing audit. Setup and hold
 were met in both modes at every corner (36 of 36 slack items), and the

@@ -41,9 +41,11 @@ reports and the ECO rounds of the same base::
    OPEN  goals        2 of 3 items passed, 0 s
            fail bench_segments_per_cycle: 0.9934 (at least 1)
 
-Twenty-three checks passed, among them lock, size, design, placement,
-structure, grid, crossings, macros, rtl, electrical, parasitics, corners,
-power and routing besides those above; the mutant check's four survivors
+The run ended ``SIGNOFF FAIL rre (not signed off): 24 passed; failed:
+clocks, sdc, constrained, exceptions; open: goals``. The passed checks
+include lock, size, design, placement, structure, grid, crossings,
+macros, rtl, electrical, parasitics, corners, power, routing and the
+project's fault run (``faults``, 409 s) besides those above; the mutant check's four survivors
 are those of release 1.1. The timing audit of the final layout, which
 serves the sdc, exceptions, constrained and clocks checks, started at
 00:53 and was stopped at the command's 60-minute limit while its table
@@ -52,8 +54,8 @@ and are listed in ``signoff/pending`` as a fault of the command. The
 same items passed with ``--early`` on a placed layout of db1f204 in 672
 s, and release 1.1's final layout, 25,000 cells smaller, passed them.
 The throughput goal is open at 0.9934. So ``rre`` is not signed off.
-The run's record was not written into ``runs/signoff.csv``, which still
-holds release 1.1's.
+The command records only a passing run, so ``runs/signoff.csv`` still
+holds release 1.1's record.
 
 The flow's routed slack of the release layout is +13.6 ps setup and
 +8.8 ps hold, with no router DRC, at 183,291 cells and 77.2% utilization.
@@ -63,5 +65,7 @@ of port-register skew, and in the 833 ps view -22.4 ps with 1.45% of
 cells on the failing paths. The two ECO rounds on it reach -19.3 ps at
 833 ps (``pacing_release_1_2.rst``), so ``rre_eco`` was not signed off.
 The project's own checks of ``rre`` (equivalence, scan shift, reset
-check) had not finished when this record was written; the sign-off
-run's own equivalence check passed.
+check) ran after it: equivalence passed, and the four-state reset check
+passed on the RTL and the synthesized netlist (``make xcheck``, run on
+its own); the scan shift had not finished when this record was
+written.

@@ -25,7 +25,7 @@ time no longer comes back as a future one with the timer stopped, short
 timer periods no longer stop the banks, and a due QP in a busy bank is no
 longer passed over without bound. The top-level testbench now bounds a
 lone QP from its slot's start, holds every segment to its time and
-measures the workload once its backlog has drained. The base `rre` is not signed off: its sign-off run passed 23 checks, the throughput goal is open at 0.9934 against 1.0, and the command stopped its timing audit of the final layout (the sdc, exceptions, constrained and clocks checks) at its 60-minute limit, which `signoff/pending` lists as a fault of the command. The 1.20 GHz revision `rre_eco` was not signed off in this round.
+measures the workload once its backlog has drained. The base `rre` is not signed off: its sign-off run ended SIGNOFF FAIL with 24 checks passed, the throughput goal open at 0.9934 against 1.0, and the command stopped its timing audit of the final layout (the sdc, exceptions, constrained and clocks checks) at its 60-minute limit, which `signoff/pending` lists as a fault of the command. The 1.20 GHz revision `rre_eco` was not signed off in this round.
 The outline is the one frozen with release 1.0: a die of 365.26 x 185.76
 um (67,850 um2) around a core of 360.94 x 181.44 um, about 2:1 with the
 long axis west to east. What changed and why is in `doc/release.rst`;
@@ -41,7 +41,7 @@ commit de62735, recorded in `runs/signoff_release_1_2.rst` and
 
 | Target | Specification | `rre`, 1.15 GHz | `rre_eco`, 1.20 GHz | Run |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | not signed off: 23 checks passed; goals open (throughput); sdc, exceptions, constrained and clocks stopped at the command's 60-minute limit | not run in this round | sign-off command |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: 24 checks passed; goals open (throughput); sdc, exceptions, constrained and clocks stopped at the command's 60-minute limit | not run in this round | sign-off command |
 | Throughput | 1.0 segments per cycle, sustained | 0.9934 (seed 1), listed in `signoff/pending` | the same RTL | sign-off goal |
 | One QP at line rate | its rate, each segment within the interface's bound | 2.75, 5.75, 11.68 cycles a segment at 256, 512, 1,024 bytes (intervals 2.94, 5.94, 11.88) | the same RTL | directed run `line_rate`, bench run `pacing` |
 | Setup at SS, routed | 870 ps / 833 ps | met in both modes at every corner (36 of 36 slack items); flow +13.6 ps | flow -19.3 ps after two ECO rounds (listed) | sign-off slack check, `make check-route`, `make eco-check-route` |
