@@ -375,7 +375,7 @@ cells, taps and macros over the core, without fill.
      - +13.6 ps
      - 0
      - +8.8 ps
-     - not read
+     - 4,043 tracks on 3,808 edges
      - 0
      - 77.2%
 

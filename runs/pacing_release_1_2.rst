@@ -154,8 +154,21 @@ entry is now a register set of its own, and all twelve bench runs pass
 on the RTL as synthesis reads it (flattened by the synthesis tool and run
 in the simulator, not a project check).
 
+The release layout's global route ended with 4,043 tracks over the
+adjusted capacity on 3,808 gcell edges, none short of tracks (release
+1.1: 779 on 775), and 22,103 um2 of synthesized cells (release 1.1:
+19,139). The overflow of the other layouts of this round was not read.
+
 Not run or not checked in this round: the workload at ``TIMER_PERIOD``
 1 (the review measured 0.89 segments a cycle with the earlier urgent
 rule), ``make throughput`` (its recorded design patches apply to the
 release 1.1 RTL of 4ff1fcf), the directed runs at four banks, and a
 cause for the sustained workload's 0.9934.
+
+A reading of the RTL changed since 4b28712 (``rtl/rre_segmenter.v``,
+``rtl/rre_bank.v``, ``rtl/rre_calendar.v``) found one piece of work done
+twice: each segmenter keeps a cycle counter of its own, while the
+calendar of its port already counts the same ``now`` from the same
+reset. Passing the calendar's count in would save two 26-bit counters.
+It was left for the next RTL change, because the release layout and its
+sign-off run are of de62735. The reading found nothing else to mend.
