@@ -176,8 +176,9 @@ module rre #(
   wire [BANKS-1:0] cnq_in_ready;
   wire [10:0]      cnq_in_data;
 
-  // descriptor writes the store can hold back, one credit each
-  localparam HOLD = 6;
+  // Descriptor writes the store can hold back, one credit each. Eight cover
+  // the store's busy spells at one request a cycle.
+  localparam HOLD = 8;
 
   rre_intake #(.BANKS(BANKS), .HOLD(HOLD)) u_intake (
     .clk        (clk),

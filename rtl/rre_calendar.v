@@ -34,6 +34,10 @@ module rre_calendar #(
   localparam WALKERS     = 8;
   localparam LINK_DEPTH  = 4;
 
+  // A queued LINK keeps two flags beside its message: it came from a wheel
+  // insert, or from a far one.
+  localparam LINK_WIDTH  = 38;
+
   // Far QPs are kept in one list for each group of 128 slots, modulo eight
   // groups. A group lies wholly within the wheel once the service pointer has
   // passed the first slot of the group three before it, and its list is
@@ -130,6 +134,7 @@ module rre_calendar #(
 
   reg         data_valid;
   reg         data_wheel;
+  reg         data_far;
   reg         data_done;
   reg         data_next_valid;
   reg  [9:0]  data_next;
@@ -162,7 +167,7 @@ module rre_calendar #(
   wire [DUE_DEPTH-1:0]      due_queue_valid;
   wire [DUE_DEPTH*57-1:0]   due_queue_entries;
   wire [LINK_DEPTH-1:0]     link_queue_valid;
-  wire [LINK_DEPTH*36-1:0]  link_queue_entries;
+  wire [LINK_DEPTH*LINK_WIDTH-1:0] link_queue_entries;
 
   // walkers
   wire [WALKERS-1:0]    walker_idle;
@@ -285,6 +290,7 @@ module rre_calendar #(
 
   always @(posedge clk) begin
     data_wheel        <= access_wheel;
+    data_far          <= access_far;
     data_done         <= access_done;
     data_next_valid   <= access_next_valid;
     data_next         <= access_next;
@@ -355,20 +361,20 @@ module rre_calendar #(
   wire [25:0] now_slot_number;
   wire [FAR_BITS-1:0] now_group = now_slot_number[GROUP_BITS +: FAR_BITS];
 
+  // The core reset leaves the calendar settling for a cycle, which sets the
+  // mark and the list from now, so the reset stays off the mark's adder.
   always @(posedge clk) begin
-    if (core_reset) begin
-      far_mark  <= 26'd0;
-      far_next  <= FAR_LEAD;
-      far_ripe  <= 1'b0;
-      far_lapse <= 1'b0;
-    end else if (~steady) begin
-      far_mark  <= now & group_mask;
-      far_next  <= now_group + FAR_LEAD;
-      far_ripe  <= 1'b0;
-      far_lapse <= 1'b0;
+    if (~steady) begin
+      far_mark <= now & group_mask;
+      far_next <= now_group + FAR_LEAD;
     end else if (far_step) begin
-      far_mark  <= far_mark + group_span;
-      far_next  <= far_next + 1'b1;
+      far_mark <= far_mark + group_span;
+      far_next <= far_next + 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_reset | ~steady | far_step) begin
       far_ripe  <= 1'b0;
       far_lapse <= 1'b0;
     end else begin
@@ -392,6 +398,7 @@ module rre_calendar #(
   wire [10:0] link_below   = data_empty ? 11'd0 : data_wheel ? data_old[10:0] : data_below;
   wire [35:0] link_message = {data_next_valid, data_next, data_done, ~data_empty,
                               link_below, 1'b1, data_qp};
+  wire [LINK_WIDTH-1:0] link_entry = {data_far, data_wheel, link_message};
 
   always @(posedge clk) begin
     if (core_reset) begin
@@ -408,8 +415,19 @@ module rre_calendar #(
 
   // ------------------------------------------------------------------
   // hand-over of slots and lists to a free walker, taken in turn
+  // The turn moves a cycle after each hand-over, to keep the late pick_go
+  // off its register. The walker just taken is no longer idle by then.
   wire [WALKERS-1:0] free_walker;
   wire               walker_free = |walker_idle;
+  reg                handed;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      handed <= 1'b0;
+    end else begin
+      handed <= pick_go | late_go | far_go;
+    end
+  end
 
   rre_xbar_arbiter #(
     .COUNT (WALKERS)
@@ -417,7 +435,7 @@ module rre_calendar #(
     .clk        (clk),
     .core_reset (core_reset),
     .request    (walker_idle),
-    .advance    (pick_go | late_go | far_go),
+    .advance    (handed),
     .grant      (free_walker)
   );
 
@@ -552,7 +570,7 @@ module rre_calendar #(
   always @(posedge clk) begin
     if (core_reset) begin
       slot_shift <= 3'd3;
-      settle     <= 2'd0;
+      settle     <= 2'd1;
     end else if (shift_change) begin
       slot_shift <= slot_shift_cfg;
       settle     <= 2'd3;
@@ -663,23 +681,36 @@ module rre_calendar #(
   // POP issue
   wire pop_credit = ~due_queue_valid[DUE_SPARE-1];
 
+  // Far-list traffic is never urgent, so far LINKs and the POPs of far
+  // walkers hold back while a slot may be selected or its first POP is
+  // loaded. Otherwise a recheck can take the bank's LOP register, or its link
+  // lane, a cycle ahead of a QP whose slot has just come. The selection is
+  // judged from flip-flops alone, which covers every cycle of a pick_go.
+  wire fresh_near = pick_valid | (candidate_due & walker_free);
+
   wire [35:0]          link_head      = link_queue_entries[35:0];
+  wire                 link_head_far  = link_queue_entries[37];
   wire [BANK_BITS-1:0] link_head_bank = link_head[BANK_BITS-1:0];
   wire [BANKS-1:0]     lop_free       = ~lop_valid_q | lop_ready;
-  wire                 link_go        = link_queue_valid[0] & lop_free[link_head_bank];
+  wire                 link_go        = link_queue_valid[0] & lop_free[link_head_bank] &
+                                        ~(link_head_far & fresh_near);
 
   // A fresh slot's top comes late from the macro, so its POP waits while any
-  // LINK to its bank is queued. Other POPs wait only for a LINK of their own QP.
+  // LINK of a wheel insert to its bank is queued. A LINK of a late or far
+  // insert is never for that QP, because a listed QP is popped only after its
+  // LINK has left, and it reaches a wheel slot only after that POP. Other POPs
+  // wait only for a LINK of their own QP.
   reg [BANKS-1:0] link_block;
 
   always @(*) begin
     link_block = {BANKS{1'b0}};
     for (i = 0; i < LINK_DEPTH; i = i + 1) begin
       link_block = link_block |
-                   ({BANKS{link_queue_valid[i]}} & ({{(BANKS-1){1'b0}}, 1'b1} << link_queue_entries[i*36 +: BANK_BITS]));
+                   ({BANKS{link_queue_valid[i] & link_queue_entries[i*LINK_WIDTH + 36]}} &
+                    ({{(BANKS-1){1'b0}}, 1'b1} << link_queue_entries[i*LINK_WIDTH +: BANK_BITS]));
     end
     link_block = link_block |
-                 ({BANKS{link_push}} & ({{(BANKS-1){1'b0}}, 1'b1} << data_qp[BANK_BITS-1:0]));
+                 ({BANKS{link_push & data_wheel}} & ({{(BANKS-1){1'b0}}, 1'b1} << data_qp[BANK_BITS-1:0]));
   end
 
   wire [WALKERS-1:0] walker_hazard;
@@ -690,13 +721,13 @@ module rre_calendar #(
     for (w = 0; w < WALKERS; w = w + 1) begin : g_hazard
       wire [LINK_DEPTH:0] hits;
       for (e = 0; e < LINK_DEPTH; e = e + 1) begin : g_entry
-        assign hits[e] = link_queue_valid[e] & (link_queue_entries[e*36 +: 11] == walker_top[w*11 +: 11]);
+        assign hits[e] = link_queue_valid[e] & (link_queue_entries[e*LINK_WIDTH +: 11] == walker_top[w*11 +: 11]);
       end
       assign hits[LINK_DEPTH] = link_push & (data_qp == walker_top[w*11 +: 11]);
       assign walker_hazard[w] = |hits;
     end
     for (e = 0; e < LINK_DEPTH; e = e + 1) begin : g_answer_hit
-      assign answer_hits[e] = link_queue_valid[e] & (link_queue_entries[e*36 +: 11] == prsp_link);
+      assign answer_hits[e] = link_queue_valid[e] & (link_queue_entries[e*LINK_WIDTH +: 11] == prsp_link);
     end
   endgenerate
 
@@ -712,7 +743,8 @@ module rre_calendar #(
   wire [BANKS*WALKERS-1:0] bank_grant;
   wire [BANKS*11-1:0] bank_walker_qp;
 
-  wire [WALKERS-1:0] walker_request = walker_popping & ~walker_hazard & {WALKERS{pop_credit}};
+  wire [WALKERS-1:0] walker_request = walker_popping & ~walker_hazard & {WALKERS{pop_credit}} &
+                                      ~(walker_far & {WALKERS{fresh_near}});
 
   genvar b;
   generate
@@ -765,14 +797,15 @@ module rre_calendar #(
   // answered walker goes on with cal_link
   wire [BANK_BITS-1:0] answer_bank = prsp_link[BANK_BITS-1:0];
   wire                 answer_go   = response_continue & pop_credit & ~(|answer_hits) &
-                                     bank_left[answer_bank];
+                                     bank_left[answer_bank] & ~(response_far & fresh_near);
 
   // A fresh slot gives way to the answered walker on the same bank, judged on
-  // the request alone so the two late paths stay apart.
+  // the request alone so the two late paths stay apart. An answered far
+  // walker never pops beside a fresh slot, so it is not waited for.
   wire [BANK_BITS-1:0] pick_bank  = pick_top[BANK_BITS-1:0];
   wire                 fresh_go   = pick_valid & pop_credit & ~link_block[pick_bank] &
                                     bank_left[pick_bank] &
-                                    ~(response_continue & (answer_bank == pick_bank));
+                                    ~(response_continue & ~response_far & (answer_bank == pick_bank));
 
   // LOP registers, one for each bank
   generate
@@ -877,11 +910,11 @@ module rre_calendar #(
     .entries    (ins_queue_entries)
   );
 
-  rre_calendar_fifo #(.WIDTH(36), .DEPTH(LINK_DEPTH)) u_link_queue (
+  rre_calendar_fifo #(.WIDTH(LINK_WIDTH), .DEPTH(LINK_DEPTH)) u_link_queue (
     .clk        (clk),
     .core_reset (core_reset),
     .push       (link_push),
-    .push_data  (link_message),
+    .push_data  (link_entry),
     .pop        (link_go),
     .valid      (link_queue_valid),
     .entries    (link_queue_entries)

@@ -481,13 +481,17 @@ module rre_desc_store #(
   // that found the FIFO full keeps waiting for its push even when room
   // comes, and the room goes to the lists. Otherwise the descriptors of a
   // busy pair, which cannot be pushed, would take the FIFO, and their pair
-  // would grow busier still. Two pushes on one list wait for each other.
+  // would grow busier still. Two pushes on one list take turns, so a stream
+  // of pushes on one channel cannot hold off the other.
   reg  [1:0] rel_pushing;
+  reg        rel_turn;
   wire [3:0] link_claim;
   wire [1:0] rel_pair_zero;
   wire [1:0] rel_pair_one;
   wire [3:0] link_busy;
   wire [1:0] rel_straight;
+  wire [1:0] rel_open;
+  wire       rel_clash;
   wire [1:0] rel_list;
   wire [1:0] rel_move;
   wire [1:0] rel_push;
@@ -499,9 +503,10 @@ module rre_desc_store #(
   assign rel_pair_one  = rel_desc[11:10];
   assign link_busy     = link_claim | pop_pending;
   assign rel_straight  = {2{free_room}} & ~rel_pushing;
-  assign rel_list[0]   = ~rel_straight[0] & ~link_busy[rel_pair_zero];
-  assign rel_list[1]   = ~rel_straight[1] & ~link_busy[rel_pair_one]
-                       & ~(rel_valid[0] & rel_list[0] & (rel_pair_zero == rel_pair_one));
+  assign rel_open      = ~rel_straight & {~link_busy[rel_pair_one], ~link_busy[rel_pair_zero]};
+  assign rel_clash     = (&(rel_valid & rel_open)) & (rel_pair_zero == rel_pair_one);
+  assign rel_list[0]   = rel_open[0] & ~(rel_clash & rel_turn);
+  assign rel_list[1]   = rel_open[1] & ~(rel_clash & ~rel_turn);
   assign rel_ready     = {2{init_done_q}} & (rel_straight | rel_list);
   assign rel_move      = rel_valid & rel_ready;
   assign rel_direct    = rel_move & rel_straight;
@@ -512,8 +517,10 @@ module rre_desc_store #(
   always @(posedge clk) begin
     if (core_reset) begin
       rel_pushing <= 2'b00;
+      rel_turn    <= 1'b0;
     end else begin
       rel_pushing <= rel_valid & ~rel_move & (rel_pushing | {2{~free_room}});
+      rel_turn    <= rel_turn ^ rel_clash;
     end
   end
 

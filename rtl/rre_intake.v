@@ -111,8 +111,10 @@ module rre_intake #(
   // Every buffered request already owns a descriptor in the free FIFO,
   // because req_ready counts them, so only room for its ENQ can hold it back.
   // The oldest queued ENQ whose bank is open goes first. A QP always maps to
-  // one bank, so its requests stay in order.
-  localparam ENQ_DEPTH = 3;
+  // one bank, so its requests stay in order. Eight entries let a run of ENQs
+  // wait for a bank whose link lane is busy with POPs and CLOSEs while the
+  // other banks still take one request a cycle.
+  localparam ENQ_DEPTH = 8;
   localparam ENQ_WIDTH = 22;
 
   reg [BANKS-1:0]               enq_valid_q;
