@@ -244,6 +244,109 @@ module store_release_tb;
     repeat (2) sample_point();
   endtask
 
+  // Stream of pushes on one list
+  //
+  // The bench takes every descriptor of pair STREAM_PAIR from the refill and
+  // fills the FIFO. Channel 0 then offers a REL of one of them in every
+  // cycle, and channel 1 offers the others between short gaps, all pushed
+  // onto that one list. Afterwards the refill must give each back exactly
+  // once.
+  localparam int STREAM_PAIR = 0;
+  localparam int STREAM_FILL_CYCLES = 2000;
+
+  // Two pushes onto one list take turns, and the turn flips on every clash,
+  // so a REL on either channel loses at most one cycle to the other.
+  localparam int STREAM_REL_BOUND = 1;
+
+  task automatic stream_case();
+    int pool [$];
+    int released [int];
+    int returned [int];
+    int offered [2];
+    int rests = 0;
+    int channel_one_rels = 0;
+    int stream_max = 0;
+    int moved;
+    int desc;
+
+    // drain the pair's list
+    free_ready_next = 1'b1;
+    for (int waited = 0; pool.size() < 256; waited++) begin
+      if (waited > STREAM_FILL_CYCLES) fail($sformatf("stream case: %0d of pair %0d's descriptors refilled", pool.size(), STREAM_PAIR));
+      sample_point();
+      for (int entry = 0; entry < 2; entry++) begin
+        if (free_valid[0] && free_ready && free_valid[entry] && free_desc[entry * 10 +: 2] == STREAM_PAIR) begin
+          pool.push_back(free_desc[entry * 10 +: 10]);
+        end
+      end
+    end
+
+    // FIFO full, and the last pop done
+    free_ready_next = 1'b0;
+    sample_point();
+    for (int waited = 0; !free_valid[0]; waited++) begin
+      if (waited > 8) fail("stream case: refill register never filled");
+      sample_point();
+    end
+    repeat (2) sample_point();
+
+    // RELs from both channels onto the one list
+    rel_valid_next = '0;
+    while (pool.size() != 0 || rel_valid_next != 0) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        if (rel_valid[channel]) begin
+          moved = cycle - offered[channel];
+          desc = rel_desc[channel * 10 +: 10];
+          if (moved > STREAM_REL_BOUND) begin
+            fail($sformatf("stream case: REL of desc %0d on channel %0d %s %0d cycles after it was offered (bound %0d)",
+                           desc, channel, rel_ready[channel] ? "taken" : "not taken", moved, STREAM_REL_BOUND));
+          end
+          if (rel_ready[channel]) begin
+            released[desc] = 1;
+            if (moved > stream_max) stream_max = moved;
+            if (channel == 1) begin
+              channel_one_rels++;
+              rests = channel_one_rels % 4;
+            end
+            rel_valid_next[channel] = 1'b0;
+          end
+        end
+      end
+
+      // channel 1 rests 0 to 3 cycles after each of its RELs
+      for (int channel = 0; channel < 2; channel++) begin
+        if (channel == 1 && rests > 0) begin
+          rests--;
+        end else if ((!rel_valid[channel] || rel_ready[channel]) && pool.size() != 0) begin
+          rel_valid_next[channel] = 1'b1;
+          rel_desc_next[channel * 10 +: 10] = 10'(pool.pop_front());
+          offered[channel] = cycle + 1;
+        end
+      end
+      sample_point();
+    end
+
+    // every descriptor back from the list, once
+    free_ready_next = 1'b1;
+    for (int waited = 0; returned.size() < released.size(); waited++) begin
+      if (waited > STREAM_FILL_CYCLES) begin
+        fail($sformatf("stream case: %0d of %0d released descriptors refilled", returned.size(), released.size()));
+      end
+      sample_point();
+      for (int entry = 0; entry < 2; entry++) begin
+        if (free_valid[0] && free_ready && free_valid[entry] && free_desc[entry * 10 +: 2] == STREAM_PAIR) begin
+          desc = free_desc[entry * 10 +: 10];
+          if (!released.exists(desc)) fail($sformatf("stream case: refill gave desc %0d, which was not released", desc));
+          if (returned.exists(desc)) fail($sformatf("stream case: refill gave desc %0d twice", desc));
+          returned[desc] = 1;
+        end
+      end
+    end
+    free_ready_next = 1'b0;
+    $display("stream: %0d RELs on pair %0d, %0d on channel 1, REL taken after at most %0d cycles",
+             released.size(), STREAM_PAIR, channel_one_rels, stream_max);
+  endtask
+
   // Random mix
   //
   // The bench plays the intake, both segmenters and the banks, with
@@ -549,6 +652,10 @@ module store_release_tb;
       end
       $display("parked: %0d cases, REL taken after at most %0d cycles", index, parked_max);
     end
+
+    // two channels pushing onto one list
+    reset_store();
+    stream_case();
 
     // random mix from a fresh store
     reset_store();
