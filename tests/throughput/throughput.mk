@@ -43,7 +43,7 @@ endif
 
 # both benches with the probe
 	$(THROUGHPUT_VERILATOR) --top-module rre_tb --Mdir $(THROUGHPUT_DIR)/obj_workload \
-	    $(THROUGHPUT_RTL)/*.v $(RAM_MODELS) $(CELL_MODELS) tb/rre_tb_pkg.sv $(THROUGHPUT_PROBE) tb/rre_tb.sv \
+	    $(THROUGHPUT_RTL)/*.v $(RAM_MODELS) $(CELL_MODELS) tb/rre_tb_pkg.sv $(THROUGHPUT_PROBE) tests/throughput/window.sv tb/rre_tb.sv \
 	    > $(THROUGHPUT_DIR)/build_workload.log 2>&1 || { grep -m 5 '%Error' $(THROUGHPUT_DIR)/build_workload.log; exit 1; }
 	$(THROUGHPUT_VERILATOR) --top-module rre_paced_tb --Mdir $(THROUGHPUT_DIR)/obj_paced \
 	    $(THROUGHPUT_RTL)/*.v $(RAM_MODELS) $(CELL_MODELS) tb/rre_tb_pkg.sv $(THROUGHPUT_PROBE) tests/throughput/paced_tb.sv \
