@@ -848,11 +848,19 @@ reloaded with new lists would win every cycle over one that waits, and
 a due QP could wait thousands of cycles in a busy bank. A POP waits while
 a LINK of its own QP is still queued, so the LINK always reaches the
 bank first. A fresh slot's top comes from the macro late in the cycle,
-so its POP waits while any LINK to that bank is queued. Every POP in
+so its POP waits while a LINK of a wheel insert to that bank is
+queued. A LINK of a late or far insert never names that QP, because a
+listed QP is popped only after its LINK has left. Every POP in
 flight holds a place in the DUE queue (ten entries), so a POPRSP is
 never refused. A POP leaves only while at most one DUE is queued. An answered walker pops again
 in the cycle its answer is queued, so the worst case is the queued DUE,
 that answer and eight POPs in flight: ten.
+
+Far traffic is never urgent, so it gives way to a fresh slot. While a
+slot is selected, or one is due and a walker is free, a far LINK at the
+head of the LINK queue and the POPs of walkers holding a far list wait.
+Otherwise a recheck could take a bank's LOP register or link lane in
+the cycle before a QP whose slot has just come.
 
 A popped QP is on no list until its bank inserts it again, so a QP is
 on at most one list at a time.
@@ -978,22 +986,25 @@ must be cleared here, because a descriptor can come back from REL with
 the next pointer of its previous request still in it. CNP events go to
 their bank's CNP channel.
 
-An ENQ whose bank's channel is full waits in a queue of three entries.
+An ENQ whose bank's channel is full waits in a queue of eight entries.
 In every cycle the ENQ output register takes the oldest queued ENQ whose
 bank can take it, so one busy bank does not hold up requests to the
 others. A new ENQ goes straight to the register only when no queued ENQ
 waits for its bank. Requests of one QP stay in order, because a QP maps
-to one bank. The queue's three entries were chosen on the release 1.0
-design, where a single output register let the intake take about 0.87
-requests a cycle in the workload, and the workload's figure was 0.95
-with two entries, 0.97 with three and no higher with four.
+to one bank. A bank takes an ENQ only when its link lane is free of
+POPs, CLOSEs and LINKs, or on its turn against them, so a run of
+requests for a few busy banks can fill the queue. With three entries
+``req_ready`` fell in about one cycle of 140 of the sustained workload,
+nearly always for a full queue. With eight it fell in at most one
+cycle of the 20,000-cycle window (seeds 1 to 6).
 
-The intake holds six write credits. The store keeps a held queue of six
-intake writes, one for each credit, and returns a credit for every
+The intake holds eight write credits. The store keeps a held queue of
+eight intake writes, one for each credit, and returns a credit for every
 write that lands, so the queue never overflows and the long wire needs
 no ready. A credit comes back four cycles after it was spent when the
-write lands at once, so six credits leave two cycles of slack before the
-intake has to wait.
+write lands at once, so eight credits leave four cycles of slack before
+the intake has to wait. Two cycles of slack were too few for the
+spells in which the store's pairs are busy with reads and pops.
 
 The store keeps one free list in each of its four link macros, linked
 through the next pointers, with the heads in flip-flops. It refills the
@@ -1003,6 +1014,8 @@ REL channels go straight into that register when it can move, two a
 cycle. When the FIFO is full, each finished descriptor is pushed on its
 macro's list (one link write) in a cycle in which no other access names
 that pair, and it keeps waiting for that push even if room comes first.
+When both channels push on one list in the same cycle they take turns,
+so a stream of pushes on one channel cannot hold off the other.
 The room then goes to a free-list pop, one a cycle, taking the lists in
 turn. Without that rule the descriptors of a busy pair, which cannot be
 pushed, took the FIFO whenever it had room, and in the workload all
@@ -1259,5 +1272,5 @@ or at the latest 60,000 cycles after the first command, and lasts
 requests not offered by its end are left out.
 ``FIGURE segments_per_cycle`` is the commands on both links in the
 window over its 20,000 cycles, the rate sustained with a request offered
-in every cycle, and it must reach 1.0. The release 1.2 run reads 0.9934
-(seed 1), which ``signoff/pending`` lists.
+in every cycle, and it must reach 1.0. The release 1.3 run reads 1.0004
+(seed 1).
