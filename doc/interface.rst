@@ -189,7 +189,10 @@ the port is free is wider.
 
 ``req_ready`` is low while the core is in reset or init, and while no
 descriptor is free. The store holds 1,024 descriptors, so up to 1,024
-requests can wait at once over all QPs.
+requests can wait at once over all QPs. It can also fall for a few
+cycles when the requests just taken wait for banks that are busy with
+their own traffic. In the sustained workload, with a request offered in
+every cycle, it fell in at most one cycle of 20,000.
 
 Congestion notification
 -----------------------

@@ -1156,9 +1156,9 @@ Modes and scan
 Sign-off times two modes. In ``func``, ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and ``clk`` runs at 10 ns; the AXI gate
 is forced open, so every flip-flop shifts on ``clk``. Sixteen chains are
-stitched by location after a first global placement: fifteen of 2,274
-or 2,275 flip-flops on ``clk`` and one of the 92 behind the AXI clock
-gate, 34,206 in release 1.2.
+stitched by location after a first global placement: fifteen of 2,301
+or 2,302 flip-flops on ``clk`` and one of the 92 behind the AXI clock
+gate, 34,620 in release 1.3.
 Each chain holds one clock domain and none ends on a synchronizer's
 first stage. ASAP7's scan flip-flop has only QN, so chains invert.
 Functional clock gates take ``scan_en`` on their test enable.

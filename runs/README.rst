@@ -378,6 +378,15 @@ cells, taps and macros over the core, without fill.
      - 4,043 tracks on 3,808 edges
      - 0
      - 77.2%
+   * - Release 1.3, deeper ENQ and write queues, far traffic giving way (01aa67b; 2c33754 on a fresh clone, the same final DEF)
+     - ``release_1_3.rst``, ``signoff_release_1_3.rst``
+     - final and ECO rounds (placed -165.3 ps; 833 ps view -20.2 ps after two rounds), sign-off of ``rre``
+     - +8.8 ps
+     - 0
+     - +6.9 ps
+     - 819 tracks on 816 edges
+     - 0
+     - 78.0%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI
