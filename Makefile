@@ -113,7 +113,7 @@ xcheck: $(RAM_MODELS) $(SYNTH_DIR)/rre.v
 
 # Sign-off
 signoff-fast:
-	signoff run signoff/rre.toml --only lock,design,bench,mutants,coverage --out build/signoff-fast
+	signoff run signoff/rre.toml --only lock,design,bench,mutants,coverage,faults --out build/signoff-fast
 
 # Constraints and taps on the placed design, or on the netlist before there is one
 early: $(if $(wildcard $(PLACED_DEF)),,$(SYNTH_DIR)/rre.v)
