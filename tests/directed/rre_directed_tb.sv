@@ -225,6 +225,9 @@ module rre_directed_tb;
   segment_t expected [2048][$];
   longint   sent_at [2048][$];
   longint   accepted_at [2048];
+  longint   accepted_times [2048][$];
+  longint   finished_at [2048][$];
+  int       enq_owed [2048];
   bit       refill [2048];
   longint   next_psn [2048];
   int       pending_segments = 0;
@@ -279,6 +282,8 @@ module rre_directed_tb;
     pending_segments += count;
     requests_accepted += 1;
     accepted_at[qp] = now_of(cycle);
+    accepted_times[qp].push_back(now_of(cycle));
+    enq_owed[qp] += 1;
   endfunction
 
   function automatic void on_segment(int p, logic [127:0] cmd);
@@ -300,6 +305,7 @@ module rre_directed_tb;
     pending_segments -= 1;
     commands += 1;
     sent_at[qp].push_back(now_of(cycle));
+    if (want.last) finished_at[qp].push_back(now_of(cycle));
     if (want.last && refill[qp]) begin
       send_request(next_request(qp, p, 3, 65536));
     end
@@ -1243,6 +1249,154 @@ module rre_directed_tb;
     conclude();
   endtask
 
+  // ENQ queue
+
+  // picks from the intake's ENQ queue, by entry
+  longint enq_picks [8] = '{default: 0};
+
+  always @(posedge clk) begin
+    if (ports_open && dut.u_intake.enq_from_queue === 1'b1) begin
+      for (int e = 0; e < 8; e++) begin
+        if (dut.u_intake.enq_pick[e] === 1'b1) enq_picks[e] += 1;
+      end
+    end
+  end
+
+  // A duplicate ENQ to a QP that is still listed only rewrites its tail, so
+  // no command shows it. Each ENQ that the intake hands on is therefore
+  // matched against an accepted request of its QP.
+  always @(posedge clk) begin
+    int qp;
+    if (!finished && ports_open) begin
+      for (int b = 0; b < 8; b++) begin
+        if (dut.enq_in_valid[b] === 1'b1 && dut.enq_in_ready[b] === 1'b1) begin
+          qp = int'(dut.enq_in_data[10:0]);
+          if (qp % 8 != b) begin
+            fail($sformatf("ENQ for QP %0d handed to bank %0d", qp, b));
+          end else if (enq_owed[qp] == 0) begin
+            fail($sformatf("ENQ for QP %0d with no request waiting for one", qp));
+          end else begin
+            enq_owed[qp] -= 1;
+          end
+        end
+      end
+    end
+  end
+
+  // Bursts of k requests for QPs of bank 0, sent back to back, each followed
+  // by two requests for QPs of one other bank, for k from 1 to RUN_MAX. Each
+  // burst drains before the next. Bank 0 takes an ENQ at most every other
+  // cycle, so its ENQs fill the intake's queue to about k / 2 at first, and
+  // nearly to the top once the segments keep its link lane busy. An ENQ of
+  // the other bank that arrives while a queued ENQ of bank 0 is being picked
+  // is queued behind them and taken from that depth in the next cycle. The
+  // second request of the pair finds its bank closed when the first went
+  // straight through, so it can land in the last entry of a full queue.
+  //
+  // Bound on each request, from its handshake to its last command. Its ENQ
+  // reaches the bank and the QP is listed (ACT_MAX and INS_AFTER_ACT), and it
+  // is sent as a QP listed after its slot began, within one slot and
+  // DUE_AFTER_SLOT. Its second segment follows one interval after the first
+  // SEND reaches the bank (SEND_MAX). Every other segment of bank 0 in the
+  // burst can go ahead of it, each adding up to SEGMENT_TURN cycles, as both
+  // links are walked. The other bank holds two QPs, so the bound of bank 0
+  // covers it.
+  task automatic run_enq_queue();
+    localparam int ROUNDS = 2;
+    localparam int RUN_MAX = 24;
+    localparam int OTHERS = 2;
+    localparam int SEGMENT_TURN = 10;
+    localparam int QUIET = 200;
+    int qp;
+    int bank;
+    int length;
+    int segments;
+    int requests;
+    int missing;
+    int late;
+    int worst_qp;
+    int qps [$];
+    longint waited;
+    longint worst;
+    longint bound;
+    longint largest_bound;
+    longint start;
+    real interval;
+    start_up();
+    interval = real'(delta_of(RATE_LINE, 256)) / 16.0;
+    requests = 0;
+    missing = 0;
+    late = 0;
+    worst = 0;
+    worst_qp = -1;
+    largest_bound = 0;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      for (int k = 1; k <= RUN_MAX; k++) begin
+        qps.delete();
+        segments = 0;
+        for (int i = 0; i < k + OTHERS; i++) begin
+          bank = (i < k) ? 0 : 1 + (k + round) % 7;
+          qp = (i < k) ? 8 * (i + 8 * round) : 8 * (100 + 32 * (i - k) + k) + bank;
+          length = ((i + k + round) % 2 == 0) ? 256 : 512;
+          if (bank == 0) segments += length / 256;
+          accepted_times[qp].delete();
+          finished_at[qp].delete();
+          qps.push_back(qp);
+          send_request(next_request(qp, (i + round) % 2, 1, length));
+        end
+        requests += qps.size();
+        bound = ACT_MAX + INS_AFTER_ACT + (1 << TRAIN_SHIFT) + DUE_AFTER_SLOT + SEND_MAX + int'(interval + 1.0) +
+                SEGMENT_TURN * segments;
+        if (bound > largest_bound) largest_bound = bound;
+
+        // The quiet cycles let a late stray command show as one with no request outstanding.
+        start = cycle;
+        wait_drained(qps.size() + bound);
+        wait_cycles(QUIET);
+        check(request_queue.size() == 0 && pending_segments == 0,
+              $sformatf("burst %0d of round %0d: %0d requests not taken and %0d segments not sent after %0d cycles",
+                        k, round, request_queue.size(), pending_segments, cycle - start));
+
+        foreach (qps[r]) begin
+          qp = qps[r];
+          if (finished_at[qp].size() != 1 || accepted_times[qp].size() != 1) begin
+            missing += 1;
+            continue;
+          end
+          waited = finished_at[qp][0] - accepted_times[qp][0];
+          if (waited > worst) begin
+            worst = waited;
+            worst_qp = qp;
+          end
+          if (waited > bound) begin
+            if (late == 0) begin
+              check(1'b0, $sformatf("burst %0d of round %0d: QP %0d finished %0d cycles after its request, bound %0d",
+                                    k, round, qp, waited, bound));
+            end
+            late += 1;
+          end
+        end
+      end
+    end
+    check(missing == 0, $sformatf("%0d of %0d requests not finished", missing, requests));
+    check(late == 0, $sformatf("%0d of %0d requests finished after their bound", late, requests));
+
+    // The run only proves the queue's gap logic where it picks from every depth.
+    for (int e = 1; e < 8; e++) begin
+      check(enq_picks[e] > 0, $sformatf("no ENQ picked from entry %0d of the intake's queue", e));
+    end
+    $display("FIGURE enq_requests %0d", requests);
+    $display("FIGURE enq_commands %0d", commands);
+    $display("FIGURE enq_longest_wait %0d", worst);
+    $display("FIGURE enq_longest_wait_qp %0d", worst_qp);
+    $display("FIGURE enq_wait_bound %0d", largest_bound);
+    for (int e = 0; e < 8; e++) begin
+      $display("FIGURE enq_picks_entry%0d %0d", e, enq_picks[e]);
+    end
+    conclude();
+  endtask
+
   // Top
 
   initial begin
@@ -1251,6 +1405,7 @@ module rre_directed_tb;
     if (seed == 0) seed = 1;
     for (int q = 0; q < 2048; q++) begin
       accepted_at[q] = -1;
+      enq_owed[q] = 0;
       refill[q] = 1'b0;
       next_psn[q] = 0;
     end
@@ -1270,6 +1425,7 @@ module rre_directed_tb;
       "train_context_write": run_train_context_write();
       "train_burst":         run_train_burst();
       "train_port":          run_train_port();
+      "enq_queue":           run_enq_queue();
       default:               fail($sformatf("no run named '%s'", test_name));
     endcase
   end
