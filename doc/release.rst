@@ -1,6 +1,84 @@
 Magnetite-RRE releases
 ======================
 
+Release 1.3
+-----------
+
+Release 1.3 reaches the sustained throughput of one segment a cycle and
+mends the last far-list miss of release 1.2. Its RTL is that of 01aa67b,
+and the release commit is 2c33754, which adds the sign-off configuration
+and documents. The figures below were measured on a fresh clone of it,
+whose layout was the same, by checksum of the final DEF, as the working
+copy's.
+
+What changed since 1.2, and why:
+
+- The intake's ENQ queue holds eight entries instead of three, and the
+  store holds back eight descriptor writes instead of six. A bank takes
+  an ENQ only when its link lane is free or on its turn, and requests
+  come for their banks in runs, so three queued ENQs for busy banks held
+  the whole request port, and ``req_ready`` fell in about one cycle of
+  140 of the sustained workload (0.9934 segments a cycle).
+- Far LINKs and the POPs of walkers holding a far list give way while a
+  slot is selected or one is due with a walker free, and a fresh slot's
+  POP waits only for LINKs of wheel inserts to its bank. A recheck had
+  taken a bank's LOP register or link lane in the cycle before a QP
+  whose slot had come, which left five of 150 far QPs late at a slot
+  width of 1.
+- The store's two REL channels take turns when both push on one free
+  list. Channel 0 had always gone first, so a stream on it could hold
+  channel 1 back.
+- The throughput probes' window follows the testbench's own, and each
+  tool time-out of the sign-off configuration is four times the
+  command's own, since its one-thread timing audit of the final layout
+  ran past the default hour.
+
+Status
+~~~~~~
+
+``make synth final eco layout-reports`` and ``signoff run signoff/rre.toml
+-j 8 --record`` on a fresh clone of 2c33754 gave for ``rre`` SIGNOFF FAIL
+with 28 checks passed: every check of the design passed, the timing
+audit included, and only the faults check failed, because the patch of
+the project's walker fault no longer applied to the new calendar. The
+patch is mended in 2a3fbf9, where the faults check alone passes, so
+``rre`` is not signed off until a whole run of the final commit passes.
+Setup and hold were met in both modes at every corner (36 of 36 slack
+items, +13.7 ps and +5.3 ps), the flow's routed slack is +8.8 ps setup
+and +6.9 ps hold, and the sustained workload reads 1.0004. The ECO rounds
+reach -20.2 ps at 833 ps, so ``rre_eco`` was not signed off. The
+README's table gives the figures with their runs.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Whole sign-off run of the final commit
+     - the run of 2c33754: 28 checks passed, faults failed
+     - The walker fault's patch no longer applied; mended in 2a3fbf9.
+   * - ``rre_eco`` timing
+     - -20.2 ps at 833 ps after two ECO rounds (flow), 0.20% of
+       instances touched
+     - Clock-gate enables behind the store's DSC head compares, whose
+       gates take the clock about 140 ps before the launching flops,
+       then the banks' rate-update loops. The next step is in the RTL.
+   * - Utilization
+     - 69.0% start, 74.3% placed, 78.0% final against 62% and 72%
+     - The trains and the deeper queues in the outline frozen with
+       release 1.0.
+   * - A push onto a free list behind a stream of reads on its pair
+     - no bound stated
+     - Pushes rank below every other access of a pair; only while the
+       intake's FIFO is full.
+   * - Not run in this round
+     - runs at four banks, a CI dry run
+     - The benches cannot set the bank count without an edit; time.
+
 Release 1.2
 -----------
 

@@ -143,7 +143,19 @@ arbitration and the segmenter's enables, about 25 cells deep, to a clock gate
 whose clock arrives at 227 ps against the launching flop's 371 ps. The
 held queue grew from six entries to eight in this round, which adds two
 of those compares. The rounds size and buffer data paths and hold the
-gates, so the next step is in the RTL: compare a DSC's descriptor with
-the held writes when it is loaded into the head register, and keep the
-result there, so that only the intake write is compared in the head's
-cycle.
+gates.
+
+A scratch layout (not kept) tried two RTL changes against these paths:
+the DSC head's compares with the held writes made when the head loads
+and kept in flags, and the banks' X1 time tests split into a compare of
+the low bits and an equality of the top bits against registered counts
+(the two forms were proved equal by a SAT run of the old and new
+expressions, which failed on a version with the borrow's sense flipped).
+The twelve bench runs and the unit benches passed. The layout got worse:
+routed setup -4.0 ps at 870 ps, and the ECO rounds went from -40.0 ps
+to -23.2 ps at 833 ps, now on other paths from the store's pair
+arbitration (``nxt_valid_q``, ``intake_desc``) to the same segmenter
+clock-gate enables. So the compares were not the cause: the segmenter's
+registers take their enables from the store's arbitration in the same
+cycle, behind gates that take the clock early. That structure is where
+the 833 ps work has to start.

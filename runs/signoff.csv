@@ -1,18 +1,18 @@
 name,figure,value
-rre,bench_segments_per_cycle,1.0487
-rre,cell_area_um2,23531
+rre,bench_segments_per_cycle,1.0004
+rre,cell_area_um2,28025.1
 rre,core_area_um2,65488.2
 rre,die_area_um2,67850
 rre,excepted_endpoints,8
 rre,exceptions,8
-rre,hold_slack_ns,0.006173
+rre,hold_slack_ns,0.00532
 rre,max_delays_ns,0.87
 rre,period_ns,0.87
-rre,power_mw,225.468
-rre,setup_slack_ns,0.034479
-rre,synth_cells,125582
-rre,timed_endpoints,122089
-rre,wire_length_um,1.41608e+06
+rre,power_mw,235.829
+rre,setup_slack_ns,0.013671
+rre,synth_cells,146589
+rre,timed_endpoints,146077
+rre,wire_length_um,1.70235e+06
 rre_eco,bench_segments_per_cycle,1.0487
 rre_eco,cell_area_um2,23545.6
 rre_eco,core_area_um2,65488.2
