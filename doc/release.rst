@@ -64,9 +64,10 @@ Open items
    * - ``rre_eco`` timing
      - -20.2 ps at 833 ps after two ECO rounds (flow), 0.20% of
        instances touched
-     - Clock-gate enables behind the store's DSC head compares, whose
-       gates take the clock about 140 ps before the launching flops,
-       then the banks' rate-update loops. The next step is in the RTL.
+     - The segmenters' clock-gate enables behind the store's pair
+       arbitration, whose gates take the clock about 140 ps before the
+       launching flops, then the banks' rate-update loops. The next step
+       is in the RTL.
    * - Utilization
      - 69.0% start, 74.3% placed, 78.0% final against 62% and 72%
      - The trains and the deeper queues in the outline frozen with

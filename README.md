@@ -161,10 +161,12 @@ landed; CI's run of release 1.2 took 4,143 s.
 - `rre_eco` is not signed off. On the release 1.3 base the ECO rounds
   reach -20.2 ps at 833 ps (321 endpoints, 0.20% of instances touched,
   listed in `signoff/pending`). The worst paths run from the store's DSC
-  head through its compares with the held writes to clock-gate enables
-  whose clock arrives about 140 ps before the launching flop's, which
-  the rounds may not move; then come the banks' rate-update loops. The
-  next step is in the RTL (`runs/release_1_3.rst`). Release 1.1's
+  head through its pair arbitration to the segmenters' clock-gate
+  enables, whose clock arrives about 140 ps before the launching flop's,
+  which the rounds may not move; then come the banks' rate-update loops.
+  A scratch layout showed that moving the store's compares off the path
+  does not help, so the next step is to take the segmenters' enables off
+  the store's arbitration in the RTL (`runs/release_1_3.rst`). Release 1.1's
   `rre_eco` (tag `v1.1`) stays the signed-off 1.20 GHz revision.
 - Utilization: 69.0% at the start against 62%, 74.3% placed and 78.0%
   final against the floorplan check's and the layout report's 72%, all
