@@ -258,6 +258,11 @@ module store_release_tb;
   // so a REL on either channel loses at most one cycle to the other.
   localparam int STREAM_REL_BOUND = 1;
 
+  // a descriptor of the stream's pair taken from the refill in this cycle
+  function automatic logic stream_refill(int entry);
+    return free_valid[0] && free_ready && free_valid[entry] && free_desc[entry * 10 +: 2] == STREAM_PAIR;
+  endfunction
+
   task automatic stream_case();
     int pool [$];
     int released [int];
@@ -275,7 +280,7 @@ module store_release_tb;
       if (waited > STREAM_FILL_CYCLES) fail($sformatf("stream case: %0d of pair %0d's descriptors refilled", pool.size(), STREAM_PAIR));
       sample_point();
       for (int entry = 0; entry < 2; entry++) begin
-        if (free_valid[0] && free_ready && free_valid[entry] && free_desc[entry * 10 +: 2] == STREAM_PAIR) begin
+        if (stream_refill(entry)) begin
           pool.push_back(free_desc[entry * 10 +: 10]);
         end
       end
@@ -334,7 +339,7 @@ module store_release_tb;
       end
       sample_point();
       for (int entry = 0; entry < 2; entry++) begin
-        if (free_valid[0] && free_ready && free_valid[entry] && free_desc[entry * 10 +: 2] == STREAM_PAIR) begin
+        if (stream_refill(entry)) begin
           desc = free_desc[entry * 10 +: 10];
           if (!released.exists(desc)) fail($sformatf("stream case: refill gave desc %0d, which was not released", desc));
           if (returned.exists(desc)) fail($sformatf("stream case: refill gave desc %0d twice", desc));
