@@ -387,6 +387,15 @@ cells, taps and macros over the core, without fill.
      - 819 tracks on 816 edges
      - 0
      - 78.0%
+   * - Release 1.3, scratch: store compares in flags and split X1 time tests on 2c33754's RTL (not kept)
+     - ``release_1_3.rst``
+     - final and ECO rounds (placed -131.9 ps; 833 ps view -23.2 ps after two rounds)
+     - -4.0 ps
+     - -11.5 ps
+     - +8.2 ps
+     - 689 tracks on 676 edges
+     - 0
+     - 78.1%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI
@@ -405,6 +414,12 @@ answer in the working copy (``layout_release_1_1.rst``, fixed in bdda308).
 The CI dry run of bdda308 on a fresh clone with an empty HOME passed
 every step in 2,813 s, and its final DEF is the same, by checksum, as
 that of the release 1.1 row above (bdda308).
+
+A timing-audit-only sign-off run of the release 1.2 layout
+(``--only sdc,exceptions,constrained,clocks`` with the longer time-outs),
+started to see whether the audit would finish, was stopped after an hour
+to leave memory to the whole run of 2c33754, whose audit finished; it
+decided nothing.
 
 The whole sign-off run of b235b58 (the layout of bdda308) failed the
 crossing check and was stopped after its timing checks, which had passed

@@ -57,7 +57,14 @@ Far lists and REL turns
 A far LINK at the head of the calendar's LINK queue, and the POPs of
 walkers holding a far list, now wait while a slot is selected or one is
 due with a walker free, and a fresh slot's POP waits only for LINKs of
-wheel inserts to its bank. The directed run ``far_list`` on 01aa67b:
+wheel inserts to its bank. The same change moves the free walkers' turn
+a cycle after each hand-over and lets the settling cycle after a core
+reset set the far mark, both to keep late signals off registers. Far
+traffic is held only while a slot is selected or due with a walker free.
+Each hand-over restarts the search, and once the service pointer has
+caught up with now a slot comes due only once a slot width, so the far
+traffic gets its cycles; no run showed a far QP held longer. The
+directed run ``far_list`` on 01aa67b:
 
 .. list-table::
    :header-rows: 1
@@ -114,9 +121,9 @@ Layout of 01aa67b
    * - Global-route overflow, router markers
      - 4,043 tracks on 3,808 edges, 0
      - 819 tracks on 816 edges, 0
-   * - Final cells, utilization
-     - 183,291, 77.2%
-     - 186,557, 78.0%
+   * - Final cells, utilization, design area
+     - 183,291, 77.2%, 50,586 um2
+     - 186,557, 78.0%, 51,055 um2 (22,273 um2 of macros)
    * - SLVT share, port-register skew
      - 25.8%, 13.9 ps
      - 25.2%, 12.8 ps
