@@ -194,6 +194,10 @@ landed; CI's run of release 1.2 took 4,143 s.
   or the RTL), the workload at `TIMER_PERIOD` 1 with the urgent rule,
   and a CI dry run on a fresh clone. `make views` built the hand-off
   views of both revisions on the fresh clone of 2c33754 (6 minutes).
+- The held queue's pointer compares carry a lint waiver (`rtl/lint.vlt`)
+  since the queue grew to eight entries. A sized constant in the RTL is
+  the cleaner mend; it waits for the next RTL change, so that the RTL
+  stays the one that was laid out and signed.
 - From release 1.1: two budget rows above their ceilings, the share of
   the die read by DRC's draws, and sign-off's mutant check running a
   draw of 30.
