@@ -49,9 +49,9 @@ revisions.
 The ``rre_eco`` files carry that prefix instead. The Liberty corners are
 the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
 model is written in a session that has only its own corner loaded,
-because a session with several corners gave the fast model the slow
-clock-to-output and hid hold misses in the chip. The models are written
-from the functional SDC without its ``set_driving_cell`` line, because a
+because a session with several corners can give the fast model the
+slow clock-to-output, which hides hold misses in the chip. The models
+are written from the functional SDC without its ``set_driving_cell`` line, because a
 model writer can count the clock port's driver into every arc, and the
 chip's own driver would then be counted twice. The setup and hold
 checks of the models hold the block's own derates (5%, and 10% on the
@@ -60,12 +60,12 @@ again. The clock-to-output arcs and the clock latency are written
 without derates and take the chip's cell derate like any other cell.
 
 Without the driving cell the model's FF session times the inputs with
-an ideal edge. For release 1.1 its worst hold slack is +3.0 ps for
-``rre`` and +4.6 ps for ``rre_eco``, where sign-off, with the SDC's BUFx2
-driver, gives +6.2 ps and +7.2 ps for the worst hold path of the block
-(release 1.0's ``rre`` model read -1.3 ps on ``s_axil_wdata[0]``). The
-model's hold arcs on the inputs carry these thin margins, so the chip's
-hold check of the ``rre`` cell must see its real drivers and wires.
+an ideal edge. For the layouts of commit 4ff1fcf its worst hold slack
+is +3.0 ps for ``rre`` and +4.6 ps for ``rre_eco``, where sign-off, with
+the SDC's BUFx2 driver, gives +6.2 ps and +7.2 ps for the worst hold
+path of the block. The model's hold arcs on the inputs carry these thin
+margins, so the chip's hold check of the ``rre`` cell must see its real
+drivers and wires.
 
 The kit has one set of extraction rules, and sign-off extracts every
 corner with it, so the three SPEF files of a revision come from one
@@ -81,7 +81,7 @@ ports leave the block on the edges of the plan, in the order that the
 interface document gives (section *Pin order*). The request and CNP
 ports face the receive parser, the two segment links face the packet
 builder, and the AXI4-Lite port, ``clk``, both resets and ``axil_phase``
-come in from the north. Sign-off assumed that every input is driven by a
+come in from the north. Sign-off assumes that every input is driven by a
 ``BUFx2_ASAP7_75t_L`` and every output sees 5 fF, so the chip must drive
 the inputs at least that strongly and load the outputs no more.
 ``seg0_valid`` and ``seg1_valid`` come from a flip-flop. The ready
@@ -146,9 +146,9 @@ clock arrival at the block's registers, so the block's own tree is
 already allowed for. Minimum delays are 0 everywhere: the block meets
 hold with inputs that change right after the clock edge and outputs
 that are sampled right at it. The figures are the sign-off limits of
-each revision. The base's measured slack is in the README, from the
-whole sign-off run of commit 4ff1fcf (setup +34.5 ps at SS, hold
-+6.2 ps at FF, port-register skew 20.3 ps at SS). Paths through the SRAMs in
+each revision. The base's measured slack is in the README (for the
+layout of commit 2c33754, setup +13.7 ps at SS, hold +5.3 ps at FF,
+port-register skew 13.2 ps at SS). Paths through the SRAMs in
 these figures are estimates (see `SRAM views`_).
 
 .. list-table::
@@ -213,8 +213,8 @@ the layout flow, which writes their order to
 ``scan_chains.txt`` in the layout folder (chain, position, instance).
 ASAP7's scan flip-flop has only an inverted output, so every flip-flop
 of a chain inverts the bit that it passes on, and the pattern generator
-must model that along with the order in that file. The shift of every
-chain was simulated on the routed netlist (``make scan-check``).
+must model that along with the order in that file. ``make scan-check``
+simulates the shift of every chain on the routed netlist.
 
 Supply and bumps
 ----------------
@@ -230,9 +230,9 @@ nothing across the block.
 The IR check of sign-off feeds each rail at package bumps on a 50 um grid,
 with ``VSS`` offset from ``VDD`` by half a pitch, each bump being the points
 where its 16 um pad covers the rail's straps. The bump points are listed
-in the sign-off configuration. In the whole sign-off run of commit
-4ff1fcf, at the sustained workload's activity (225.5 mW at TT), the
-static drop was 1.35% on ``VDD`` (9.42 mV) and 1.51% on ``VSS``
+in the sign-off configuration. For the layout of commit 4ff1fcf at the
+sustained workload's activity (225.5 mW at TT), the whole sign-off run
+gives a static drop of 1.35% on ``VDD`` (9.42 mV) and 1.51% on ``VSS``
 (10.6 mV), against 3% per rail. The power and the drop are estimates
 (see `SRAM views`_).
 These figures hold only for a bump map at least as dense as that grid,
@@ -259,8 +259,8 @@ views, so those figures are estimates.
 Spare cells
 -----------
 
-From release 1.1 the layout carries 48 groups of spare gates for later
-metal-only changes, spread over the cell rows between the macros. Each
+The layout carries 48 groups of spare gates for later metal-only
+changes, spread over the cell rows between the macros. Each
 group holds one ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``
 and ``OAI21x1`` (all ``_ASAP7_75t_L``) with every input on a
 ``TIELOx1`` of its own, and their outputs open. The instances are named
@@ -485,18 +485,18 @@ assumptions above apply to both. The two differ in:
 - the core clock (870 ps or 833 ps) and the AXI4-Lite clock (1,740 ps or
   1,666 ps), with ``axil_phase`` toggling at the matching rate;
 - the port budgets and the setup uncertainty of the table above;
-- the netlist, the parasitics and the timing models, since cells were
-  resized, swapped or added;
+- the netlist, the parasitics and the timing models, since the rounds
+  resize, swap or add cells;
 - what the registers mean in time. ``RATE_MAX`` resets to 356,174,
   which is 800 Gb/s at 1.15 GHz, so at 1.20 GHz software writes 341,333
   after reset. Slot widths, the burst allowance and the timer period are
   counted in core cycles and are about 4% shorter.
 
 Both revisions are judged with the same limits apart from the clock and
-the budgets. In the whole sign-off run of commit 4ff1fcf the ECO rounds
-touched 0.16% of the instances (199 hold buffers added, 53 cells resized
-and 4 moved), and ``rre_eco`` met setup by 12.7 ps at SS and hold by
-7.2 ps at FF, in both modes. At 833 ps the sustained workload draws
-231.6 mW at TT, and the static drop is 1.38% on ``VDD`` (9.67 mV) and
-1.55% on ``VSS`` (10.8 mV). Its SLVT share is 26.0% of cells, as in the
-base.
+the budgets. For the layouts of commit 4ff1fcf the ECO rounds touch
+0.16% of the instances (199 hold buffers added, 53 cells resized and 4
+moved), and the whole sign-off run gives ``rre_eco`` setup slack of
+12.7 ps at SS and hold slack of 7.2 ps at FF, in both modes. At 833 ps
+the sustained workload draws 231.6 mW at TT, and the static drop is
+1.38% on ``VDD`` (9.67 mV) and 1.55% on ``VSS`` (10.8 mV). Its SLVT
+share is 26.0% of cells, as in the base.

@@ -192,7 +192,7 @@ descriptor is free. The store holds 1,024 descriptors, so up to 1,024
 requests can wait at once over all QPs. It can also fall for a few
 cycles when the requests just taken wait for banks that are busy with
 their own traffic. In the sustained workload, with a request offered in
-every cycle, it fell in at most one cycle of 20,000.
+every cycle, it stays high in all but at most one cycle of 20,000.
 
 Congestion notification
 -----------------------
@@ -386,7 +386,7 @@ ends with OKAY.
      - ``TIMER_PERIOD``
      - RW
      - 248 (8 banks), 124 (4 banks)
-     - [15:0] cycles between timer visits of a bank, 0 stops the timer. While events wait for a bank, its timer takes at most one operation start in four, so under load a period below 8 gives the timer one visit in 8 cycles
+     - [15:0] cycles between timer visits of a bank, 0 stops the timer. A period of 1 acts as 2. While events wait for a bank, its timer takes at most one operation start in four, so under load a period below 8 gives the timer one visit in 8 cycles
    * - 0x024
      - ``RATE_MAX``
      - RW

@@ -12,7 +12,7 @@ written from.
 
 The block is one flat sign-off level named ``rre``, in ASAP7, at
 1.15 GHz (870 ps), with 28 SRAMs and an estimated 82,000 placed cells
-(the current netlist has about 115,000). A second
+(the release 1.3 netlist has 146,589 cells after synthesis). A second
 revision at 1.20 GHz (833 ps) is made from the routed base by timing
 ECO, with the logic unchanged.
 
@@ -164,7 +164,7 @@ burst of requests or CNPs to one bank passes at the lane's full rate.
 LOP has two as well, because the link lane can take an operation in any
 cycle (see `Link lane`_). The buffers at the store and the INS buffers
 at the calendars have two entries. The POPRSP buffers at the calendars
-have one, since a second entry gained nothing in the workload.
+have one, since a second entry does not raise the workload's figure.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,7 @@ in most cycles and the units behind it stop. We design to two ceilings:
 60% of a single-port macro's cycles, and two thirds of the rate of a
 serial resource (a channel, a register or a port that takes one message
 a cycle). At those figures the mean wait is under one cycle, and the
-measured designs below show what is left of the rate at higher ones.
+throughput record shows what is left of the rate at higher ones.
 
 The table counts each resource's macro cycles (a read or a write) or
 messages per segment, and the occupancy that gives at one segment a
@@ -379,15 +379,12 @@ them. The link macro is at the ceiling in the workload with a word
 buffer of four entries (eight entries give 0.48 for about 6,500 cells
 more, and the same figure within 0.007). The descriptor link macro is at
 0.64 and 0.75, since every segment still reads it once, the intake's
-clear writes it once and each append writes it again. Clearing it on
-release instead starved the intake's FIFO (see the throughput record).
+clear writes it once and each append writes it again. It is cleared at
+the intake and not on release, because a clear on release holds finished
+descriptors back from the intake's FIFO (see the throughput record).
 A segmenter read is offered for about 1.5 cycles, because the store
 ranks a read behind one intake write or DSC and the other segmenter's
-read on its pair, a wait it bounds at four cycles. Release 1.0 broke the
-ceilings at the link macro (0.72, with its lane's starts at 0.85), the
-descriptor link macro, the segmenters' reads and SOPs, and the single
-REL channel, which took at most one finished descriptor a cycle while
-every segment frees one.
+read on its pair, a wait it bounds at four cycles.
 
 Context bank
 ------------
@@ -539,8 +536,8 @@ from flip-flops and only its enable waits for the lookup in R.
 Priority, highest first: indirect access, NXT, then CLOSE from
 segmenter 0 and 1, then LOP from calendar 0 and 1, each pair in
 round-robin. ENQ and that group take turns when both want the lane, so
-requests keep flowing while the calendars are busy. ENQ left to idle
-cycles alone held the intake to about 0.7 requests a cycle.
+requests keep flowing while the calendars are busy. With idle cycles
+alone, ENQ would hold the intake to about 0.7 requests a cycle.
 
 An operation starts only when the buffer can give it an entry (one
 entry, or two while another operation is in R, clean and not held by
@@ -555,9 +552,9 @@ CLOSE), and a fourth (a LINK) when its request found the QP idle and
 the list it joins is not empty. In the workload that comes to about 3.4
 operations a segment, which take about 2.6 reads and 2.2 writes of the
 macro, so at one segment a cycle each of the eight macros is busy in
-about 60% of its cycles. Without the buffer every operation read its
-row and wrote it back, and the lane could start one only every two
-cycles, so it was about 85% busy.
+about 60% of its cycles. Without the buffer every operation would read
+its row and write it back, and the lane could start one only every two
+cycles, so it would be about 85% busy.
 
 CLOSE is the SOP of kind 1 with last set. The segmenter sends it in place of SEND
 for the last segment of a request that was alone in its queue when the
@@ -628,11 +625,11 @@ before it, so a QP that goes idle and gets a new request at once has its
 time advanced before it starts again. The room rule covers this queue
 for both ENQ and CLOSE.
 
-A LINK with done 1 can no longer find head = tail, since such a request
-ends with CLOSE. If it does (after an indirect write, say), the bank
-marks the word with state 2 and frees the head as it did before. A POP
-then makes the QP idle and answers with state 0, which the calendar
-drops, and an ENQ makes it listed again without ACT.
+A LINK with done 1 does not find head = tail in normal operation,
+because such a request ends with CLOSE. If it does (after an indirect
+write, for example), the bank marks the word with state 2 and frees the
+head with REL. A POP then makes the QP idle and answers with state 0,
+which the calendar drops, and an ENQ makes it listed again without ACT.
 
 The last segment's DONE is thus folded into the LINK that puts the QP
 back on a list, or into CLOSE when it was the QP's only request, and a
@@ -736,10 +733,11 @@ Timer sweep
 ~~~~~~~~~~~
 
 Each bank visits its rows in order, one every ``TIMER_PERIOD`` cycles,
-with a TIMER operation. A period of 0 stops the rate-increase timer,
-but the sweep goes on at one row every 1,024 cycles with visits that
-only pull idle times forward, so an idle QP's time never ages past the
-comparison window while the timer is stopped.
+with a TIMER operation. A period of 1 acts as 2, because the context
+lane starts one operation every two cycles. A period of 0 stops the
+rate-increase timer, but the sweep goes on at one row every 1,024
+cycles with visits that only pull idle times forward, so an idle QP's
+time never ages past the comparison window while the timer is stopped.
 
 Init
 ~~~~
@@ -993,18 +991,17 @@ others. A new ENQ goes straight to the register only when no queued ENQ
 waits for its bank. Requests of one QP stay in order, because a QP maps
 to one bank. A bank takes an ENQ only when its link lane is free of
 POPs, CLOSEs and LINKs, or on its turn against them, so a run of
-requests for a few busy banks can fill the queue. With three entries
-``req_ready`` fell in about one cycle of 140 of the sustained workload,
-nearly always for a full queue. With eight it fell in at most one
-cycle of the 20,000-cycle window (seeds 1 to 6).
+requests for a few busy banks can fill the queue. Eight entries are
+enough that such runs seldom drop ``req_ready`` in the sustained
+workload.
 
 The intake holds eight write credits. The store keeps a held queue of
 eight intake writes, one for each credit, and returns a credit for every
 write that lands, so the queue never overflows and the long wire needs
 no ready. A credit comes back four cycles after it was spent when the
 write lands at once, so eight credits leave four cycles of slack before
-the intake has to wait. Two cycles of slack were too few for the
-spells in which the store's pairs are busy with reads and pops.
+the intake has to wait. That slack covers the spells in which the
+store's pairs are busy with reads and pops.
 
 The store keeps one free list in each of its four link macros, linked
 through the next pointers, with the heads in flip-flops. It refills the
@@ -1018,9 +1015,9 @@ When both channels push on one list in the same cycle they take turns,
 so a stream of pushes on one channel cannot hold off the other.
 The room then goes to a free-list pop, one a cycle, taking the lists in
 turn. Without that rule the descriptors of a busy pair, which cannot be
-pushed, took the FIFO whenever it had room, and in the workload all
-traffic ended up on one pair. The new head of a list is known only in
-the cycle after its pop reads it, so in that cycle neither a push nor
+pushed, would take the FIFO whenever it had room, and in the workload
+all traffic would gather on one pair. The new head of a list is known
+only in the cycle after its pop reads it, so in that cycle neither a push nor
 another pop uses that list. After the core reset the store writes the
 four free lists (256 cycles), each list linking its descriptors in index
 order.
@@ -1076,7 +1073,7 @@ same descriptor or the write-back has waited a cycle. A read or DSC that
 names a descriptor whose intake write has not landed waits for it,
 because that write clears the link word. The ENQ, POP and DUE ahead of
 any read or WRITE_NEXT of a descriptor take far longer than the
-intake write, so this never happened in the bench runs.
+intake write, so in normal traffic that wait does not arise.
 
 The ranks bound every wait. A segmenter read loses its pair to intake
 writes and DSCs at most once, since it then goes ahead of them. In
@@ -1156,9 +1153,9 @@ Modes and scan
 Sign-off times two modes. In ``func``, ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and ``clk`` runs at 10 ns; the AXI gate
 is forced open, so every flip-flop shifts on ``clk``. Sixteen chains are
-stitched by location after a first global placement: fifteen of 2,301
-or 2,302 flip-flops on ``clk`` and one of the 92 behind the AXI clock
-gate, 34,620 in release 1.3.
+stitched by location after a first global placement. Fifteen hold the
+flip-flops on ``clk``, 2,301 or 2,302 each, and one holds the 92 behind
+the AXI clock gate (34,620 in all in the release 1.3 netlist).
 Each chain holds one clock domain and none ends on a synchronizer's
 first stage. ASAP7's scan flip-flop has only QN, so chains invert.
 Functional clock gates take ``scan_en`` on their test enable.
@@ -1170,14 +1167,14 @@ Floorplan
 The outline is a rectangle about 2:1, long axis west to east, sized at
 62% starting utilization from the macro area and the trial synthesis.
 The statement's estimate (22,760 um\ :sup:`2` of macros and about
-11,000 um\ :sup:`2` of cells) gave a core of about 330 by 165 um. The
+11,000 um\ :sup:`2` of cells) gives a core of about 330 by 165 um. The
 netlist of the frozen RTL has 17,619 um\ :sup:`2` of cells, so the
 floorplan script sizes the core at 360.94 by 181.44 um (65,489
 um\ :sup:`2`, 61.7% utilization at the start, aspect 1.99:1) inside a
 die of 365.26 by 185.76 um (67,851 um\ :sup:`2`). The outline is fixed
 from RTL freeze on, so the floorplan script takes that core size from
-the flow settings for any later netlist. Release 1.1's netlist, with
-19,153 um\ :sup:`2` of cells, starts at 64.0% in it.
+the flow settings for any later netlist, and a larger netlist starts
+above 62% in it.
 The core height steps by 2.16 um so that the north SRAMs' pins meet the
 routing tracks, and the SRAM pairs stand 0.54 um apart, because abutted
 pairs leave spacing markers on M4.
@@ -1250,9 +1247,10 @@ a frozen table that holds the logic, pins, pin order, outline, clock
 tree and the M8 and M9 mesh; a script of our own holds the macros, the
 grid on M1 to M7 and the SLVT share.
 
-The routed base misses the 833 ps view only at a few endpoints of the
-banks' rate update (-3.8 ps at 8 endpoints in the flow's timing), so the
-first round sizes and swaps cells and the second repairs hold at FF.
+The first round sizes and swaps cells on the data paths that miss the
+833 ps view at SS, and adds buffers where that is not enough. The second
+round recovers, by sizes and swaps alone, the setup slack that routing
+takes back, and then repairs hold at FF.
 
 Verification
 ------------
@@ -1272,5 +1270,4 @@ or at the latest 60,000 cycles after the first command, and lasts
 requests not offered by its end are left out.
 ``FIGURE segments_per_cycle`` is the commands on both links in the
 window over its 20,000 cycles, the rate sustained with a request offered
-in every cycle, and it must reach 1.0. The release 1.3 run reads 1.0004
-(seed 1).
+in every cycle, and it must reach 1.0.

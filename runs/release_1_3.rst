@@ -41,6 +41,9 @@ deeper queues in the same scratch copy (seeds 1 to 5):
 
 With eight ENQ entries and six credits the credits ran out in 3 to 10
 cycles of the window, so the store's held queue went to eight as well.
+A credit comes back four cycles after it is spent when its write lands
+at once, so six credits left two cycles of slack, too few for the
+spells in which the store's pairs are busy with reads and pops.
 The figure can pass 1.0 slightly because the window opens with 48
 requests outstanding and closes with about 32. On 01aa67b, with the
 calendar and store changes below, ``make throughput`` gives 1.0004,
