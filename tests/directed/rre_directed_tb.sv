@@ -1397,6 +1397,373 @@ module rre_directed_tb;
     conclude();
   endtask
 
+  // Busy bank
+
+  // Thirty-two QPs at line rate in consecutive rows of one bank, on
+  // alternate links, each kept with two 64 KiB requests open. Every 8 cycles
+  // the feeder gives a request to the next QP that has fewer than two. The
+  // interface bounds a walker's wait by the other walkers' pops but gives no
+  // figure for a QP's gap between segments, so we hold each QP to eight times
+  // the mean gap of its link's QPs, as the starvation run does.
+  task automatic run_train_busy_bank();
+    localparam int QPS = 32;
+    localparam int OPEN = 2;
+    localparam int FEED_EVERY = 8;
+    localparam longint WINDOW = 12000;
+    localparam int FAIR_FACTOR = 8;
+    localparam int BANK = 7;
+    localparam int FIRST_ROW = 89;
+    int qp;
+    int next;
+    int over;
+    int worst_qp;
+    int issued [QPS];
+    int longest_after [QPS];
+    longint start;
+    longint finish;
+    longint gap;
+    longint worst;
+    longint worst_at;
+    longint longest [QPS];
+    longint longest_at [QPS];
+    longint span [2];
+    longint counted [2];
+    real mean [2];
+    logic [127:0] word;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 248);
+    set_slot_shift(3);
+    reg_write(REG_BURST, 64);
+
+    // contexts, the rates written once
+    word = context_word(RATE_LINE, RATE_LINE, 4095, '0);
+    for (int i = 0; i < 3; i++) begin
+      reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+    end
+    for (int i = 0; i < QPS; i++) begin
+      qp = BANK + 8 * (FIRST_ROW + i);
+      reg_write(REG_CTX_DATA0 + 12'hC, {2'b00, time_of(now_of(cycle))});
+      reg_write(REG_CTX_QP, qp);
+      reg_write(REG_CTX_CMD, 32'd1);
+      issued[i] = 0;
+    end
+
+    // feeder
+    start = now_of(cycle);
+    finish = start + WINDOW;
+    next = 0;
+    while (now_of(cycle) < finish) begin
+      for (int n = 0; n < QPS; n++) begin
+        int i = (next + n) % QPS;
+        qp = BANK + 8 * (FIRST_ROW + i);
+        if (issued[i] - finished_at[qp].size() < OPEN) begin
+          send_request(next_request(qp, i % 2, 3, 65536));
+          issued[i] += 1;
+          next = (i + 1) % QPS;
+          break;
+        end
+      end
+      wait_cycles(FEED_EVERY);
+    end
+    finish = now_of(cycle);
+
+    // gaps from each QP's first segment to the end, the last one still open
+    span = '{0, 0};
+    counted = '{0, 0};
+    for (int i = 0; i < QPS; i++) begin
+      qp = BANK + 8 * (FIRST_ROW + i);
+      longest[i] = finish - start;
+      longest_at[i] = start;
+      longest_after[i] = 0;
+      if (sent_at[qp].size() == 0) continue;
+      longest[i] = 0;
+      for (int n = 1; n <= sent_at[qp].size(); n++) begin
+        gap = ((n < sent_at[qp].size()) ? sent_at[qp][n] : finish) - sent_at[qp][n - 1];
+        if (gap > longest[i]) begin
+          longest[i] = gap;
+          longest_at[i] = sent_at[qp][n - 1];
+          longest_after[i] = n;
+        end
+      end
+      span[i % 2] += finish - sent_at[qp][0];
+      counted[i % 2] += sent_at[qp].size();
+    end
+    foreach (mean[link]) begin
+      mean[link] = (counted[link] > 0) ? real'(span[link]) / real'(counted[link]) : real'(finish - start);
+    end
+
+    over = 0;
+    worst = -1;
+    worst_qp = -1;
+    worst_at = 0;
+    for (int i = 0; i < QPS; i++) begin
+      qp = BANK + 8 * (FIRST_ROW + i);
+      check(real'(longest[i]) <= FAIR_FACTOR * mean[i % 2],
+            $sformatf("QP %0d on link %0d sent nothing for %0d cycles from %0d, after its segment %0d, more than %0d times its link's mean gap of %0.1f cycles",
+                      qp, i % 2, longest[i], longest_at[i], longest_after[i], FAIR_FACTOR, mean[i % 2]));
+      if (real'(longest[i]) > FAIR_FACTOR * mean[i % 2]) over += 1;
+      if (longest[i] > worst) begin
+        worst = longest[i];
+        worst_qp = qp;
+        worst_at = longest_at[i];
+      end
+    end
+    foreach (mean[link]) begin
+      $display("FIGURE busy_segments_link%0d %0d", link, counted[link]);
+      $display("FIGURE busy_mean_gap_link%0d %0.1f", link, mean[link]);
+    end
+    $display("FIGURE busy_longest_gap %0d", worst);
+    $display("FIGURE busy_longest_gap_qp %0d", worst_qp);
+    $display("FIGURE busy_longest_gap_from %0d", worst_at);
+    $display("FIGURE busy_qps_over_bound %0d", over);
+    conclude();
+  endtask
+
+  // Written time
+
+  // A QP at 40,000 units alone on its link sends 12 segments of 1,024 bytes
+  // as a train, about 105 cycles apart. Twenty cycles after its first, a
+  // context write sets 300,000 units and a time that is ahead cycles on from
+  // the first of its register writes. The write's response comes once the
+  // bank has done it. The next segment may still leave in the QP's old slot,
+  // and so may any that leaves within CHANGE_LAG cycles of the response, but
+  // none after those may leave before the slot of the written time.
+  task automatic written_case(int k, int ahead, int qp, int link);
+    localparam int SEGMENTS = 12;
+    localparam int SLOW = 40000;
+    localparam int FAST = 300000;
+    localparam int WRITE_AFTER = 20;
+    string name;
+    int after;
+    int early;
+    longint lead;
+    longint worst;
+    logic [29:0] nst;
+    logic [29:0] written;
+    logic [127:0] word;
+    name = $sformatf("written_k%0d_d%0d", k, ahead);
+    set_slot_shift(k);
+
+    // rates first, so the time is counted from just before the command
+    word = context_word(SLOW, SLOW, 4095, '0);
+    for (int i = 0; i < 3; i++) begin
+      reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+    end
+    nst = time_of(now_of(cycle) + 50);
+    reg_write(REG_CTX_DATA0 + 12'hC, {2'b00, nst});
+    reg_write(REG_CTX_QP, qp);
+    reg_write(REG_CTX_CMD, 32'd1);
+    send_request(next_request(qp, link, 3, SEGMENTS * 1024));
+
+    // the write
+    wait_segments(qp, 1, 2000);
+    if (sent_at[qp].size() == 0) begin
+      check(1'b0, $sformatf("%s: QP %0d sent nothing", name, qp));
+      return;
+    end
+    wait_until(sent_at[qp][0] + WRITE_AFTER + now_base);
+    written = time_of(now_of(cycle) + ahead);
+    word = context_word(FAST, FAST, 4095, written);
+    for (int i = 0; i < 4; i++) begin
+      reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+    end
+    reg_write(REG_CTX_QP, qp);
+    write_from = now_of(cycle);
+    reg_write(REG_CTX_CMD, 32'd1);
+    write_to = response_at;
+    wait_drained(cycle_of(written) - now_of(cycle) + SEGMENTS * 40 + 400);
+    check(sent_at[qp].size() == SEGMENTS, $sformatf("%s: %0d of %0d segments of QP %0d sent", name, sent_at[qp].size(), SEGMENTS, qp));
+
+    // segments after the response
+    after = 0;
+    early = 0;
+    worst = -1000;
+    foreach (sent_at[qp][i]) begin
+      if (sent_at[qp][i] <= write_to) continue;
+      after += 1;
+      if (after == 1 || sent_at[qp][i] <= write_to + CHANGE_LAG) continue;
+      lead = slot_start(cycle_of(written), k) - sent_at[qp][i];
+      if (lead > worst) worst = lead;
+      if (lead > NOW_SLACK) begin
+        if (early == 0) begin
+          check(1'b0, $sformatf("%s: QP %0d segment %0d sent at %0d, %0d cycles before the start %0d of the slot of its written time %0d",
+                                name, qp, i, sent_at[qp][i], lead, slot_start(cycle_of(written), k), cycle_of(written)));
+        end
+        early += 1;
+      end
+    end
+    check(after >= 2, $sformatf("%s: only %0d segments of QP %0d left after the write's response", name, after, qp));
+    check(early == 0, $sformatf("%s: %0d segments of QP %0d sent before the slot of the written time", name, early, qp));
+    $display("FIGURE %s_write_span %0d", name, write_to - write_from);
+    $display("FIGURE %s_written_ahead %0d", name, cycle_of(written) - write_to);
+    $display("FIGURE %s_segments_after %0d", name, after);
+    $display("FIGURE %s_early %0d", name, early);
+    $display("FIGURE %s_largest_lead %0d", name, worst);
+    wait_cycles(100);
+  endtask
+
+  // three written times at each slot width
+  task automatic run_train_written_time();
+    int shifts [2] = '{0, 3};
+    int aheads [3] = '{400, 611, 800};
+    int index;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    index = 0;
+    foreach (shifts[s]) begin
+      foreach (aheads[a]) begin
+        written_case(shifts[s], aheads[a], 8 * (40 + index) + index % 8, index % 2);
+        index += 1;
+      end
+    end
+    conclude();
+  endtask
+
+  // Pairs of paced QPs
+
+  // A QP may wait one turn for each other QP of its link whose time falls
+  // in its slot.
+  localparam int SLOT_TURN = 10;
+
+  // QPs that share links, each with its time lead cycles after the cycle in
+  // which the requests are offered, and one request of count segments. Each
+  // segment is held to its time as in line_rate, and each QP's mean spacing
+  // to its interval.
+  task automatic pair_case(string name, int qps [$], int links [$], int leads [$], int rc, int pmtu, int count);
+    localparam int SETUP_PER_QP = 80;
+    localparam int QPS_MAX = 4;
+    int k;
+    int size;
+    int late;
+    int early;
+    int turns;
+    int lead_max;
+    longint offer;
+    longint at;
+    longint bound;
+    longint worst;
+    real interval;
+    real spacing;
+    real tolerance;
+    logic [29:0] delta;
+    logic [29:0] low;
+    logic [29:0] high;
+    logic [29:0] starts [$];
+    logic [29:0] lows [QPS_MAX][$];
+    logic [29:0] highs [QPS_MAX][$];
+    logic [127:0] word;
+    if (qps.size() > QPS_MAX) fail($sformatf("%s: %0d QPs, at most %0d", name, qps.size(), QPS_MAX));
+    k = 0;
+    size = mtu_bytes(3'(pmtu));
+    delta = delta_of(rc, size);
+    interval = real'(delta) / 16.0;
+
+    // contexts, the rates written once
+    word = context_word(rc, rc, 4095, '0);
+    for (int i = 0; i < 3; i++) begin
+      reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+    end
+    offer = now_of(cycle) + SETUP_PER_QP * qps.size();
+    lead_max = 0;
+    foreach (qps[q]) begin
+      starts.push_back(time_of(offer + leads[q]));
+      if (leads[q] > lead_max) lead_max = leads[q];
+      reg_write(REG_CTX_DATA0 + 12'hC, {2'b00, starts[q]});
+      reg_write(REG_CTX_QP, qps[q]);
+      reg_write(REG_CTX_CMD, 32'd1);
+    end
+    if (now_of(cycle) >= offer) fail($sformatf("%s: contexts written at %0d, after the requests' cycle %0d", name, now_of(cycle), offer));
+    wait_until(offer + now_base);
+    foreach (qps[q]) send_request(next_request(qps[q], links[q], pmtu, count * size));
+    wait_drained(lead_max + count * (cycle_of(delta) + 40));
+
+    // times by the interface's rule, each SEND taken at the command (low) or SEND_MAX after it (high)
+    foreach (qps[q]) begin
+      low = starts[q];
+      high = starts[q];
+      foreach (sent_at[qps[q]][i]) begin
+        lows[q].push_back(low);
+        highs[q].push_back(high);
+        at = sent_at[qps[q]][i];
+        low = later(low, time_of(at - BURST)) + delta;
+        high = later(high, time_of(at + SEND_MAX - BURST)) + delta;
+      end
+    end
+
+    foreach (qps[q]) begin
+      check(sent_at[qps[q]].size() == count,
+            $sformatf("%s: %0d of %0d segments of QP %0d sent", name, sent_at[qps[q]].size(), count, qps[q]));
+      late = 0;
+      early = 0;
+      worst = -1000;
+      foreach (sent_at[qps[q]][i]) begin
+        at = sent_at[qps[q]][i];
+
+        // turns for the other QPs of the link in this slot
+        turns = 0;
+        foreach (qps[p]) begin
+          if (p == q || links[p] != links[q]) continue;
+          foreach (lows[p][j]) begin
+            if (slot_start(cycle_of(lows[p][j]), k) == slot_start(cycle_of(lows[q][i]), k)) begin
+              turns += 1;
+              break;
+            end
+          end
+        end
+
+        bound = cycle_of(highs[q][i]) + (1 << k) + DUE_AFTER_SLOT + SLOT_TURN * turns;
+        if (i == 0 && slot_start(cycle_of(starts[q]), k) > accepted_at[qps[q]] + ACT_MAX + INS_AFTER_ACT) begin
+          bound = slot_start(cycle_of(starts[q]), k) + DUE_AFTER_SLOT + SLOT_TURN * turns;
+        end
+        if (at > bound) begin
+          if (late == 0) begin
+            check(1'b0, $sformatf("%s: QP %0d segment %0d sent at %0d, after %0d, one slot and %0d cycles from its time %0d",
+                                  name, qps[q], i, at, bound, DUE_AFTER_SLOT, cycle_of(highs[q][i])));
+          end
+          late += 1;
+        end
+        if (at + NOW_SLACK < slot_start(cycle_of(lows[q][i]), k)) begin
+          if (early == 0) begin
+            check(1'b0, $sformatf("%s: QP %0d segment %0d sent at %0d, before the start of its slot %0d",
+                                  name, qps[q], i, at, slot_start(cycle_of(lows[q][i]), k)));
+          end
+          early += 1;
+        end
+        if (at - cycle_of(lows[q][i]) > worst) worst = at - cycle_of(lows[q][i]);
+      end
+      check(late == 0 && early == 0, $sformatf("%s: QP %0d had %0d segments late and %0d early", name, qps[q], late, early));
+
+      // mean rate
+      spacing = 0.0;
+      if (sent_at[qps[q]].size() > 1) begin
+        spacing = real'(sent_at[qps[q]][$] - sent_at[qps[q]][0]) / real'(sent_at[qps[q]].size() - 1);
+        tolerance = real'((1 << k) + DUE_AFTER_SLOT + 2 * NOW_SLACK) / real'(sent_at[qps[q]].size() - 1);
+        check(spacing <= interval + tolerance && spacing >= interval - tolerance,
+              $sformatf("%s: QP %0d sent every %0.2f cycles, interval %0.2f cycles (%0.0f%% of its rate)",
+                        name, qps[q], spacing, interval, 100.0 * interval / spacing));
+      end
+      $display("FIGURE %s_qp%0d_spacing %0.2f", name, qps[q], spacing);
+      $display("FIGURE %s_qp%0d_interval %0.2f", name, qps[q], interval);
+      $display("FIGURE %s_qp%0d_late %0d", name, qps[q], late);
+      $display("FIGURE %s_qp%0d_largest_lag %0d", name, qps[q], worst);
+    end
+    wait_cycles(100);
+  endtask
+
+  // Two QPs on link 0 in two banks, with 256- and then 512-byte segments,
+  // two in one bank, then four on four banks, two on each link.
+  task automatic run_train_pair();
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    set_slot_shift(0);
+    pair_case("banks_256", '{8 * 50 + 1, 8 * 50 + 2}, '{0, 0}, '{100, 80}, 120000, 1, 60);
+    pair_case("banks_512", '{8 * 51 + 1, 8 * 51 + 2}, '{0, 0}, '{100, 80}, 120000, 2, 60);
+    pair_case("bank_256", '{8 * 52 + 3, 8 * 53 + 3}, '{0, 0}, '{100, 80}, 120000, 1, 60);
+    pair_case("four_300k", '{8 * 54 + 4, 8 * 54 + 5, 8 * 54 + 6, 8 * 54 + 7}, '{0, 0, 1, 1}, '{100, 80, 100, 80}, 300000, 3, 40);
+    pair_case("four_250k", '{8 * 55 + 4, 8 * 55 + 5, 8 * 55 + 6, 8 * 55 + 7}, '{0, 0, 1, 1}, '{100, 80, 100, 80}, 250000, 3, 40);
+    conclude();
+  endtask
+
   // Top
 
   initial begin
@@ -1426,6 +1793,9 @@ module rre_directed_tb;
       "train_burst":         run_train_burst();
       "train_port":          run_train_port();
       "enq_queue":           run_enq_queue();
+      "train_busy_bank":     run_train_busy_bank();
+      "train_written_time":  run_train_written_time();
+      "train_pair":          run_train_pair();
       default:               fail($sformatf("no run named '%s'", test_name));
     endcase
   end

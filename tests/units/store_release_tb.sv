@@ -352,6 +352,119 @@ module store_release_tb;
              released.size(), STREAM_PAIR, channel_one_rels, stream_max);
   endtask
 
+  // Push behind a stream of reads
+  //
+  // The bench takes a few descriptors of pair PUSH_PAIR from the refill and
+  // fills the FIFO. Both segmenters then read descriptors of that pair in
+  // every cycle, and a bank offers a REL of one of the taken descriptors on
+  // each channel in turn. With the FIFO full the REL is taken only as its
+  // push, which must land within PUSH_BOUND cycles of the offer. Once the
+  // reads stop, the next pop of the pair must give the pushed descriptor.
+  localparam int PUSH_PAIR = 2;
+  localparam int PUSH_BOUND = 4;
+  localparam int PUSH_WAIT_CYCLES = 200;
+  localparam int PUSH_LEAD_CYCLES = 8;
+
+  task automatic push_behind_reads();
+    int pool [$];
+    int taken_at;
+    int waited;
+    int push_max = 0;
+    int desc;
+    int moves;
+    int reader [2] = '{0, 0};
+    logic returned;
+
+    // descriptors of the pair from the refill
+    free_ready_next = 1'b1;
+    for (waited = 0; pool.size() < 4; waited++) begin
+      if (waited > STREAM_FILL_CYCLES) fail($sformatf("push behind reads: %0d descriptors of pair %0d refilled", pool.size(), PUSH_PAIR));
+      sample_point();
+      for (int entry = 0; entry < 2; entry++) begin
+        if (free_valid[0] && free_ready && free_valid[entry] && free_desc[entry * 10 +: 2] == PUSH_PAIR) begin
+          pool.push_back(free_desc[entry * 10 +: 10]);
+        end
+      end
+    end
+
+    // FIFO full
+    free_ready_next = 1'b0;
+    sample_point();
+    for (waited = 0; !free_valid[0]; waited++) begin
+      if (waited > 8) fail("push behind reads: refill register never filled");
+      sample_point();
+    end
+
+    for (int channel = 0; channel < 2; channel++) begin
+      desc = pool.pop_front();
+
+      // reads on the pair in every cycle, a new one as each is taken
+      for (int segmenter = 0; segmenter < 2; segmenter++) begin
+        rd_valid_next[segmenter] = 1'b1;
+        rd_desc_next[segmenter] = 10'(pool[segmenter]);
+      end
+      repeat (PUSH_LEAD_CYCLES) sample_point();
+
+      // the REL
+      rel_valid_next[channel] = 1'b1;
+      rel_desc_next[channel * 10 +: 10] = 10'(desc);
+      sample_point();
+      taken_at = -1;
+      for (waited = 0; waited <= PUSH_WAIT_CYCLES; waited++) begin
+        for (int segmenter = 0; segmenter < 2; segmenter++) begin
+          if (rd_valid[segmenter] && rd_ready[segmenter]) begin
+            reader[segmenter] += 1;
+            rd_desc_next[segmenter] = 10'(pool[(segmenter + reader[segmenter]) % 2]);
+          end
+        end
+        if (rel_ready[channel]) begin
+          taken_at = waited;
+          break;
+        end
+        sample_point();
+      end
+      rel_valid_next[channel] = 1'b0;
+      rd_valid_next = '0;
+      if (taken_at < 0) begin
+        fail($sformatf("push behind reads: REL of desc %0d on channel %0d not taken in %0d cycles of reads on pair %0d (bound %0d), %0d and %0d reads taken",
+                       desc, channel, PUSH_WAIT_CYCLES, PUSH_PAIR, PUSH_BOUND, reader[0], reader[1]));
+      end
+      if (taken_at > PUSH_BOUND) begin
+        fail($sformatf("push behind reads: REL of desc %0d on channel %0d taken after %0d cycles of reads on pair %0d (bound %0d)",
+                       desc, channel, taken_at, PUSH_PAIR, PUSH_BOUND));
+      end
+      if (taken_at > push_max) push_max = taken_at;
+      repeat (4) sample_point();
+
+      // The pushed descriptor heads its list. The register's first move
+      // carries what was popped before the push.
+      free_ready_next = 1'b1;
+      returned = 1'b0;
+      moves = 0;
+      for (waited = 0; !returned; waited++) begin
+        if (waited > STREAM_FILL_CYCLES) fail($sformatf("push behind reads: desc %0d never refilled after its push", desc));
+        sample_point();
+        if (free_valid[0] && free_ready) moves += 1;
+        for (int entry = 0; entry < 2; entry++) begin
+          if (moves > 1 && free_valid[0] && free_ready && free_valid[entry] && free_desc[entry * 10 +: 2] == PUSH_PAIR) begin
+            if (free_desc[entry * 10 +: 10] != desc) begin
+              fail($sformatf("push behind reads: refill gave desc %0d of pair %0d, expected the pushed desc %0d",
+                             free_desc[entry * 10 +: 10], PUSH_PAIR, desc));
+            end
+            returned = 1'b1;
+          end
+        end
+      end
+      free_ready_next = 1'b0;
+      sample_point();
+      for (waited = 0; !free_valid[0]; waited++) begin
+        if (waited > 8) fail("push behind reads: refill register never filled again");
+        sample_point();
+      end
+    end
+    $display("push behind reads: RELs on both channels behind reads on pair %0d, taken after at most %0d cycles", PUSH_PAIR, push_max);
+  endtask
+
   // Random mix
   //
   // The bench plays the intake, both segmenters and the banks, with
@@ -687,6 +800,10 @@ module store_release_tb;
              reads, reads_bounded, read_max, read_max_own);
     $display("mix: %0d write-backs, %0d DSCs, %0d NXTs, %0d RELs (%0d with the FIFO full), REL taken after at most %0d cycles",
              write_backs, dscs, nxts, releases, pushes_seen, rel_max);
+
+    // a push behind reads on its pair
+    reset_store();
+    push_behind_reads();
     $display("BENCH PASS");
     $finish;
   end
