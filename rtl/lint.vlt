@@ -69,8 +69,9 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'capped_high_sum'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'alpha_up'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'alpha_fall'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'pace_total'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'train_wait'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'time_wait'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'floor_wait'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'floor_set'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'ahead'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_calendar.v" -match "*'head_lead'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_calendar.v" -match "*'head_beyond'*"
@@ -118,10 +119,3 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'ins_room_three'*"
 // the word buffer's rotate helper keeps one half of its doubled words
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank_words.v" -match "*'turned'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank_words.v" -match "*'back'*"
-
-// held-queue pointer wrap
-// The pointers are HOLD_BITS wide and compared with HOLD - 1, which always
-// fits them. With eight entries the lint sizes the constant from HOLD and
-// reads it one bit wider than the pointer.
-lint_off -rule WIDTHEXPAND -file "*rtl/rre_desc_store.v" -match "*'held_write_ptr'*"
-lint_off -rule WIDTHEXPAND -file "*rtl/rre_desc_store.v" -match "*'held_read_ptr'*"

@@ -85,7 +85,7 @@ module rre_bank #(
   localparam [15:0] AGE_PERIOD = 16'd1024;
 
   // fast QPs whose interval a POPRSP carries
-  localparam FAST_WORDS = 2;
+  localparam FAST_WORDS = 4;
   localparam [4:0] FAST_EXPONENT = 5'd15;
 
   localparam [1:0] WRITE_NEXT = 2'd0;
@@ -605,6 +605,8 @@ module rre_bank #(
   reg                ctx_w_write;
   reg [ROW_BITS-1:0] ctx_w_row;
   reg                ctx_w_send;
+  reg                ctx_w_held;
+  reg                ctx_w_ind;
   reg [19:0]         res_rc;
   reg [19:0]         res_rt;
   reg [11:0]         res_alpha;
@@ -1021,6 +1023,8 @@ module rre_bank #(
     if (!odd && ctx_writes) begin
       ctx_w_row <= ctx_row;
       ctx_w_send <= ctx_op_send;
+      ctx_w_held <= ctx_op_send & ctx_next_valid & ~ctx_last;
+      ctx_w_ind <= ctx_op_ind;
     end
   end
 
@@ -1076,19 +1080,23 @@ module rre_bank #(
   // and time, written from W after each update of its row and from X2 of its
   // ACT, so that the POP that lists it can pass both to the segmenter. The
   // interval keeps its exponent less 15 and the time its low 16 bits, which
-  // the segmenter extends from its own count.
+  // the segmenter extends from its own count. A held SEND takes no new word,
+  // because its QP is in a train and listed nowhere until the train ends.
+  // An indirect write clears the QP's word, because it may move the time
+  // anywhere and the segmenter reads the low bits as lying within a slot.
   wire [FAST_WORDS-1:0]          fast_valid;
   wire [FAST_WORDS*ROW_BITS-1:0] fast_row;
   wire [FAST_WORDS*17-1:0]       fast_interval;
   wire [FAST_WORDS*16-1:0]       fast_nst;
-  reg                            fast_replace;
+  reg  [1:0]                     fast_replace;
 
   wire                fast_write = (odd & ctx_w_write) | (~odd & ctx_op_act);
   wire [ROW_BITS-1:0] fast_write_row = odd ? ctx_w_row : ctx_row;
   wire [18:0]         fast_write_interval = odd ? {res_int_exp, res_int_mant} : ctx_m_word[95:77];
   wire [15:0]         fast_write_nst = odd ? res_nst[15:0] : m_nst[15:0];
   wire [16:0]         fast_write_short = {fast_write_interval[16:14] - 3'd7, fast_write_interval[13:0]};
-  wire                fast_write_new = ~odd | ctx_w_send;
+  wire                fast_write_new = ~odd | (ctx_w_send & ~ctx_w_held);
+  wire                fast_write_keep = fast_quick & ~(odd & ctx_w_ind);
   wire                fast_quick = (fast_write_interval[18:14] >= FAST_EXPONENT);
   wire [FAST_WORDS-1:0] fast_write_hit;
   wire                fast_take = fast_write & ~(|fast_write_hit) & fast_quick & fast_write_new;
@@ -1097,7 +1105,7 @@ module rre_bank #(
   genvar fast_index;
   generate
     for (fast_index = 0; fast_index < FAST_WORDS; fast_index = fast_index + 1) begin : g_fast
-      localparam [0:0] ENTRY = fast_index;
+      localparam [1:0] ENTRY = fast_index;
 
       reg                entry_valid;
       reg [ROW_BITS-1:0] entry_row;
@@ -1111,7 +1119,7 @@ module rre_bank #(
         if (core_reset) begin
           entry_valid <= 1'b0;
         end else if (fast_write & hit) begin
-          entry_valid <= fast_quick;
+          entry_valid <= fast_write_keep;
         end else if (take) begin
           entry_valid <= 1'b1;
         end
@@ -1137,9 +1145,9 @@ module rre_bank #(
 
   always @(posedge clk) begin
     if (core_reset) begin
-      fast_replace <= 1'b0;
+      fast_replace <= 2'd0;
     end else if (fast_take) begin
-      fast_replace <= ~fast_replace;
+      fast_replace <= fast_replace + 2'd1;
     end
   end
 

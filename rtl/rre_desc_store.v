@@ -52,6 +52,8 @@ module rre_desc_store #(
 
   localparam BANK_BITS = (BANKS == 8) ? 3 : 2;
   localparam HOLD_BITS = (HOLD > 4) ? 3 : 2;
+  localparam integer HOLD_END = HOLD - 1;
+  localparam [HOLD_BITS-1:0] HOLD_LAST = HOLD_END[HOLD_BITS-1:0];
 
   localparam [BANKS-1:0] BANK_ONE = {{(BANKS - 1){1'b0}}, 1'b1};
 
@@ -160,10 +162,10 @@ module rre_desc_store #(
         end
       end
       if (held_push) begin
-        held_write_ptr <= (held_write_ptr == HOLD - 1) ? {HOLD_BITS{1'b0}} : held_write_ptr + 1'b1;
+        held_write_ptr <= (held_write_ptr == HOLD_LAST) ? {HOLD_BITS{1'b0}} : held_write_ptr + 1'b1;
       end
       if (held_pop) begin
-        held_read_ptr <= (held_read_ptr == HOLD - 1) ? {HOLD_BITS{1'b0}} : held_read_ptr + 1'b1;
+        held_read_ptr <= (held_read_ptr == HOLD_LAST) ? {HOLD_BITS{1'b0}} : held_read_ptr + 1'b1;
       end
       dw_credit_q <= {held_pop, |intake_hit};
     end
@@ -295,6 +297,7 @@ module rre_desc_store #(
   reg  [3:0]  list_valid;
   reg  [31:0] list_rows;
   reg  [3:0]  pop_pending;
+  reg  [1:0]  rel_urgent;
   reg  [1:0]  list_turn;
   reg  [1:0]  free_valid_q;
   reg  [19:0] free_desc_q;
@@ -363,7 +366,11 @@ module rre_desc_store #(
   // the new intake write, the other segmenter accesses, then new DSCs. The
   // segmenters take turns, and a write-back that wb_first marks goes ahead
   // of its own segmenter's read. Pushes and pops of the free lists come last
-  // and are settled below.
+  // and are settled below, apart from a push that has waited, which takes
+  // its pair's link first.
+  wire [3:0] link_urgent = (({4{rel_valid[0] & rel_urgent[0]}} & (4'b0001 << rel_desc[1:0]))
+                          | ({4{rel_valid[1] & rel_urgent[1]}} & (4'b0001 << rel_desc[11:10]))) & ~pop_pending;
+
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : g_grant
@@ -387,7 +394,7 @@ module rre_desc_store #(
 
       always @* begin
         body_free    = init_done_q;
-        link_free    = init_done_q;
+        link_free    = init_done_q & ~link_urgent[p];
         rd_grant     = 2'b00;
         wb_grant     = 2'b00;
         dsc_grant    = 2'b00;
@@ -482,7 +489,9 @@ module rre_desc_store #(
   // comes, and the room goes to the lists. Otherwise the descriptors of a
   // busy pair, which cannot be pushed, would take the FIFO, and their pair
   // would grow busier still. Two pushes on one list take turns, so a stream
-  // of pushes on one channel cannot hold off the other.
+  // of pushes on one channel cannot hold off the other. A push that has
+  // found its pair's link taken once goes ahead of every other access of
+  // that link in the next cycle, or a stream of reads could hold it off.
   reg  [1:0] rel_pushing;
   reg        rel_turn;
   wire [3:0] link_claim;
@@ -503,7 +512,8 @@ module rre_desc_store #(
   assign rel_pair_one  = rel_desc[11:10];
   assign link_busy     = link_claim | pop_pending;
   assign rel_straight  = {2{free_room}} & ~rel_pushing;
-  assign rel_open      = ~rel_straight & {~link_busy[rel_pair_one], ~link_busy[rel_pair_zero]};
+  assign rel_open[0]   = ~rel_straight[0] & (rel_urgent[0] ? ~pop_pending[rel_pair_zero] : ~link_busy[rel_pair_zero]);
+  assign rel_open[1]   = ~rel_straight[1] & (rel_urgent[1] ? ~pop_pending[rel_pair_one] : ~link_busy[rel_pair_one]);
   assign rel_clash     = (&(rel_valid & rel_open)) & (rel_pair_zero == rel_pair_one);
   assign rel_list[0]   = rel_open[0] & ~(rel_clash & rel_turn);
   assign rel_list[1]   = rel_open[1] & ~(rel_clash & ~rel_turn);
@@ -517,9 +527,11 @@ module rre_desc_store #(
   always @(posedge clk) begin
     if (core_reset) begin
       rel_pushing <= 2'b00;
+      rel_urgent  <= 2'b00;
       rel_turn    <= 1'b0;
     end else begin
       rel_pushing <= rel_valid & ~rel_move & (rel_pushing | {2{~free_room}});
+      rel_urgent  <= rel_valid & ~rel_move & rel_pushing;
       rel_turn    <= rel_turn ^ rel_clash;
     end
   end

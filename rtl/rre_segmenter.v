@@ -6,9 +6,10 @@
 // back to the store (unless the segment was the last) and a SEND to the QP's
 // bank, or a CLOSE when the segment ends the only request the QP had queued.
 // SEND, CLOSE and RECHECK wait in a queue of their own, so a busy bank holds
-// up no later command. A recheck DUE only sends RECHECK. A fast QP's request
-// is kept here after its first segment as a train, cut at the QP's own times
-// until it ends, and its SENDs are marked held so the bank lists it nowhere.
+// up no later command. A recheck DUE only sends RECHECK. The request of a QP
+// whose segments are shorter than the trip round the wheel is kept here after
+// its first segment as a train, cut at the QP's own times until it ends, and
+// its SENDs are marked held so the bank lists it nowhere.
 module rre_segmenter #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -53,15 +54,35 @@ module rre_segmenter #(
   // SOP queue: the output register and three entries behind it
   localparam SOP_SPARE = 3;
 
+  // A QP that goes round the wheel sends once in about 20 cycles, and an
+  // 800 Gb/s link carries at most six QPs at more than that with 256-byte
+  // segments (2.9 cycles each).
+  localparam TRAINS = 6;
+
   // DUE fields
-  wire [10:0] due_qp      = due_data[10:0];
-  wire [9:0]  due_head    = due_data[20:11];
-  wire        due_recheck = due_data[21];
-  wire        due_single  = due_data[22];
-  wire [33:0] due_fast    = due_data[56:23];
+  wire [10:0] due_qp       = due_data[10:0];
+  wire [9:0]  due_head     = due_data[20:11];
+  wire        due_recheck  = due_data[21];
+  wire        due_single   = due_data[22];
+  wire        due_fast     = due_data[23];
+  wire [13:0] due_mantissa = due_data[37:24];
+  wire [4:0]  due_exponent = {2'd0, due_data[40:38]} + 5'd15;
+
+  // Train test for each path MTU code: a full segment of the QP lasts less
+  // than 20 cycles, mantissa * 2^(code + 6 - exponent) with the mantissa in
+  // (4096, 8192].
+  reg [7:0] due_quick;
+  integer code;
+
+  always @(*) begin
+    for (code = 0; code < 8; code = code + 1) begin
+      due_quick[code] = due_fast & (({1'b0, due_exponent} >= code[5:0] + 6'd15) |
+                                    (({1'b0, due_exponent} == code[5:0] + 6'd14) & (due_mantissa < 14'd5120)));
+    end
+  end
 
   // DUE queue, in order of acceptance
-  reg [56:0]         entry_queue [0:DEPTH-1];
+  reg [63:0]         entry_queue [0:DEPTH-1];
   reg [PTR_BITS-1:0] entry_wr_ptr;
   reg [PTR_BITS-1:0] entry_rd_ptr;
   reg [PTR_BITS:0]   entry_count;
@@ -123,15 +144,15 @@ module rre_segmenter #(
   wire read_direct = rd_free & ~read_queued & due_read;
 
   // head of the queue
-  wire [56:0] head_entry   = entry_queue[entry_rd_ptr];
-  wire [10:0] head_qp      = head_entry[10:0];
-  wire [9:0]  head_desc    = head_entry[20:11];
-  wire        head_recheck = head_entry[21];
-  wire        head_single  = head_entry[22];
-  wire        head_valid   = (entry_count != 0);
-  wire        head_fast    = head_entry[23];
-  wire [18:0] head_interval = {{2'd0, head_entry[40:38]} + 5'd15, head_entry[37:24]};
-  wire [15:0] head_time_low = head_entry[56:41];
+  wire [63:0] head_entry    = entry_queue[entry_rd_ptr];
+  wire [10:0] head_qp       = head_entry[10:0];
+  wire [9:0]  head_desc     = head_entry[20:11];
+  wire        head_recheck  = head_entry[21];
+  wire        head_single   = head_entry[22];
+  wire [7:0]  head_quick    = head_entry[30:23];
+  wire [18:0] head_interval = {{2'd0, head_entry[47:45]} + 5'd15, head_entry[44:31]};
+  wire [15:0] head_time_low = head_entry[63:48];
+  wire        head_valid    = (entry_count != 0);
 
   // An answer that comes while none is queued belongs to the oldest read.
   wire         answer_empty = (answer_wr_ptr == answer_rd_ptr);
@@ -146,37 +167,42 @@ module rre_segmenter #(
   wire        answer_started = answer_word[123];
   wire [10:0] answer_link    = answer_word[134:124];
 
-  // train: the request of a fast QP, cut at the QP's own times
-  reg         train_valid;
-  reg         train_timed;
-  reg         train_turn;
-  reg [10:0]  train_qp;
-  reg [9:0]   train_desc;
-  reg         train_single;
-  reg [10:0]  train_link;
-  reg [63:0]  train_va;
-  reg [31:0]  train_remain;
-  reg [23:0]  train_psn;
-  reg [2:0]   train_pmtu;
-  reg [18:0]  train_interval;
-  reg [29:0]  train_base;
-  reg [29:0]  train_time;
-  reg [29:0]  train_floor;
-  reg [2:0]   train_flight;
+  // trains, one register set each
+  reg [TRAINS-1:0]    train_valid;
+  reg [TRAINS-1:0]    train_timed;
+  reg [TRAINS-1:0]    train_opened;
+  reg [TRAINS-1:0]    train_due;
+  reg [TRAINS-1:0]    train_answer;
+  reg [TRAINS-1:0]    train_last;
+  reg [TRAINS*11-1:0] train_qp;
+  reg [TRAINS*10-1:0] train_desc;
+  reg [TRAINS-1:0]    train_single;
+  reg [TRAINS*11-1:0] train_link;
+  reg [TRAINS*64-1:0] train_va;
+  reg [TRAINS*32-1:0] train_remain;
+  reg [TRAINS*24-1:0] train_psn;
+  reg [TRAINS*3-1:0]  train_pmtu;
+  reg [TRAINS*25-1:0] train_delta;
+  reg [TRAINS*30-1:0] train_time;
+  reg [TRAINS*30-1:0] train_floor;
+  reg [TRAINS*3-1:0]  train_flight;
 
-  // the bank's answer to a held SEND, applied in the next cycle
-  reg         answer_take;
-  reg [29:0]  answer_time;
+  // turns between trains, and between the trains and the head entry
+  reg [TRAINS-1:0] train_above;
+  reg              train_turn;
 
   // time, as the banks count it
   reg  [25:0] now;
+  reg  [25:0] now_next;
   reg  [25:0] now_less_burst;
 
   always @(posedge clk) begin
     if (core_reset) begin
-      now <= 26'd0;
+      now      <= 26'd0;
+      now_next <= 26'd1;
     end else begin
-      now <= now + 26'd1;
+      now      <= now + 26'd1;
+      now_next <= now_next + 26'd1;
     end
   end
 
@@ -197,169 +223,6 @@ module rre_segmenter #(
     end
   endfunction
 
-  // The POP brings the low 16 bits of the QP's time. A due QP's time is at
-  // most a slot ahead, so a lead of more than 128 cycles stands for a time
-  // more than 2,048 cycles behind, which is taken as 2,048 behind.
-  wire [15:0] head_lead   = head_time_low - {now[11:0], 4'd0};
-  wire        head_behind = ~head_lead[15] & (head_lead > 16'h0800);
-  wire [15:0] head_offset = head_behind ? 16'h8000 : head_lead;
-  wire [29:0] head_time   = {now, 4'd0} + {{14{head_offset[15]}}, head_offset};
-
-  wire [24:0] train_delta = segment_time(train_interval, train_pmtu);
-  wire [25:0] slot_mask   = ~((26'd1 << wheel_shift) - 26'd1);
-  wire [25:0] train_wait  = now - (train_time[29:4] & slot_mask);
-  wire [25:0] floor_wait  = now - (train_floor[29:4] & slot_mask);
-  wire        train_due   = train_valid & train_timed & ~train_wait[25] & ~floor_wait[25];
-
-  wire [12:0] train_mtu   = 13'd128 << train_pmtu;
-  wire        train_last  = (train_remain <= {19'd0, train_mtu});
-
-  // issue
-  wire sop_room  = ~((|sop_valid_q) & (sop_count == SOP_SPARE));
-  wire wb_free   = ~wb_valid_q | wb_ready;
-  wire credit_ok = (credit_count < credit_limit);
-
-  // The head entry and a due train take turns when both are ready. The pick
-  // leaves out the answer's own fields, to keep them off the select.
-  wire head_ready  = head_valid & sop_room & (head_recheck | (answer_ready & credit_ok));
-  // A train keeps at most two places of the SOP queue and four held SENDs
-  // in flight, and skips the cycle in which the bank's answer is applied.
-  wire train_room  = (sop_count < 2'd2) & (train_flight < 3'd4) & ~answer_take;
-  wire train_ready = train_due & train_room & sop_room & credit_ok & (train_last | wb_free);
-  wire head_waits  = head_valid & sop_room & (head_recheck | credit_ok);
-  wire take_train  = train_ready & (train_turn | ~head_waits);
-
-  // segment cut
-  wire [63:0] cut_va      = take_train ? train_va : answer_va;
-  wire [31:0] cut_remain  = take_train ? train_remain : answer_remain;
-  wire [23:0] cut_psn     = take_train ? train_psn : answer_psn;
-  wire [2:0]  cut_pmtu    = take_train ? train_pmtu : answer_pmtu;
-  wire        cut_started = take_train | answer_started;
-  wire [10:0] cut_link    = take_train ? train_link : answer_link;
-  wire [10:0] cut_qp      = take_train ? train_qp : head_qp;
-  wire [9:0]  cut_desc    = take_train ? train_desc : head_desc;
-  wire        cut_single  = take_train ? train_single : head_single;
-
-  wire [12:0] mtu_bytes = 13'd128 << cut_pmtu;
-  wire        cut_last  = (cut_remain <= {19'd0, mtu_bytes});
-  wire [12:0] cut_len   = cut_last ? cut_remain[12:0] : mtu_bytes;
-  wire [1:0]  cut_type  = {cut_last, cut_last ^ cut_started};
-
-  // advanced body
-  wire [63:0] next_va     = cut_va + {51'd0, mtu_bytes};
-  wire [31:0] next_remain = cut_remain - {19'd0, mtu_bytes};
-  wire [23:0] next_psn    = cut_psn + 24'd1;
-
-  // A head cut that leaves segments starts a train when the train is free
-  // and the QP's interval makes a segment shorter than about 32 cycles.
-  wire head_go    = head_ready & ~take_train & (head_recheck | cut_last | wb_free);
-  wire send_head  = head_go & ~head_recheck;
-  wire send       = send_head | take_train;
-  wire recheck    = head_go & head_recheck;
-  wire advance    = head_go;
-  wire train_open = send_head & ~cut_last & ~train_valid & head_fast &
-                    (head_interval[18:14] >= {2'd0, answer_pmtu} + 5'd14);
-  wire hold       = train_open | (take_train & ~cut_last);
-
-  wire answer_push = rsp_valid & ~(send_head & answer_empty);
-  wire answer_pop  = send_head & ~answer_empty;
-
-  // train register
-  always @(posedge clk) begin
-    if (core_reset) begin
-      train_valid <= 1'b0;
-      train_timed <= 1'b0;
-      train_turn  <= 1'b0;
-    end else begin
-      if (train_open) begin
-        train_valid <= 1'b1;
-        train_timed <= 1'b0;
-      end else if (take_train & cut_last) begin
-        train_valid <= 1'b0;
-      end else if (train_valid) begin
-        train_timed <= 1'b1;
-      end
-      if (train_ready & head_waits) begin
-        train_turn <= ~take_train;
-      end
-    end
-  end
-
-  // Each time follows the bank's rule from the QP's time that the POP
-  // brought, and a segment goes in the slot of its time, as from the wheel.
-  // The bank's answer to a held SEND gives its time for the next segment,
-  // and every segment cut since adds one more segment's time, so the train
-  // never runs ahead of the bank after a rate change, a context write or a
-  // late SEND.
-  wire trn_take = trn_valid & train_valid & (trn_qp == train_qp);
-
-  always @(posedge clk) begin
-    if (core_reset) begin
-      answer_take <= 1'b0;
-    end else begin
-      answer_take <= trn_take;
-    end
-  end
-
-  always @(posedge clk) begin
-    if (trn_take) begin
-      answer_time <= trn_time;
-    end
-  end
-
-  wire [1:0]  answer_ahead = train_flight[1:0] - 2'd1;
-  wire [24:0] answer_extra = ({25{answer_ahead[0]}} & train_delta) + ({25{answer_ahead[1]}} & {train_delta[23:0], 1'b0});
-  wire [29:0] answer_floor = answer_time + {5'd0, answer_extra};
-
-  always @(posedge clk) begin
-    if (core_reset | train_open) begin
-      train_flight <= {2'd0, train_open & ~core_reset};
-    end else if ((take_train & ~cut_last) & ~answer_take) begin
-      train_flight <= train_flight + 3'd1;
-    end else if (~(take_train & ~cut_last) & answer_take & (train_flight != 3'd0)) begin
-      train_flight <= train_flight - 3'd1;
-    end
-  end
-
-  // A free train register follows the head entry in every cycle, so its
-  // enables wait for no answer from the store.
-  always @(posedge clk) begin
-    if (~train_valid) begin
-      train_qp       <= head_qp;
-      train_desc     <= head_desc;
-      train_single   <= head_single;
-      train_link     <= answer_link;
-      train_pmtu     <= answer_pmtu;
-      train_interval <= head_interval;
-      train_base     <= later(head_time, {now_less_burst, 4'd0});
-    end else if (trn_take) begin
-      train_interval <= trn_interval;
-    end
-    if (~train_valid | take_train) begin
-      train_va     <= next_va;
-      train_remain <= next_remain;
-      train_psn    <= next_psn;
-    end
-    if (train_valid & ~train_timed) begin
-      train_time <= train_base + {5'd0, train_delta};
-    end else if (take_train) begin
-      train_time <= later(train_time, {now_less_burst, 4'd0}) + {5'd0, train_delta};
-    end
-  end
-
-  // The bank's floor for the next segment moves with each cut, and an answer
-  // sets it apart from the train's own time, so no compare of the two sits
-  // in front of a register.
-  always @(posedge clk) begin
-    if (train_valid & ~train_timed) begin
-      train_floor <= train_base + {5'd0, train_delta};
-    end else if (take_train) begin
-      train_floor <= train_floor + {5'd0, train_delta};
-    end else if (answer_take & train_valid) begin
-      train_floor <= answer_floor;
-    end
-  end
-
   function [29:0] later;
     input [29:0] a;
     input [29:0] b;
@@ -370,10 +233,296 @@ module rre_segmenter #(
     end
   endfunction
 
+  // lowest set bit
+  function [TRAINS-1:0] first_of;
+    input [TRAINS-1:0] bits;
+    begin
+      first_of = bits & (~bits + 1'b1);
+    end
+  endfunction
+
+  wire [25:0] slot_mask = ~((26'd1 << wheel_shift) - 26'd1);
+
+  // The POP brings the low 16 bits of the QP's time. The bank clears a QP's
+  // fast word on an indirect write, so a due QP's time is at most a slot
+  // ahead, and a lead of more than a slot stands for a time more than 2,048
+  // cycles behind, which is taken as 2,048 behind.
+  wire [15:0] slot_lead   = 16'd16 << wheel_shift;
+  wire [15:0] head_lead   = head_time_low - {now[11:0], 4'd0};
+  wire        head_behind = ~head_lead[15] & (head_lead > slot_lead);
+  wire [15:0] head_offset = head_behind ? 16'h8000 : head_lead;
+  wire [29:0] head_time   = {now, 4'd0} + {{14{head_offset[15]}}, head_offset};
+
+  // A train's first time is its opening DUE's, later(time, t - BURST), plus
+  // one segment, set in the cycle after the opening from these registers,
+  // which follow the head entry.
+  reg [29:0] open_base;
+  reg [18:0] open_interval;
+  reg [2:0]  open_pmtu;
+
+  always @(posedge clk) begin
+    open_base     <= later(head_time, {now_less_burst, 4'd0});
+    open_interval <= head_interval;
+    open_pmtu     <= answer_pmtu;
+  end
+
+  wire [24:0] open_delta = segment_time(open_interval, open_pmtu);
+  wire [29:0] open_time  = open_base + {5'd0, open_delta};
+
+  // The pick among the trains uses only registers, so the cut's select is
+  // settled early. A train skips the cycle in which the bank's answer is
+  // applied, and keeps four held SENDs in flight at most.
+  reg [TRAINS-1:0] train_fit;
+  integer t;
+
+  always @(*) begin
+    for (t = 0; t < TRAINS; t = t + 1) begin
+      train_fit[t] = train_due[t] & ~train_answer[t] & ~train_flight[t*3+2];
+    end
+  end
+
+  wire [TRAINS-1:0] train_high = train_fit & train_above;
+  wire [TRAINS-1:0] train_pick = first_of((|train_high) ? train_high : train_fit);
+  wire              train_any  = |train_fit;
+  wire [TRAINS-1:0] train_free = first_of(~train_valid);
+  wire              train_room_free = |(~train_valid);
+
+  // fields of the picked train
+  reg [10:0] pick_qp;
+  reg [9:0]  pick_desc;
+  reg        pick_single;
+  reg [10:0] pick_link;
+  reg [63:0] pick_va;
+  reg [31:0] pick_remain;
+  reg [23:0] pick_psn;
+  reg [2:0]  pick_pmtu;
+  reg [24:0] pick_delta;
+  reg [29:0] pick_time;
+  reg [29:0] pick_floor;
+  reg        pick_last;
+
+  always @(*) begin
+    pick_qp     = 11'd0;
+    pick_desc   = 10'd0;
+    pick_single = 1'b0;
+    pick_link   = 11'd0;
+    pick_va     = 64'd0;
+    pick_remain = 32'd0;
+    pick_psn    = 24'd0;
+    pick_pmtu   = 3'd0;
+    pick_delta  = 25'd0;
+    pick_time   = 30'd0;
+    pick_floor  = 30'd0;
+    pick_last   = 1'b0;
+    for (t = 0; t < TRAINS; t = t + 1) begin
+      pick_qp     = pick_qp     | ({11{train_pick[t]}} & train_qp[t*11 +: 11]);
+      pick_desc   = pick_desc   | ({10{train_pick[t]}} & train_desc[t*10 +: 10]);
+      pick_single = pick_single | (train_pick[t] & train_single[t]);
+      pick_link   = pick_link   | ({11{train_pick[t]}} & train_link[t*11 +: 11]);
+      pick_va     = pick_va     | ({64{train_pick[t]}} & train_va[t*64 +: 64]);
+      pick_remain = pick_remain | ({32{train_pick[t]}} & train_remain[t*32 +: 32]);
+      pick_psn    = pick_psn    | ({24{train_pick[t]}} & train_psn[t*24 +: 24]);
+      pick_pmtu   = pick_pmtu   | ({3{train_pick[t]}} & train_pmtu[t*3 +: 3]);
+      pick_delta  = pick_delta  | ({25{train_pick[t]}} & train_delta[t*25 +: 25]);
+      pick_time   = pick_time   | ({30{train_pick[t]}} & train_time[t*30 +: 30]);
+      pick_floor  = pick_floor  | ({30{train_pick[t]}} & train_floor[t*30 +: 30]);
+      pick_last   = pick_last   | (train_pick[t] & train_last[t]);
+    end
+  end
+
+  // issue
+  wire sop_room  = ~((|sop_valid_q) & (sop_count == SOP_SPARE));
+  wire wb_free   = ~wb_valid_q | wb_ready;
+  wire credit_ok = (credit_count < credit_limit);
+
+  // The trains together keep at most two places of the SOP queue. While a
+  // train waits for that room the head entry waits too, or cuts for a busy
+  // bank would keep the queue at two and hold the train off for good.
+  wire train_space = (sop_count < 2'd2) & sop_room;
+  wire head_room   = sop_room & ~(train_any & ~train_space);
+
+  // The head entry and a due train take turns when both are ready. The pick
+  // leaves out the answer's own fields, to keep them off the select.
+  wire head_ready  = head_valid & head_room & (head_recheck | (answer_ready & credit_ok));
+  wire train_ready = train_any & train_space & credit_ok & (pick_last | wb_free);
+  wire head_waits  = head_valid & head_room & (head_recheck | credit_ok);
+  wire take_train  = train_ready & (train_turn | ~head_waits);
+
+  // segment cut
+  wire [63:0] cut_va      = take_train ? pick_va : answer_va;
+  wire [31:0] cut_remain  = take_train ? pick_remain : answer_remain;
+  wire [23:0] cut_psn     = take_train ? pick_psn : answer_psn;
+  wire [2:0]  cut_pmtu    = take_train ? pick_pmtu : answer_pmtu;
+  wire        cut_started = take_train | answer_started;
+  wire [10:0] cut_link    = take_train ? pick_link : answer_link;
+  wire [10:0] cut_qp      = take_train ? pick_qp : head_qp;
+  wire [9:0]  cut_desc    = take_train ? pick_desc : head_desc;
+  wire        cut_single  = take_train ? pick_single : head_single;
+
+  wire [12:0] mtu_bytes = 13'd128 << cut_pmtu;
+  wire        cut_last  = (cut_remain <= {19'd0, mtu_bytes});
+  wire [12:0] cut_len   = cut_last ? cut_remain[12:0] : mtu_bytes;
+  wire [1:0]  cut_type  = {cut_last, cut_last ^ cut_started};
+
+  // advanced body
+  wire [63:0] next_va     = cut_va + {51'd0, mtu_bytes};
+  wire [31:0] next_remain = cut_remain - {19'd0, mtu_bytes};
+  wire [23:0] next_psn    = cut_psn + 24'd1;
+  wire        next_last   = (next_remain <= {19'd0, mtu_bytes});
+
+  // A head cut that leaves segments opens a train when one is free and a
+  // full segment of the QP is shorter than the trip round the wheel.
+  wire head_go    = head_ready & ~take_train & (head_recheck | cut_last | wb_free);
+  wire send_head  = head_go & ~head_recheck;
+  wire send       = send_head | take_train;
+  wire recheck    = head_go & head_recheck;
+  wire advance    = head_go;
+  wire train_open = send_head & ~cut_last & train_room_free & head_quick[answer_pmtu];
+  wire hold       = train_open | (take_train & ~cut_last);
+
+  wire answer_push = rsp_valid & ~(send_head & answer_empty);
+  wire answer_pop  = send_head & ~answer_empty;
+
+  always @(posedge clk) begin
+    if (core_reset) begin
+      train_turn  <= 1'b0;
+      train_above <= {TRAINS{1'b1}};
+    end else begin
+      if (train_ready & head_waits) begin
+        train_turn <= ~take_train;
+      end
+      if (take_train) begin
+        train_above <= ~(train_pick | (train_pick - 1'b1));
+      end
+    end
+  end
+
+  // The bank answers each held SEND with the QP's time for the next segment
+  // and the interval it used. The answer is applied in the next cycle, with
+  // one more segment's time for each held SEND cut since, so a train never
+  // runs ahead of the bank after a rate change, a context write or a late
+  // SEND.
+  reg [TRAINS-1:0] trn_hit;
+  reg [2:0]        trn_pmtu;
+
+  always @(*) begin
+    trn_pmtu = 3'd0;
+    for (t = 0; t < TRAINS; t = t + 1) begin
+      trn_hit[t] = trn_valid & train_valid[t] & (train_qp[t*11 +: 11] == trn_qp);
+      trn_pmtu = trn_pmtu | ({3{trn_hit[t]}} & train_pmtu[t*3 +: 3]);
+    end
+  end
+
+  reg [29:0] answer_time;
+  reg [24:0] answer_delta;
+
+  always @(posedge clk) begin
+    if (|trn_hit) begin
+      answer_time  <= trn_time;
+      answer_delta <= segment_time(trn_interval, trn_pmtu);
+    end
+  end
+
+  reg [2:0] answer_flight;
+
+  always @(*) begin
+    answer_flight = 3'd0;
+    for (t = 0; t < TRAINS; t = t + 1) begin
+      answer_flight = answer_flight | ({3{train_answer[t]}} & train_flight[t*3 +: 3]);
+    end
+  end
+
+  wire [1:0]  answer_ahead = answer_flight[1:0] - 2'd1;
+  wire [24:0] answer_extra = ({25{answer_ahead[0]}} & answer_delta) + ({25{answer_ahead[1]}} & {answer_delta[23:0], 1'b0});
+  wire [29:0] answer_floor = answer_time + {5'd0, answer_extra};
+
+  // times of the picked train after its cut
+  wire [29:0] pick_time_next  = later(pick_time, {now_less_burst, 4'd0}) + {5'd0, pick_delta};
+  wire [29:0] pick_floor_next = pick_floor + {5'd0, pick_delta};
+
+  genvar g;
+  generate
+    for (g = 0; g < TRAINS; g = g + 1) begin : g_train
+      wire cut   = take_train & train_pick[g];
+      wire open  = train_open & train_free[g];
+      wire reply = train_answer[g];
+
+      // The floor that an answer sets counts at once, so an answer costs a
+      // train no cycle beyond its own.
+      wire [29:0] floor_set  = reply ? answer_floor : train_floor[g*30 +: 30];
+      wire [25:0] time_wait  = now_next - (train_time[g*30+4 +: 26] & slot_mask);
+      wire [25:0] floor_wait = now_next - (floor_set[29:4] & slot_mask);
+
+      always @(posedge clk) begin
+        if (core_reset) begin
+          train_valid[g]  <= 1'b0;
+          train_timed[g]  <= 1'b0;
+          train_opened[g] <= 1'b0;
+          train_due[g]    <= 1'b0;
+          train_answer[g] <= 1'b0;
+        end else begin
+          if (open) begin
+            train_valid[g] <= 1'b1;
+            train_timed[g] <= 1'b0;
+          end else if (cut & cut_last) begin
+            train_valid[g] <= 1'b0;
+          end else if (train_opened[g]) begin
+            train_timed[g] <= 1'b1;
+          end
+          train_opened[g] <= open;
+          train_answer[g] <= trn_hit[g];
+          train_due[g] <= train_valid[g] & train_timed[g] & ~open & ~cut & ~time_wait[25] & ~floor_wait[25];
+        end
+      end
+
+      // The free train picked for the next opening follows the head entry
+      // in every cycle, so its enables wait for no answer from the store.
+      always @(posedge clk) begin
+        if (train_free[g]) begin
+          train_qp[g*11 +: 11]   <= head_qp;
+          train_desc[g*10 +: 10] <= head_desc;
+          train_single[g]        <= head_single;
+          train_link[g*11 +: 11] <= answer_link;
+          train_pmtu[g*3 +: 3]   <= answer_pmtu;
+        end
+        if (train_free[g] | cut) begin
+          train_va[g*64 +: 64]     <= next_va;
+          train_remain[g*32 +: 32] <= next_remain;
+          train_psn[g*24 +: 24]    <= next_psn;
+          train_last[g]            <= next_last;
+        end
+        if (train_opened[g]) begin
+          train_time[g*30 +: 30]  <= open_time;
+          train_floor[g*30 +: 30] <= open_time;
+        end else if (cut) begin
+          train_time[g*30 +: 30]  <= pick_time_next;
+          train_floor[g*30 +: 30] <= pick_floor_next;
+        end else if (reply) begin
+          train_floor[g*30 +: 30] <= answer_floor;
+        end
+        if (train_opened[g]) begin
+          train_delta[g*25 +: 25] <= open_delta;
+        end else if (reply) begin
+          train_delta[g*25 +: 25] <= answer_delta;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (core_reset | open) begin
+          train_flight[g*3 +: 3] <= {2'd0, open & ~core_reset};
+        end else if (cut & ~cut_last) begin
+          train_flight[g*3 +: 3] <= train_flight[g*3 +: 3] + 3'd1;
+        end else if (reply & (train_flight[g*3 +: 3] != 3'd0)) begin
+          train_flight[g*3 +: 3] <= train_flight[g*3 +: 3] - 3'd1;
+        end
+      end
+    end
+  endgenerate
+
   // DUE queue
   always @(posedge clk) begin
     if (due_take) begin
-      entry_queue[entry_wr_ptr] <= {due_fast, due_single, due_recheck, due_head, due_qp};
+      entry_queue[entry_wr_ptr] <= {due_data[56:24], due_quick, due_single, due_recheck, due_head, due_qp};
     end
   end
 
