@@ -116,9 +116,11 @@ module rre_segmenter #(
   reg             sent_q;
   reg [BANKS-1:0] sop_valid_q;
   reg [36:0]      sop_data_q;
-  reg             wb_valid_q;
-  reg [9:0]       wb_desc_q;
-  reg [122:0]     wb_body_q;
+  reg [1:0]       wb_valid_q;
+  reg [19:0]      wb_desc_q;
+  reg [245:0]     wb_body_q;
+  reg             wb_wr_ptr;
+  reg             wb_rd_ptr;
 
   // admission
   assign due_ready = init_done & (entry_count != DEPTH);
@@ -332,7 +334,7 @@ module rre_segmenter #(
 
   // issue
   wire sop_room  = ~((|sop_valid_q) & (sop_count == SOP_SPARE));
-  wire wb_free   = ~wb_valid_q | wb_ready;
+  wire wb_free   = ~(&wb_valid_q);
   wire credit_ok = (credit_count < credit_limit);
 
   // The trains together keep at most two places of the SOP queue. While a
@@ -683,27 +685,45 @@ module rre_segmenter #(
     end
   end
 
-  // write-back of the advanced body
+  // Write-backs of the advanced body wait in a queue of two. A cut needs a
+  // free entry at the start of the cycle, so the store's grant of this
+  // cycle stays off the cut's enables.
+  wire wb_push = send & ~cut_last;
+  wire wb_pop  = wb_valid_q[wb_rd_ptr] & wb_ready;
+
   always @(posedge clk) begin
     if (core_reset) begin
-      wb_valid_q <= 1'b0;
-    end else if (wb_free) begin
-      wb_valid_q <= send & ~cut_last;
+      wb_valid_q <= 2'b00;
+      wb_wr_ptr  <= 1'b0;
+      wb_rd_ptr  <= 1'b0;
+    end else begin
+      if (wb_push) begin
+        wb_valid_q[wb_wr_ptr] <= 1'b1;
+        wb_wr_ptr <= ~wb_wr_ptr;
+      end
+      if (wb_pop) begin
+        wb_valid_q[wb_rd_ptr] <= 1'b0;
+        wb_rd_ptr <= ~wb_rd_ptr;
+      end
     end
   end
 
   always @(posedge clk) begin
-    if (send & ~cut_last) begin
-      wb_desc_q <= cut_desc;
-      wb_body_q <= {cut_pmtu, next_psn, next_remain, next_va};
+    if (wb_push & ~wb_wr_ptr) begin
+      wb_desc_q[9:0]   <= cut_desc;
+      wb_body_q[122:0] <= {cut_pmtu, next_psn, next_remain, next_va};
+    end
+    if (wb_push & wb_wr_ptr) begin
+      wb_desc_q[19:10]   <= cut_desc;
+      wb_body_q[245:123] <= {cut_pmtu, next_psn, next_remain, next_va};
     end
   end
 
   assign rd_valid  = rd_valid_q;
   assign rd_desc   = rd_desc_q;
-  assign wb_valid  = wb_valid_q;
-  assign wb_desc   = wb_desc_q;
-  assign wb_body   = {4'd0, 1'b1, wb_body_q};
+  assign wb_valid  = wb_valid_q[wb_rd_ptr];
+  assign wb_desc   = wb_rd_ptr ? wb_desc_q[19:10] : wb_desc_q[9:0];
+  assign wb_body   = {4'd0, 1'b1, (wb_rd_ptr ? wb_body_q[245:123] : wb_body_q[122:0])};
   assign sop_valid = sop_valid_q;
   assign sop_data  = sop_data_q;
   assign seg_valid = seg_valid_q;
