@@ -280,15 +280,17 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
   is looked at again once the group of 128 slots that holds its time
   lies within the wheel, or after 1,024 slots when it is further ahead,
   so it is never sent early.
-- A QP whose rate is at least 32,768 units, alone on its link, keeps
-  its rate with segments of 256 to 2,048 bytes. Its segments after the
-  first in a request leave in the slot of their times, and the rules
-  above hold for each of them. Such a request runs as a train in its
-  segmenter, which counts each segment's present four cycles after its
+- A QP whose full segment lasts less than 20 cycles keeps its rate with
+  segments of 256 to 2,048 bytes, as long as the rates of the QPs on its
+  link together fit the link. Its segments after the first in a request
+  leave in the slot of their times, and the rules above hold for each of
+  them. Such a request runs as a train in its segmenter (six for each
+  link), which counts each segment's present four cycles after its
   command. A rate change (CNP, timer or byte count) or a context write
   reaches the times of a train's segments that leave more than 24 cycles
   after it reaches the QP's bank; a segment that leaves earlier may
-  still follow the earlier rate and time.
+  still follow the earlier rate and time. A QP with longer segments
+  goes round the wheel for each of them, about 20 cycles.
 
 Segments of one QP leave in order, one request after another in the
 order of acceptance. Between QPs the order is free within these rules,
@@ -298,8 +300,11 @@ bound: the walkers that wait for one bank's pop register take it in
 turn, so a walker waits for at most one pop of each of the other seven,
 besides the links to that bank that go first. With 32 QPs of one bank
 at line rate, half on each link, the longest gap between two segments
-of one QP is 198 cycles against a mean of 64.6 (directed run
-``starvation``).
+of one QP is 254 cycles against a mean of 64.6 (directed run
+``starvation``). A train waits for SOP room in turn with the other QPs
+of its link: with 32 QPs of one bank at line rate, each with long
+requests, the longest gap is 90 cycles against a mean of 64 (directed
+run ``train_busy_bank``).
 
 The present that a request or a segment uses is taken when it reaches
 the QP's bank. When nothing else waits for that bank, a request that

@@ -483,13 +483,17 @@ fraction and the interval before the operation in place of the next
 pointer, and the top level hands it to that segmenter, so the QP goes on
 no list.
 
-Each bank keeps two fast QPs, those whose interval exponent is at least
+Each bank keeps four fast QPs, those whose interval exponent is at least
 15 (``rc`` of 32,768 or more), with their interval and the low 16 bits
 of ``nst``. W writes the entry of its row after every operation that
-writes the context, and X2 of an ACT writes it too. A SEND or ACT of a
-fast QP that has no entry takes one, in turn, and an entry whose QP is
-no longer fast is dropped. The link lane looks the row of each POP up
-in R, and the POPRSP carries the entry when there is one.
+writes the context, and X2 of an ACT writes it too. An ACT or an
+ordinary SEND of a fast QP that has no entry takes one, in turn, and an
+entry whose QP is no longer fast is dropped. A held SEND takes no
+entry, because its QP is in a train and on no list. An indirect write
+drops the entry of its row, because it can move ``nst`` anywhere, and
+the segmenter reads the low bits as lying within a slot of ``now``.
+The link lane looks the row of each POP up in R, and the POPRSP
+carries the entry when there is one.
 
 Link lane
 ~~~~~~~~~
@@ -893,8 +897,8 @@ of their own until their entry reaches the head.
 At the head, a recheck entry sends SOP RECHECK and nothing else. Any
 other entry waits for its answer, cuts one segment as the interface
 describes and holds the command until the link's outstanding count is
-below its limit. In the cycle the command leaves, the segmenter writes
-the advanced body back to the store (unless the segment was the last)
+below its limit. In the cycle the command leaves, the segmenter queues
+the advanced body's write-back to the store (unless the segment was the last)
 and queues SOP SEND with the length, the last flag and the next pointer
 it read. For the last segment of a request whose DUE had single set, it
 sends CLOSE instead of SEND, with the same fields, because the QP had no
@@ -917,50 +921,61 @@ the next (SOP, the bank's SEND, INS, the late list, a walker's POP,
 POPRSP, DUE, the descriptor read and the cut), so a QP that waits for
 each segment to come back round can send no more than one segment in
 20 cycles. At 800 Gb/s a 1,024-byte segment lasts 11.9 cycles and a
-256-byte one 2.9, so the segmenter keeps a fast QP's request itself
-and cuts it at the QP's own times, as a train.
+256-byte one 2.9, so the segmenter keeps the request of a QP whose
+segments are shorter than that trip and cuts it at the QP's own times,
+as a train. Each segmenter has six trains. A link carries at most six
+QPs whose 256-byte segments last less than 20 cycles each (a seventh
+would take it past 800 Gb/s), so every such set that the link can carry
+at its rates gets a train for each QP.
 
-A DUE that carries the QP's interval and time (``fast`` set, see
-`Context lane`_) and whose first segment leaves more of the request
-opens the train, when the segmenter's single train register is free and
-a full segment lasts less than about 32 cycles (interval exponent at
-least the path MTU code plus 14). The register takes the QP, the
-descriptor, the advanced body, the single flag, the next pointer read
-with the body, the interval and ``later(nst, t - BURST)``, where t is
-four cycles after the command's. The bank takes a SEND's present three
-or four cycles after its command when nothing else waits, so the train
-counts from no earlier than the bank. The low 16 bits of ``nst`` are extended from the
-segmenter's own count, and a time that would lie more than 128 cycles
-ahead stands for one more than 2,048 cycles behind, which is taken as
-2,048 behind (a due QP's time is never more than a slot ahead). In the
-next cycle it adds the time of a full
-segment, ``(mtu * interval) >> 16``, which is the sum the bank adds.
-Each later segment of the train goes as soon as the slot of its time
-has begun (the wheel's rule, with the calendar's k), and its time
-follows the bank's rule, ``later(time, t - BURST) + (mtu * interval) >> 16``.
-The head entry of the DUE queue and a due train take turns when both
-can cut. A train keeps at most two places of the SOP queue and four
-held SENDs in flight, so the other QPs of its port keep moving.
+When the DUE queue takes a DUE that carries the QP's interval and time
+(``fast`` set, see `Context lane`_), it works out for every path MTU
+code whether a full segment lasts less than 20 cycles,
+``mantissa * 2^(code + 6 - exponent)`` with the mantissa in (4,096,
+8,192]. A head cut of such a QP that leaves more of the request opens a
+train when one is free. The train takes the QP, the descriptor, the
+advanced body, the single flag and the next pointer read with the body,
+and in the next cycle its time, ``later(nst, t - BURST)`` plus the time
+of a full segment, ``(mtu * interval) >> 16``, which is the sum the
+bank adds. Here t is four cycles after the command's. The bank takes a
+SEND's present three or four cycles after its command when nothing else
+waits, so the train counts from no earlier than the bank. The low 16
+bits of ``nst`` are extended from the segmenter's own count. A due QP's
+time is at most a slot ahead, because the bank drops the fast entry of
+a QP whose context is written, so a lead of more than a slot stands for
+a time more than 2,048 cycles behind, which is taken as 2,048 behind.
 
-Every SEND of the train but the last is held (next valid set with last
+Each later segment of a train goes as soon as the slot of its time has
+begun (the wheel's rule, with the calendar's k), and its time follows
+the bank's rule, ``later(time, t - BURST) + (mtu * interval) >> 16``.
+Due trains take turns among themselves, and the head entry of the DUE
+queue and the trains take turns when both can cut. A train is never
+cut in two cycles running, so six trains on one link can send at most
+one segment a cycle between them. The trains together keep at most two
+places of the SOP queue, and each keeps at most four held SENDs in
+flight, so the other QPs of the port keep moving. While a due train
+waits for SOP room, the head entry waits too. Otherwise cuts for a busy
+bank could take each place that its SOPs free and hold the train off
+for as long as that bank stays busy.
+
+Every SEND of a train but the last is held (next valid set with last
 clear), so the bank updates the context as for any SEND and sends the
 INS back to the segmenter with its time for the next segment and the
-interval it used. The train takes that interval for its later
-segments, and in the next cycle it sets a second time, its floor, to the
-bank's time plus one segment's time for each held SEND still in flight.
-Each cut adds a segment's time to both, and a segment goes only once the
-slots of both have begun.
-So a train never stays ahead of the bank's times. A change of the
-QP's rate or context reaches the train with the answer to the first
-SEND that the bank takes after it, so segments cut before that answer
-arrives, within 24 cycles of the change reaching the bank, may still
-follow the earlier rate and time (see the interface, *Pacing*). The last segment's SEND,
-or CLOSE for a single request, is an ordinary one, the bank lists the
-QP again from its own time, and the register is free. The body is
-written back after every segment, as outside a train, so the store
-always holds the next segment's body. A CLOSE whose next pointer went
-stale during the train is handled by the link lane as any other (see
-`Link lane`_).
+interval it used. The train takes that interval for its later segments,
+and sets a second time, its floor, to the bank's time plus one
+segment's time for each held SEND still in flight. The new floor counts
+in the cycle that sets it. Each cut adds a segment's time to both, and
+a segment goes only once the slots of both have begun. So a train never
+stays ahead of the bank's times. A change of the QP's rate or context
+reaches the train with the answer to the first SEND that the bank takes
+after it, so segments cut before that answer arrives, within 24 cycles
+of the change reaching the bank, may still follow the earlier rate and
+time (see the interface, *Pacing*). The last segment's SEND, or CLOSE
+for a single request, is an ordinary one, the bank lists the QP again
+from its own time, and the train is free. The body is written back
+after every segment, as outside a train, so the store always holds the
+next segment's body. A CLOSE whose next pointer went stale during the
+train is handled by the link lane as any other (see `Link lane`_).
 
 A multi-segment request's write-back always lands before the next read
 of its descriptor. That read belongs to the QP's next DUE, which comes
@@ -969,6 +984,13 @@ and popped again, and a train reads its descriptor only once. The read
 also comes from the same segmenter, since the QP keeps its port while a
 request is open, and the store serves a segmenter's write-back ahead of
 its read of the same descriptor.
+
+Write-backs wait in a queue of two entries. A segment that leaves more
+of its request is cut only when the queue had a free entry at the start
+of the cycle, so the store's grant of that cycle does not reach the
+cut. A write-back that has waited a cycle goes ahead of its segmenter's
+read, so the queue drains long before the next read of the same
+descriptor, which is at least one trip round the wheel away.
 
 The segmenter keeps the credit count of its link, as the interface
 describes, and counts commands for ``SEG_COUNT``.
@@ -1011,6 +1033,9 @@ REL channels go straight into that register when it can move, two a
 cycle. When the FIFO is full, each finished descriptor is pushed on its
 macro's list (one link write) in a cycle in which no other access names
 that pair, and it keeps waiting for that push even if room comes first.
+A push that has found its pair's link taken once takes that link ahead
+of every other access in the next cycle, unless the list was popped in
+the cycle before, so a push waits at most three cycles.
 When both channels push on one list in the same cycle they take turns,
 so a stream of pushes on one channel cannot hold off the other.
 The room then goes to a free-list pop, one a cycle, taking the lists in
@@ -1058,6 +1083,7 @@ take turns in this way. An access that has lost its pair to the other
 side once goes ahead of the other side from then on. Per pair the grants
 go, in this order, to:
 
+#. the link, for a push of a free list that has waited a cycle
 #. segmenter accesses that have lost their pair to an intake write or a
    DSC
 #. DSC heads that have waited a cycle
@@ -1087,7 +1113,9 @@ hold a read longer, because a run on one pair makes each of its reads
 lose once and then go first. A WRITE_NEXT waits at most six cycles:
 one as a new head, then up to two for reads that had lost once, one for
 the other channel's waited head on the same pair, and two for the reads
-that lost to that head. A READ_NEXT also waits for the store's single
+that lost to that head. A push that has waited takes the link once for each
+finished descriptor, which adds at most one cycle to each of these
+bounds. A READ_NEXT also waits for the store's single
 NXT register, which empties only when the target bank takes its NXT,
 and a bank takes an NXT only with room for the REL that may follow, so
 its wait depends on that bank's REL traffic. Only a DSC head that can
