@@ -43,7 +43,17 @@ export SYNTH_FLOORPLAN BANKS
 synth: $(SYNTH_DIR)/rre.v
 	@cat $(SYNTH_DIR)/cells.txt
 
-$(SYNTH_DIR)/rre.v: $(RTL) $(SYNTH_SCRIPT) constraints/rre_func.sdc $(DESIGN) tools/tools.mk
+# The netlist follows the content of its sources, summed before the run, so a
+# source edited while synthesis reads it starts the run again next time.
+.PHONY: synth-sums
+synth-sums: ;
+
+$(SYNTH_DIR).sum: synth-sums
+	@mkdir -p $(@D)
+	@{ sha256sum $(RTL) $(SYNTH_SCRIPT) constraints/rre_func.sdc $(DESIGN) tools/tools.mk; echo '$(BANKS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+
+$(SYNTH_DIR)/rre.v: $(SYNTH_DIR).sum
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_RUN) $(SYNTH_DIR) flat $(RTL) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }

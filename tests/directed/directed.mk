@@ -1,7 +1,10 @@
 # Directed pacing runs at the ports of rre
-.PHONY: directed-bench
+.PHONY: directed-bench directed-bench-4
 
-DIRECTED_DIR := build/directed
+# make directed-bench DIRECTED_BANKS=4 builds the four-bank variant in a folder of its own.
+DIRECTED_BANKS ?= 8
+DIRECTED_VARIANT := $(if $(filter-out 8,$(DIRECTED_BANKS)),_banks$(DIRECTED_BANKS))
+DIRECTED_DIR := build/directed$(DIRECTED_VARIANT)
 DIRECTED_RUNS := line_rate far_list timer_stopped timer_period starvation \
     train_cnp train_context_write train_burst train_port enq_queue \
     train_busy_bank train_written_time train_pair
@@ -18,12 +21,13 @@ directed-bench:
 	$(MAKE) --no-print-directory $(RAM_MODELS)
 
 # build
-	$(DIRECTED_VERILATOR) --top-module rre_directed_tb --Mdir $(DIRECTED_DIR)/obj \
+	$(DIRECTED_VERILATOR) --top-module rre_directed_tb -GBANKS=$(DIRECTED_BANKS) --Mdir $(DIRECTED_DIR)/obj \
 	    $(RTL) $(RAM_MODELS) $(CELL_MODELS) tb/rre_tb_pkg.sv tests/directed/rre_directed_tb.sv \
 	    > $(DIRECTED_DIR)/build.log 2>&1 || { grep -m 5 '%Error' $(DIRECTED_DIR)/build.log; exit 1; }
 
 # runs
-# A failing run that signoff/pending lists as directed_NAME is reported and not counted.
+# A failing run that signoff/pending lists as directed_NAME (directed_banks4_NAME at four
+# banks) is reported and not counted.
 	@failed=0; start=$$(date +%s.%N); \
 	for run in $(DIRECTED_RUNS); do \
 	    log=$(DIRECTED_DIR)/$$run.log; \
@@ -31,7 +35,7 @@ directed-bench:
 	    last=$$(grep -v -E '^- |^FIGURE |^\s*$$' $$log | tail -n 1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|%Fatal' $$log; then \
 	        echo "pass  $$run"; \
-	    elif grep -q -E "^directed_$$run[[:space:]]" signoff/pending; then \
+	    elif grep -q -E "^directed$(DIRECTED_VARIANT)_$$run[[:space:]]" signoff/pending; then \
 	        echo "MISS  $$run: $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last") (listed in signoff/pending)"; \
 	    else \
 	        echo "FAIL  $$run: $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last") ($$log)"; failed=$$((failed + 1)); \
@@ -40,3 +44,6 @@ directed-bench:
 	done; \
 	echo "$$failed failed, $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }") s for all runs"; \
 	[ $$failed -eq 0 ]
+
+directed-bench-4:
+	$(MAKE) --no-print-directory directed-bench DIRECTED_BANKS=4

@@ -1,7 +1,9 @@
 // Directed pacing runs at the ports of rre
 `timescale 1ns / 1ps
 
-module rre_directed_tb;
+module rre_directed_tb #(
+  parameter int BANKS = 8
+);
 
   import rre_tb_pkg::*;
 
@@ -91,7 +93,7 @@ module rre_directed_tb;
     seg1_credit = credit_next[1];
   end
 
-  rre dut (
+  rre #(.BANKS(BANKS)) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .axil_rst_n     (axil_rst_n),
@@ -171,6 +173,12 @@ module rre_directed_tb;
     seed ^= seed >> 17;
     seed ^= seed << 5;
     return seed;
+  endfunction
+
+  // QP of a row in a bank. Bank numbers fold onto the build's banks, so
+  // bank 5 of a run written for eight banks is bank 1 at four.
+  function automatic int qp_in(int bank, int row);
+    return BANKS * row + bank % BANKS;
   endfunction
 
   // Time arithmetic
@@ -503,6 +511,7 @@ module rre_directed_tb;
 
   task automatic start_up();
     logic [31:0] now;
+    logic [31:0] status;
     logic [1:0] resp;
     longint started;
     longint ended;
@@ -529,6 +538,12 @@ module rre_directed_tb;
     axi_read(REG_NOW, now, resp, started, ended);
     if (resp !== RESP_OKAY || longint'(now) < now_of(started) - NOW_SLACK || longint'(now) > now_of(ended) + NOW_SLACK) begin
       fail($sformatf("NOW reads %0d between now %0d and %0d", now, now_of(started), now_of(ended)));
+    end
+
+    // bank count of the build
+    reg_read(REG_STATUS, status);
+    if (int'(status[11:8]) != BANKS) begin
+      fail($sformatf("STATUS gives %0d banks, the bench was built for %0d", status[11:8], BANKS));
     end
   endtask
 
@@ -565,7 +580,7 @@ module rre_directed_tb;
     for (int code = 1; code <= 3; code++) begin
       size = mtu_bytes(3'(code));
       delta = delta_of(RATE_LINE, size);
-      qp = 8 * (10 + code) + code;
+      qp = qp_in(code, 10 + code);
       link = code % 2;
 
       // rates first, so the time is counted from just before the command
@@ -724,7 +739,7 @@ module rre_directed_tb;
     logic [29:0] nst;
     logic [29:0] ahead;
     k = 0;
-    qp = 8 * 20 + 3;
+    qp = qp_in(3, 20);
     start_up();
     reg_write(REG_TIMER_PERIOD, 0);
     set_slot_shift(k);
@@ -773,14 +788,14 @@ module rre_directed_tb;
     foreach (periods[phase]) begin
       bank = 5 + phase;
       for (int j = 0; j < 4; j++) begin
-        context_write(8 * (41 + j) + bank, context_word(RC_START, RT_START, 4095, '0));
+        context_write(qp_in(bank, 41 + j), context_word(RC_START, RT_START, 4095, '0));
       end
-      qp = 8 * 40 + bank;
+      qp = qp_in(bank, 40);
       reg_write(REG_TIMER_PERIOD, periods[phase]);
       wait_cycles(8);
       send_request(next_request(qp, phase, 5, 100));
       for (int j = 0; j < 4; j++) begin
-        send_cnp(8 * (41 + j) + bank);
+        send_cnp(qp_in(bank, 41 + j));
       end
       wait_drained(SERVE_MAX);
       if (sent_at[qp].size() > 0) begin
@@ -795,7 +810,7 @@ module rre_directed_tb;
       // contexts read with the timer still running
       applied = 0;
       for (int j = 0; j < 4; j++) begin
-        context_read(8 * (41 + j) + bank, word);
+        context_read(qp_in(bank, 41 + j), word);
         matched = 1'b0;
         rc = RC_START;
         for (int visit = 0; visit < 40; visit++) begin
@@ -843,7 +858,7 @@ module rre_directed_tb;
     start = now_of(cycle);
     for (int r = 0; r < 2; r++) begin
       for (int i = 0; i < QPS; i++) begin
-        qp = 8 * i + bank;
+        qp = qp_in(bank, i);
         refill[qp] = 1'b1;
         send_request(next_request(qp, i % 2, 3, 65536));
       end
@@ -858,7 +873,7 @@ module rre_directed_tb;
     counted = 0;
     for (int i = 0; i < QPS; i++) begin
       longint previous;
-      qp = 8 * i + bank;
+      qp = qp_in(bank, i);
       refill[qp] = 1'b0;
       previous = start;
       longest[i] = 0;
@@ -1203,12 +1218,12 @@ module rre_directed_tb;
     reg_write(REG_BYTE_LIMIT, 65535);
 
     // one train and the others
-    qp = 8;
+    qp = qp_in(0, 1);
     begin_train(qp, 0, 1, 200, RATE_LINE, 4095, start);
     wait_segments(qp, 8, 2000);
     offered = now_of(cycle);
     foreach (others[i]) begin
-      others[i] = 1 + 8 * (i + 10) + (i % 7);
+      others[i] = qp_in(1 + i % (BANKS - 1), i + 10);
       send_request(next_request(others[i], 0, 1, 256));
     end
     wait_drained(8000);
@@ -1238,7 +1253,8 @@ module rre_directed_tb;
     check_train("beside", qp, start, RATE_LINE, 4095, 256, 200, BURST, 1'b0);
 
     // two trains in one bank
-    pair = '{16, 24};
+    pair[0] = qp_in(0, 2);
+    pair[1] = qp_in(0, 3);
     foreach (pair[p]) begin
       begin_train(pair[p], p, 1, 200, RATE_LINE, 4095, starts[p]);
     end
@@ -1268,10 +1284,10 @@ module rre_directed_tb;
   always @(posedge clk) begin
     int qp;
     if (!finished && ports_open) begin
-      for (int b = 0; b < 8; b++) begin
+      for (int b = 0; b < BANKS; b++) begin
         if (dut.enq_in_valid[b] === 1'b1 && dut.enq_in_ready[b] === 1'b1) begin
           qp = int'(dut.enq_in_data[10:0]);
-          if (qp % 8 != b) begin
+          if (qp % BANKS != b) begin
             fail($sformatf("ENQ for QP %0d handed to bank %0d", qp, b));
           end else if (enq_owed[qp] == 0) begin
             fail($sformatf("ENQ for QP %0d with no request waiting for one", qp));
@@ -1336,8 +1352,8 @@ module rre_directed_tb;
         qps.delete();
         segments = 0;
         for (int i = 0; i < k + OTHERS; i++) begin
-          bank = (i < k) ? 0 : 1 + (k + round) % 7;
-          qp = (i < k) ? 8 * (i + 8 * round) : 8 * (100 + 32 * (i - k) + k) + bank;
+          bank = (i < k) ? 0 : 1 + (k + round) % (BANKS - 1);
+          qp = (i < k) ? qp_in(0, i + 8 * round) : qp_in(bank, 100 + 32 * (i - k) + k);
           length = ((i + k + round) % 2 == 0) ? 256 : 512;
           if (bank == 0) segments += length / 256;
           accepted_times[qp].delete();
@@ -1411,7 +1427,7 @@ module rre_directed_tb;
     localparam int FEED_EVERY = 8;
     localparam longint WINDOW = 12000;
     localparam int FAIR_FACTOR = 8;
-    localparam int BANK = 7;
+    localparam int BANK = BANKS - 1;
     localparam int FIRST_ROW = 89;
     int qp;
     int next;
@@ -1441,7 +1457,7 @@ module rre_directed_tb;
       reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
     end
     for (int i = 0; i < QPS; i++) begin
-      qp = BANK + 8 * (FIRST_ROW + i);
+      qp = qp_in(BANK, FIRST_ROW + i);
       reg_write(REG_CTX_DATA0 + 12'hC, {2'b00, time_of(now_of(cycle))});
       reg_write(REG_CTX_QP, qp);
       reg_write(REG_CTX_CMD, 32'd1);
@@ -1455,7 +1471,7 @@ module rre_directed_tb;
     while (now_of(cycle) < finish) begin
       for (int n = 0; n < QPS; n++) begin
         int i = (next + n) % QPS;
-        qp = BANK + 8 * (FIRST_ROW + i);
+        qp = qp_in(BANK, FIRST_ROW + i);
         if (issued[i] - finished_at[qp].size() < OPEN) begin
           send_request(next_request(qp, i % 2, 3, 65536));
           issued[i] += 1;
@@ -1471,7 +1487,7 @@ module rre_directed_tb;
     span = '{0, 0};
     counted = '{0, 0};
     for (int i = 0; i < QPS; i++) begin
-      qp = BANK + 8 * (FIRST_ROW + i);
+      qp = qp_in(BANK, FIRST_ROW + i);
       longest[i] = finish - start;
       longest_at[i] = start;
       longest_after[i] = 0;
@@ -1497,7 +1513,7 @@ module rre_directed_tb;
     worst_qp = -1;
     worst_at = 0;
     for (int i = 0; i < QPS; i++) begin
-      qp = BANK + 8 * (FIRST_ROW + i);
+      qp = qp_in(BANK, FIRST_ROW + i);
       check(real'(longest[i]) <= FAIR_FACTOR * mean[i % 2],
             $sformatf("QP %0d on link %0d sent nothing for %0d cycles from %0d, after its segment %0d, more than %0d times its link's mean gap of %0.1f cycles",
                       qp, i % 2, longest[i], longest_at[i], longest_after[i], FAIR_FACTOR, mean[i % 2]));
@@ -1612,7 +1628,7 @@ module rre_directed_tb;
     index = 0;
     foreach (shifts[s]) begin
       foreach (aheads[a]) begin
-        written_case(shifts[s], aheads[a], 8 * (40 + index) + index % 8, index % 2);
+        written_case(shifts[s], aheads[a], qp_in(index, 40 + index), index % 2);
         index += 1;
       end
     end
@@ -1628,15 +1644,21 @@ module rre_directed_tb;
   // QPs that share links, each with its time lead cycles after the cycle in
   // which the requests are offered, and one request of count segments. Each
   // segment is held to its time as in line_rate, and each QP's mean spacing
-  // to its interval.
-  task automatic pair_case(string name, int qps [$], int links [$], int leads [$], int rc, int pmtu, int count);
+  // to its interval. With paced clear, only the segments' count and their
+  // earliest slots are checked, and the rest is printed.
+  task automatic pair_case(string name, int qps [$], int links [$], int leads [$], int rc, int pmtu, int count,
+                           bit paced = 1'b1);
     localparam int SETUP_PER_QP = 80;
-    localparam int QPS_MAX = 4;
+    // A power of two, because Verilator 5.046 builds a push_back into one
+    // queue of an unpacked array of any other size from a copy that it
+    // never reloads, so each queue also gets the entries of the ones before.
+    localparam int QPS_MAX = 8;
     int k;
     int size;
     int late;
     int early;
     int turns;
+    int first_turns;
     int lead_max;
     longint offer;
     longint at;
@@ -1653,6 +1675,11 @@ module rre_directed_tb;
     logic [29:0] highs [QPS_MAX][$];
     logic [127:0] word;
     if (qps.size() > QPS_MAX) fail($sformatf("%s: %0d QPs, at most %0d", name, qps.size(), QPS_MAX));
+    foreach (qps[q]) begin
+      for (int p = 0; p < q; p++) begin
+        if (qps[p] == qps[q]) fail($sformatf("%s: QP %0d given twice", name, qps[q]));
+      end
+    end
     k = 0;
     size = mtu_bytes(3'(pmtu));
     delta = delta_of(rc, size);
@@ -1699,24 +1726,28 @@ module rre_directed_tb;
       foreach (sent_at[qps[q]][i]) begin
         at = sent_at[qps[q]][i];
 
-        // turns for the other QPs of the link in this slot
+        // Turns for the other QPs of the link that were ahead of this
+        // segment: a segment whose slot began no later than this one's and
+        // that was still waiting when this one's slot began.
         turns = 0;
         foreach (qps[p]) begin
           if (p == q || links[p] != links[q]) continue;
           foreach (lows[p][j]) begin
-            if (slot_start(cycle_of(lows[p][j]), k) == slot_start(cycle_of(lows[q][i]), k)) begin
+            if (slot_start(cycle_of(lows[p][j]), k) <= slot_start(cycle_of(lows[q][i]), k) &&
+                sent_at[qps[p]][j] >= slot_start(cycle_of(lows[q][i]), k) && sent_at[qps[p]][j] <= at) begin
               turns += 1;
               break;
             end
           end
         end
 
+        if (i == 0) first_turns = turns;
         bound = cycle_of(highs[q][i]) + (1 << k) + DUE_AFTER_SLOT + SLOT_TURN * turns;
         if (i == 0 && slot_start(cycle_of(starts[q]), k) > accepted_at[qps[q]] + ACT_MAX + INS_AFTER_ACT) begin
           bound = slot_start(cycle_of(starts[q]), k) + DUE_AFTER_SLOT + SLOT_TURN * turns;
         end
         if (at > bound) begin
-          if (late == 0) begin
+          if (late == 0 && paced) begin
             check(1'b0, $sformatf("%s: QP %0d segment %0d sent at %0d, after %0d, one slot and %0d cycles from its time %0d",
                                   name, qps[q], i, at, bound, DUE_AFTER_SLOT, cycle_of(highs[q][i])));
           end
@@ -1731,36 +1762,64 @@ module rre_directed_tb;
         end
         if (at - cycle_of(lows[q][i]) > worst) worst = at - cycle_of(lows[q][i]);
       end
-      check(late == 0 && early == 0, $sformatf("%s: QP %0d had %0d segments late and %0d early", name, qps[q], late, early));
+      check((late == 0 || !paced) && early == 0, $sformatf("%s: QP %0d had %0d segments late and %0d early", name, qps[q], late, early));
 
       // mean rate
       spacing = 0.0;
       if (sent_at[qps[q]].size() > 1) begin
         spacing = real'(sent_at[qps[q]][$] - sent_at[qps[q]][0]) / real'(sent_at[qps[q]].size() - 1);
-        tolerance = real'((1 << k) + DUE_AFTER_SLOT + 2 * NOW_SLACK) / real'(sent_at[qps[q]].size() - 1);
-        check(spacing <= interval + tolerance && spacing >= interval - tolerance,
-              $sformatf("%s: QP %0d sent every %0.2f cycles, interval %0.2f cycles (%0.0f%% of its rate)",
-                        name, qps[q], spacing, interval, 100.0 * interval / spacing));
+        // the first segment may wait its turns behind the QPs ahead of it
+        tolerance = real'((1 << k) + DUE_AFTER_SLOT + 2 * NOW_SLACK + SLOT_TURN * first_turns) /
+                    real'(sent_at[qps[q]].size() - 1);
+        if (paced) begin
+          check(spacing <= interval + tolerance && spacing >= interval - tolerance,
+                $sformatf("%s: QP %0d sent every %0.2f cycles, interval %0.2f cycles (%0.0f%% of its rate)",
+                          name, qps[q], spacing, interval, 100.0 * interval / spacing));
+        end
       end
       $display("FIGURE %s_qp%0d_spacing %0.2f", name, qps[q], spacing);
       $display("FIGURE %s_qp%0d_interval %0.2f", name, qps[q], interval);
       $display("FIGURE %s_qp%0d_late %0d", name, qps[q], late);
       $display("FIGURE %s_qp%0d_largest_lag %0d", name, qps[q], worst);
+      if (!paced) begin
+        $display("FIGURE %s_qp%0d_early %0d", name, qps[q], early);
+        if (spacing > 0.0) $display("FIGURE %s_qp%0d_rate_percent %0.0f", name, qps[q], 100.0 * interval / spacing);
+      end
     end
     wait_cycles(100);
   endtask
 
   // Two QPs on link 0 in two banks, with 256- and then 512-byte segments,
-  // two in one bank, then four on four banks, two on each link.
+  // two in one bank, then four on four banks, two on each link. Then six
+  // QPs on link 0 at 57,000 units (a 256-byte segment every 18.44 cycles)
+  // with times one cycle apart, two of them in one bank. The link keeps six
+  // trains, so each of them must keep its rate. Seven such QPs are one more
+  // than that and one may go round the wheel, so only their early segments
+  // are checked. The same holds for seven at 50,000 units, whose segments
+  // (21.06 cycles) are too long for trains. Each QP has a row of its own, so
+  // no two coincide when the banks fold to four.
   task automatic run_train_pair();
+    int six [$];
+    int seven [$];
+    int seven_slow [$];
     start_up();
     reg_write(REG_TIMER_PERIOD, 0);
     set_slot_shift(0);
-    pair_case("banks_256", '{8 * 50 + 1, 8 * 50 + 2}, '{0, 0}, '{100, 80}, 120000, 1, 60);
-    pair_case("banks_512", '{8 * 51 + 1, 8 * 51 + 2}, '{0, 0}, '{100, 80}, 120000, 2, 60);
-    pair_case("bank_256", '{8 * 52 + 3, 8 * 53 + 3}, '{0, 0}, '{100, 80}, 120000, 1, 60);
-    pair_case("four_300k", '{8 * 54 + 4, 8 * 54 + 5, 8 * 54 + 6, 8 * 54 + 7}, '{0, 0, 1, 1}, '{100, 80, 100, 80}, 300000, 3, 40);
-    pair_case("four_250k", '{8 * 55 + 4, 8 * 55 + 5, 8 * 55 + 6, 8 * 55 + 7}, '{0, 0, 1, 1}, '{100, 80, 100, 80}, 250000, 3, 40);
+    pair_case("banks_256", '{qp_in(1, 50), qp_in(2, 50)}, '{0, 0}, '{100, 80}, 120000, 1, 60);
+    pair_case("banks_512", '{qp_in(1, 51), qp_in(2, 51)}, '{0, 0}, '{100, 80}, 120000, 2, 60);
+    pair_case("bank_256", '{qp_in(3, 52), qp_in(3, 53)}, '{0, 0}, '{100, 80}, 120000, 1, 60);
+    pair_case("four_300k", '{qp_in(4, 54), qp_in(5, 54), qp_in(6, 54), qp_in(7, 54)}, '{0, 0, 1, 1},
+              '{100, 80, 100, 80}, 300000, 3, 40);
+    pair_case("four_250k", '{qp_in(4, 55), qp_in(5, 55), qp_in(6, 55), qp_in(7, 55)}, '{0, 0, 1, 1},
+              '{100, 80, 100, 80}, 250000, 3, 40);
+
+    six = '{qp_in(1, 56), qp_in(1, 57), qp_in(2, 58), qp_in(3, 59), qp_in(4, 60), qp_in(5, 61)};
+    pair_case("six_57k", six, '{0, 0, 0, 0, 0, 0}, '{100, 101, 102, 103, 104, 105}, 57000, 1, 40);
+
+    seven = '{qp_in(1, 62), qp_in(1, 63), qp_in(2, 64), qp_in(3, 65), qp_in(4, 66), qp_in(5, 67), qp_in(6, 68)};
+    pair_case("seven_57k", seven, '{0, 0, 0, 0, 0, 0, 0}, '{100, 101, 102, 103, 104, 105, 106}, 57000, 1, 40, 1'b0);
+    seven_slow = '{qp_in(1, 69), qp_in(1, 70), qp_in(2, 71), qp_in(3, 72), qp_in(4, 73), qp_in(5, 74), qp_in(6, 75)};
+    pair_case("seven_50k", seven_slow, '{0, 0, 0, 0, 0, 0, 0}, '{100, 101, 102, 103, 104, 105, 106}, 50000, 1, 40, 1'b0);
     conclude();
   endtask
 
@@ -1781,7 +1840,8 @@ module rre_directed_tb;
       credits_owed[p] = 0;
       credit_hold[p] = 1'b0;
     end
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    $display("test %s seed %0d period %0.3f ns, %0d banks", test_name, seed, period_ns, BANKS);
+    if (BANKS != 4 && BANKS != 8) fail($sformatf("the engine is built with 4 or 8 banks, not %0d", BANKS));
     case (test_name)
       "line_rate":           run_line_rate();
       "far_list":            run_far_list();

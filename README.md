@@ -91,6 +91,7 @@ landed; CI's run of release 1.2 took 4,143 s.
 | `make bench` | the twelve testbench runs in Verilator, as sign-off runs them |
 | `make unit-bench` | the unit benches of the store and the link lane's word buffer |
 | `make directed-bench` | the directed pacing runs at the block's ports, each listed miss reported and not counted |
+| `make directed-bench-4` | the same runs with the engine built at four banks (`DIRECTED_BANKS=4`), in a folder of its own |
 | `make throughput` | the workload on seeds 1 to 8 and the paced case with the occupancy probe (`DESIGN=name` for a recorded design; the recorded design patches apply to the release 1.1 RTL of 4ff1fcf) |
 | `make lint` | Verilator's full lint, with the waivers of `rtl/lint.vlt` |
 | `make xcheck` | the four-state reset check of the RTL and the synthesized netlist |
