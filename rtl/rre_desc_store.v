@@ -367,9 +367,13 @@ module rre_desc_store #(
   // segmenters take turns, and a write-back that wb_first marks goes ahead
   // of its own segmenter's read. Pushes and pops of the free lists come last
   // and are settled below, apart from a push that has waited, which takes
-  // its pair's link first.
+  // its pair's link ahead of all but the reads that gave way.
+  // A waited push takes its pair's link unless a read that has already
+  // given way once wants it, and a read that gives way to the push goes
+  // first from then on, as after an intake write.
+  wire [3:0] rd_first    = (rd0_claim & {4{rd_yielded[0]}}) | (rd1_claim & {4{rd_yielded[1]}});
   wire [3:0] link_urgent = (({4{rel_valid[0] & rel_urgent[0]}} & (4'b0001 << rel_desc[1:0]))
-                          | ({4{rel_valid[1] & rel_urgent[1]}} & (4'b0001 << rel_desc[11:10]))) & ~pop_pending;
+                          | ({4{rel_valid[1] & rel_urgent[1]}} & (4'b0001 << rel_desc[11:10]))) & ~pop_pending & ~rd_first;
 
   genvar p;
   generate
@@ -465,7 +469,7 @@ module rre_desc_store #(
   wire [3:0] link_other;
   wire [3:0] body_other;
 
-  assign link_other = held_hit | intake_hit | dsc_hit;
+  assign link_other = held_hit | intake_hit | dsc_hit | link_urgent;
   assign body_other = held_hit | intake_hit;
 
   always @(posedge clk) begin
@@ -490,8 +494,8 @@ module rre_desc_store #(
   // busy pair, which cannot be pushed, would take the FIFO, and their pair
   // would grow busier still. Two pushes on one list take turns, so a stream
   // of pushes on one channel cannot hold off the other. A push that has
-  // found its pair's link taken once goes ahead of every other access of
-  // that link in the next cycle, or a stream of reads could hold it off.
+  // found its pair's link taken once goes ahead of the pair's other link
+  // accesses in the next cycle, or a stream of reads could hold it off.
   reg  [1:0] rel_pushing;
   reg        rel_turn;
   wire [3:0] link_claim;
@@ -512,8 +516,8 @@ module rre_desc_store #(
   assign rel_pair_one  = rel_desc[11:10];
   assign link_busy     = link_claim | pop_pending;
   assign rel_straight  = {2{free_room}} & ~rel_pushing;
-  assign rel_open[0]   = ~rel_straight[0] & (rel_urgent[0] ? ~pop_pending[rel_pair_zero] : ~link_busy[rel_pair_zero]);
-  assign rel_open[1]   = ~rel_straight[1] & (rel_urgent[1] ? ~pop_pending[rel_pair_one] : ~link_busy[rel_pair_one]);
+  assign rel_open[0]   = ~rel_straight[0] & (rel_urgent[0] ? link_urgent[rel_pair_zero] : ~link_busy[rel_pair_zero]);
+  assign rel_open[1]   = ~rel_straight[1] & (rel_urgent[1] ? link_urgent[rel_pair_one] : ~link_busy[rel_pair_one]);
   assign rel_clash     = (&(rel_valid & rel_open)) & (rel_pair_zero == rel_pair_one);
   assign rel_list[0]   = rel_open[0] & ~(rel_clash & rel_turn);
   assign rel_list[1]   = rel_open[1] & ~(rel_clash & ~rel_turn);

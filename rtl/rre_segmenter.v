@@ -337,11 +337,22 @@ module rre_segmenter #(
   wire wb_free   = ~(&wb_valid_q);
   wire credit_ok = (credit_count < credit_limit);
 
-  // The trains together keep at most two places of the SOP queue. While a
-  // train waits for that room the head entry waits too, or cuts for a busy
-  // bank would keep the queue at two and hold the train off for good.
-  wire train_space = (sop_count < 2'd2) & sop_room;
-  wire head_room   = sop_room & ~(train_any & ~train_space);
+  // The trains together keep at most two places of the SOP queue. Once a
+  // train has waited four cycles for that room the head entry waits too, or
+  // cuts for a busy bank would keep the queue at two and hold the train off
+  // for good. Waiting at once cost the other QPs of a busy bank too much.
+  reg  [2:0] train_held;
+  wire       train_space = (sop_count < 2'd2) & sop_room;
+  wire       train_wait  = train_any & credit_ok & ~train_space;
+  wire       head_room   = sop_room & ~(train_wait & train_held[2]);
+
+  always @(posedge clk) begin
+    if (core_reset | ~train_wait) begin
+      train_held <= 3'd0;
+    end else if (~train_held[2]) begin
+      train_held <= train_held + 3'd1;
+    end
+  end
 
   // The head entry and a due train take turns when both are ready. The pick
   // leaves out the answer's own fields, to keep them off the select.
