@@ -281,10 +281,14 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
   lies within the wheel, or after 1,024 slots when it is further ahead,
   so it is never sent early.
 - A QP whose full segment lasts less than 20 cycles keeps its rate with
-  segments of 256 to 2,048 bytes, as long as the rates of the QPs on its
-  link together fit the link. Its segments after the first in a request
-  leave in the slot of their times, and the rules above hold for each of
-  them. Such a request runs as a train in its segmenter (six for each
+  segments of 256 to 2,048 bytes, as long as the QPs on its link together
+  fit the link and the QPs of its bank together need no more than one
+  segment every two cycles (the bank's update rate). Its segments after
+  the first in a request leave in the slot of their times, and the rules
+  above hold for each of them. A bank lists at most four such QPs for
+  their trains at a time: when more than four are waiting on the wheel,
+  a QP whose request starts without its train goes round the wheel once
+  more first, so its second segment may leave up to one trip late. Such a request runs as a train in its segmenter (six for each
   link), which counts each segment's present four cycles after its
   command. A rate change (CNP, timer or byte count) or a context write
   reaches the times of a train's segments that leave more than 24 cycles

@@ -933,7 +933,9 @@ When the DUE queue takes a DUE that carries the QP's interval and time
 code whether a full segment lasts less than 20 cycles,
 ``mantissa * 2^(code + 6 - exponent)`` with the mantissa in (4,096,
 8,192]. A head cut of such a QP that leaves more of the request opens a
-train when one is free. The train takes the QP, the descriptor, the
+train when one is free. A head cut for which no train is free, or whose QP lost its
+fast entry to four other fast QPs of its bank, is an ordinary cut, and
+the QP goes round the wheel once more. The train takes the QP, the descriptor, the
 advanced body, the single flag and the next pointer read with the body,
 and in the next cycle its time, ``later(nst, t - BURST)`` plus the time
 of a full segment, ``(mtu * interval) >> 16``, which is the sum the
@@ -953,10 +955,11 @@ queue and the trains take turns when both can cut. A train is never
 cut in two cycles running, so six trains on one link can send at most
 one segment a cycle between them. The trains together keep at most two
 places of the SOP queue, and each keeps at most four held SENDs in
-flight, so the other QPs of the port keep moving. While a due train
-waits for SOP room, the head entry waits too. Otherwise cuts for a busy
-bank could take each place that its SOPs free and hold the train off
-for as long as that bank stays busy.
+flight, so the other QPs of the port keep moving. Once a due train has
+waited four cycles for SOP room, the head entry waits too. Otherwise
+cuts for a busy bank could take each place that its SOPs free and hold
+the train off for as long as that bank stays busy. The four cycles
+leave the other QPs of a busy bank their turns.
 
 Every SEND of a train but the last is held (next valid set with last
 clear), so the bank updates the context as for any SEND and sends the
@@ -1035,7 +1038,9 @@ macro's list (one link write) in a cycle in which no other access names
 that pair, and it keeps waiting for that push even if room comes first.
 A push that has found its pair's link taken once takes that link ahead
 of every other access in the next cycle, unless the list was popped in
-the cycle before, so a push waits at most three cycles.
+the cycle before or a segmenter read that has already given way once
+wants the link. A read that gives way to such a push goes ahead of the
+push from then on.
 When both channels push on one list in the same cycle they take turns,
 so a stream of pushes on one channel cannot hold off the other.
 The room then goes to a free-list pop, one a cycle, taking the lists in
@@ -1083,9 +1088,11 @@ take turns in this way. An access that has lost its pair to the other
 side once goes ahead of the other side from then on. Per pair the grants
 go, in this order, to:
 
+#. segmenter reads that have lost their pair to an intake write, a DSC
+   or a waited push
 #. the link, for a push of a free list that has waited a cycle
-#. segmenter accesses that have lost their pair to an intake write or a
-   DSC
+#. segmenter write-backs that have lost their pair to an intake write or
+   a DSC
 #. DSC heads that have waited a cycle
 #. the head of the held queue
 #. a new intake write (otherwise it joins the held queue)
