@@ -565,3 +565,67 @@ below and found nothing in the other cases.
      - minor
      - The specification gives 2^19 cycles at four banks.
      - none (text)
+
+Review of the pacing mends of release 1.4
+-----------------------------------------
+
+Release 1.4 gives each segmenter six trains, lets the head entry yield
+to a train that waits for SOP room, queues the write-backs two deep,
+keeps four fast QPs in each bank and drops a QP's entry on an indirect
+write, and lets a waited free-list push take its pair's link. The
+change was reviewed apart from its design, from the statement of work,
+the specification and the change alone, with probe simulations. The
+review worked through answers of two trains arriving close together, a
+train that ends with answers in flight while a new one opens, CNPs,
+context writes and a 400-cycle credit stall during six trains, six and
+twelve fast QPs in one bank, the write-back queue against a read of the
+same descriptor, pushes against reads that had given way, a core reset
+in mid-train (by reading only) and four banks. It reported the four
+findings below and found nothing in the other cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - With the intake's FIFO full, both REL channels push a stream onto
+       pair 2's list while both segmenters read pair 2 in every cycle
+       and an intake write comes every five cycles. A waited push took
+       the link even from a read that had already given way, and losing
+       to a push did not count as giving way, so a read waited 11
+       cycles against the specification's five.
+     - serious
+     - A waited push gives way to a read that has already given way
+       once, and a read that gives way to a push goes first from then
+       on.
+     - ``store_release`` (unit bench), reads behind pushes case
+   * - P2
+     - At four banks, 40 one-segment requests beside a line-rate train,
+       six of them in the train's bank, took 2.77 cycles each against
+       the run's limit of 2.0, because the head entry waited whenever
+       a due train had no SOP room.
+     - serious
+     - The head entry waits only once the train has waited four cycles.
+     - ``train_port`` in ``make directed-bench-4``
+   * - P3
+     - Six fast QPs of one bank on one link: the fifth and sixth ACTs
+       took the fast entries of the first two, which opened no train
+       and sent their second segments late.
+     - minor
+     - None in the RTL. The interface states that a bank lists four
+       such QPs at a time and that a QP beyond them may go round the
+       wheel once more.
+     - none (text)
+   * - P4
+     - Twelve fast QPs of one bank, six on each link, each link near
+       its rate: every QP got 78 to 80% of its rate, as before the
+       change, because the bank's update rate was exceeded.
+     - minor
+     - The interface states the bank's update rate as a condition of
+       a fast QP's rate.
+     - none (text)
