@@ -465,6 +465,139 @@ module store_release_tb;
     $display("push behind reads: RELs on both channels behind reads on pair %0d, taken after at most %0d cycles", PUSH_PAIR, push_max);
   endtask
 
+  // Reads behind pushes
+  //
+  // The bench takes descriptors of pair PUSH_PAIR from the refill and fills
+  // the FIFO. Both REL channels then push a stream of them onto the pair's
+  // list while both segmenters read the pair in every cycle, and the intake
+  // writes another of them every intake_every cycles while it holds a
+  // credit. A waited push adds at most one cycle to a read's bound, and a
+  // REL keeps the bound of push_behind_reads plus one cycle for the other
+  // channel's turn on the list.
+  localparam int BEHIND_CYCLES = 100;
+  localparam int BEHIND_INTAKE_EVERY = 5;
+  localparam int BEHIND_READ_BOUND = READ_BOUND + 1;
+  localparam int BEHIND_REL_BOUND = PUSH_BOUND + STREAM_REL_BOUND;
+  localparam int INTAKE_CREDITS = 6;
+
+  task automatic reads_behind_pushes(int intake_every);
+    int pool [$];
+    int needed = 2 + 2 * BEHIND_CYCLES + (intake_every > 0 ? BEHIND_CYCLES / intake_every + 1 : 0);
+    string name = intake_every > 0 ? $sformatf("reads behind pushes, intake write every %0d cycles", intake_every)
+                                   : "reads behind pushes, no intake writes";
+    int read_since [2];
+    int rel_since [2];
+    int intake_credits = INTAKE_CREDITS;
+    int reads = 0, rels = 0, writes = 0;
+    int read_worst = 0, read_worst_segmenter = 0;
+    int rel_worst = 0, rel_worst_channel = 0, rel_worst_desc = 0;
+    int waited;
+    int moved;
+
+    // descriptors of the pair from the refill
+    free_ready_next = 1'b1;
+    for (waited = 0; pool.size() < needed; waited++) begin
+      if (waited > STREAM_FILL_CYCLES) fail($sformatf("%s: %0d descriptors of pair %0d refilled", name, pool.size(), PUSH_PAIR));
+      sample_point();
+      for (int entry = 0; entry < 2; entry++) begin
+        if (free_valid[0] && free_ready && free_valid[entry] && free_desc[entry * 10 +: 2] == PUSH_PAIR) begin
+          pool.push_back(free_desc[entry * 10 +: 10]);
+        end
+      end
+    end
+
+    // FIFO full
+    free_ready_next = 1'b0;
+    sample_point();
+    for (waited = 0; !free_valid[0]; waited++) begin
+      if (waited > 8) fail({name, ": refill register never filled"});
+      sample_point();
+    end
+
+    // reads and RELs on the pair, intake writes between them
+    for (int segmenter = 0; segmenter < 2; segmenter++) begin
+      rd_valid_next[segmenter] = 1'b1;
+      rd_desc_next[segmenter] = 10'(pool.pop_front());
+      read_since[segmenter] = cycle + 1;
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      rel_valid_next[channel] = 1'b1;
+      rel_desc_next[channel * 10 +: 10] = 10'(pool.pop_front());
+      rel_since[channel] = cycle + 1;
+    end
+    sample_point();
+    for (int step = 0; step < BEHIND_CYCLES; step++) begin
+      intake_credits += int'(dw_credit[0]) + int'(dw_credit[1]);
+
+      for (int segmenter = 0; segmenter < 2; segmenter++) begin
+        if (rd_valid[segmenter] && rd_ready[segmenter]) begin
+          moved = cycle - read_since[segmenter];
+          reads++;
+          if (moved > read_worst) begin
+            read_worst = moved;
+            read_worst_segmenter = segmenter;
+          end
+          read_since[segmenter] = cycle + 1;
+        end
+      end
+
+      for (int channel = 0; channel < 2; channel++) begin
+        if (rel_valid[channel] && rel_ready[channel]) begin
+          moved = cycle - rel_since[channel];
+          rels++;
+          if (moved > rel_worst) begin
+            rel_worst = moved;
+            rel_worst_channel = channel;
+            rel_worst_desc = rel_desc[channel * 10 +: 10];
+          end
+          rel_desc_next[channel * 10 +: 10] = 10'(pool.pop_front());
+          rel_since[channel] = cycle + 1;
+        end
+      end
+
+      dw_valid_next = 1'b0;
+      if (intake_every > 0 && step % intake_every == 0 && intake_credits > 0) begin
+        dw_valid_next = 1'b1;
+        dw_desc_next = 10'(pool.pop_front());
+        dw_body_next = '0;
+        intake_credits--;
+        writes++;
+      end
+      sample_point();
+    end
+
+    // Accesses still waiting count with what they have waited so far, so a
+    // read or REL held off for good fails its bound too.
+    for (int segmenter = 0; segmenter < 2; segmenter++) begin
+      if (cycle - read_since[segmenter] > read_worst) begin
+        read_worst = cycle - read_since[segmenter];
+        read_worst_segmenter = segmenter;
+      end
+    end
+    for (int channel = 0; channel < 2; channel++) begin
+      if (cycle - rel_since[channel] > rel_worst) begin
+        rel_worst = cycle - rel_since[channel];
+        rel_worst_channel = channel;
+        rel_worst_desc = rel_desc[channel * 10 +: 10];
+      end
+    end
+    rd_valid_next = '0;
+    rel_valid_next = '0;
+    dw_valid_next = 1'b0;
+    sample_point();
+
+    $display("%s: %0d reads on pair %0d, longest wait %0d cycles; %0d RELs pushed, longest wait %0d cycles; %0d intake writes",
+             name, reads, PUSH_PAIR, read_worst, rels, rel_worst, writes);
+    if (read_worst > BEHIND_READ_BOUND) begin
+      fail($sformatf("%s: read of desc %0d by segmenter %0d waited %0d cycles (bound %0d)",
+                     name, rd_desc[read_worst_segmenter], read_worst_segmenter, read_worst, BEHIND_READ_BOUND));
+    end
+    if (rel_worst > BEHIND_REL_BOUND) begin
+      fail($sformatf("%s: REL of desc %0d on channel %0d waited %0d cycles (bound %0d)",
+                     name, rel_worst_desc, rel_worst_channel, rel_worst, BEHIND_REL_BOUND));
+    end
+  endtask
+
   // Random mix
   //
   // The bench plays the intake, both segmenters and the banks, with
@@ -804,6 +937,12 @@ module store_release_tb;
     // a push behind reads on its pair
     reset_store();
     push_behind_reads();
+
+    // reads on a pair behind pushes onto its list, without and with intake writes
+    reset_store();
+    reads_behind_pushes(0);
+    reset_store();
+    reads_behind_pushes(BEHIND_INTAKE_EVERY);
     $display("BENCH PASS");
     $finish;
   end

@@ -38,6 +38,6 @@ unit-bench:
 	    else \
 	        echo "FAIL  $$bench: $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last") ($$log)"; failed=$$((failed + 1)); \
 	    fi; \
-	    grep -E '^(parked|stream|mix|push|words)[: ]' $$log | sed 's/^/      /'; \
+	    grep -E '^(parked|stream|mix|push|reads|words)[: ]' $$log | sed 's/^/      /'; \
 	done; \
 	[ $$failed -eq 0 ]
