@@ -1040,7 +1040,10 @@ A push that has found its pair's link taken once takes that link ahead
 of every other access in the next cycle, unless the list was popped in
 the cycle before or a segmenter read that has already given way once
 wants the link. A read that gives way to such a push goes ahead of the
-push from then on.
+push from then on. The push gives way to the head of the held writes
+for one cycle, and then goes ahead of it as well. In the unit bench a
+push onto a pair that both segmenters read in every cycle waits at most
+five cycles, and no read more than three.
 When both channels push on one list in the same cycle they take turns,
 so a stream of pushes on one channel cannot hold off the other.
 The room then goes to a free-list pop, one a cycle, taking the lists in

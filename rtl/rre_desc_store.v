@@ -298,6 +298,7 @@ module rre_desc_store #(
   reg  [31:0] list_rows;
   reg  [3:0]  pop_pending;
   reg  [1:0]  rel_urgent;
+  reg  [1:0]  rel_pressing;
   reg  [1:0]  list_turn;
   reg  [1:0]  free_valid_q;
   reg  [19:0] free_desc_q;
@@ -370,10 +371,12 @@ module rre_desc_store #(
   // its pair's link ahead of all but the reads that gave way.
   // A waited push takes its pair's link unless a read that has already
   // given way once wants it, and a read that gives way to the push goes
-  // first from then on, as after an intake write.
+  // first from then on, as after an intake write. It gives way to the head
+  // of the held writes once, and then goes ahead of it too.
   wire [3:0] rd_first    = (rd0_claim & {4{rd_yielded[0]}}) | (rd1_claim & {4{rd_yielded[1]}});
-  wire [3:0] link_urgent = (({4{rel_valid[0] & rel_urgent[0]}} & (4'b0001 << rel_desc[1:0]))
-                          | ({4{rel_valid[1] & rel_urgent[1]}} & (4'b0001 << rel_desc[11:10]))) & ~pop_pending & ~rd_first;
+  wire [1:0] rel_taking  = rel_valid & rel_urgent & (rel_pressing | ~{held_claim[rel_desc[11:10]], held_claim[rel_desc[1:0]]});
+  wire [3:0] link_urgent = (({4{rel_taking[0]}} & (4'b0001 << rel_desc[1:0]))
+                          | ({4{rel_taking[1]}} & (4'b0001 << rel_desc[11:10]))) & ~pop_pending & ~rd_first;
 
   genvar p;
   generate
@@ -516,8 +519,8 @@ module rre_desc_store #(
   assign rel_pair_one  = rel_desc[11:10];
   assign link_busy     = link_claim | pop_pending;
   assign rel_straight  = {2{free_room}} & ~rel_pushing;
-  assign rel_open[0]   = ~rel_straight[0] & (rel_urgent[0] ? link_urgent[rel_pair_zero] : ~link_busy[rel_pair_zero]);
-  assign rel_open[1]   = ~rel_straight[1] & (rel_urgent[1] ? link_urgent[rel_pair_one] : ~link_busy[rel_pair_one]);
+  assign rel_open[0]   = ~rel_straight[0] & (rel_urgent[0] ? (rel_taking[0] & link_urgent[rel_pair_zero]) : ~link_busy[rel_pair_zero]);
+  assign rel_open[1]   = ~rel_straight[1] & (rel_urgent[1] ? (rel_taking[1] & link_urgent[rel_pair_one]) : ~link_busy[rel_pair_one]);
   assign rel_clash     = (&(rel_valid & rel_open)) & (rel_pair_zero == rel_pair_one);
   assign rel_list[0]   = rel_open[0] & ~(rel_clash & rel_turn);
   assign rel_list[1]   = rel_open[1] & ~(rel_clash & ~rel_turn);
@@ -532,10 +535,12 @@ module rre_desc_store #(
     if (core_reset) begin
       rel_pushing <= 2'b00;
       rel_urgent  <= 2'b00;
+      rel_pressing <= 2'b00;
       rel_turn    <= 1'b0;
     end else begin
       rel_pushing <= rel_valid & ~rel_move & (rel_pushing | {2{~free_room}});
       rel_urgent  <= rel_valid & ~rel_move & rel_pushing;
+      rel_pressing <= rel_valid & ~rel_move & rel_urgent;
       rel_turn    <= rel_turn ^ rel_clash;
     end
   end
