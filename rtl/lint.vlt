@@ -72,6 +72,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_bank.v" -match "*'pace_total'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'time_wait'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'floor_wait'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'floor_set'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'time_set'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_segmenter.v" -match "*'ahead'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_calendar.v" -match "*'head_lead'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/rre_calendar.v" -match "*'head_beyond'*"

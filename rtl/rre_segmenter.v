@@ -173,6 +173,7 @@ module rre_segmenter #(
   reg [TRAINS-1:0]    train_valid;
   reg [TRAINS-1:0]    train_timed;
   reg [TRAINS-1:0]    train_opened;
+  reg [TRAINS-1:0]    train_based;
   reg [TRAINS-1:0]    train_due;
   reg [TRAINS-1:0]    train_answer;
   reg [TRAINS-1:0]    train_last;
@@ -245,31 +246,43 @@ module rre_segmenter #(
 
   wire [25:0] slot_mask = ~((26'd1 << wheel_shift) - 26'd1);
 
+  // A train's first time is its opening DUE's, later(time, t - BURST), plus
+  // one segment. It is worked out over the two cycles after the opening
+  // from registers that follow the head entry, and the train is timed in
+  // the second.
+  reg [15:0] open_low;
+  reg [25:0] open_now;
+  reg [25:0] open_burst;
+  reg [18:0] open_interval;
+  reg [2:0]  open_pmtu;
+
+  always @(posedge clk) begin
+    open_low      <= head_time_low;
+    open_now      <= now;
+    open_burst    <= now_less_burst;
+    open_interval <= head_interval;
+    open_pmtu     <= answer_pmtu;
+  end
+
   // The POP brings the low 16 bits of the QP's time. The bank clears a QP's
   // fast word on an indirect write, so a due QP's time is at most a slot
   // ahead, and a lead of more than a slot stands for a time more than 2,048
   // cycles behind, which is taken as 2,048 behind.
   wire [15:0] slot_lead   = 16'd16 << wheel_shift;
-  wire [15:0] head_lead   = head_time_low - {now[11:0], 4'd0};
-  wire        head_behind = ~head_lead[15] & (head_lead > slot_lead);
-  wire [15:0] head_offset = head_behind ? 16'h8000 : head_lead;
-  wire [29:0] head_time   = {now, 4'd0} + {{14{head_offset[15]}}, head_offset};
+  wire [15:0] open_lead   = open_low - {open_now[11:0], 4'd0};
+  wire        open_behind = ~open_lead[15] & (open_lead > slot_lead);
+  wire [15:0] open_offset = open_behind ? 16'h8000 : open_lead;
+  wire [29:0] open_start  = {open_now, 4'd0} + {{14{open_offset[15]}}, open_offset};
 
-  // A train's first time is its opening DUE's, later(time, t - BURST), plus
-  // one segment, set in the cycle after the opening from these registers,
-  // which follow the head entry.
   reg [29:0] open_base;
-  reg [18:0] open_interval;
-  reg [2:0]  open_pmtu;
+  reg [24:0] open_delta;
 
   always @(posedge clk) begin
-    open_base     <= later(head_time, {now_less_burst, 4'd0});
-    open_interval <= head_interval;
-    open_pmtu     <= answer_pmtu;
+    open_base  <= later(open_start, {open_burst, 4'd0});
+    open_delta <= segment_time(open_interval, open_pmtu);
   end
 
-  wire [24:0] open_delta = segment_time(open_interval, open_pmtu);
-  wire [29:0] open_time  = open_base + {5'd0, open_delta};
+  wire [29:0] open_time = open_base + {5'd0, open_delta};
 
   // The pick among the trains uses only registers, so the cut's select is
   // settled early. A train skips the cycle in which the bank's answer is
@@ -462,8 +475,11 @@ module rre_segmenter #(
 
       // The floor that an answer sets counts at once, so an answer costs a
       // train no cycle beyond its own.
-      wire [29:0] floor_set  = reply ? answer_floor : train_floor[g*30 +: 30];
-      wire [25:0] time_wait  = now_next - (train_time[g*30+4 +: 26] & slot_mask);
+      // A train's first time and an answer's floor count in the cycle that
+      // sets them, so neither costs the train a cycle.
+      wire [29:0] floor_set  = train_based[g] ? open_time : (reply ? answer_floor : train_floor[g*30 +: 30]);
+      wire [29:0] time_set   = train_based[g] ? open_time : train_time[g*30 +: 30];
+      wire [25:0] time_wait  = now_next - (time_set[29:4] & slot_mask);
       wire [25:0] floor_wait = now_next - (floor_set[29:4] & slot_mask);
 
       always @(posedge clk) begin
@@ -471,6 +487,7 @@ module rre_segmenter #(
           train_valid[g]  <= 1'b0;
           train_timed[g]  <= 1'b0;
           train_opened[g] <= 1'b0;
+          train_based[g]  <= 1'b0;
           train_due[g]    <= 1'b0;
           train_answer[g] <= 1'b0;
         end else begin
@@ -479,12 +496,13 @@ module rre_segmenter #(
             train_timed[g] <= 1'b0;
           end else if (cut & cut_last) begin
             train_valid[g] <= 1'b0;
-          end else if (train_opened[g]) begin
+          end else if (train_based[g]) begin
             train_timed[g] <= 1'b1;
           end
           train_opened[g] <= open;
+          train_based[g]  <= train_opened[g];
           train_answer[g] <= trn_hit[g];
-          train_due[g] <= train_valid[g] & train_timed[g] & ~open & ~cut & ~time_wait[25] & ~floor_wait[25];
+          train_due[g] <= train_valid[g] & (train_timed[g] | train_based[g]) & ~open & ~cut & ~time_wait[25] & ~floor_wait[25];
         end
       end
 
@@ -504,7 +522,7 @@ module rre_segmenter #(
           train_psn[g*24 +: 24]    <= next_psn;
           train_last[g]            <= next_last;
         end
-        if (train_opened[g]) begin
+        if (train_based[g]) begin
           train_time[g*30 +: 30]  <= open_time;
           train_floor[g*30 +: 30] <= open_time;
         end else if (cut) begin
@@ -513,7 +531,7 @@ module rre_segmenter #(
         end else if (reply) begin
           train_floor[g*30 +: 30] <= answer_floor;
         end
-        if (train_opened[g]) begin
+        if (train_based[g]) begin
           train_delta[g*25 +: 25] <= open_delta;
         end else if (reply) begin
           train_delta[g*25 +: 25] <= answer_delta;
