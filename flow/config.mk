@@ -53,7 +53,10 @@ export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # Placement
-export PLACE_DENSITY          = 0.68
+# The cells take 72% of the area that the macros leave, so a target of
+# 0.76 leaves the placer room to pull each bank's logic to its SRAMs. A
+# target at or below their share spreads the cells uniformly.
+export PLACE_DENSITY          = 0.76
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
