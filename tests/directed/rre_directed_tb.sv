@@ -1635,6 +1635,35 @@ module rre_directed_tb #(
     conclude();
   endtask
 
+  // A credit stall on each link in turn, with 96 one-segment requests of
+  // every bank waiting on it. The calendar's DUE queue fills while the
+  // link holds its credits, and then pops from a full queue as they come
+  // back. Every command is checked against its request as usual.
+  task automatic run_credit_stall();
+    localparam int QPS = 96;
+    localparam int STALL = 2000;
+    int qp;
+    longint started;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    for (int p = 0; p < 2; p++) begin
+      credit_hold[p] = 1'b1;
+      for (int i = 0; i < QPS; i++) begin
+        qp = qp_in(i % BANKS, 100 + p * QPS + i / BANKS);
+        send_request(next_request(qp, p, 1, 256));
+      end
+      wait_cycles(STALL);
+      started = cycle;
+      credit_hold[p] = 1'b0;
+      wait_drained(20000);
+      check(pending_segments == 0 && request_queue.size() == 0,
+            $sformatf("link %0d: %0d segments and %0d requests left %0d cycles after the stall",
+                      p, pending_segments, request_queue.size(), cycle - started));
+      $display("FIGURE stall_link%0d_drain_cycles %0d", p, cycle - started);
+    end
+    conclude();
+  endtask
+
   // Pairs of paced QPs
 
   // A QP may wait one turn for each other QP of its link whose time falls
@@ -1856,6 +1885,7 @@ module rre_directed_tb #(
       "train_busy_bank":     run_train_busy_bank();
       "train_written_time":  run_train_written_time();
       "train_pair":          run_train_pair();
+      "credit_stall":        run_credit_stall();
       default:               fail($sformatf("no run named '%s'", test_name));
     endcase
   end
