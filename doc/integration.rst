@@ -110,8 +110,8 @@ AXI4-Lite reset is taken in on ``axil_clk``. The flip-flop that samples
 it has no reset, so ``axil_clk`` runs through a core reset.
 
 Both clocks share one tree inside the block. The insertion delay from the
-``clk`` pin to the registers is 311 to 351 ps at SS and 187 to 219 ps at
-FF (``make layout-reports`` on the release 1.3 layout of commit 2c33754).
+``clk`` pin to the registers is 297 to 346 ps at SS and 179 to 212 ps at
+FF (``make layout-reports`` on the release 1.4 layout of commit c07d67e).
 The models include it, and the chip's tree must balance the block's
 ``clk`` pin against its own registers with that delay in mind.
 
@@ -205,9 +205,9 @@ the reset synchronizers, so every flip-flop shifts on ``clk`` and the
 reset pins reach the flip-flops directly.
 
 The block has 16 chains, ``scan_in[i]`` to ``scan_out[i]``, which hold all
-34,620 scan flip-flops of the release 1.3 layout. The layout
+38,528 scan flip-flops of the release 1.4 layout. The layout
 flow splits each clock domain into chains of equal count, so fifteen
-chains of 2,301 or 2,302 flip-flops are on ``clk`` and one of 92 is
+chains of 2,562 or 2,563 flip-flops are on ``clk`` and one of 92 is
 behind the AXI4-Lite clock gate. The chains are stitched by location in
 the layout flow, which writes their order to
 ``scan_chains.txt`` in the layout folder (chain, position, instance).

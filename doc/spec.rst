@@ -12,7 +12,7 @@ written from.
 
 The block is one flat sign-off level named ``rre``, in ASAP7, at
 1.15 GHz (870 ps), with 28 SRAMs and an estimated 82,000 placed cells
-(the release 1.3 netlist has 146,589 cells after synthesis). A second
+(the release 1.4 netlist has 157,535 cells after synthesis). A second
 revision at 1.20 GHz (833 ps) is made from the routed base by timing
 ECO, with the logic unchanged.
 
@@ -1192,8 +1192,8 @@ Sign-off times two modes. In ``func``, ``scan_en`` and ``test_mode``
 are 0. In ``shift`` both are 1 and ``clk`` runs at 10 ns; the AXI gate
 is forced open, so every flip-flop shifts on ``clk``. Sixteen chains are
 stitched by location after a first global placement. Fifteen hold the
-flip-flops on ``clk``, 2,301 or 2,302 each, and one holds the 92 behind
-the AXI clock gate (34,620 in all in the release 1.3 netlist).
+flip-flops on ``clk``, 2,562 or 2,563 each, and one holds the 92 behind
+the AXI clock gate (38,528 in all in the release 1.4 netlist).
 Each chain holds one clock domain and none ends on a synchronizer's
 first stage. ASAP7's scan flip-flop has only QN, so chains invert.
 Functional clock gates take ``scan_en`` on their test enable.

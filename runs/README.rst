@@ -396,6 +396,42 @@ cells, taps and macros over the core, without fill.
      - 689 tracks on 676 edges
      - 0
      - 78.1%
+   * - Release 1.4, six trains, netlist partly of a source edited during its synthesis (1b1ece9)
+     - ``release_1_4.rst``
+     - final and ECO rounds (833 ps view -48.4 ps, -40.1 ps after two rounds)
+     - -12.4 ps
+     - -151.8 ps
+     - +9.0 ps
+     - 2,617 tracks on 2,538 edges
+     - 0
+     - 81.3%
+   * - Release 1.4, write-back queue and push turns (568cff3)
+     - ``release_1_4.rst``
+     - final and ECO rounds (placed -67.5 ps; 833 ps view -61.7 ps, -44.9 ps after two rounds)
+     - -25.7 ps
+     - -59.0 ps
+     - +6.1 ps
+     - not recorded
+     - 0
+     - 81.3%
+   * - Release 1.4, train's first time over two cycles, density 0.68 (9b6198d)
+     - ``release_1_4.rst``
+     - final (placed +14.8 ps; 833 ps view -40.0 ps)
+     - -4.0 ps
+     - -4.0 ps
+     - +7.4 ps
+     - 1,410 tracks on 1,379 edges
+     - 0
+     - 81.3%
+   * - Release 1.4, density 0.76 (c07d67e), the release layout, ECO rounds of fd31256
+     - ``release_1_4.rst``
+     - final and ECO rounds (placed -44.6 ps; 833 ps view -32.8 ps, -17.2 ps after two rounds), sign-off of ``rre`` and ``rre_eco``
+     - +3.2 ps
+     - 0
+     - +7.7 ps
+     - 2,136 tracks on 2,077 edges
+     - 0
+     - 81.3%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI

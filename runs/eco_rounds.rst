@@ -10,7 +10,8 @@ fillers and writes the database, DEF, netlist, SPEF and merged GDS. Clock
 nets, the cells on them, every register, the macros and the taps are held
 with ``set_dont_touch``, and the cells that the base's layout bars stay
 barred. Round 1 repairs setup at SS with sizes, threshold swaps and
-buffers. Round 2 repairs what routing took back with sizes and swaps
+buffers, and since release 1.4 it may change only the cells on paths
+that miss 833 ps (``release_1_4.rst``). Round 2 repairs what routing took back with sizes and swaps
 alone, then hold at FF with a 2 ps margin.
 
 Rounds on the base of 02254ef

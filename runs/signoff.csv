@@ -1,18 +1,18 @@
 name,figure,value
-rre,bench_segments_per_cycle,1.0004
-rre,cell_area_um2,28025.1
+rre,bench_segments_per_cycle,1.0005
+rre,cell_area_um2,30242.5
 rre,core_area_um2,65488.2
 rre,die_area_um2,67850
 rre,excepted_endpoints,8
 rre,exceptions,8
-rre,hold_slack_ns,0.00532
+rre,hold_slack_ns,0.006847
 rre,max_delays_ns,0.87
 rre,period_ns,0.87
-rre,power_mw,235.829
-rre,setup_slack_ns,0.013671
-rre,synth_cells,146589
-rre,timed_endpoints,146077
-rre,wire_length_um,1.70235e+06
+rre,power_mw,236.172
+rre,setup_slack_ns,0.009704
+rre,synth_cells,157535
+rre,timed_endpoints,162213
+rre,wire_length_um,1.78068e+06
 rre_eco,bench_segments_per_cycle,1.0487
 rre_eco,cell_area_um2,23545.6
 rre_eco,core_area_um2,65488.2
