@@ -1,6 +1,97 @@
 Magnetite-RRE releases
 ======================
 
+Release 1.4
+-----------
+
+Release 1.4 mends the pacing faults that release 1.3 left. A train is no
+longer held off behind a busy bank, a time that a context write moved
+ahead never opens a train, every fast QP of a port keeps its rate while
+the port can carry them, and a free-list push is taken within a bound.
+Its RTL is that of 9b6198d, c07d67e sets the layout's density target,
+and fd31256 holds the first ECO round to the failing paths. The figures
+below come from ``make synth final eco layout-reports`` and the whole
+sign-off runs of both revisions (``signoff run ... -j 8 --record``) in
+the working copy at fd31256. Later commits change only tests and
+documents.
+
+What changed since 1.3, and why:
+
+- Each segmenter has six trains instead of one. A request runs as a
+  train when a whole segment takes less than 20 cycles at its QP's rate,
+  the trip round the wheel, and the trains take turns on the port. With
+  one train a second fast QP on the port went round the wheel for each
+  segment and got 70% of its rate at 256-byte segments.
+- A train that has waited four cycles for SOP room holds the head entry
+  until it gets a place. Head cuts for a busy bank had kept the port's
+  SOP queue at two entries, and a train needed fewer than two, so it was
+  never served again.
+- A bank drops a QP's fast word on an indirect write, and a held SEND
+  takes no new word. A train had taken a time that a write moved ahead
+  as one far behind and sent hundreds of cycles early.
+- A waited free-list push takes its pair's link first, gives way once to
+  a read that has already given way, and gives way for one cycle to the
+  head of the held intake writes. Pushes had ranked below every other
+  access of a pair, so a stream of reads could hold one back for good.
+- The segmenter's write-backs wait in a queue of two, and a new train's
+  first time is worked out over the two cycles after its opening, to
+  take two paths of the first layouts off the cycle.
+- The placement density target is 0.76. The cells take 72% of the area
+  that the macros leave, and the placer had raised the target of 0.68
+  to a uniform 0.72, which spread each bank's logic over the core.
+- The first ECO round changes only cells on paths that miss 833 ps.
+  Left free, it touched 13% of the instances.
+
+The synthesized netlist has 157,535 cells (release 1.3: 146,589). The
+review of the mends, its four findings and their tests are in the design
+review's table, and the run record is ``runs/release_1_4.rst``.
+
+Status
+~~~~~~
+
+The whole sign-off run of ``rre`` gave SIGNOFF PASS with 29 checks
+passed. Setup and hold were met in both modes at every corner (36 of 36
+slack items, +9.7 ps and +6.8 ps), DRC, LVS, IR (1.60% on VSS at most)
+and the timing audit passed, and the sustained workload reads 1.0005.
+The flow's routed slack is +3.2 ps setup and +7.7 ps hold.
+
+The whole run of ``rre_eco`` passed 28 checks and failed the slack check
+alone: setup at SS in func misses 833 ps by 15.3 ps at 21 of 80,820
+endpoints. Hold (+8.9 ps), the frozen parts, DRC, LVS, IR and the timing
+audit passed, and the ECO touched 2.57% of instances by sign-off's count.
+So ``rre_eco`` is not signed off, and the miss is listed. The README's
+table gives the figures with their runs.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - ``rre_eco`` timing
+     - -15.3 ps at 833 ps in sign-off (21 endpoints), -17.2 ps in the
+       flow, 2.57% of instances touched
+     - The banks' X1 paths from the context SRAM's outputs into the time
+       tests and the rate cut, then the segmenters' train registers
+       behind the train compare. Sizing and buffers cannot shorten the
+       SRAM read, and the release 1.3 layout and the four of this
+       release missed by 15 to 45 ps.
+   * - Utilization
+     - 72.0% start, 78.4% placed, 81.3% final against 62% and 72%
+     - The trains, queues and fast words of releases 1.2 to 1.4 in the
+       outline frozen with release 1.0.
+   * - Cells on paths that miss 833 ps in the base
+     - 2.84% against the plan's 2%
+     - The same denser netlist. The rounds touch 2.57%.
+   * - Surviving mutants
+     - eight, the mutant check passing at 86.7% and 80%
+     - Seven fail a directed run or are release 1.1's timing-only
+       survivors. One, bank 5's held SEND test, changes only which QP
+       holds a fast word and fails no run (README).
+
 Release 1.3
 -----------
 

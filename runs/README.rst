@@ -486,3 +486,8 @@ stopped. Before that its mutant check had found that
 the RTL as synthesis reads it failed the pacing run (one fast-table
 entry never stored its row), which de62735 mends
 (``pacing_release_1_2.rst``).
+
+The CI dry run of 12e8ff7 on a fresh clone with an empty HOME passed
+every step in 2,465 s, and its final DEFs of ``rre`` and ``rre_eco`` are
+the same, by checksum, as those of the release 1.4 row above, on which
+both whole sign-off runs were made (``release_1_4.rst``).

@@ -167,3 +167,91 @@ every cell that is not on a path missing 833 ps (5,433 cells may change)::
 The same round with the buffering step cut to single cells changed 48
 cells and reached -29.5 ps, and a limit at -5 ps instead of 0 changed
 1.97% for -17.9 ps. Neither was kept.
+
+The second round, sizes and swaps alone and then hold with a 2 ps
+margin, added 388 hold buffers and resized 9 cells, so the rounds
+touched 2.48% of the base (4,965 instances) and left -17.2 ps at 87
+endpoints, with hold at +9.5 ps. The worst paths left::
+
+   -17.2  g_bank[3].u_bank.g_ctx_ram[0].u_ram.u_mem/rd_out[101] -> g_bank[3].u_bank.ctx_m_pull$_DFFE_PP_/D
+   -16.1  g_bank[6].u_bank.g_ctx_ram[0].u_ram.u_mem/rd_out[45] -> g_bank[6].u_bank.ctx_m_cut[15]$_DFFE_PP_/D
+   -13.0  u_segmenter0.train_above[1]$_SDFFE_PP1P_/QN -> u_segmenter0.train_time[86]$_DFFE_PP_/D
+
+The first two are the banks' X1 stage, which starts from the SRAM's
+output and which no sizing shortens, and the third is the train compare
+of the six trains. The ECO's equivalence with the base passed for both
+rounds (163,222 points each), as did the route check with the setup miss
+listed.
+
+Sign-off of both revisions
+--------------------------
+
+Both whole runs were made in the working copy on the build above, one
+after the other with nothing heavy beside them, ``rre`` with
+``--record`` first (``runs/signoff.csv``). The summary lines::
+
+   SIGNOFF PASS rre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   PASS  slack        36 of 36 items passed, 1993 s
+   PASS  sdc          22 of 22 items passed, 5274 s
+   figures: ... setup_slack_ns=0.009704 hold_slack_ns=0.006847 ...
+
+   SIGNOFF FAIL rre_eco (not signed off): 28 passed; failed: slack; not applicable: antenna, rebuilt, levels, faults, record
+   FAIL  slack        35 of 36 items passed, 1610 s
+           fail setup/func/SS: -0.015314 ns (at least 0), g_bank[6].u_bank.g_ctx_ram[0].u_ram.u_mem/rd_out[12] to g_bank[6].u_bank.ctx_m_cut[15]$_DFFE_PP_/D; 21 of 80820 endpoints miss, by 0.08604 ns in all
+   PASS  goals        4 of 4 items passed, 0 s
+
+Each run took about an hour and a half. The ``rre_eco`` miss is now
+listed as ``rre_eco:slack``, which was added after the run, so that run
+read SIGNOFF FAIL rather than SIGNOFF OPEN.
+
+Surviving mutants
+-----------------
+
+The mutant check of both runs passed (86.7% of 30 and 80% of 20) with
+eight survivors. The sign-off bench is locked, so each survivor was run
+through the directed runs on the check's own mutated netlist, in a
+scratch build with the ENQ probes of ``enq_queue`` taken out (that run
+fails there for want of them, mutated or not, and every other run passes
+on the unmutated choice):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Change
+     - Directed runs that fail
+   * - 2
+     - segmenter 1's train floor test inverted
+     - ``starvation``, ``train_busy_bank``
+   * - 106
+     - segmenter 1's train 4 never opens
+     - ``starvation``, ``train_busy_bank``
+   * - 13
+     - an ENQ pick that does not close its gap
+     - ``enq_queue``, ``starvation``, ``train_pair`` (as an RTL edit of
+       the same expression, with the probes in)
+   * - 103
+     - entry 6 of calendar 1's DUE queue keeps its data on a pop
+     - ``credit_stall``, the run written for it (e5dcb57)
+   * - 9, 17, 108
+     - the store's DSC grant on one pair, a crossbar turn bit, bank 2's
+       ``ctx_m_keep_rate`` enable
+     - none; release 1.1's survivors, which change only timing that
+       the interface leaves free
+   * - 98
+     - bank 5's held SEND test with ``ctx_last`` inverted
+     - none
+
+Survivor 98 lets a held SEND take a free fast word and keeps the last
+SEND of a request with another queued from taking one. A bank with at
+most four fast QPs never runs out of words, so nothing changes. With
+more, it changes which QP holds a word, or lets a QP's next request go
+round the wheel once before its train opens, which the interface allows
+for fast QPs beyond four. No port-level test for it was found in this
+round, and it is listed in the README.
+
+Not run
+-------
+
+The locked testbench at four banks, the workload at ``TIMER_PERIOD`` 1,
+and the DRC draws on further seeds were not run in this round.
