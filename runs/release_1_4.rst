@@ -144,7 +144,7 @@ the next two cycles. Its routed misses were the banks' X1 time tests
 from the context SRAM's outputs, as in earlier releases.
 
 The placer had raised the density target of 0.68 to a uniform 0.72
-(GPL-0302), since the cells take 71.8% of the area that the macros
+(by its own message), since the cells take 71.8% of the area that the macros
 leave, and spread every bank's logic evenly over the core. Run 4 sets
 0.76 (c07d67e). Its placed slack is worse than that of the 0.68 layout
 of the same RTL, but its routed slack is better (+3.2 ps against
