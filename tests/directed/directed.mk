@@ -7,7 +7,8 @@ DIRECTED_VARIANT := $(if $(filter-out 8,$(DIRECTED_BANKS)),_banks$(DIRECTED_BANK
 DIRECTED_DIR := build/directed$(DIRECTED_VARIANT)
 DIRECTED_RUNS := line_rate far_list timer_stopped timer_period starvation \
     train_cnp train_context_write train_burst train_port enq_queue \
-    train_busy_bank train_written_time train_pair credit_stall
+    train_busy_bank train_written_time train_pair credit_stall \
+    due_wait_write due_wait_cnp
 
 # The C++ is compiled without optimization, which keeps the build to about a minute.
 DIRECTED_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -923,14 +923,19 @@ module rre_directed_tb #(
   localparam int CHANGE_LAG = 24;
   // SLOT_SHIFT at its reset value
   localparam int TRAIN_SHIFT = 3;
+  // slot width that check_train holds the segments to
+  int train_shift = TRAIN_SHIFT;
   localparam int TRAIN_LEAD = 200;
   localparam int RATE_HALF = RATE_LINE / 2;
 
-  // indirect write during a train, from its CTX_CMD write to the response
+  // indirect write during a train, from its CTX_CMD write to the response.
+  // A write_rc below 0 stands for the train's own rate and alpha.
   int          write_qp = -1;
   longint      write_from = -1;
   longint      write_to = -1;
   logic [29:0] write_time = '0;
+  int          write_rc = -1;
+  int          write_alpha = -1;
 
   // changes that a train's QP met, each with the span in which it reached the bank
   longint change_from [$];
@@ -970,10 +975,15 @@ module rre_directed_tb #(
         if (!applies[j] || present <= (latest ? change_to[j] : change_from[j] - 1)) continue;
         if (!change_write[j]) begin
           cnp_cut(cut_rc, cut_alpha);
-        end else if (!written) begin
-          // The written word holds the train's own rate, so only the time changes.
-          nst = write_time;
-          written = 1'b1;
+        end else begin
+          if (write_rc >= 0) begin
+            cut_rc = write_rc;
+            cut_alpha = write_alpha;
+          end
+          if (!written) begin
+            nst = write_time;
+            written = 1'b1;
+          end
         end
       end
       nst = later(nst, time_of(present - burst)) + delta_of(cut_rc, size);
@@ -995,6 +1005,7 @@ module rre_directed_tb #(
     int early;
     int either_rule;
     int earlier_rule;
+    bit placed;
     longint at;
     longint lead;
     longint worst;
@@ -1011,32 +1022,46 @@ module rre_directed_tb #(
     logic [127:0] word;
     check(sent_at[qp].size() == count, $sformatf("%s: %0d of %0d segments of QP %0d sent", name, sent_at[qp].size(), count, qp));
 
-    // the bank's context once the train has ended
-    context_read(qp, word);
-    stored = word[125:96];
-    cut_rc = rc;
-    cut_alpha = alpha;
-    foreach (cnp_taken[qp][m]) cnp_cut(cut_rc, cut_alpha);
-    check(int'(word[19:0]) == cut_rc && int'(word[51:40]) == cut_alpha,
-          $sformatf("%s: QP %0d ends with rc %0d and alpha %0d after %0d CNPs, expected %0d and %0d",
-                    name, qp, word[19:0], word[51:40], cnp_taken[qp].size(), cut_rc, cut_alpha));
-
-    // changes at the bank
+    // changes at the bank, in order
     change_from.delete();
     change_to.delete();
     change_write.delete();
+    placed = (write_qp != qp);
     foreach (cnp_taken[qp][m]) begin
+      if (!placed && cnp_taken[qp][m] + CNP_MIN > write_from) begin
+        change_from.push_back(write_from);
+        change_to.push_back(write_to);
+        change_write.push_back(1'b1);
+        placed = 1'b1;
+      end
       change_from.push_back(cnp_taken[qp][m] + CNP_MIN);
       change_to.push_back(cnp_taken[qp][m] + CNP_MAX);
       change_write.push_back(1'b0);
     end
-    if (write_qp == qp) begin
+    if (!placed) begin
       change_from.push_back(write_from);
       change_to.push_back(write_to);
       change_write.push_back(1'b1);
     end
     every.delete();
     foreach (change_to[j]) every.push_back(1'b1);
+
+    // the bank's context once the train has ended
+    context_read(qp, word);
+    stored = word[125:96];
+    cut_rc = rc;
+    cut_alpha = alpha;
+    foreach (change_write[j]) begin
+      if (!change_write[j]) begin
+        cnp_cut(cut_rc, cut_alpha);
+      end else if (write_rc >= 0) begin
+        cut_rc = write_rc;
+        cut_alpha = write_alpha;
+      end
+    end
+    check(int'(word[19:0]) == cut_rc && int'(word[51:40]) == cut_alpha,
+          $sformatf("%s: QP %0d ends with rc %0d and alpha %0d after %0d CNPs, expected %0d and %0d",
+                    name, qp, word[19:0], word[51:40], cnp_taken[qp].size(), cut_rc, cut_alpha));
 
     // the bank's time
     low_end = train_times(qp, start, rc, alpha, size, burst, SEND_MIN, 1'b1, every, low);
@@ -1057,7 +1082,7 @@ module rre_directed_tb #(
       earliest.push_back(times[i]);
       if (times[i] != low[i]) begin
         either_rule += 1;
-        if (sent_at[qp][i] + NOW_SLACK < slot_start(cycle_of(low[i]), TRAIN_SHIFT)) earlier_rule += 1;
+        if (sent_at[qp][i] + NOW_SLACK < slot_start(cycle_of(low[i]), train_shift)) earlier_rule += 1;
       end
     end
 
@@ -1068,12 +1093,12 @@ module rre_directed_tb #(
     foreach (sent_at[qp][i]) begin
       at = sent_at[qp][i];
       if (i > 0 && at - sent_at[qp][i - 1] > gap) gap = at - sent_at[qp][i - 1];
-      lead = slot_start(cycle_of(earliest[i]), TRAIN_SHIFT) - at;
+      lead = slot_start(cycle_of(earliest[i]), train_shift) - at;
       if (lead > worst) worst = lead;
       if (lead > NOW_SLACK) begin
         if (early == 0) begin
           check(1'b0, $sformatf("%s: QP %0d segment %0d sent at %0d, before the start %0d of the slot of its time %0d",
-                                name, qp, i, at, slot_start(cycle_of(earliest[i]), TRAIN_SHIFT), cycle_of(earliest[i])));
+                                name, qp, i, at, slot_start(cycle_of(earliest[i]), train_shift), cycle_of(earliest[i])));
         end
         early += 1;
       end
@@ -1664,6 +1689,119 @@ module rre_directed_tb #(
     conclude();
   endtask
 
+  // Due while the link is stalled
+
+  // A link holds its credits while one-segment requests of the other banks
+  // use them up, and any beyond 16 stay queued. A QP at 300,000 units then
+  // gets one request of eight 1,024-byte segments, so it falls due and waits
+  // for credit at the segmenter. While it waits, its rate is cut by cnps
+  // CNPs, or with cnps 0 a context write sets 40,000 units and a time ahead
+  // cycles on. The credits come back HOLD_AFTER cycles later, long after the
+  // change has reached the bank, so only the first segment may keep the old
+  // rate and time.
+  task automatic due_wait_case(string name, int qp, int link, int k, int others, int first_row, int cnps, int ahead);
+    localparam int FAST = 300000;
+    localparam int SLOW = 40000;
+    localparam int SEGMENTS = 8;
+    localparam int LEAD = 40;
+    localparam int SETTLE = 300;
+    localparam int HOLD_AFTER = 200;
+    localparam int STALL_MAX = 2000;
+    localparam int DRAIN_MAX = 4000;
+    int other;
+    longint started;
+    longint changed;
+    longint released;
+    logic [29:0] start;
+    logic [127:0] word;
+    set_slot_shift(k);
+    train_shift = k;
+
+    // credits used up
+    credit_hold[link] = 1'b1;
+    for (int i = 0; i < others; i++) begin
+      other = qp_in((qp + 1 + i % (BANKS - 1)) % BANKS, first_row + i / (BANKS - 1));
+      send_request(next_request(other, link, 1, 256));
+    end
+    started = cycle;
+    while (outstanding[link] < credit_limit && cycle < started + STALL_MAX) @(posedge clk);
+
+    // the fast QP falls due
+    start = time_of(now_of(cycle) + LEAD);
+    context_write(qp, context_word(FAST, FAST, 4095, start));
+    wait_cycles(SETTLE);
+    send_request(next_request(qp, link, 3, SEGMENTS * 1024));
+    wait_cycles(SETTLE);
+    check(sent_at[qp].size() == 0 && outstanding[link] >= credit_limit,
+          $sformatf("%s: QP %0d sent %0d segments with %0d outstanding on link %0d before the change",
+                    name, qp, sent_at[qp].size(), outstanding[link], link));
+
+    // the change
+    if (cnps == 0) begin
+      write_time = time_of(now_of(cycle) + ahead);
+      write_rc = SLOW;
+      write_alpha = 4095;
+      word = context_word(SLOW, SLOW, 4095, write_time);
+      for (int i = 0; i < 4; i++) begin
+        reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+      end
+      reg_write(REG_CTX_QP, qp);
+      write_qp = qp;
+      write_from = now_of(cycle);
+      reg_write(REG_CTX_CMD, 32'd1);
+      write_to = response_at;
+      changed = write_to;
+    end else begin
+      for (int n = 0; n < cnps; n++) send_cnp(qp);
+      while (cnp_taken[qp].size() < cnps) @(posedge clk);
+      changed = cnp_taken[qp][$] + CNP_MAX;
+    end
+    wait_cycles(HOLD_AFTER);
+    released = now_of(cycle);
+    credit_hold[link] = 1'b0;
+
+    wait_drained(DRAIN_MAX);
+    check(request_queue.size() == 0 && pending_segments == 0,
+          $sformatf("%s: %0d requests and %0d segments left %0d cycles after the credits came back",
+                    name, request_queue.size(), pending_segments, now_of(cycle) - released));
+    if (sent_at[qp].size() > 0) begin
+      $display("FIGURE %s_first_after_release %0d", name, sent_at[qp][0] - released);
+      $display("FIGURE %s_first_after_change %0d", name, sent_at[qp][0] - changed);
+    end
+    check_train(name, qp, start, FAST, 4095, 1024, SEGMENTS, BURST, others <= credit_limit);
+    write_qp = -1;
+    write_rc = -1;
+    write_alpha = -1;
+    train_shift = TRAIN_SHIFT;
+    wait_cycles(100);
+  endtask
+
+  // Written times 300, 60 and 700 cycles after the write starts, on both
+  // links and at both slot widths. The time of 60 has passed when the
+  // credits come back, so the present less BURST sets the second segment's.
+  task automatic run_due_wait_write();
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_BYTE_LIMIT, 65535);
+    due_wait_case("write_k0", qp_in(3, 60), 0, 0, 16, 100, 0, 300);
+    due_wait_case("write_k3", qp_in(6, 61), 1, 3, 18, 110, 0, 60);
+    due_wait_case("write_far", qp_in(1, 62), 0, 3, 16, 120, 0, 700);
+    conclude();
+  endtask
+
+  // Three CNPs cut a 1,024-byte segment to 111.8 cycles and four to 223.6.
+  // One or two would leave it within BURST of the old time, where an early
+  // segment cannot be told from one that follows the new rate.
+  task automatic run_due_wait_cnp();
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_BYTE_LIMIT, 65535);
+    due_wait_case("cnp3_k0", qp_in(2, 63), 1, 0, 16, 130, 3, 0);
+    due_wait_case("cnp4_k3", qp_in(5, 64), 0, 3, 18, 140, 4, 0);
+    due_wait_case("cnp3_k3", qp_in(7, 65), 0, 3, 16, 150, 3, 0);
+    conclude();
+  endtask
+
   // Pairs of paced QPs
 
   // A QP may wait one turn for each other QP of its link whose time falls
@@ -1886,6 +2024,8 @@ module rre_directed_tb #(
       "train_written_time":  run_train_written_time();
       "train_pair":          run_train_pair();
       "credit_stall":        run_credit_stall();
+      "due_wait_write":      run_due_wait_write();
+      "due_wait_cnp":        run_due_wait_cnp();
       default:               fail($sformatf("no run named '%s'", test_name));
     endcase
   end
