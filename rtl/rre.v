@@ -408,9 +408,11 @@ module rre #(
   wire                due0_valid;
   wire                due0_ready;
   wire [56:0]         due0_data;
+  wire                due0_late;
   wire                due1_valid;
   wire                due1_ready;
   wire [56:0]         due1_data;
+  wire                due1_late;
   wire [2:0]          wheel0_shift;
   wire [2:0]          wheel1_shift;
 
@@ -442,6 +444,7 @@ module rre #(
     .due_valid      (due0_valid),
     .due_ready      (due0_ready),
     .due_data       (due0_data),
+    .due_late       (due0_late),
     .wheel_shift    (wheel0_shift)
   );
 
@@ -462,6 +465,7 @@ module rre #(
     .due_valid      (due1_valid),
     .due_ready      (due1_ready),
     .due_data       (due1_data),
+    .due_late       (due1_late),
     .wheel_shift    (wheel1_shift)
   );
 
@@ -473,6 +477,7 @@ module rre #(
     .due_valid  (due0_valid),
     .due_ready  (due0_ready),
     .due_data   (due0_data),
+    .due_late   (due0_late),
     .wheel_shift (wheel0_shift),
     .cfg_burst  (cfg_burst),
     .trn_valid  (trn0_valid),
@@ -506,6 +511,7 @@ module rre #(
     .due_valid  (due1_valid),
     .due_ready  (due1_ready),
     .due_data   (due1_data),
+    .due_late   (due1_late),
     .wheel_shift (wheel1_shift),
     .cfg_burst  (cfg_burst),
     .trn_valid  (trn1_valid),

@@ -27,6 +27,7 @@ module rre_calendar #(
   output wire                due_valid,
   input  wire                due_ready,
   output wire [56:0]         due_data,
+  output wire                due_late,
   output wire [2:0]          wheel_shift
 );
 
@@ -676,6 +677,7 @@ module rre_calendar #(
 
   assign due_valid = due_queued | due_arrive;
   assign due_data  = due_queued ? due_queue_entries[56:0] : due_arrival;
+  assign due_late  = due_queued;
 
   // ------------------------------------------------------------------
   // POP issue

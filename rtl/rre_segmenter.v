@@ -9,7 +9,8 @@
 // up no later command. A recheck DUE only sends RECHECK. The request of a QP
 // whose segments are shorter than the trip round the wheel is kept here after
 // its first segment as a train, cut at the QP's own times until it ends, and
-// its SENDs are marked held so the bank lists it nowhere.
+// its SENDs are marked held so the bank lists it nowhere. A train opened by
+// a DUE that waited cuts its second segment only after the bank's answer.
 module rre_segmenter #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -21,6 +22,7 @@ module rre_segmenter #(
   input  wire             due_valid,
   output wire             due_ready,
   input  wire [56:0]      due_data,
+  input  wire             due_late,
   input  wire [2:0]       wheel_shift,
   input  wire [15:0]      cfg_burst,
   input  wire             trn_valid,
@@ -86,6 +88,13 @@ module rre_segmenter #(
   reg [PTR_BITS-1:0] entry_wr_ptr;
   reg [PTR_BITS-1:0] entry_rd_ptr;
   reg [PTR_BITS:0]   entry_count;
+
+  // An entry that waited in the calendar's queue, or here for longer than a
+  // descriptor read takes, is late.
+  localparam AGE_LATE = 3'd4;
+
+  reg [DEPTH-1:0] entry_late;
+  reg [2:0]       entry_age [0:DEPTH-1];
 
   // entries whose descriptor read has not been offered yet
   reg [DEPTH-1:0] read_wait;
@@ -155,6 +164,7 @@ module rre_segmenter #(
   wire [18:0] head_interval = {{2'd0, head_entry[47:45]} + 5'd15, head_entry[44:31]};
   wire [15:0] head_time_low = head_entry[63:48];
   wire        head_valid    = (entry_count != 0);
+  wire        head_late     = entry_late[entry_rd_ptr] | (entry_age[entry_rd_ptr] >= AGE_LATE);
 
   // An answer that comes while none is queued belongs to the oldest read.
   wire         answer_empty = (answer_wr_ptr == answer_rd_ptr);
@@ -176,6 +186,7 @@ module rre_segmenter #(
   reg [TRAINS-1:0]    train_based;
   reg [TRAINS-1:0]    train_due;
   reg [TRAINS-1:0]    train_answer;
+  reg [TRAINS-1:0]    train_heard;
   reg [TRAINS-1:0]    train_last;
   reg [TRAINS*11-1:0] train_qp;
   reg [TRAINS*10-1:0] train_desc;
@@ -490,6 +501,7 @@ module rre_segmenter #(
           train_based[g]  <= 1'b0;
           train_due[g]    <= 1'b0;
           train_answer[g] <= 1'b0;
+          train_heard[g]  <= 1'b0;
         end else begin
           if (open) begin
             train_valid[g] <= 1'b1;
@@ -502,7 +514,12 @@ module rre_segmenter #(
           train_opened[g] <= open;
           train_based[g]  <= train_opened[g];
           train_answer[g] <= trn_hit[g];
-          train_due[g] <= train_valid[g] & (train_timed[g] | train_based[g]) & ~open & ~cut & ~time_wait[25] & ~floor_wait[25];
+
+          // A late DUE's interval and time may be older than a context
+          // write or a rate change that reached the bank while it waited, so
+          // its train takes its second cut only after the bank's answer.
+          train_heard[g] <= open ? ~head_late : (train_heard[g] | reply);
+          train_due[g] <= train_valid[g] & (train_timed[g] | train_based[g]) & (train_heard[g] | reply) & ~open & ~cut & ~time_wait[25] & ~floor_wait[25];
         end
       end
 
@@ -554,6 +571,19 @@ module rre_segmenter #(
   always @(posedge clk) begin
     if (due_take) begin
       entry_queue[entry_wr_ptr] <= {due_data[56:24], due_quick, due_single, due_recheck, due_head, due_qp};
+    end
+  end
+
+  integer e;
+
+  always @(posedge clk) begin
+    for (e = 0; e < DEPTH; e = e + 1) begin
+      if (due_take && (entry_wr_ptr == e[PTR_BITS-1:0])) begin
+        entry_late[e] <= due_late;
+        entry_age[e] <= 3'd0;
+      end else if (entry_age[e] != 3'd7) begin
+        entry_age[e] <= entry_age[e] + 3'd1;
+      end
     end
   end
 
