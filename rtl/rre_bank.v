@@ -91,8 +91,8 @@ module rre_bank #(
   localparam [1:0] WRITE_NEXT = 2'd0;
   localparam [1:0] READ_NEXT  = 2'd1;
 
-  // 8191 for the rounding of the cut, and 2 for its two inverted rows
-  localparam [34:0] CUT_ROUND = 35'd8193;
+  // 8191 for the rounding of the cut, and 12 for its twelve inverted rows
+  localparam [34:0] CUT_ROUND = 35'd8203;
 
   function [69:0] add3;
     input [34:0] a;
@@ -113,6 +113,28 @@ module rre_bank #(
     begin
       majority = (a & b) | (a & c) | (b & c);
       add3_long = {majority[44:0], 1'b0, a ^ b ^ c};
+    end
+  endfunction
+
+  // a < b as a tree of five levels, so a compare after the SRAM never
+  // waits on a carry chain
+  function less;
+    input [23:0] a;
+    input [23:0] b;
+    reg   [23:0] below;
+    reg   [23:0] equal;
+    integer span;
+    integer low;
+    begin
+      below = ~a & b;
+      equal = ~(a ^ b);
+      for (span = 1; span < 24; span = span * 2) begin
+        for (low = 0; low + span < 24; low = low + 2 * span) begin
+          below[low] = below[low + span] | (equal[low + span] & below[low]);
+          equal[low] = equal[low + span] & equal[low];
+        end
+      end
+      less = below[0];
     end
   endfunction
 
@@ -175,7 +197,7 @@ module rre_bank #(
   reg [19:0] rate_floor;
   reg [19:0] rate_low;
   reg [3:0]  gain;
-  reg [15:0] gain_mask;
+  reg [11:0] gain_mask;
   reg [25:0] burst_step;
   reg [15:0] timer_last;
   reg        timer_age;
@@ -190,7 +212,7 @@ module rre_bank #(
     rate_floor <= floor_next;
     rate_low <= (floor_next > rate_max) ? rate_max : floor_next;
     gain <= gain_next;
-    gain_mask <= (16'd1 << gain_next) - 16'd1;
+    gain_mask <= (gain_next >= 4'd12) ? 12'hfff : (12'd1 << gain_next) - 12'd1;
     burst_step <= 26'd1 - {10'd0, burst};
     timer_age <= (timer_period == 16'd0);
     timer_last <= (timer_period == 16'd0) ? AGE_PERIOD - 16'd1 : timer_period - 16'd1;
@@ -238,8 +260,19 @@ module rre_bank #(
 
   // now - BURST, aligned with now from the second cycle after reset; no
   // SEND can arrive before the init sweep ends, so it needs no reset
+  wire [25:0] burst_ahead = now + burst_step;
+
   always @(posedge clk) begin
-    now_less_burst <= now + burst_step;
+    now_less_burst <= burst_ahead;
+  end
+
+  // top seven bits of now and of now - BURST, plus one, for X1's time tests
+  reg [6:0] now_top_up;
+  reg [6:0] burst_top_up;
+
+  always @(posedge clk) begin
+    now_top_up <= (core_reset ? 7'd0 : now_ahead[25:19]) + 7'd1;
+    burst_top_up <= burst_ahead[25:19] + 7'd1;
   end
 
   // init sweep, one row a cycle after one cycle for the parameter copies
@@ -666,17 +699,20 @@ module rre_bank #(
   wire [4:0]  x_int_exp = ctx_word[95:91];
   wire [29:0] x_nst = ctx_word[125:96];
 
-  // rc * alpha, reduced to two carry-save rows
-  wire [12*32-1:0] cut_terms;
+  // rc * 8192 less rc * alpha, with the twelve partial products inverted,
+  // reduced to three carry-save rows
+  wire [13*35-1:0] cut_terms;
 
   genvar bit_index;
   generate
     for (bit_index = 0; bit_index < 12; bit_index = bit_index + 1) begin : g_cut
-      assign cut_terms[bit_index*32 +: 32] = {32{x_alpha[bit_index]}} & ({12'd0, x_rc} << bit_index);
+      assign cut_terms[bit_index*35 +: 35] = ~({35{x_alpha[bit_index]}} & ({15'd0, x_rc} << bit_index));
     end
   endgenerate
 
-  wire [2*32-1:0] cut_partial;
+  assign cut_terms[12*35 +: 35] = {2'd0, x_rc, 13'd0};
+
+  wire [3*35-1:0] cut_partial;
 
   rre_bank_compress u_cut_compress (
     .terms   (cut_terms),
@@ -698,22 +734,35 @@ module rre_bank #(
   wire [3:0] stage_min = (stage_t < stage_b) ? stage_t : stage_b;
 
   // byte counter and its limit
+  // The room left below the limit comes from registers alone, so the count
+  // from the SRAM meets a plain compare.
   wire [16:0] byte_sum = {1'b0, x_byte_count} + {11'd0, ctx_units};
-  wire [17:0] byte_over = {2'd0, x_byte_count} + {12'd0, ctx_units} + byte_limit_neg;
-  wire        byte_event = ~byte_over[17];
+  wire [17:0] byte_room = 18'd0 - ({12'd0, ctx_units} + byte_limit_neg);
+  wire        byte_event = byte_room[17] | ~less({8'd0, x_byte_count}, {7'd0, byte_room[16:0]});
 
-  // alpha terms before their shift by g
+  // Alpha terms. The decay is alpha >> g, rounded up by the bits that the
+  // shift drops.
   wire [12:0] alpha_gap = 13'd4096 - {1'b0, x_alpha};
-  wire [15:0] alpha_round = {4'd0, x_alpha} + gain_mask;
+  wire [11:0] alpha_shifted = x_alpha >> gain;
+  wire        alpha_dropped = |(x_alpha & gain_mask);
 
   // time comparisons against now (this cycle is the operation's X1)
+  // Each test looks at bits 29 to 23 of a difference alone. Those are the
+  // difference of the top seven bits less a borrow from the low bits, so a
+  // 19-bit compare picks one of two 7-bit tests and no 30-bit carry follows
+  // the SRAM read.
   wire [25:0] time_base = ctx_op_send ? now_less_burst : now;
-  wire [29:0] time_ahead = x_nst - {now, 4'd0};
-  wire [29:0] time_ahead_burst = x_nst - {now_less_burst, 4'd0};
-  wire [29:0] time_behind = {now, 4'd0} - x_nst;
+  wire [6:0]  nst_top = x_nst[29:23];
+  wire        below_now = less({5'd0, x_nst[22:4]}, {5'd0, now[18:0]});
+  wire        below_burst = less({5'd0, x_nst[22:4]}, {5'd0, now_less_burst[18:0]});
+  wire        above_now = less({1'b0, now[18:0], 4'd0}, {1'b0, x_nst[22:0]});
+  wire        later_now = below_now ? (nst_top == now_top_up) : (nst_top == now[25:19]);
+  wire        later_burst = below_burst ? (nst_top == burst_top_up) : (nst_top == now_less_burst[25:19]);
+  wire [6:0]  behind_top = now[25:19] - nst_top;
+  wire        far_behind = (behind_top[6:5] != 2'b00) & (behind_top != (above_now ? 7'd32 : 7'h7f));
 
   reg [127:0] ctx_m_word;
-  reg [63:0]  ctx_m_cut;
+  reg [104:0] ctx_m_cut;
   reg [26:0]  ctx_m_interval;
   reg [3:0]   ctx_m_t_stage;
   reg [3:0]   ctx_m_bc_stage;
@@ -723,7 +772,8 @@ module rre_bank #(
   reg [15:0]  ctx_m_byte_sum;
   reg         ctx_m_byte_event;
   reg [12:0]  ctx_m_alpha_gap;
-  reg [15:0]  ctx_m_alpha_round;
+  reg [11:0]  ctx_m_alpha_shifted;
+  reg         ctx_m_alpha_dropped;
   reg         ctx_m_later;
   reg         ctx_m_pull;
   reg [25:0]  ctx_m_base;
@@ -747,9 +797,10 @@ module rre_bank #(
       ctx_m_byte_sum <= byte_sum[15:0];
       ctx_m_byte_event <= byte_event;
       ctx_m_alpha_gap <= alpha_gap;
-      ctx_m_alpha_round <= alpha_round;
-      ctx_m_later <= ctx_op_send ? (time_ahead_burst[29:23] == 7'd0) : (time_ahead[29:23] == 7'd0);
-      ctx_m_pull <= (time_behind[29:28] != 2'b00) & (time_behind[29:23] != 7'h7f);
+      ctx_m_alpha_shifted <= alpha_shifted;
+      ctx_m_alpha_dropped <= alpha_dropped;
+      ctx_m_later <= ctx_op_send ? later_burst : later_now;
+      ctx_m_pull <= far_behind;
       ctx_m_base <= time_base;
       ctx_m_raise <= x_raise;
       ctx_m_cut_rate <= ctx_op_cnp;
@@ -769,13 +820,10 @@ module rre_bank #(
   wire [29:0] m_nst = ctx_m_word[125:96];
 
   // Rate cut. The cut rate is (rc * 8192 + 8191 - product) >> 13, which is
-  // rc less the truncated product, so the two product rows go in inverted
-  // with the subtraction and the comparisons in one carry-save sum.
-  wire [34:0] cut_from = {2'd0, m_rc, 13'd0};
-  wire [34:0] cut_row0 = {3'b111, ~ctx_m_cut[31:0]};
-  wire [34:0] cut_row1 = {3'b111, ~ctx_m_cut[63:32]};
-
-  wire [69:0] cut_a = add3(cut_from, cut_row0, cut_row1);
+  // rc less the truncated product. X1 leaves rc * 8192 less the product in
+  // three carry-save rows, and the rounding and the comparisons join them
+  // here in one carry-save sum.
+  wire [69:0] cut_a = add3(ctx_m_cut[34:0], ctx_m_cut[69:35], ctx_m_cut[104:70]);
 
   wire [69:0] cut_value_d = add3(cut_a[34:0], cut_a[69:35], CUT_ROUND);
   wire [69:0] cut_low_d = add3(cut_a[34:0], cut_a[69:35], cut_low_limit);
@@ -884,8 +932,7 @@ module rre_bank #(
   // alpha
   wire [12:0] alpha_rise = ctx_m_alpha_gap >> gain;
   wire [12:0] alpha_up = {1'b0, m_alpha} + alpha_rise;
-  wire [15:0] alpha_fall = ctx_m_alpha_round >> gain;
-  wire [11:0] alpha_down = m_alpha - alpha_fall[11:0];
+  wire [11:0] alpha_down = m_alpha - ctx_m_alpha_shifted - {11'd0, ctx_m_alpha_dropped};
 
   // Next-send time: base + ((len * interval) >> 16) in one carry-save tree
   // of the seven Booth rows, a fix row and the base. Each digit is

@@ -1,38 +1,38 @@
-// Carry-save reduction of twelve partial products to two in five full-adder levels
+// Carry-save reduction of thirteen rows to three in four full-adder levels
 module rre_bank_compress (
-  input  wire [12*32-1:0] terms,
-  output wire [2*32-1:0]  partial
+  input  wire [13*35-1:0] terms,
+  output wire [3*35-1:0]  partial
 );
 
-  function [63:0] add3;
-    input [31:0] a;
-    input [31:0] b;
-    input [31:0] c;
-    reg   [31:0] majority;
+  function [69:0] add3;
+    input [34:0] a;
+    input [34:0] b;
+    input [34:0] c;
+    reg   [34:0] majority;
     begin
       majority = (a & b) | (a & c) | (b & c);
-      add3 = {majority[30:0], 1'b0, a ^ b ^ c};
+      add3 = {majority[33:0], 1'b0, a ^ b ^ c};
     end
   endfunction
 
-  // 12 to 8
-  wire [63:0] a = add3(terms[0*32 +: 32], terms[1*32 +: 32], terms[2*32 +: 32]);
-  wire [63:0] b = add3(terms[3*32 +: 32], terms[4*32 +: 32], terms[5*32 +: 32]);
-  wire [63:0] c = add3(terms[6*32 +: 32], terms[7*32 +: 32], terms[8*32 +: 32]);
-  wire [63:0] d = add3(terms[9*32 +: 32], terms[10*32 +: 32], terms[11*32 +: 32]);
+  // 13 to 9
+  wire [69:0] a = add3(terms[0*35 +: 35], terms[1*35 +: 35], terms[2*35 +: 35]);
+  wire [69:0] b = add3(terms[3*35 +: 35], terms[4*35 +: 35], terms[5*35 +: 35]);
+  wire [69:0] c = add3(terms[6*35 +: 35], terms[7*35 +: 35], terms[8*35 +: 35]);
+  wire [69:0] d = add3(terms[9*35 +: 35], terms[10*35 +: 35], terms[11*35 +: 35]);
 
-  // 8 to 6
-  wire [63:0] e = add3(a[31:0], a[63:32], b[31:0]);
-  wire [63:0] f = add3(b[63:32], c[31:0], c[63:32]);
+  // 9 to 6
+  wire [69:0] e = add3(a[34:0], a[69:35], b[34:0]);
+  wire [69:0] f = add3(b[69:35], c[34:0], c[69:35]);
+  wire [69:0] g = add3(d[34:0], d[69:35], terms[12*35 +: 35]);
 
   // 6 to 4
-  wire [63:0] g = add3(e[31:0], e[63:32], f[31:0]);
-  wire [63:0] h = add3(f[63:32], d[31:0], d[63:32]);
+  wire [69:0] h = add3(e[34:0], e[69:35], f[34:0]);
+  wire [69:0] i = add3(f[69:35], g[34:0], g[69:35]);
 
-  // 4 to 3 to 2
-  wire [63:0] i = add3(g[31:0], g[63:32], h[31:0]);
-  wire [63:0] j = add3(i[31:0], i[63:32], h[63:32]);
+  // 4 to 3
+  wire [69:0] j = add3(h[34:0], h[69:35], i[34:0]);
 
-  assign partial = j;
+  assign partial = {i[69:35], j};
 
 endmodule

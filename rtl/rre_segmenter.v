@@ -322,9 +322,6 @@ module rre_segmenter #(
   reg [31:0] pick_remain;
   reg [23:0] pick_psn;
   reg [2:0]  pick_pmtu;
-  reg [24:0] pick_delta;
-  reg [29:0] pick_time;
-  reg [29:0] pick_floor;
   reg        pick_last;
 
   always @(*) begin
@@ -336,9 +333,6 @@ module rre_segmenter #(
     pick_remain = 32'd0;
     pick_psn    = 24'd0;
     pick_pmtu   = 3'd0;
-    pick_delta  = 25'd0;
-    pick_time   = 30'd0;
-    pick_floor  = 30'd0;
     pick_last   = 1'b0;
     for (t = 0; t < TRAINS; t = t + 1) begin
       pick_qp     = pick_qp     | ({11{train_pick[t]}} & train_qp[t*11 +: 11]);
@@ -349,9 +343,6 @@ module rre_segmenter #(
       pick_remain = pick_remain | ({32{train_pick[t]}} & train_remain[t*32 +: 32]);
       pick_psn    = pick_psn    | ({24{train_pick[t]}} & train_psn[t*24 +: 24]);
       pick_pmtu   = pick_pmtu   | ({3{train_pick[t]}} & train_pmtu[t*3 +: 3]);
-      pick_delta  = pick_delta  | ({25{train_pick[t]}} & train_delta[t*25 +: 25]);
-      pick_time   = pick_time   | ({30{train_pick[t]}} & train_time[t*30 +: 30]);
-      pick_floor  = pick_floor  | ({30{train_pick[t]}} & train_floor[t*30 +: 30]);
       pick_last   = pick_last   | (train_pick[t] & train_last[t]);
     end
   end
@@ -473,16 +464,17 @@ module rre_segmenter #(
   wire [24:0] answer_extra = ({25{answer_ahead[0]}} & answer_delta) + ({25{answer_ahead[1]}} & {answer_delta[23:0], 1'b0});
   wire [29:0] answer_floor = answer_time + {5'd0, answer_extra};
 
-  // times of the picked train after its cut
-  wire [29:0] pick_time_next  = later(pick_time, {now_less_burst, 4'd0}) + {5'd0, pick_delta};
-  wire [29:0] pick_floor_next = pick_floor + {5'd0, pick_delta};
-
   genvar g;
   generate
     for (g = 0; g < TRAINS; g = g + 1) begin : g_train
       wire cut   = take_train & train_pick[g];
       wire open  = train_open & train_free[g];
       wire reply = train_answer[g];
+
+      // Each train works out its own times after a cut, so the pick sets
+      // only the enables.
+      wire [29:0] time_next  = later(train_time[g*30 +: 30], {now_less_burst, 4'd0}) + {5'd0, train_delta[g*25 +: 25]};
+      wire [29:0] floor_next = train_floor[g*30 +: 30] + {5'd0, train_delta[g*25 +: 25]};
 
       // The floor that an answer sets counts at once, so an answer costs a
       // train no cycle beyond its own.
@@ -543,8 +535,8 @@ module rre_segmenter #(
           train_time[g*30 +: 30]  <= open_time;
           train_floor[g*30 +: 30] <= open_time;
         end else if (cut) begin
-          train_time[g*30 +: 30]  <= pick_time_next;
-          train_floor[g*30 +: 30] <= pick_floor_next;
+          train_time[g*30 +: 30]  <= time_next;
+          train_floor[g*30 +: 30] <= floor_next;
         end else if (reply) begin
           train_floor[g*30 +: 30] <= answer_floor;
         end
