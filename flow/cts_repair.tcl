@@ -66,9 +66,24 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $pin connect $best
   dict set used [$best getName] 1
-  puts [format "Clock tree: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
+
+  # A context SRAM starts the bank's X1 stage, and a leaf clocks it about
+  # 40 ps after the registers at the end of that stage. Its inputs have
+  # more than that to spare, so it takes the net that drives its leaf,
+  # one buffer earlier.
+  if {[string match *g_ctx_ram* [[$pin getInst] getName]]} {
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set parent [[[$iterm getInst] findITerm A] getNet]
+        if {[driver_location $parent] ne {}} {
+          set best $parent
+        }
+      }
+    }
+  }
+  $pin connect $best
+  puts [format "Clock tree: %s on %s, %.1f um from its leaf's driver" [[$pin getInst] getName] [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 
   # An SRAM's clock pin adds 25 fF and often a long wire to a leaf sized for
