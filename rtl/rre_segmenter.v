@@ -10,7 +10,9 @@
 // whose segments are shorter than the trip round the wheel is kept here after
 // its first segment as a train, cut at the QP's own times until it ends, and
 // its SENDs are marked held so the bank lists it nowhere. A train opened by
-// a DUE that waited cuts its second segment only after the bank's answer.
+// a DUE that waited cuts its second segment only after the bank's answer,
+// and a train whose last answer is older than AGE_HELD cuts only from an
+// answer to every SEND it has sent.
 module rre_segmenter #(
   parameter BANKS = 8,
   parameter PORT  = 0
@@ -92,6 +94,11 @@ module rre_segmenter #(
   // An entry that waited in the calendar's queue, or here for longer than a
   // descriptor read takes, is late.
   localparam AGE_LATE = 3'd4;
+
+  // A train's times older than this many cycles since the POP or the last
+  // answer may miss a change that reached the bank more than 24 cycles
+  // before the cut, once the bank's answer to a SEND is held up.
+  localparam AGE_HELD = 4'd11;
 
   reg [DEPTH-1:0] entry_late;
   reg [2:0]       entry_age [0:DEPTH-1];
@@ -187,6 +194,7 @@ module rre_segmenter #(
   reg [TRAINS-1:0]    train_due;
   reg [TRAINS-1:0]    train_answer;
   reg [TRAINS-1:0]    train_heard;
+  reg [TRAINS*4-1:0]  train_age;
   reg [TRAINS-1:0]    train_last;
   reg [TRAINS*11-1:0] train_qp;
   reg [TRAINS*10-1:0] train_desc;
@@ -471,6 +479,18 @@ module rre_segmenter #(
       wire open  = train_open & train_free[g];
       wire reply = train_answer[g];
 
+      // The train's times are exact once every SEND is answered, and
+      // otherwise count on from an answer or a POP that is still recent.
+      wire current = reply | (train_flight[g*3 +: 3] == 3'd0) | (train_age[g*4 +: 4] < AGE_HELD);
+
+      always @(posedge clk) begin
+        if (open | reply) begin
+          train_age[g*4 +: 4] <= 4'd0;
+        end else if (train_age[g*4 +: 4] != 4'd15) begin
+          train_age[g*4 +: 4] <= train_age[g*4 +: 4] + 4'd1;
+        end
+      end
+
       // Each train works out its own times after a cut, so the pick sets
       // only the enables.
       wire [29:0] time_next  = later(train_time[g*30 +: 30], {now_less_burst, 4'd0}) + {5'd0, train_delta[g*25 +: 25]};
@@ -511,7 +531,8 @@ module rre_segmenter #(
           // write or a rate change that reached the bank while it waited, so
           // its train takes its second cut only after the bank's answer.
           train_heard[g] <= open ? ~head_late : (train_heard[g] | reply);
-          train_due[g] <= train_valid[g] & (train_timed[g] | train_based[g]) & (train_heard[g] | reply) & ~open & ~cut & ~time_wait[25] & ~floor_wait[25];
+          train_due[g] <= train_valid[g] & (train_timed[g] | train_based[g]) & (train_heard[g] | reply) & current &
+                          ~open & ~cut & ~time_wait[25] & ~floor_wait[25];
         end
       end
 
