@@ -116,8 +116,8 @@ module rre_bank #(
     end
   endfunction
 
-  // a < b as a tree of five levels, so a compare after the SRAM never
-  // waits on a carry chain
+  // a < b as a tree of five levels. Synthesis still maps it to carry
+  // chains, but shorter ones than it builds from a plain compare.
   function less;
     input [23:0] a;
     input [23:0] b;
@@ -694,7 +694,6 @@ module rre_bank #(
   wire [3:0]  x_t_stage = ctx_word[55:52];
   wire [3:0]  x_bc_stage = ctx_word[59:56];
   wire [15:0] x_byte_count = ctx_word[75:60];
-  wire        x_cnp_seen = ctx_word[76];
   wire [13:0] x_int_mant = ctx_word[90:77];
   wire [4:0]  x_int_exp = ctx_word[95:91];
   wire [29:0] x_nst = ctx_word[125:96];
@@ -774,15 +773,11 @@ module rre_bank #(
   reg [12:0]  ctx_m_alpha_gap;
   reg [11:0]  ctx_m_alpha_shifted;
   reg         ctx_m_alpha_dropped;
-  reg         ctx_m_later;
+  reg         ctx_m_later_now;
+  reg         ctx_m_later_burst;
   reg         ctx_m_pull;
   reg [25:0]  ctx_m_base;
-  reg         ctx_m_raise;
   reg         ctx_m_cut_rate;
-  reg         ctx_m_keep_rate;
-
-  // the rate result of X2 is picked by flags from here
-  wire x_raise = (ctx_sweep & ~x_cnp_seen) | (ctx_op_send & byte_event);
 
   always @(posedge clk) begin
     if (odd && ctx_busy) begin
@@ -799,12 +794,11 @@ module rre_bank #(
       ctx_m_alpha_gap <= alpha_gap;
       ctx_m_alpha_shifted <= alpha_shifted;
       ctx_m_alpha_dropped <= alpha_dropped;
-      ctx_m_later <= ctx_op_send ? later_burst : later_now;
+      ctx_m_later_now <= later_now;
+      ctx_m_later_burst <= later_burst;
       ctx_m_pull <= far_behind;
       ctx_m_base <= time_base;
-      ctx_m_raise <= x_raise;
       ctx_m_cut_rate <= ctx_op_cnp;
-      ctx_m_keep_rate <= ~ctx_op_cnp & ~ctx_op_ind & ~x_raise;
     end
   end
 
@@ -818,6 +812,12 @@ module rre_bank #(
   wire [15:0] m_byte_count = ctx_m_word[75:60];
   wire        m_cnp_seen = ctx_m_word[76];
   wire [29:0] m_nst = ctx_m_word[125:96];
+
+  // The flags that pick the rate and the base time join the held operation
+  // here rather than in X1, so X1's compares end at a register of their own.
+  wire m_raise = (ctx_sweep & ~m_cnp_seen) | (ctx_op_send & ctx_m_byte_event);
+  wire m_keep_rate = ~ctx_op_cnp & ~ctx_op_ind & ~m_raise;
+  wire m_later = ctx_op_send ? ctx_m_later_burst : ctx_m_later_now;
 
   // Rate cut. The cut rate is (rc * 8192 + 8191 - product) >> 13, which is
   // rc less the truncated product. X1 leaves rc * 8192 less the product in
@@ -919,14 +919,14 @@ module rre_bank #(
                        ({20{cut_pick_max}} & rate_max) |
                        ({20{cut_pick_value}} & cut_value);
 
-  wire [19:0] new_rc = ({20{ctx_m_raise}} & raise_rc) |
+  wire [19:0] new_rc = ({20{m_raise}} & raise_rc) |
                        ({20{ctx_m_cut_rate}} & cut_rc) |
-                       ({20{ctx_m_keep_rate}} & m_rc) |
+                       ({20{m_keep_rate}} & m_rc) |
                        ({20{ctx_op_ind}} & ind_wdata[19:0]);
-  wire [19:0] new_rt = ({20{ctx_m_raise & over}} & rate_max) |
-                       ({20{ctx_m_raise & ~over}} & raised[19:0]) |
+  wire [19:0] new_rt = ({20{m_raise & over}} & rate_max) |
+                       ({20{m_raise & ~over}} & raised[19:0]) |
                        ({20{ctx_m_cut_rate}} & m_rc) |
-                       ({20{ctx_m_keep_rate}} & m_rt) |
+                       ({20{m_keep_rate}} & m_rt) |
                        ({20{ctx_op_ind}} & ind_wdata[39:20]);
 
   // alpha
@@ -939,7 +939,7 @@ module rre_bank #(
   // {negative, one, two}. A negative row is its magnitude inverted with a
   // one added at its low end, and every row has its sign bit flipped
   // against the constant of the fix row instead of a sign extension.
-  wire [29:0] pace_base = ctx_m_later ? m_nst : {ctx_m_base, 4'd0};
+  wire [29:0] pace_base = m_later ? m_nst : {ctx_m_base, 4'd0};
   wire [45:0] pace_rows [0:6];
   wire [6:0]  pace_negative;
 
@@ -1080,7 +1080,7 @@ module rre_bank #(
   // back to that segmenter with the new time's fraction and the interval in
   // place of the next pointer.
   wire        ctx_hold = ctx_next_valid & ~ctx_last;
-  wire [25:0] ins_time = ctx_op_send ? pace_nst[29:4] : ((ctx_op_act & ~ctx_m_later) ? ctx_m_base : m_nst[29:4]);
+  wire [25:0] ins_time = ctx_op_send ? pace_nst[29:4] : ((ctx_op_act & ~m_later) ? ctx_m_base : m_nst[29:4]);
   wire [18:0] ins_interval = ctx_m_word[95:77];
 
   assign ins_push = ~odd & ctx_ins;
