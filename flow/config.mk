@@ -94,6 +94,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_constant_nets.tcl
 
+# Global routing's repair keeps 10 ps in hand, because detailed routing
+# took 9.6 ps off the worst path after it (+6.3 ps on global-route wires,
+# -3.3 ps routed).
+export ROUTE_SETUP_MARGIN   = 10
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_margin.tcl
+
 # Final
 # IR drop is judged at sign-off, fed at the bumps, so the flow's own analysis
 # of a grid fed everywhere is left out.

@@ -51,7 +51,7 @@ $(LAYOUT_DIR)/cts.sum: $(LAYOUT_RESULTS)/3_place.odb layout-sums
 	$(call update_sum,$< flow/cts_prepare.tcl flow/cts_repair.tcl flow/report_stage.tcl,$(call section,Clock tree,Routing))
 
 $(LAYOUT_DIR)/route.sum: $(LAYOUT_RESULTS)/4_cts.odb layout-sums
-	$(call update_sum,$< flow/route_constant_nets.tcl flow/report_stage.tcl,$(call section,Routing,Final))
+	$(call update_sum,$< flow/route_constant_nets.tcl flow/route_margin.tcl flow/report_stage.tcl,$(call section,Routing,Final))
 
 $(LAYOUT_DIR)/final.sum: $(LAYOUT_RESULTS)/5_route.odb layout-sums
 	$(call update_sum,$< flow/report_stage.tcl,$(call section,Final,End))

@@ -1,0 +1,2 @@
+# Setup margin of global routing's repair
+set ::env(SETUP_SLACK_MARGIN) $::env(ROUTE_SETUP_MARGIN)
