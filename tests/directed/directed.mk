@@ -8,7 +8,7 @@ DIRECTED_DIR := build/directed$(DIRECTED_VARIANT)
 DIRECTED_RUNS := line_rate far_list timer_stopped timer_period starvation \
     train_cnp train_context_write train_burst train_port enq_queue \
     train_busy_bank train_written_time train_pair credit_stall \
-    due_wait_write due_wait_cnp
+    due_wait_write due_wait_cnp busy_bank_change
 
 # The C++ is compiled without optimization, which keeps the build to about a minute.
 DIRECTED_VERILATOR := verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

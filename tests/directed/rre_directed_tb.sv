@@ -925,6 +925,9 @@ module rre_directed_tb #(
   localparam int TRAIN_SHIFT = 3;
   // slot width that check_train holds the segments to
   int train_shift = TRAIN_SHIFT;
+  // whether check_train prints its figures, and the largest lead that it found
+  bit train_figures = 1'b1;
+  longint train_lead = 0;
   localparam int TRAIN_LEAD = 200;
   localparam int RATE_HALF = RATE_LINE / 2;
 
@@ -991,21 +994,45 @@ module rre_directed_tb #(
     return nst;
   endfunction
 
+  // Context-lane reads of CNPs and indirect writes, by QP. Behind a backlog
+  // of CNPs a CNP reaches its bank about 28 cycles after its handshake, far
+  // outside CNP_MIN and CNP_MAX, so runs at a busy bank take it from here.
+  longint cnp_read_at [2048][$];
+  longint write_read_at [2048][$];
+
+  generate
+    for (genvar b = 0; b < BANKS; b++) begin : g_lane
+      always @(posedge clk) begin
+        int qp;
+        if (ports_open && dut.g_bank[b].u_bank.ctx_read === 1'b1) begin
+          qp = BANKS * int'(dut.g_bank[b].u_bank.ctx_read_row) + b;
+          if (dut.g_bank[b].u_bank.grant_cnp === 1'b1) cnp_read_at[qp].push_back(now_of(cycle));
+          if (dut.g_bank[b].u_bank.grant_ind === 1'b1 && dut.g_bank[b].u_bank.ind_write === 1'b1) begin
+            write_read_at[qp].push_back(now_of(cycle));
+          end
+        end
+      end
+    end
+  endgenerate
+
   // Each segment against the slot of the earliest time that the interface
   // allows it. That time takes each SEND at SEND_MIN cycles after its
   // command and each change at the last cycle in which it can reach the
   // bank, and leaves out the changes that the segment may not yet follow.
   // The time that the bank holds at the end takes every change. Its high
   // bound takes each change from its first cycle and each SEND at SEND_MAX,
-  // which holds only for a QP alone on its link.
+  // which holds only for a QP alone on its link. With at_bank set, a CNP
+  // reaches the bank in the cycle of its context-lane read.
   task automatic check_train(string name, int qp, logic [29:0] start, int rc, int alpha,
-                             int size, int count, int burst, bit alone);
+                             int size, int count, int burst, bit alone, bit at_bank = 1'b0);
     int cut_rc;
     int cut_alpha;
     int early;
     int either_rule;
     int earlier_rule;
     bit placed;
+    longint reach_from;
+    longint reach_to;
     longint at;
     longint lead;
     longint worst;
@@ -1027,15 +1054,26 @@ module rre_directed_tb #(
     change_to.delete();
     change_write.delete();
     placed = (write_qp != qp);
+    if (at_bank) begin
+      check(cnp_read_at[qp].size() == cnp_taken[qp].size(),
+            $sformatf("%s: %0d CNPs of QP %0d taken and %0d read at its bank", name, cnp_taken[qp].size(), qp, cnp_read_at[qp].size()));
+    end
     foreach (cnp_taken[qp][m]) begin
-      if (!placed && cnp_taken[qp][m] + CNP_MIN > write_from) begin
+      if (at_bank && m < cnp_read_at[qp].size()) begin
+        reach_from = cnp_read_at[qp][m];
+        reach_to = cnp_read_at[qp][m];
+      end else begin
+        reach_from = cnp_taken[qp][m] + CNP_MIN;
+        reach_to = cnp_taken[qp][m] + CNP_MAX;
+      end
+      if (!placed && reach_from > write_from) begin
         change_from.push_back(write_from);
         change_to.push_back(write_to);
         change_write.push_back(1'b1);
         placed = 1'b1;
       end
-      change_from.push_back(cnp_taken[qp][m] + CNP_MIN);
-      change_to.push_back(cnp_taken[qp][m] + CNP_MAX);
+      change_from.push_back(reach_from);
+      change_to.push_back(reach_to);
       change_write.push_back(1'b0);
     end
     if (!placed) begin
@@ -1104,6 +1142,8 @@ module rre_directed_tb #(
       end
     end
     check(early == 0, $sformatf("%s: %0d of %0d segments of QP %0d sent before their slots", name, early, sent_at[qp].size(), qp));
+    train_lead = worst;
+    if (!train_figures) return;
     $display("FIGURE %s_segments %0d", name, sent_at[qp].size());
     $display("FIGURE %s_cnps %0d", name, cnp_taken[qp].size());
     $display("FIGURE %s_either_rule %0d", name, either_rule);
@@ -1802,6 +1842,144 @@ module rre_directed_tb #(
     conclude();
   endtask
 
+  // Changes at a busy bank
+
+  // A QP of bank 0 at 57,000 units (a 256-byte segment every 18.4 cycles)
+  // sends one request of 12 segments as a train on link 0. Sixty cycles
+  // before its slot, eleven QPs of the bank at 40,000 units get 16-segment
+  // requests, six on link 0 and five on link 1, and eight idle QPs of the
+  // bank get CNPs until 400 wait at the port. The bank's context lane then
+  // runs behind a backlog of CNPs, and its answers to the train's SENDs come
+  // 26 cycles or more after their commands. Offset cycles after the slot
+  // begins, the QP gets one CNP, or with write set, a context write to
+  // 40,000 units with its time 300 cycles after the slot.
+  task automatic busy_bank_case(string name, int qp, int offset, bit write, output longint lag);
+    localparam int RATE = 57000;
+    localparam int SLOW = 40000;
+    localparam int SEGMENTS = 12;
+    localparam int LOAD_LEAD = 60;
+    localparam int LOAD_CNPS = 400;
+    localparam int LOAD_SEGMENTS = 16;
+    localparam int WRITE_AHEAD = 300;
+    localparam int DRAIN_MAX = 6000;
+    int bank;
+    longint slot;
+    longint offered;
+    longint reached;
+    logic [29:0] start;
+    logic [127:0] word;
+    request_t entry;
+    bank = qp % BANKS;
+    start = time_of(now_of(cycle) + TRAIN_LEAD);
+    context_write(qp, context_word(RATE, RATE, 4095, start));
+    send_request(next_request(qp, 0, 1, SEGMENTS * 256));
+    slot = slot_start(cycle_of(start), TRAIN_SHIFT);
+
+    // the written context, all but CTX_CMD
+    if (write) begin
+      write_time = time_of(slot + WRITE_AHEAD);
+      write_rc = SLOW;
+      write_alpha = 4095;
+      word = context_word(SLOW, SLOW, 4095, write_time);
+      for (int i = 0; i < 4; i++) begin
+        reg_write(REG_CTX_DATA0 + 12'(4 * i), word[32 * i +: 32]);
+      end
+      reg_write(REG_CTX_QP, qp);
+    end
+
+    // The backlog of earlier cases is topped up rather than added to, so
+    // that every case meets about the same load.
+    wait_until(slot - LOAD_LEAD + now_base);
+    for (int i = cnp_queue.size(); i < LOAD_CNPS; i++) send_cnp(qp_in(bank, 230 + i % 8));
+    for (int i = 0; i < 6; i++) send_request(next_request(qp_in(bank, 200 + i), 0, 1, LOAD_SEGMENTS * 256));
+    for (int i = 0; i < 5; i++) send_request(next_request(qp_in(bank, 210 + i), 1, 1, LOAD_SEGMENTS * 256));
+
+    // the change
+    wait_until(slot + offset + now_base);
+    if (write) begin
+      write_qp = qp;
+      write_from = now_of(cycle);
+      reg_write(REG_CTX_CMD, 32'd1);
+      write_to = response_at;
+      offered = write_from;
+      reached = (write_read_at[qp].size() > 0) ? write_read_at[qp][$] : -1;
+      check(reached >= write_from && reached <= write_to,
+            $sformatf("%s: write of QP %0d read at its bank in cycle %0d, outside %0d to %0d",
+                      name, qp, reached, write_from, write_to));
+      write_from = reached;
+      write_to = reached;
+    end else begin
+      // The CNP goes behind the one on offer, so that it waits at the bank and not at the port.
+      entry.data = '0;
+      entry.data[10:0] = qp[10:0];
+      entry.not_before = 0;
+      entry.strict = 1'b0;
+      if (cnp_queue.size() > 0) cnp_queue.insert(1, entry);
+      else cnp_queue.push_back(entry);
+      while (cnp_taken[qp].size() == 0) @(posedge clk);
+      offered = cnp_taken[qp][0];
+      while (cnp_read_at[qp].size() == 0 && now_of(cycle) < offered + DRAIN_MAX) @(posedge clk);
+      reached = (cnp_read_at[qp].size() > 0) ? cnp_read_at[qp][0] : -1;
+      if (reached < 0) begin
+        check(1'b0, $sformatf("%s: CNP of QP %0d not read at its bank", name, qp));
+      end else begin
+        check(reached > offered + CNP_MAX,
+              $sformatf("%s: CNP of QP %0d read at its bank %0d cycles after its handshake, so the bank was not busy",
+                        name, qp, reached - offered));
+      end
+    end
+
+    wait_drained(DRAIN_MAX);
+    check(request_queue.size() == 0 && pending_segments == 0,
+          $sformatf("%s: %0d requests and %0d segments left", name, request_queue.size(), pending_segments));
+    check_train(name, qp, start, RATE, 4095, 256, SEGMENTS, BURST, 1'b0, 1'b1);
+    lag = reached - offered;
+    write_qp = -1;
+    write_rc = -1;
+    write_alpha = -1;
+    wait_cycles(100);
+  endtask
+
+  // CNPs offered 0 to 20 cycles after the slot begins and writes started 20
+  // to 44 cycles after it. The offsets sweep the change, a cycle at a time,
+  // across the train's POP and its first SENDs.
+  task automatic run_busy_bank_change();
+    string kinds [2] = '{"cnp", "write"};
+    int first [2] = '{0, 20};
+    int last [2] = '{20, 44};
+    int row;
+    longint lag;
+    longint lag_min;
+    longint lag_max;
+    longint lead_max;
+    start_up();
+    reg_write(REG_TIMER_PERIOD, 0);
+    reg_write(REG_BYTE_LIMIT, 65535);
+    reg_write(REG_ALPHA_G, 8);
+    for (int i = 0; i < 6; i++) context_write(qp_in(0, 200 + i), context_word(40000, 40000, 4095, '0));
+    for (int i = 0; i < 5; i++) context_write(qp_in(0, 210 + i), context_word(40000, 40000, 4095, '0));
+    train_figures = 1'b0;
+    row = 40;
+    foreach (kinds[k]) begin
+      lag_min = -1;
+      lag_max = -1;
+      lead_max = -1000;
+      for (int offset = first[k]; offset <= last[k]; offset++) begin
+        busy_bank_case($sformatf("%s_o%0d", kinds[k], offset), qp_in(0, row), offset, k == 1, lag);
+        if (lag_min < 0 || lag < lag_min) lag_min = lag;
+        if (lag > lag_max) lag_max = lag;
+        if (train_lead > lead_max) lead_max = train_lead;
+        row += 1;
+      end
+      $display("FIGURE busy_%s_cases %0d", kinds[k], last[k] - first[k] + 1);
+      $display("FIGURE busy_%s_shortest_bank_lag %0d", kinds[k], lag_min);
+      $display("FIGURE busy_%s_longest_bank_lag %0d", kinds[k], lag_max);
+      $display("FIGURE busy_%s_largest_lead %0d", kinds[k], lead_max);
+    end
+    train_figures = 1'b1;
+    conclude();
+  endtask
+
   // Pairs of paced QPs
 
   // A QP may wait one turn for each other QP of its link whose time falls
@@ -2026,6 +2204,7 @@ module rre_directed_tb #(
       "credit_stall":        run_credit_stall();
       "due_wait_write":      run_due_wait_write();
       "due_wait_cnp":        run_due_wait_cnp();
+      "busy_bank_change":    run_busy_bank_change();
       default:               fail($sformatf("no run named '%s'", test_name));
     endcase
   end
