@@ -2,7 +2,7 @@
 # The base comes from make final and is only read here.
 
 ECO_DIR          ?= build/rre_eco
-ECO_ROUNDS        = round1 round2
+ECO_ROUNDS        = round1 round2 swap
 ECO_LAST          = $(lastword $(ECO_ROUNDS))
 ECO_BASE_ODB      = $(LAYOUT_RESULTS)/6_final.odb
 ECO_BASE_NETLIST  = $(LAYOUT_DIR)/6_final.v
@@ -58,6 +58,7 @@ endef
 # A new round needs its line here and its name in ECO_ROUNDS.
 $(eval $(call eco_round,round1,$(ECO_BASE_ODB),$(ECO_BASE_ODB)))
 $(eval $(call eco_round,round2,$(ECO_DIR)/round1/$(ECO_RESULTS)/6_final.odb,$(ECO_DIR)/round1/report.txt))
+$(eval $(call eco_round,swap,$(ECO_DIR)/round2/$(ECO_RESULTS)/6_final.odb,$(ECO_DIR)/round2/report.txt))
 
 # Final views, as sign-off reads them
 $(ECO_DIR)/6_final.gds: $(ECO_DIR)/$(ECO_LAST)/report.txt
