@@ -146,10 +146,8 @@ clock arrival at the block's registers, so the block's own tree is
 already allowed for. Minimum delays are 0 everywhere: the block meets
 hold with inputs that change right after the clock edge and outputs
 that are sampled right at it. The figures are the sign-off limits of
-each revision. The base's measured slack is in the README (for the
-layout of commit 2c33754, setup +13.7 ps at SS, hold +5.3 ps at FF,
-port-register skew 13.2 ps at SS). Paths through the SRAMs in
-these figures are estimates (see `SRAM views`_).
+each revision. The base's measured slack is in the README. Paths
+through the SRAMs in these figures are estimates (see `SRAM views`_).
 
 .. list-table::
    :header-rows: 1
@@ -230,16 +228,14 @@ nothing across the block.
 The IR check of sign-off feeds each rail at package bumps on a 50 um grid,
 with ``VSS`` offset from ``VDD`` by half a pitch, each bump being the points
 where its 16 um pad covers the rail's straps. The bump points are listed
-in the sign-off configuration. For the layout of commit 4ff1fcf at the
-sustained workload's activity (225.5 mW at TT), the whole sign-off run
-gives a static drop of 1.35% on ``VDD`` (9.42 mV) and 1.51% on ``VSS``
-(10.6 mV), against 3% per rail. The power and the drop are estimates
-(see `SRAM views`_).
+in the sign-off configuration. The README gives each revision's static
+drop at the sustained workload's activity, against 3% per rail, and
+the power and the drop are estimates (see `SRAM views`_).
 These figures hold only for a bump map at least as dense as that grid,
 and they cover the block alone. The drops of the package and of the
 chip's grid add to them, so the chip must share out its drop limit
-between its own levels and the block, with at least 1.55% for the block
-(the larger drop of the two revisions).
+between its own levels and the block, and give the block at least the
+larger drop of the two revisions.
 
 SRAM views
 ----------
@@ -493,10 +489,6 @@ assumptions above apply to both. The two differ in:
   counted in core cycles and are about 4% shorter.
 
 Both revisions are judged with the same limits apart from the clock and
-the budgets. For the layouts of commit 4ff1fcf the ECO rounds touch
-0.16% of the instances (199 hold buffers added, 53 cells resized and 4
-moved), and the whole sign-off run gives ``rre_eco`` setup slack of
-12.7 ps at SS and hold slack of 7.2 ps at FF, in both modes. At 833 ps
-the sustained workload draws 231.6 mW at TT, and the static drop is
-1.38% on ``VDD`` (9.67 mV) and 1.55% on ``VSS`` (10.8 mV). Its SLVT
-share is 26.0% of cells, as in the base.
+the budgets. The README gives each revision's sign-off status and its
+measured slack, power, static drop, SLVT share and the share of
+instances that the ECO rounds touched.
