@@ -629,3 +629,42 @@ findings below and found nothing in the other cases.
      - The interface states the bank's update rate as a condition of
        a fast QP's rate.
      - none (text)
+
+Review of the train mends of release 1.5
+----------------------------------------
+
+Release 1.5 marks a DUE as late when it left the calendar's DUE queue or
+waited four cycles or more in the segmenter's, and a train opened by a
+late DUE waits for the bank's answer to its first SEND before its
+second cut. The change was reviewed apart from its design, from the
+statement of work, the specification and the change alone, with probe
+simulations. The review swept a single CNP and a single context write
+in 1-cycle steps over 90 cycles around a train's start, at 256 and
+1,024 bytes, slot widths of 1 and 8 cycles and eight and four banks,
+looked for stale values reaching a train through rechecks, lost or
+misdirected answers and resets, and ran every directed run and the
+sustained workload again. It reported the finding below and found
+nothing in the other cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P5
+     - A QP at 57,000 units with 256-byte segments shares its bank with
+       eleven long trains and a backlog of 400 CNPs for other QPs. Its
+       DUE is not late, but the answer to its train's first SEND comes
+       26 cycles after the command, and the train cuts on from the
+       POP's interval and time. A segment leaves 35 cycles after a CNP
+       reached the bank and 13 cycles before its slot, and after a
+       context write one leaves 275 cycles early. Release 1.4 does the
+       same.
+     - serious
+     - A train whose latest answer or POP is 11 cycles old or more cuts
+       again only once every held SEND it sent is answered.
+     - ``busy_bank_change`` (directed run)

@@ -281,20 +281,25 @@ wheel of 512 slots of 2\ :sup:`k` cycles each (``SLOT_SHIFT``).
   lies within the wheel, or after 1,024 slots when it is further ahead,
   so it is never sent early.
 - A QP whose full segment lasts less than 20 cycles keeps its rate with
-  segments of 256 to 2,048 bytes, as long as the QPs on its link together
-  fit the link and the QPs of its bank together need no more than one
-  segment every two cycles (the bank's update rate). Its segments after
-  the first in a request leave in the slot of their times, and the rules
-  above hold for each of them. A bank lists at most four such QPs for
-  their trains at a time: when more than four are waiting on the wheel,
-  a QP whose request starts without its train goes round the wheel once
-  more first, so its second segment may leave up to one trip late. Such a request runs as a train in its segmenter (six for each
-  link), which counts each segment's present four cycles after its
-  command. A rate change (CNP, timer or byte count) or a context write
-  reaches the times of a train's segments that leave more than 24 cycles
-  after it reaches the QP's bank; a segment that leaves earlier may
-  still follow the earlier rate and time. A QP with longer segments
-  goes round the wheel for each of them, about 20 cycles.
+  segments of 256 to 2,048 bytes, as long as the QPs on its link
+  together fit the link and the QPs of its bank together need no more
+  than one segment every two cycles (the bank's update rate). Its
+  segments after the first in a request leave in the slot of their
+  times, and the rules above hold for each of them. A bank lists at most
+  four such QPs for their trains at a time: when more than four are
+  waiting on the wheel, a QP whose request starts without its train goes
+  round the wheel once more first, so its second segment may leave up to
+  one trip late. Such a request runs as a train in its segmenter (six
+  for each link), which counts each segment's present four cycles after
+  its command. A rate change (CNP, timer or byte count) or a context
+  write reaches the times of a train's segments that leave more than 24
+  cycles after it reaches the QP's bank; a segment that leaves earlier
+  may still follow the earlier rate and time. A selected QP that waits
+  for its link's credit sends its first segment at the rate and time of
+  its selection, and the rule holds from its second segment on, however
+  long it waited (directed runs ``due_wait_write`` and
+  ``due_wait_cnp``). A QP with longer segments goes round the wheel for
+  each of them, about 20 cycles.
 
 Segments of one QP leave in order, one request after another in the
 order of acceptance. Between QPs the order is free within these rules,
@@ -304,10 +309,10 @@ bound: the walkers that wait for one bank's pop register take it in
 turn, so a walker waits for at most one pop of each of the other seven,
 besides the links to that bank that go first. With 32 QPs of one bank
 at line rate, half on each link, the longest gap between two segments
-of one QP is 254 cycles against a mean of 64.6 (directed run
+of one QP is 203 cycles against a mean of 64.6 (directed run
 ``starvation``). A train waits for SOP room in turn with the other QPs
 of its link: with 32 QPs of one bank at line rate, each with long
-requests, the longest gap is 90 cycles against a mean of 64 (directed
+requests, the longest gap is 152 cycles against a mean of 64 (directed
 run ``train_busy_bank``).
 
 The present that a request or a segment uses is taken when it reaches

@@ -407,10 +407,10 @@ cycle (see `Link lane`_). The context lane's stages are:
      - the arbiter presents the row and the RAM reads
    * - X1
      - the RAM's output, or the result register when the operation two
-       cycles earlier had the same row, passes the forward mux; the
-       partial products of the rate cut are formed in carry-save form,
-       the base time ``later(nst, ...)`` is chosen, and the interval is
-       registered
+       cycles earlier had the same row, passes the forward mux; ``rc``
+       times 8,192 and the inverted partial products of the rate cut are
+       reduced to three carry-save rows, the time tests against now are
+       made, and the interval is registered
    * - X2
      - the adds finish, the new rate is chosen, length times interval
        is multiplied and added to the base time, and the counters are
@@ -423,7 +423,13 @@ cycle (see `Link lane`_). The context lane's stages are:
 The loop from the X1 forward mux through X2 to the result register is
 two cycles and is the bank's critical loop. X1 starts with the SRAM's
 clock-to-output (218 ps typical, 240 ps derated), which leaves about
-550 ps for the forward mux and the first compressor levels. The
+550 ps for the forward mux and the first compressor levels. Four
+full-adder levels take the cut's thirteen rows to three, and X2's first
+level takes them to two, so X2 keeps the depth that it had with two
+rows. Each time test needs only bits 29 to 23 of a difference with now,
+which are the difference of the top seven bits less a borrow from the
+rest, so a 19-bit compare picks one of two 7-bit tests, and no 30-bit
+carry follows the SRAM read. The
 interval is a function of ``rc`` alone, so the lane computes it in W
 from the result register, both for the RAM write and for the forward
 path into X1. That path starts at a flip-flop and ends at the X1
@@ -973,7 +979,20 @@ stays ahead of the bank's times. A change of the QP's rate or context
 reaches the train with the answer to the first SEND that the bank takes
 after it, so segments cut before that answer arrives, within 24 cycles
 of the change reaching the bank, may still follow the earlier rate and
-time (see the interface, *Pacing*). The last segment's SEND, or CLOSE
+time (see the interface, *Pacing*).
+
+A DUE's interval and time were read when the bank answered its POP,
+and a change may reach the bank while the DUE waits, for example for
+credit. A DUE that left the calendar's DUE queue rather than going
+straight through, or that waited four cycles or more in the segmenter's
+queue, is late, and a train that it opens cuts its second segment only
+after the bank's answer to the first SEND. So the train follows every
+change that reached the bank before that SEND. A DUE that is not late
+opens its train at once, from the values of its POP. A train counts on
+from its latest answer, or from the POP, for at most 11 cycles. After
+that it cuts only once every held SEND that it sent has its answer, so
+a busy bank that holds up the answers cannot leave the train on old
+values. The last segment's SEND, or CLOSE
 for a single request, is an ordinary one, the bank lists the QP again
 from its own time, and the train is free. The body is written back
 after every segment, as outside a train, so the store always holds the
@@ -1286,9 +1305,12 @@ tree and the M8 and M9 mesh; a script of our own holds the macros, the
 grid on M1 to M7 and the SLVT share.
 
 The first round sizes and swaps cells on the data paths that miss the
-833 ps view at SS, and adds buffers where that is not enough. The second
-round recovers, by sizes and swaps alone, the setup slack that routing
-takes back, and then repairs hold at FF.
+833 ps view at SS, and adds buffers where that is not enough. It holds
+every other cell, and its holds stay in the database. The second round
+recovers, by sizes and swaps alone, the setup slack that routing takes
+back, and then repairs hold at FF. The third round releases the cells on
+the paths that still miss by less than 3 ps, gives each its SLVT twin,
+sizes them and repairs hold again.
 
 Verification
 ------------
