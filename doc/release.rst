@@ -1,6 +1,79 @@
 Magnetite-RRE releases
 ======================
 
+Release 1.5
+-----------
+
+Release 1.5 mends the last pacing fault of release 1.4 and changes the
+bank's X1 stage for the 1.20 GHz revision. Its RTL is that of c547dbb,
+cfb74b7 sets the routing margin and c433e84 adds the third ECO round. The
+figures below come from ``make synth final eco layout-reports`` and the
+whole sign-off runs of both revisions in the working copy at c433e84.
+Later commits change only documents.
+
+What changed since 1.4, and why:
+
+- A DUE that left the calendar's DUE queue, or waited four cycles or
+  more in the segmenter's, is late, and a train that it opens cuts its
+  second segment only after the bank's answer to its first SEND. A DUE
+  that waited for credit had kept the interval and time of its POP, so
+  after a context write or a CNP the train's next segments left up to a
+  few hundred cycles early.
+- A train whose latest answer or POP is 11 cycles old or more cuts only
+  once every held SEND that it sent is answered. Behind a backlog of
+  CNPs a bank held its answer for 26 cycles, and the train cut on from
+  the POP's values (review finding P5).
+- The bank's X1 stage reduces the rate cut to three carry-save rows in
+  four levels, compares only the top seven bits of a time with now,
+  registers its compares as they are and leaves the rate picks to X2.
+  Each train works out its own times after a cut.
+- Each context SRAM is clocked one buffer above its register leaf, where
+  it had been clocked 34 to 65 ps after the registers that end X1.
+- Global routing's repair keeps 10 ps of setup in hand, and a third ECO
+  round gives the cells on the last failing paths their SLVT twins.
+
+The synthesized netlist has 160,671 cells (release 1.4: 157,535). The
+review of the mends, its finding and its test are in the design review's
+table, and the run record is ``runs/release_1_5.rst``.
+
+Status
+~~~~~~
+
+Both revisions are signed off. The whole sign-off run of ``rre`` gave
+SIGNOFF PASS with 29 checks passed: setup and hold were met in both
+modes at every corner (36 of 36 slack items, +25.4 ps and +8.5 ps), and
+DRC, LVS, IR (1.61% on VSS at most) and the timing audit passed. The
+whole run of ``rre_eco`` gave SIGNOFF PASS with 29 checks passed:
+setup +0.0 ps and hold +8.3 ps at 833 ps, the frozen parts, DRC, LVS and IR
+(1.65% on VSS at most) passed, and the ECO rounds touched 0.65% of
+instances. The sustained workload reads 1.0005. The README's table gives
+the figures with their runs.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - ``rre_eco`` margin
+     - +0.0 ps at 833 ps in sign-off, -5.2 ps in the flow's own check
+       (3 endpoints, listed)
+     - The enables of the clock gates of calendar 1's LOP register, whose
+       cells are already SLVT and sized. Removing the gate changes the
+       base's netlist.
+   * - Utilization
+     - 72.6% start, 78.6% placed, 81.8% final against 62% and 72%
+     - The trains, queues and fast words of releases 1.2 to 1.5 in the
+       outline frozen with release 1.0.
+   * - Surviving mutants
+     - five, the mutant check passing
+     - Four fail a directed run or are release 1.1's timing-only
+       survivors. One, bank 5's held SEND test, changes only which QP
+       holds a fast word and fails no run (README).
+
 Release 1.4
 -----------
 

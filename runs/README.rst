@@ -432,6 +432,60 @@ cells, taps and macros over the core, without fill.
      - 2,136 tracks on 2,077 edges
      - 0
      - 81.3%
+   * - Release 1.5, cut rows and plain compares (before 127ddda)
+     - ``release_1_5.rst``
+     - final (833 ps view -44.3 ps)
+     - -8.3 ps
+     - -10.5 ps
+     - +4.8 ps
+     - not recorded
+     - 0
+     - 82.4%
+   * - Release 1.5, tree compares and alpha split (127ddda)
+     - ``release_1_5.rst``
+     - final (833 ps view -34.1 ps)
+     - +1.9 ps
+     - 0
+     - +7.2 ps
+     - 1,921 tracks on 1,879 edges
+     - 0
+     - 82.1%
+   * - Release 1.5, context SRAM clock one buffer earlier (b3db38c)
+     - ``release_1_5.rst``
+     - final (833 ps view -28.4 ps)
+     - +7.6 ps
+     - 0
+     - +7.5 ps
+     - 1,672 tracks on 1,645 edges
+     - 0
+     - 81.5%
+   * - Release 1.5, the train's age rule (166943b)
+     - ``release_1_5.rst``
+     - final (tree stage stopped at -94.9 ps)
+     - -3.6 ps
+     - -3.6 ps
+     - +7.7 ps
+     - 2,614 tracks on 2,548 edges
+     - 0
+     - 81.7%
+   * - Release 1.5, X1 flags to X2 (c547dbb)
+     - ``release_1_5.rst``
+     - final
+     - -3.3 ps
+     - -3.3 ps
+     - +6.5 ps
+     - 2,105 tracks on 2,050 edges
+     - 0
+     - 81.8%
+   * - Release 1.5, routing margin (cfb74b7), the release layout, ECO rounds of c433e84
+     - ``release_1_5.rst``
+     - final and ECO rounds (833 ps view -23.6 ps, -5.2 ps after three rounds), sign-off of ``rre`` and ``rre_eco``
+     - +12.4 ps
+     - 0
+     - +6.8 ps
+     - 2,105 tracks on 2,050 edges
+     - 0
+     - 81.8%
 
 The CI dry runs of 8610c6f, 2808664 and 67a850b on fresh clones repeated
 the rows of 99cfdf5 and e3e9310 to the tenth of a picosecond. So did the CI
@@ -491,3 +545,8 @@ The CI dry run of 12e8ff7 on a fresh clone with an empty HOME passed
 every step in 2,465 s, and its final DEFs of ``rre`` and ``rre_eco`` are
 the same, by checksum, as those of the release 1.4 row above, on which
 both whole sign-off runs were made (``release_1_4.rst``).
+
+The CI dry run of c433e84 on a fresh clone with an empty HOME passed
+every step in 2,858 s, and its final DEFs of ``rre`` and ``rre_eco`` are
+the same, by checksum, as those of the release 1.5 row above, on which
+both whole sign-off runs were made (``release_1_5.rst``).
