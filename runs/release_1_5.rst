@@ -231,3 +231,11 @@ both pin-order checks passed.
 
 Not run in this round: the locked testbench at four banks, which has no
 bank-count setting, and the workload at ``TIMER_PERIOD`` 1.
+
+A reading of the final segmenter found that its two train rules overlap.
+A late DUE's wait for the first answer (``train_heard``) is the age rule
+with the train's age started at its limit, since a train opens with one
+held SEND in flight. Folding the flag into the age counter would remove
+six flops and a term of each train's due test without changing what
+leaves the ports, but it changes the netlist that both revisions were
+signed off on, so it was left for the next change of the RTL.
